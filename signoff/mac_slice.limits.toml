@@ -1,0 +1,26 @@
+# MAC slice partition: limits from the specification
+kind = "block"
+kit = "asap7"
+cells = 48000                  # ceiling: twice the planned 24,000
+
+[limits]
+ir_drop_pct = 1.0              # this level's share of the 3% per rail
+
+[power]
+macro_mw.fakeram_256x128 = 4.0                # per instance, for IR analysis
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
+
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 0.8889
+uncertainty_ns = [0.008, 0.027]
+
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.027]
