@@ -259,7 +259,8 @@ A flit is 128 bits of data and a 20-bit header. It transfers in every cycle in w
 its valid is high. There is no ready: the sender holds one credit for each free
 entry of the receiver's buffer, and sends only with a credit. The receiver pulses
 its credit line for one cycle each time an entry frees. The tile's receive buffer
-has 8 entries.
+has 8 entries. To keep one flit per cycle, the link controller must send a flit
+within 6 cycles of the credit pulse that allows it.
 
 .. list-table:: Flit header
    :header-rows: 1
@@ -421,7 +422,9 @@ and unused addresses inside them, read 0 and ignore writes. Fields not listed re
      - ``BATCH``
      - RW
      - 4
-     - bits 3:0, tokens per weight set: 1, 2, 4 or 8; others taken as 4
+     - bits 3:0, tokens per weight set: 1, 2, 4 or 8; others taken as 4, and 8 is
+       taken as 4 when ``PASS_WORDS`` is over 128, because a batch must fit in one
+       activation SRAM
    * - 0x0010
      - ``OPS``
      - RW

@@ -1,0 +1,614 @@
+Prawn-GEMV specification
+========================
+
+Prawn-GEMV is one tile of a 32-tile accelerator for LLM inference. It holds INT8
+weights in SRAM, takes the INT8 activations of a small batch of tokens, and computes
+INT32 partial dot products over its part of the input dimension (its K-shard).
+The same tile on eight chips forms a tensor-parallel ring. A reduce-scatter over that
+ring leaves every rank with one fully reduced chunk of the outputs, which leaves on
+the result port. The tile is built in ASAP7 for a core clock of 1.125 GHz.
+
+What you can see at the ports and registers is given in the Prawn-GEMV interface.
+This document gives the design behind it.
+
+.. table:: Hierarchy
+
+   =========  ===============  ===================================  ================  ============================
+   level      module           instances                            cells (estimate)  macros inside
+   =========  ===============  ===================================  ================  ============================
+   top        ``gemv_tile``    1                                    10,000            2 x ``fakeram_256x64``
+   partition  ``mac_slice``    4 (``u_slice0`` to ``u_slice3``)     24,000 each       4 x ``fakeram_256x128``
+   partition  ``ring_engine``  1 (``u_ring``)                       19,000            8 x ``fakeregfile_128x64``
+   total                                                            125,000           26
+   =========  ===============  ===================================  ================  ============================
+
+Dataflow
+--------
+
+The tile uses the weight-stationary dataflow of its two reference designs. Weights
+are held in SRAM next to the multipliers, as in the compute-in-memory macro of DRAGON
+(section II), and stay there while tokens stream past them (rDXE,
+"Multi-Requests-Multi-Tokens processing", step 5).
+One buffer broadcasts each token's activations to every compute unit (rDXE,
+"Scalability of DXE"). Results travel around a ring of chips (rDXE,
+"Multi-Requests-Multi-Tokens processing"). Note that the rDXE ring carries tokens from
+layer to layer, while this ring carries partial sums of one layer, which every rank
+adds to its own before it passes them on. Weights are INT8 as in both designs (DRAGON,
+Table I, and rDXE, "Sub-billion-parameter Models at the Edge").
+
+The work is counted in these units:
+
+weight set
+   The weights of one K-shard for 64 output columns, 16 in each slice.
+pass
+   One token streamed through one weight set, ``PASS_WORDS`` commands long (16 to
+   256), covering ``2 x PASS_WORDS`` activations (32 to 512).
+chunk
+   512 INT32 partials, which are 128 flits of four lanes, or 8 passes.
+operation
+   64 passes, which are 8 chunks. At the end of an operation each rank holds one
+   reduced chunk.
+
+All four slices run in lockstep on one command stream from the top. Each cycle a
+slice reads one 128-bit word from both SRAMs of its compute pair. The even SRAM holds
+the weights for activation ``2w`` and the odd SRAM those for activation ``2w + 1``,
+one INT8 for each column. The slice multiplies the two broadcast activations by these
+32 weights and adds both products into each of its 16 INT32 accumulators.
+
+At the end of a pass each slice copies its accumulators into an output register and
+sends the 16 partials to the ring engine as 16 beats of 32 bits, while the next pass
+accumulates. The ring engine writes one 128-bit bank word per beat, with lane ``l``
+from slice ``l``. A bank word is therefore one ring flit. A pass always sends 16
+beats, and columns from ``MAC_COLUMNS`` to 15 send zero. This keeps the map from
+output to chunk word the same on every rank whatever ``MAC_COLUMNS`` is.
+``BATCH`` must divide 8, because a chunk must hold whole weight sets for each rank to
+load its weight sets in its own ring order.
+
+Rank ``r`` produces its local chunks in ring order (chunk ``r - 1`` first, down to
+chunk ``r``, modulo 8). The first is sent downstream unchanged, the next six are added
+to the upstream flits and sent on, and the last is added and leaves on the result
+port. The host loads the weight sets of each rank in that order. The header fields
+and the order of flits on the links are given in the Prawn-GEMV interface, section
+Ring links.
+
+Number formats
+~~~~~~~~~~~~~~
+
+Weights and activations are INT8 in two's complement. The sum of the two products
+of a command needs 17 bits. Accumulators, partials and ring sums are INT32 and wrap on
+overflow. No legal operation wraps, because a product is at most 2^14 in magnitude, a
+pass of 512 activations gives at most 2^23, and the sum over eight ranks at most 2^26,
+5 bits below 2^31.
+
+Rates
+-----
+
+===========  ===================  =========================================================
+rate         required             arithmetic
+===========  ===================  =========================================================
+MACs         128 per cycle        4 slices x 2 activations x 16 columns = 128, or 8 for each
+                                  column, which is 144 GMAC/s at 1.125 GHz
+weight fill  256 bits per cycle   a beat writes one word in both SRAMs of the idle pair, so
+                                  a weight set of ``4 x PASS_WORDS`` beats takes 1,024
+                                  cycles at 256 words
+batch        at least 4 tokens    a weight set computes for ``BATCH x PASS_WORDS`` cycles,
+                                  equal to the fill time at ``BATCH`` 4
+activation   64 bits per cycle    an operation needs ``BATCH x PASS_WORDS / 4`` beats in
+                                  ``64 x PASS_WORDS`` cycles, ``BATCH / 256`` beat per cycle
+                                  (1/64 of the port at batch 4)
+ring         1 flit per cycle     128 bits x 1.125 GHz = 144 Gb/s, against a chunk of 128
+             each way             flits every ``8 x PASS_WORDS`` cycles (1/16 of the link at
+                                  256 words, all of it at 16)
+===========  ===================  =========================================================
+
+``MAC_COLUMNS`` (planned 16) sets the columns of every slice, and the MAC rate scales
+with it. Because the weight word is 128 bits, 16 is the largest value that the
+macros allow, and values from 12 to 16 are legal. At ``BATCH`` 1 and 2 the tile is
+fill-bound and runs at ``128 x BATCH / 4`` MACs per cycle.
+
+Fill against compute
+~~~~~~~~~~~~~~~~~~~~
+
+At ``BATCH`` 4 and ``PASS_WORDS`` 256 the fill and the compute of a weight set both
+take 1,024 cycles, and there is no slack. If the fill started only when the swap reached
+the SRAMs, every weight set would take about 1,027 cycles, and the rate would fall to
+128 x 1,024 / 1,027 = 127.6 MACs per cycle. To avoid this, the sequencer counts a
+weight set as present when its last beat has been accepted at the fill port, and the
+fill of the next set into the freed pair starts in the swap cycle itself. The fill
+pipeline then runs ahead of the swap by its own depth, and the stream stays gap-free
+across slice changes.
+
+This is safe only within a window. Take ``Dc`` as the cycles from the sequencer's issue
+of a command to its SRAM read, and ``Df`` as the cycles from the acceptance of a fill
+beat to its SRAM write. The beat accepted in the swap cycle must not reach the freed
+pair before the last read of the old set, which needs ``Df >= Dc``. The last word of
+slice 3 must land before the new set reads it, which needs ``Df < Dc + PASS_WORDS``,
+and so ``Df < Dc + 16`` for every legal pass. Full rate also needs a gap-free fill
+stream from the NoC router, and the workload run drives one.
+
+Ring credits
+~~~~~~~~~~~~
+
+The receive buffer has 8 entries. The tile adds two cycles to the credit loop (the
+ring-in port register and the credit output register), so 8 entries keep one flit per
+cycle flowing as long as the link controller turns a credit into a flit within 6
+cycles. Sums never wait for the output, and a flit at the buffer head leaves it as
+soon as its local chunk is complete.
+
+MAC slice
+---------
+
+.. table:: Slice pipeline
+
+   =======  ==================================================================
+   edge     stage
+   =======  ==================================================================
+   0        command port register
+   1        SRAMs of the compute pair capture the address
+   2        read data registered beside the macro pins
+   3        multiply stage 1, partial products of both products compressed to
+            carry-save
+   4        multiply stage 2, carry-propagate add of the two products
+   5        32-bit accumulate
+   6        output register, loaded after the last command of a pass
+   7 to 22  ``part_`` port register, one column per cycle
+   =======  ==================================================================
+
+If the command with ``cmd_last`` is at the slice's pins in cycle ``c``, column 0 of its
+partials is at the ``part_`` pins in cycle ``c + 8`` and column 15 in cycle ``c + 23``.
+The read data is registered before any logic because the macro's clock-to-output time
+(218 ps typical, 240 ps with the 10% derate of a typical-only view) takes more than a
+quarter of the period. The activations and the first, last and valid flags travel
+alongside the data.
+
+A fill beat goes from the ``wfill_`` port register into both SRAMs of ``wfill_pair``,
+the even half into the even SRAM and the odd half into the odd SRAM, at edge 1. A
+pass must be at least 16 commands long so that the output register is never reloaded
+while beats remain.
+
+The read-data, product, accumulator, output and fill-data registers are clock-gated by
+pass and fill activity. Every clock-gate enable includes the synchronous reset, and
+valid, counter and control flops are not gated, to make sure that a reset reaches
+them.
+
+Ring engine
+-----------
+
+The eight ``fakeregfile_128x64`` macros form four chunk banks of 128 words of 128
+bits, two macros to a bank (lanes 0 and 1 in one, lanes 2 and 3 in the other). Each
+macro has one read and one write port on ``clk``. Partial beats fill the banks in
+order, 128 beats to a local chunk, and the banks act as a queue of four chunks.
+
+.. table:: Ring-engine state
+
+   ===============  ==============================================================
+   state            contents
+   ===============  ==============================================================
+   rank and tag     ``RING_RANK``, and ``RING_TAG`` as the tag of the next operation
+   tail             the bank being filled by partial beats, its written-word count
+                    (0 to 128), its local chunk ``k`` and its tag
+   each bank        valid, ``k``, tag, complete (all 128 local words written) and
+                    done count (words that the add pipeline has finished, in order)
+   head             the oldest chunk not yet fully sent, and its send count
+   expected header  tag, hop (0 to 6) and index (0 to 127) of the next upstream flit
+   ===============  ==============================================================
+
+A bank is allocated at the first beat of its chunk. A chunk with ``k = 0`` takes the
+tag in ``RING_TAG``, and chunks 1 to 7 keep the tag of their operation. The top
+reaches these registers over the ``rb_`` bus.
+
+Add pipeline
+~~~~~~~~~~~~
+
+.. table:: Ring loop
+
+   ====  ======================================================================
+   edge  stage
+   ====  ======================================================================
+   0     ring-in port register, which feeds the buffer head directly when the
+         buffer is empty
+   1     header check, and the bank captures the read address (the flit index)
+   2     bank read data registered, with the upstream data delayed alongside
+   3     four 32-bit lane adds into the sum register
+   4     ring-out port register, result FIFO, or write-back into the bank
+   ====  ======================================================================
+
+The loop from the ring-in port register to the ring-out port register is 4 cycles,
+within the limit of 5, which leaves one cycle for timing fixes. The read data is
+registered for the same reason as in the slice.
+
+Protocol rules
+~~~~~~~~~~~~~~
+
+#. A flit at the buffer head whose header is not the expected one is dropped as the
+   Prawn-GEMV interface describes. The expected flit waits at the head until a valid
+   bank holds its local chunk (expected tag, ``k`` = expected hop + 1) with all 128
+   words written. It then leaves the buffer, returns its credit, and issues a read of
+   word ``index`` of that bank. Because an add waits for the whole chunk and not just
+   its word, no write-back can ever meet a local partial write in the same bank, and
+   the bank's write port is free for write-backs.
+#. A flit never waits for the output.
+#. At the sum stage the sum leaves directly (a bypass) only when its bank is the head,
+   its index equals the head's send count, no send from the bank is in flight, and the
+   output can take it. For the ring-out port that means a credit, and for the result
+   port it means room in the result FIFO, counting flits in flight. Otherwise the sum
+   is written back into its bank word. Either way the bank's done count becomes
+   ``index + 1``.
+#. Only the head chunk sends, in index order from its send count. A word can be sent
+   from the bank once the send count is below the ready count, which is the written
+   count for ``k = 0`` and the done count otherwise. A send from the bank reserves its
+   credit or FIFO slot at issue, and gives the read port to an add of the same bank in
+   the same cycle.
+#. Chunks leave strictly in production order. When the head has issued all 128 words
+   and nothing is in flight, its bank frees, the head moves on, ``part_credit``
+   pulses for one cycle and ``RING_CHUNKS`` counts.
+#. An outgoing flit carries its index, chunk ``(r - 1 - k) mod 8``, hop ``k``, its tag
+   and reserved bits of zero. Words of ``k = 7`` go to an 8-flit result FIFO, whose
+   free count less the flits in flight gates issue, because ``res_ready`` reaches the
+   issue stage two cycles late.
+#. The ring-out credit count starts at zero after reset, rises with each
+   ``ring_out_credit`` pulse and falls with each send reserved. The initial ring-in
+   credits leave as pulses at the times that the Prawn-GEMV interface gives in section
+   Resets.
+#. A partial beat that finds the tail bank still valid is dropped. The sequencer's
+   bank credits prevent this.
+
+The write-back breaks the circular wait in which each rank's output is held by its
+own first chunk while the rank downstream waits to add. The bypass rule keeps a newer
+sum from overtaking the unsent words of an older chunk, which would deadlock the ring
+once a chunk is longer than the credit count.
+
+The rules are free of deadlock by this argument. Local chunk ``k`` of rank ``r``
+needs a free bank, which needs chunk ``k - 4`` of the same rank fully sent. Sending
+chunk ``j`` needs its upstream flits (rank ``r - 1`` has sent its chunk ``j - 1``) and
+downstream credits (rank ``r + 1`` has completed its local chunk ``j + 1``, which needs
+its chunk ``j - 3`` sent). Every dependency lowers the chunk index, so no cycle can
+form. The Murphi models check this, with data, order and bank ownership.
+
+Top
+---
+
+Sequencer
+~~~~~~~~~
+
+The sequencer issues one command per cycle to all four slices: word address, two
+activations, first and last of pass, and pair. Pass ``p`` of an operation uses weight
+set ``p / BATCH`` and token ``p % BATCH``, with words 0 to ``PASS_WORDS - 1``. An
+operation therefore uses ``64 / BATCH`` weight sets. The sequencer stalls only in these cases:
+
+* a pass that starts a chunk (``p % 8 = 0``) waits for a bank credit. It holds 4
+  after reset, spends one at each chunk start and gets one back with each
+  ``part_credit`` pulse.
+* at a weight-set boundary it waits until the next weight set has been accepted from
+  the fill port, then swaps pairs.
+* an operation waits for its token batch and its first weight set.
+
+Passes, weight sets and operations otherwise follow back to back.
+
+Activation buffer
+~~~~~~~~~~~~~~~~~
+
+``u_abuf0`` and ``u_abuf1`` work as a ping-pong pair. One serves the running operation
+while the other fills with the next operation's batch. Each holds 2,048 activations
+(256 words of 8), and a batch must satisfy ``BATCH x PASS_WORDS <= 1024``. The host
+must keep to this, because ``BATCH`` 8 with more than 128 words does not fit. The
+sequencer reads one word every 4 commands and shifts out two activations per command,
+so a buffer is read in one cycle of four and never meets a write.
+
+Weight-fill path
+~~~~~~~~~~~~~~~~
+
+A fill beat passes through the port register in the top strip and one pipeline stage
+in the strip at the centre of the die. From there one broadcast bus runs west to
+slices 0 and 1 and another east to slices 2 and 3. Each slice gets a separate
+``wfill_valid`` with the shared pair and address. Within a weight set the beats go to
+slice 0 words 0 to
+``PASS_WORDS - 1``, then slices 1, 2 and 3. ``wfill_ready`` is high while the stream
+is armed and the idle pair does not yet hold the next weight set. The depths of this
+path and of the command path must satisfy the window given in section Fill against
+compute.
+
+Register port crossing
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every register-port input is registered on ``reg_clk`` at the port. When a new request
+is taken, address, write enable and data are captured into hold registers, and the
+request level toward ``clk`` rises one ``reg_clk`` cycle later. On the ``clk`` side a
+two-flop synchronizer samples the level, the access is done once (a top register, or
+the ring engine over ``rb_``), the read data is held in a register, and the
+acknowledge level rises one ``clk`` cycle later. The ``reg_clk`` side synchronizes the
+acknowledge and drives ``reg_ack`` and ``reg_rdata`` from registers. The handshake
+returns to zero the same way.
+
+The crossing paths have written maximum delays: one ``reg_clk`` period (4.0 ns) from
+the hold registers into the ``clk`` domain and one ``clk`` period (0.8889 ns) for the
+read data back. Because the request is launched one ``reg_clk`` period after the hold
+registers, the address and data have settled before any ``clk`` register acts on them.
+
+SRAMs, clock gates and synchronizers sit behind wrappers. The kit ships no correct
+simulation model of ``fakeregfile_128x64``, and the project provides one.
+
+Clocks, modes and resets
+------------------------
+
+.. table:: Clocks
+
+   ===========  =====================  ================================
+   clock        period                 relation
+   ===========  =====================  ================================
+   ``clk``      0.8889 ns (1.125 GHz)  the link controller's flit clock
+   ``reg_clk``  4.0 ns (250 MHz)       asynchronous to ``clk``
+   ===========  =====================  ================================
+
+.. table:: Modes
+
+   ==========  ========================  ==========================================
+   mode        clocks                    held by case analysis
+   ==========  ========================  ==========================================
+   ``func``    as above                  ``scan_en`` = 0, ``test_mode`` = 0
+   ``shift``   both at 10 ns (100 MHz)   ``scan_en`` = 1, ``test_mode`` = 1
+   ==========  ========================  ==========================================
+
+Setup uncertainty is 27 ps and hold uncertainty 8 ps in both modes. The partitions
+have ``clk`` only. Every scan chain stays within one clock domain, and the clock gates
+are transparent in shift because their test enable is ``scan_en``.
+
+Resets
+~~~~~~
+
+``rst_n`` resets the core domain and ``reg_rst_n`` the register domain. Each is
+asserted asynchronously and released through a synchronizer in the top. Every other
+flop has a synchronous reset, because no ASAP7 scan flop has an asynchronous one. The
+core reset passes one more register in the top and is registered again at each
+partition port. In ``test_mode`` the synchronizers are bypassed.
+
+A core reset alone aborts the ring operation and loses the flits in flight. No core
+port accepts a transfer while the core is in reset, and ``reg_ack`` stays low. The
+link controllers' port logic is reset by the same ``rst_n``, so both ends of each link
+restart their credits together. The initial credits are timed so that neither end
+loses one when the two leave reset a few cycles apart. ``wfill_ready`` and
+``act_ready`` stay low after a core reset until the host arms each stream again, so
+that the NoC router restarts both streams at their first beat and no weight set or
+batch comes in out of phase.
+
+A register reset alone drops a half-done access on the ``reg_clk`` side. The ``clk``
+side finishes an access that it has started exactly once, and the ``reg_clk`` side
+takes no new request until the ``clk`` side's acknowledge level is low. The exact
+outcome at the ports of each reset is given in the Prawn-GEMV interface, section
+Resets.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The outline is a 2:1 rectangle with the long edge north, at a starting utilization of
+52% of the flat design over the core.
+
+.. table:: Outline derivation
+
+   =========================  ====================================================
+   item                       figure
+   =========================  ====================================================
+   weight SRAMs               16 x 1,404.5 um2 (16.72 x 84.0 um) = 22,471.7 um2
+   chunk-bank macros          8 x 280.9 um2 (8.36 x 33.6 um) = 2,247.2 um2
+   activation SRAMs           2 x 702.2 um2 (16.72 x 42.0 um) = 1,404.5 um2
+   standard cells (estimate)  125,000 x 0.11 um2 = 13,750 um2
+   total                      39,873 um2
+   core at 52%                76,679 um2, which at 2:1 is 391.6 x 195.8 um
+   core as placed             392.04 x 196.02 um (7,260 sites by 726 rows), 51.9%
+   die                        397.44 x 198.72 um, with a margin of 2.70 um west and
+                              east and 1.35 um north and south, which keeps the die
+                              exactly 2:1
+   =========================  ====================================================
+
+The outline is fixed from the first full pass.
+
+Arrangement
+~~~~~~~~~~~
+
+From north to south the core holds a top strip of about 10 um, a north band of 48
+um, a channel of 5 um and the row of slices of 133 um (10 + 48 + 5 + 133 = 196).
+
+* The top strip runs along the whole north edge under the pins. It holds the port
+  registers of the fill and activation groups and the fill pipeline stage at the
+  centre, and its horizontal tracks untangle the interleaved pin order.
+* The north band holds ``u_ring`` at the centre, directly under the ring and result
+  pins, which connect straight to its port registers. The top region to its west holds
+  the activation buffer, the sequencer and the register port. The region to its east
+  holds the east end of the fill broadcast and spare area.
+* The four slices stand in a row along the south edge, each about 93 x 133 um, with
+  plain channels of 5 um between them and 2.5 um at the west and east ends
+  (4 x 93 + 3 x 5 + 2 x 2.5 = 392). Their pins are on their north edges, facing the
+  band.
+
+``u_ring`` is about 136 x 48 um (an estimate). It holds 2,247 um2 of macros and about
+2,090 um2 of cells, which is 66% with the macros. The top regions beside it are then
+about 128 um wide each.
+
+Inside a slice
+~~~~~~~~~~~~~~
+
+The four weight SRAMs stand along the south edge, with compute pair 0 in the west half
+and pair 1 in the east half. The two SRAMs of a pair face each other, the even one
+mirrored, so that both pin edges face one logic channel of (93 - 4 x 16.72) / 2, about
+13.05 um. The two pairs stand back to back in the middle, where neither has pins. The
+channel holds the read-data registers and the hold buffers on the SRAM inputs (an
+estimate of about five for each input pin). The MAC array and the accumulators lie in
+the 49 um above the SRAMs, and the ports along the north edge. The slice has about 340
+pins (``cmd_`` 28, ``wfill_`` 266, ``part_`` 33, clock, reset and scan), and the 93 um
+edge offers 484 places on M5 at a pin pitch of 0.192 um (every fourth track).
+
+Rows in a 13 um channel get no tap cells from the stock command, which skips rows
+shorter than 14 um. The floorplan script places a tap in every row segment of every
+macro channel, in both partitions, and the CI floorplan check holds it.
+
+Inside the ring engine
+~~~~~~~~~~~~~~~~~~~~~~
+
+The eight chunk-bank macros stand in one row below the ring port registers, lanes 0
+and 1 in the west half and lanes 2 and 3 in the east half, so that the lanes of slices
+0 and 1 arrive from the west and those of slices 2 and 3 from the east. The macros are
+mirrored in pairs so that every pin edge faces a channel that holds the read-data
+registers and lane adders of its lanes. The receive buffer, the result FIFO and the
+port registers lie above the row, under the pins. Taps are placed as in the slices.
+
+An area of about 200 um2 beside the macros is kept at low density for the late change.
+The parity check needs about 250 cells or 30 um2 (an estimate), which leaves the area
+at about 15% density with room for sizing.
+
+West-east crossing
+~~~~~~~~~~~~~~~~~~
+
+Because the top has only M7 over ``u_ring``, which is vertical, each west-east wire of
+the top passes through the strip or the channel above the slices, about 15 um together.
+
+.. table:: Crossing budget at the cut through ``u_ring``
+
+   ===============  =============================================================
+   tracks or wires  item
+   ===============  =============================================================
+   962              tracks of M2, M4 and M6 in 15 um (416 + 312 + 234 at pitches
+                    of 36, 48 and 64 nm)
+   720              usable, about three quarters, because M2 carries the cell
+                    rails and pins (estimate)
+   267              one fill broadcast bus (256 data, 8 address, pair, 2 valids)
+   28               command bus to slices 2 and 3
+   66               activation group, if its pins fall east of the centre
+   19               reset and scan of slices 2 and 3
+   380              total demand, 53% of the usable tracks (estimate)
+   ===============  =============================================================
+
+The split broadcast puts only one fill bus on each half of the cut. A single fill stage
+in the west region would put about 633 wires through it (88%). The register bus enters
+``u_ring`` from the west and does not cross. The untangling of the pin order adds
+local strip traffic that depends on the written pin order, and the top's global-route
+congestion map is the check on both.
+
+Layers and power grid
+~~~~~~~~~~~~~~~~~~~~~
+
+The partitions route on M1 to M6 and carry their supply pins on M6. The top routes on
+M1 to M7 and owns M7 over the partitions, where only vertical top routes exist. M8
+and M9 carry the top's power grid. M6 and M8 are both horizontal, so no via stack can
+join them directly. The top therefore runs M7 power straps over each partition, at
+most 20 um apart and aligned to its M6 pins, and these tracks are taken out of the
+top's M7 signal budget. Over a slice that is at least 5 strap pairs in 93 um.
+
+The static IR-drop limit of 3% per rail is split into 1% inside each partition and 2%
+in the top, because the drops of the two levels add (7 mV and 14 mV at 0.7 V).
+
+.. table:: Macro power for IR analysis
+
+   ========================  ======  ======================
+   macro                     each    per level
+   ========================  ======  ======================
+   ``fakeram_256x128``       4 mW    16 mW in each slice
+   ``fakeregfile_128x64``    2.5 mW  20 mW in ``u_ring``
+   ``fakeram_256x64``        2 mW    4 mW in the top
+   ========================  ======  ======================
+
+The cells' power comes from the activity of the workload run.
+
+Clock plan
+~~~~~~~~~~
+
+The ``clk`` pin sits at the centre of the north edge, and ``reg_clk`` on the west edge
+near the register port. Each partition has an insertion-delay budget for each corner,
+taken from its own timing view. The top's tree drives each partition's clock pin early
+by that latency, so that the partition's port registers and the top's registers that
+talk to them are clocked at the same time. Without this, partition port registers
+would sit 100 to 150 ps later than the top's, and the boundaries would need about a
+thousand hold buffers (both estimates). The hold buffers that remain at the boundaries
+are counted in the cell estimates.
+
+.. table:: Insertion-delay budgets (estimates, replaced by each partition's measured
+   figures)
+
+   ===============  ===================  =====
+   partition        SS, 0.63 V, 100 C    FF
+   ===============  ===================  =====
+   ``mac_slice``    150 ps               75 ps
+   ``ring_engine``  120 ps               60 ps
+   ===============  ===================  =====
+
+The ``reg_clk`` tree serves only the register side of the crossing and is not
+balanced against ``clk``.
+
+Utilization
+~~~~~~~~~~~
+
+The 52% starting figure is of the flat design over the core. The figure of each level
+differs, and the project's utilization script reports all of them.
+
+===============  ======================  ===================================  ===========
+level            area                    contents                             utilization
+===============  ======================  ===================================  ===========
+flat             76,848 um2              39,873 um2                           52%
+``mac_slice``    93 x 133 = 12,369 um2   5,618 um2 of macros, 2,640 um2 of    67%
+                                         cells (estimate)
+``ring_engine``  136 x 48 = 6,528 um2    2,247 um2 of macros, 2,090 um2 of    66%
+                                         cells (estimate)
+``gemv_tile``    76,848 um2              partitions counted as macros, 1,404  76%
+                                         um2 of SRAM, 1,100 um2 of cells
+===============  ======================  ===================================  ===========
+
+Targets
+-------
+
+==================  ===========================================================
+target              value
+==================  ===========================================================
+core clock          1.125 GHz, setup at SS 0.63 V 100 C with 5% OCV, hold at SS
+                    and FF
+macro timing        typical view only, derated by 10%
+uncertainty         27 ps setup, 8 ps hold
+port budgets        as in the Prawn-GEMV interface, section Top ports
+ring loop           at most 5 cycles from port register to port register (4 as
+                    designed)
+outline             2:1, long edge north, 52% starting utilization, plain
+                    channels of at most 10 um
+pin edges           ring, fill, activation and result north, register port and
+                    scan west
+layers              partitions M1 to M6, top M1 to M7, M8 and M9 for power
+static IR drop      3% per rail, 1% in each partition and 2% in the top
+threshold voltage   SLVT at most 25% of cells, most MAC paths in LVT
+throughput          8 MACs per column per cycle at ``BATCH`` 4, 1 ring flit per
+                    cycle each way
+==================  ===========================================================
+
+Figures that rest on the typical-only SRAM models are estimates, and the run records
+mark them so.
+
+Partition budgets
+-----------------
+
+Every partition port is registered inside its partition and gets a budget in that
+partition's constraints. The budgets and their derivation are in the
+Prawn-GEMV partition budgets.
+
+Model checking
+--------------
+
+The ring protocol is model-checked in Murphi before its RTL is written. The models,
+their sizes, what they leave out and what they found are in the Prawn-GEMV model
+checking. The protocol rules in section Ring engine are the ones that the models check.
+
+Late change
+-----------
+
+After the frozen design closes, the link controller adds even parity for each 32-bit
+lane in ``ring_in_hdr[19:16]``. The frozen design already keeps these bits in the
+ring-in port register. The change is an ECO in ``ring_engine``, placed in the
+low-density area beside the chunk-bank macros. It checks every arriving flit and
+shows a sticky error bit and an error count at the reserved addresses 0x10F0 and
+0x10F4. Outline, pins, the ring loop and every target stay as frozen.
+
+References
+----------
+
+* DRAGON: A 28nm 5.12ms-response and 42.83token/s Digital CIM-based Multi-Phase
+  Accelerator for Hybrid-Intensive Retrieval-Augmented Generation.
+* rDXE, a scalable ring-based decoder execution engine for edge sub-billion-parameter
+  language model inference in 16 nm FinFET (conference talk).
