@@ -362,8 +362,10 @@ Resets
    * - ``rst_n`` low
      - The core domain enters reset within 4 cycles. From then on no core port
        accepts a transfer: ``wfill_ready``, ``act_ready``, ``ring_in_credit``,
-       ``ring_out_valid`` and ``res_valid`` are low, and ``reg_ack`` stays low. The
-       ring operation is aborted and flits in flight are lost.
+       ``ring_out_valid`` and ``res_valid`` are low. ``reg_ack`` rises only for an
+       access that the core side finished before it entered reset (up to about two
+       ``reg_clk`` cycles later), and then returns that access's read data. The ring
+       operation is aborted and flits in flight are lost.
    * - ``rst_n`` released
      - The core leaves reset 4 cycles after ``rst_n`` rises. It counts
        ``ring_out_credit`` pulses from then on, and returns its 8 initial ring-in
@@ -378,7 +380,8 @@ Resets
    * - ``reg_rst_n`` released
      - The register side accepts a request once the core side has finished any
        access that was in progress. A request raised in the first ``reg_clk`` cycle
-       after the release is served.
+       after the release is served, and a request still held high through the reset
+       is taken as a new request.
    * - both
      - The two resets can be asserted and released in any order.
 
@@ -442,10 +445,20 @@ and unused addresses inside them, read 0 and ignore writes. Fields not listed re
      - ``MAC_COLUMNS``
      - bits 4:0, MAC columns per slice
 
-``PASS_WORDS`` and ``BATCH`` are sampled when an operation starts. An operation
-starts when ``CTRL.run`` is 1, ``OPS`` is not 0, its first weight set and its token
-batch have arrived, and a chunk bank is free. Writing ``OPS`` in the cycle that an
-operation starts stores the written value, and the start does not decrement it.
+An operation starts when ``CTRL.run`` is 1, ``OPS`` is not 0, its first weight set
+and its token batch have arrived, and a chunk bank is free. Writing ``OPS`` in the
+cycle that an operation starts stores the written value, and the start does not
+decrement it. Clearing ``CTRL.run`` stops the command stream at the next weight-set
+boundary and blocks further starts. ``STATUS.busy`` and the count of finished
+operations follow the command stream, not the results leaving the ring.
+
+``PASS_WORDS`` and ``BATCH`` read back the values that are in use after the rules
+above. The fill and activation streams count beats with the current values, so the
+host must change them only while no weight set or token batch is partly or fully
+loaded, for example after a core reset and before arming the streams. At ``BATCH``
+1, 2 or 4 the two activation SRAMs alternate between operations with no gap. At
+``BATCH`` 8 the batch takes both SRAMs, so the next batch loads only after the
+operation ends, which costs about ``2 x PASS_WORDS`` cycles between operations.
 
 .. list-table:: Ring-engine registers
    :header-rows: 1
