@@ -7,7 +7,7 @@ module clock_gate (
   output logic gated_clk
 );
 
-  ICGx2_ASAP7_75t_R u_icg (
+  ICGx2_ASAP7_75t_L u_icg (
     .CLK  (clk),
     .ENA  (enable),
     .SE   (test_enable),
