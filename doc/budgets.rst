@@ -1,0 +1,78 @@
+Partition budgets
+=================
+
+Every partition port is registered inside its partition: an input goes straight to
+a port register, and an output is driven straight from one. Each port path therefore
+crosses the boundary exactly once, between a register of the partition and a register
+or pin of the top. The partition keeps a fixed allowance for its own side of that path,
+and the top's wire and its launching or capturing register take the rest of the
+period. You set the budget of a partition port as the external delay that the top
+takes, counted from the mean clock arrival at the partition's registers.
+
+Period split
+------------
+
+The core clock has a period of 888.9 ps and a setup uncertainty of 27 ps, so a path
+between two registers has 861.9 ps. The partition's allowance for a registered port
+is 201.9 ps, and the external delay is 660 ps.
+
+.. table:: Partition side of a registered port, SS, 0.63 V, 100 C, LVT
+
+   ==================================  ==========  ==========
+   item                                input       output
+   ==================================  ==========  ==========
+   port register (setup, clk to QN)    28 ps       49 ps
+   port buffer                         30 ps       37 ps
+   wire inside, up to 30 um            15 ps       15 ps
+   5% derate and hold buffers          25 ps       25 ps
+   sum                                 98 ps       126 ps
+   allowance                           201.9 ps    201.9 ps
+   ==================================  ==========  ==========
+
+The allowance is about twice the sum, so that the port registers can stand a little
+away from the pins where the macros crowd the edge. The top then has 660 ps, which
+covers its register (49 ps) and a buffered wire of up to about 400 um at 1 ps/um,
+which reaches the far slice from the sequencer. Where two partitions meet, as
+``part_valid`` and ``part_data`` between a slice and the ring engine, both keep
+201.9 ps and the top's wire between them has 861.9 - 2 x 201.9 = 458 ps.
+
+The ring and result ports of ``ring_engine`` connect straight to the top's pins, with
+no top register between them. Their external delay is the top's own budget plus 100 ps
+for the top's port buffer and the wire through the strip, so the ring engine has
+888.9 - 27 - 420 = 441.9 ps for ring ports and 361.9 ps for result ports.
+
+``scan_en`` is timed in functional mode as well, so that its buffer tree is built
+and shift paths get hold repair. Its tree inside a slice reaches about 2,700 scan
+flops, so the partition keeps half of the period (431.9 ps) and the top 430 ps.
+
+Hold budgets are 0 ps at every port. The top drives each partition's clock pin early
+by the partition's insertion delay, so that the registers on both sides of a port
+share one mean clock arrival, and a launch at that arrival with no wire delay is the
+worst case.
+
+Budgets
+-------
+
+.. table:: Partition port budgets in both modes
+
+   ===============  ==============================================  ==========  ==========
+   partition        ports                                           max (ps)    min (ps)
+   ===============  ==============================================  ==========  ==========
+   ``mac_slice``    ``rst_n``, ``cmd_*``, ``wfill_*`` (in)           660         0
+   ``mac_slice``    ``part_*`` (out)                                 660         0
+   ``mac_slice``    ``scan_in*`` (in), ``scan_out*`` (out)           660         0
+   ``mac_slice``    ``scan_en`` (in)                                 430         0
+   ``ring_engine``  ``rst_n``, ``part_valid``, ``part_data``,        660         0
+                    ``rb_*`` (in), ``part_credit``, ``rb_*`` (out)
+   ``ring_engine``  ``ring_in_*``, ``ring_out_*`` (in and out)       420         0
+   ``ring_engine``  ``res_*`` (in and out)                           500         0
+   ``ring_engine``  ``scan_in*`` (in), ``scan_out*`` (out)           660         0
+   ``ring_engine``  ``scan_en`` (in)                                 430         0
+   ===============  ==============================================  ==========  ==========
+
+The budgets stand in each partition's SDC (``constraints/mac_slice.func.sdc`` and the
+others) and, as the limits that sign-off holds them to, in its own sign-off
+configuration (``signoff/mac_slice.toml`` and ``signoff/ring_engine.toml``). The
+shift mode keeps the same port delays at its 10 ns period. All delays in this section
+rest on the slow corner's tables and on estimated wires, so they are estimates until
+the partitions' timing views replace them.
