@@ -1,0 +1,61 @@
+# GEMV tile layout
+
+GEMV_TILE_DIR := build/gemv_tile
+GEMV_TILE_DEV_VIEWS := $(GEMV_TILE_DIR)/dev_views
+GEMV_TILE_VIEWS ?= $(GEMV_TILE_DEV_VIEWS)
+GEMV_TILE_PARTITIONS := mac_slice ring_engine
+GEMV_TILE_VIEW_FILES := $(foreach partition,$(GEMV_TILE_PARTITIONS),$(GEMV_TILE_VIEWS)/$(partition).lef $(GEMV_TILE_VIEWS)/$(partition).lib)
+GEMV_TILE_SETUP := flow/gemv_tile_setup.tcl flow/gemv_tile_settings.tcl
+GEMV_TILE_PINS := flow/pins/north.txt flow/pins/west.txt
+GEMV_TILE_RUN := GEMV_TILE_VIEWS=$(GEMV_TILE_VIEWS) $(LAYOUT)
+
+.PHONY: gemv_tile-pins gemv_tile-views gemv_tile-floorplan gemv_tile-pdn gemv_tile-place \
+  gemv_tile-congestion gemv_tile-picture
+
+gemv_tile-views: $(GEMV_TILE_VIEW_FILES)
+gemv_tile-floorplan: $(GEMV_TILE_DIR)/2_floorplan.odb
+gemv_tile-pdn: $(GEMV_TILE_DIR)/3_pdn.odb
+gemv_tile-place: $(GEMV_TILE_DIR)/4_place.odb
+gemv_tile-congestion: $(GEMV_TILE_DIR)/5_congestion.rpt
+gemv_tile-picture: $(GEMV_TILE_DIR)/4_place.png
+
+# Pin orders, written from the pin-order tables
+gemv_tile-pins:
+	python3 scripts/pin_order.py
+
+# Development views of a partition, from its latest database or, before it
+# has one, from its synthesized netlist
+define gemv_tile_dev_view
+$(GEMV_TILE_DEV_VIEWS)/$(1).lef $(GEMV_TILE_DEV_VIEWS)/$(1).lib &: $(firstword $(wildcard build/$(1)/4_place.odb build/$(1)/3_pdn.odb build/$(1)/2_floorplan.odb) build/synth/$(1)/netlist.v) flow/gemv_tile_views.tcl $(GEMV_TILE_SETUP) $(GEMV_TILE_PINS)
+	@mkdir -p $(GEMV_TILE_DEV_VIEWS)
+	PARTITION=$(1) $(GEMV_TILE_RUN) flow/gemv_tile_views.tcl > $(GEMV_TILE_DEV_VIEWS)/$(1).log 2>&1 \
+	  || { tail -20 $(GEMV_TILE_DEV_VIEWS)/$(1).log; exit 1; }
+	@tail -1 $(GEMV_TILE_DEV_VIEWS)/$(1).log
+endef
+$(foreach partition,$(GEMV_TILE_PARTITIONS),$(eval $(call gemv_tile_dev_view,$(partition))))
+
+# Layout stages, each from the database of the stage before
+$(GEMV_TILE_DIR)/2_floorplan.odb: build/synth/gemv_tile/netlist.v $(GEMV_TILE_VIEW_FILES) $(GEMV_TILE_PINS) \
+  flow/gemv_tile_floorplan.tcl $(GEMV_TILE_SETUP) constraints/gemv_tile.func.sdc doc/pin_order.rst
+	@mkdir -p $(@D)
+	python3 scripts/pin_order.py --check
+	$(GEMV_TILE_RUN) flow/gemv_tile_floorplan.tcl > $(@D)/2_floorplan.log 2>&1 || { tail -30 $(@D)/2_floorplan.log; exit 1; }
+	@grep -h "^placed [0-9]\|^band\|^strip\|^swapped\|^removed" $(@D)/2_floorplan.log
+
+$(GEMV_TILE_DIR)/3_pdn.odb: $(GEMV_TILE_DIR)/2_floorplan.odb flow/gemv_tile_pdn.tcl $(GEMV_TILE_SETUP)
+	$(GEMV_TILE_RUN) flow/gemv_tile_pdn.tcl > $(@D)/3_pdn.log 2>&1 || { tail -30 $(@D)/3_pdn.log; exit 1; }
+	@grep -h "straps over it\|strap pieces" $(@D)/3_pdn.log
+
+$(GEMV_TILE_DIR)/4_place.odb $(GEMV_TILE_DIR)/4_place.def &: $(GEMV_TILE_DIR)/3_pdn.odb flow/gemv_tile_place.tcl \
+  $(GEMV_TILE_SETUP) constraints/gemv_tile.func.sdc
+	$(GEMV_TILE_RUN) flow/gemv_tile_place.tcl > $(@D)/4_place.log 2>&1 || { tail -30 $(@D)/4_place.log; exit 1; }
+	@grep -h "^scan chain\|^placed" $(@D)/4_place.log
+
+# Reports on the placed top
+$(GEMV_TILE_DIR)/5_congestion.rpt: $(GEMV_TILE_DIR)/4_place.odb flow/gemv_tile_congestion.tcl $(GEMV_TILE_SETUP)
+	$(GEMV_TILE_RUN) flow/gemv_tile_congestion.tcl > $(@D)/5_congestion.log 2>&1 || { tail -30 $(@D)/5_congestion.log; exit 1; }
+	@cat $@
+
+$(GEMV_TILE_DIR)/4_place.png: $(GEMV_TILE_DIR)/4_place.def flow/gemv_tile_picture.tcl flow/gemv_tile_settings.tcl
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) GEMV_TILE_VIEWS=$(GEMV_TILE_VIEWS) DEF=$< PNG=$@ \
+	  openroad -exit flow/gemv_tile_picture.tcl > $(@D)/picture.log 2>&1 || { tail -20 $(@D)/picture.log; exit 1; }

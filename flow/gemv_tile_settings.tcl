@@ -1,0 +1,116 @@
+# GEMV tile layout settings
+
+set top_module gemv_tile
+set sdc_file constraints/gemv_tile.func.sdc
+set netlist build/synth/gemv_tile/netlist.v
+set out_dir build/gemv_tile
+
+# Partition views
+# The partitions' own abstracts and timing views take the place of the
+# development views once their flows write them.
+set views_dir $out_dir/dev_views
+if {[info exists ::env(GEMV_TILE_VIEWS)]} { set views_dir $::env(GEMV_TILE_VIEWS) }
+set partitions {mac_slice ring_engine}
+
+# Planned ring engine, for its development view only
+# 136 x 48 um from the specification's floorplan, rounded up to 2,520 sites
+# and 178 rows. Its pins and M6 supply straps copy the slice's abstract:
+# M5 pins 0.084 um deep on the north edge, straps 0.288 um wide at 10.8 um
+# with VSS 0.384 um above VDD.
+set ring_planned_size {136.08 48.06}
+set ring_planned_pins {layer M5 depth 0.084 width 0.024}
+set ring_planned_supply {layer M6 width 0.288 step 0.384 pitch 10.8 offset 5.91 inset 0.216}
+
+# Outline
+# The specification's outline: 7,260 sites of 0.054 um by 726 rows of
+# 0.27 um make the core 392.04 x 196.02 um, and margins of 2.70 um west and
+# east and 1.35 um north and south keep the die 397.44 x 198.72 um, 2:1.
+set core_margin_x 2.70
+set core_margin_y 1.35
+set core_width 392.04
+set core_height 196.02
+set die_width [expr {$core_width + 2 * $core_margin_x}]
+set die_height [expr {$core_height + 2 * $core_margin_y}]
+
+# Partitions
+# Slices stand west to east in the order of their names with 5 um plain
+# channels, and the ring engine at the centre of the north band. The strip
+# above the band is 7 um, not the 10 um of the plan, and the channel above
+# the slices gets the other 3 um. With 10 and 4.6 um the global route
+# overflowed that channel, whose buffers carry the fill broadcast under
+# u_ring, while 7 um of strip stays under half full. A partition's origin
+# sits on a 0.432 um grid, the least common multiple of the 0.054 um site
+# and the 0.048 um M5 pitch, so that its north pins fall on the top's M5
+# tracks.
+set slice_master mac_slice
+set ring_master ring_engine
+set slice_channel 5.0
+set strip_height 7.0
+set block_grid 0.432
+
+# Activation buffer
+# The two SRAMs face each other across a 13.05 um pin channel, the same as
+# in a slice, at the east end of the west region and level with the band's
+# floor. The 5 um gap to u_ring matches the slice channels.
+set abuf_master fakeram_256x64
+set abuf_west *u_abuf0*
+set abuf_east *u_abuf1*
+set abuf_channel 13.05
+set abuf_ring_gap 5.0
+
+# Rows and taps
+# Rows keep 1 um off macro pin edges and 0.54 um (two rows) above and below.
+set macro_halo_x 1.0
+set macro_halo_y 0.54
+set tap_master TAPCELL_ASAP7_75t_L
+set tap_distance 25
+
+# Top strip
+# The fill and activation port registers, with their clock gates and ready
+# flops, go into the strip. The fill stage that drives both broadcast buses
+# gets a box of its own at the centre, sized from its cells at the density
+# below. The fill counters stay free, because the strip has no room for
+# their logic.
+set strip_members {u_fill_path.port_* u_fill_path.u_port_gate.* u_fill_path.wfill_ready*
+                   u_act_buffer.port_* u_act_buffer.u_port_gate.* u_act_buffer.act_ready*}
+set centre_members {u_fill_path.slice_* u_fill_path.u_centre_gate.*}
+set centre_density 0.35
+
+# Pins
+# Orders come from the pin-order tables, north west to east and west north
+# to south. M5 pins skip places under the top's M5 supply straps.
+set pin_orders {north flow/pins/north.txt west flow/pins/west.txt}
+set pin_layers {north M5 west M4}
+set pin_pitch 0.192
+set pin_strap_clearance 0.072
+
+# Routing
+set min_layer M2
+set max_layer M7
+
+# Power grid
+# Top cells: M1 and M2 rails, M5 and M6 straps in the top regions only
+# (the partitions block M1 to M6), M7 straps over the whole core, and the
+# M8 and M9 mesh at twice the M7 pitch, with the 1.6 um straps that are
+# known to pass the ASAP7 rule deck. Over each partition the M7 straps are
+# laid from the partition's own origin at 10.8 um, the pitch of its M6
+# supply pins, so that every copy gets the same vias. Offsets count from
+# the core or the partition's lower left corner.
+set grid_m5 {width 0.12 spacing 0.072 pitch 10.8 offset 2.7}
+set grid_m6 {width 0.288 spacing 0.096 pitch 10.8 offset 5.4}
+set grid_m7 {width 0.288 spacing 0.096 pitch 10.8 offset 2.7}
+set grid_m8 {width 1.6 spacing 1.6 pitch 21.6 offset 4.0}
+set grid_m9 {width 1.6 spacing 1.6 pitch 21.6 offset 4.0}
+
+# Via cut pitches that the ASAP7 rule deck needs above M6
+set cut_pitch_m6_m7 0.078
+set cut_pitch_m7_m8 0.078
+set cut_pitch_m8_m9 0.114
+
+# M8 and M9 resistance, which the platform leaves at zero, from the
+# extraction rules
+set m8_resistance 8.4e-3
+set m9_resistance 8.9e-3
+
+# Placement
+set place_density 0.60
