@@ -20,5 +20,9 @@ set options {}
 foreach layer {M1 M2 M3 M4 M5 M6} {
   lappend options -display_option [list Layers/$layer false]
 }
-save_image -resolution 0.2 {*}$options $::env(PNG)
+set resolution 0.2
+if {[info exists ::env(RESOLUTION)]} {
+  set resolution $::env(RESOLUTION)
+}
+save_image -resolution $resolution {*}$options $::env(PNG)
 puts "wrote $::env(PNG)"
