@@ -60,3 +60,12 @@ early: $(early_input)
 
 clean_level:
 	rm -rf $(LEVEL_DIR)
+
+# Equivalence of the placed netlist with the RTL
+equiv_clocks_mac_slice := clk
+equiv_clocks_ring_engine := clk
+
+.PHONY: equiv
+equiv: $(LEVEL_DIR)/4_place.v
+	PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) EQUIV_CLOCKS="$(equiv_clocks_$(LEVEL))" \
+	tools/equiv.sh $(LEVEL) $< build/synth/$(LEVEL)/stages build/equiv/$(LEVEL) $(RTL)
