@@ -13,14 +13,20 @@ This document gives the design behind it.
 
 .. table:: Hierarchy
 
-   =========  ===============  ===================================  ================  ============================
-   level      module           instances                            cells (estimate)  macros inside
-   =========  ===============  ===================================  ================  ============================
-   top        ``gemv_tile``    1                                    10,000            2 x ``fakeram_256x64``
-   partition  ``mac_slice``    4 (``u_slice0`` to ``u_slice3``)     24,000 each       4 x ``fakeram_256x128``
-   partition  ``ring_engine``  1 (``u_ring``)                       19,000            8 x ``fakeregfile_128x64``
-   total                                                            125,000           26
-   =========  ===============  ===================================  ================  ============================
+   =========  ===============  =================================  =======  ===========  ============================
+   level      module           instances                          planned  synthesized  macros inside
+   =========  ===============  =================================  =======  ===========  ============================
+   top        ``gemv_tile``    1                                  10,000   2,688        2 x ``fakeram_256x64``
+   partition  ``mac_slice``    4 (``u_slice0`` to ``u_slice3``)   24,000   13,318       4 x ``fakeram_256x128``
+   partition  ``ring_engine``  1 (``u_ring``)                     19,000   9,578        8 x ``fakeregfile_128x64``
+   total                                                          125,000  65,538       26
+   =========  ===============  =================================  =======  ===========  ============================
+
+The planned cell counts were estimates. The synthesized counts come from the first
+synthesis of each level at 888.9 ps with ``MAC_COLUMNS`` at 16, the largest legal
+value, and they are the planned sizes from then on. Scan, the clock trees, hold
+buffers and repair will add to them, and the top's count leaves out the repeaters of
+its long buses, which only layout adds.
 
 Dataflow
 --------
