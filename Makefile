@@ -1,7 +1,6 @@
 # Prawn-GEMV build
 
 include tools/tools.mk
-include flow/gemv_tile.mk
 
 LEVEL ?= mac_slice
 LEVELS := mac_slice ring_engine gemv_tile
@@ -15,12 +14,31 @@ resets_ring_engine := rst_n
 resets_gemv_tile := rst_n reg_rst_n
 blackboxes_gemv_tile := mac_slice ring_engine
 
-.PHONY: synth floorplan pdn place placed_def check_floorplan early clean_level
+.PHONY: synth floorplan pdn place placed_def check_floorplan early clean_level FORCE
 .DELETE_ON_ERROR:
+
+# Content stamps
+# A stage depends on a stamp that holds the checksums of its inputs. The stamp is
+# rewritten only when a checksum changes, so a stage reruns when the content of
+# an input changes and not when only its date does (as after a checkout).
+STAMPS := build/stamps
+
+define content_stamp
+$(STAMPS)/$(1).md5: $(filter build/%,$(2)) FORCE
+	@mkdir -p $$(@D)
+	@md5sum $(2) > $$@.new || { rm -f $$@.new; exit 1; }
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+FORCE:
+
+include flow/gemv_tile.mk
 
 synth: $(foreach level,$(LEVELS),build/synth/$(level)/netlist.v)
 
-build/synth/%/netlist.v: $(RTL) constraints/%.func.sdc tools/synth.tcl
+$(foreach level,$(LEVELS),$(eval $(call content_stamp,synth_$(level),$(RTL) constraints/$(level).func.sdc tools/synth.tcl)))
+
+build/synth/%/netlist.v: $(STAMPS)/synth_%.md5
 	@mkdir -p $(@D)
 	SYNTH_VT="$(SYNTH_VT)" SYNTH_RESETS="$(resets_$*)" SYNTH_BLACKBOXES="$(blackboxes_$*)" \
 	SYNTH_EXTRA_LIBS="" $(SYNTHESIZE) $* $(@D) constraints/$*.func.sdc $(RTL) > $(@D)/synth.log 2>&1 \
@@ -36,14 +54,18 @@ pdn: $(LEVEL_DIR)/3_pdn.odb
 place: $(LEVEL_DIR)/4_place.odb
 placed_def: $(LEVEL_DIR)/4_place.def
 
-$(LEVEL_DIR)/2_floorplan.odb: build/synth/$(LEVEL)/netlist.v flow/floorplan.tcl $(FLOW_COMMON) constraints/$(LEVEL).func.sdc
+$(eval $(call content_stamp,$(LEVEL)_floorplan,build/synth/$(LEVEL)/netlist.v flow/floorplan.tcl $(FLOW_COMMON) constraints/$(LEVEL).func.sdc))
+$(eval $(call content_stamp,$(LEVEL)_pdn,$(LEVEL_DIR)/2_floorplan.odb flow/pdn.tcl $(FLOW_COMMON)))
+$(eval $(call content_stamp,$(LEVEL)_place,$(LEVEL_DIR)/3_pdn.odb flow/place.tcl flow/scan.tcl $(FLOW_COMMON) constraints/$(LEVEL).func.sdc))
+
+$(LEVEL_DIR)/2_floorplan.odb: $(STAMPS)/$(LEVEL)_floorplan.md5
 	@mkdir -p $(@D)
 	$(STAGE_ENV) $(LAYOUT) flow/floorplan.tcl > $(@D)/2_floorplan.log 2>&1 || { tail -30 $(@D)/2_floorplan.log; exit 1; }
 
-$(LEVEL_DIR)/3_pdn.odb: $(LEVEL_DIR)/2_floorplan.odb flow/pdn.tcl $(FLOW_COMMON)
+$(LEVEL_DIR)/3_pdn.odb: $(STAMPS)/$(LEVEL)_pdn.md5
 	$(STAGE_ENV) $(LAYOUT) flow/pdn.tcl > $(@D)/3_pdn.log 2>&1 || { tail -30 $(@D)/3_pdn.log; exit 1; }
 
-$(LEVEL_DIR)/4_place.odb $(LEVEL_DIR)/4_place.def $(LEVEL_DIR)/4_place.v &: $(LEVEL_DIR)/3_pdn.odb flow/place.tcl flow/scan.tcl $(FLOW_COMMON) constraints/$(LEVEL).func.sdc
+$(LEVEL_DIR)/4_place.odb $(LEVEL_DIR)/4_place.def $(LEVEL_DIR)/4_place.v &: $(STAMPS)/$(LEVEL)_place.md5
 	$(STAGE_ENV) $(LAYOUT) flow/place.tcl > $(@D)/4_place.log 2>&1 || { tail -30 $(@D)/4_place.log; exit 1; }
 	@grep -h "^placed" $(@D)/4_place.log
 

@@ -35,19 +35,23 @@ endef
 $(foreach partition,$(GEMV_TILE_PARTITIONS),$(eval $(call gemv_tile_dev_view,$(partition))))
 
 # Layout stages, each from the database of the stage before
-$(GEMV_TILE_DIR)/2_floorplan.odb: build/synth/gemv_tile/netlist.v $(GEMV_TILE_VIEW_FILES) $(GEMV_TILE_PINS) \
-  flow/gemv_tile_floorplan.tcl $(GEMV_TILE_SETUP) constraints/gemv_tile.func.sdc doc/pin_order.rst
+$(eval $(call content_stamp,gemv_tile_floorplan,build/synth/gemv_tile/netlist.v $(GEMV_TILE_VIEW_FILES) $(GEMV_TILE_PINS) \
+  flow/gemv_tile_floorplan.tcl $(GEMV_TILE_SETUP) constraints/gemv_tile.func.sdc doc/pin_order.rst))
+$(eval $(call content_stamp,gemv_tile_pdn,$(GEMV_TILE_DIR)/2_floorplan.odb flow/gemv_tile_pdn.tcl $(GEMV_TILE_SETUP)))
+$(eval $(call content_stamp,gemv_tile_place,$(GEMV_TILE_DIR)/3_pdn.odb flow/gemv_tile_place.tcl $(GEMV_TILE_SETUP) \
+  constraints/gemv_tile.func.sdc))
+
+$(GEMV_TILE_DIR)/2_floorplan.odb: $(STAMPS)/gemv_tile_floorplan.md5
 	@mkdir -p $(@D)
 	python3 scripts/pin_order.py --check
 	$(GEMV_TILE_RUN) flow/gemv_tile_floorplan.tcl > $(@D)/2_floorplan.log 2>&1 || { tail -30 $(@D)/2_floorplan.log; exit 1; }
 	@grep -h "^placed [0-9]\|^band\|^strip\|^swapped\|^removed" $(@D)/2_floorplan.log
 
-$(GEMV_TILE_DIR)/3_pdn.odb: $(GEMV_TILE_DIR)/2_floorplan.odb flow/gemv_tile_pdn.tcl $(GEMV_TILE_SETUP)
+$(GEMV_TILE_DIR)/3_pdn.odb: $(STAMPS)/gemv_tile_pdn.md5
 	$(GEMV_TILE_RUN) flow/gemv_tile_pdn.tcl > $(@D)/3_pdn.log 2>&1 || { tail -30 $(@D)/3_pdn.log; exit 1; }
 	@grep -h "straps over it\|strap pieces" $(@D)/3_pdn.log
 
-$(GEMV_TILE_DIR)/4_place.odb $(GEMV_TILE_DIR)/4_place.def &: $(GEMV_TILE_DIR)/3_pdn.odb flow/gemv_tile_place.tcl \
-  $(GEMV_TILE_SETUP) constraints/gemv_tile.func.sdc
+$(GEMV_TILE_DIR)/4_place.odb $(GEMV_TILE_DIR)/4_place.def &: $(STAMPS)/gemv_tile_place.md5
 	$(GEMV_TILE_RUN) flow/gemv_tile_place.tcl > $(@D)/4_place.log 2>&1 || { tail -30 $(@D)/4_place.log; exit 1; }
 	@grep -h "^scan chain\|^placed" $(@D)/4_place.log
 
