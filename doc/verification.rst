@@ -1,0 +1,297 @@
+Verification
+============
+
+The tile is verified at its ports. A reference model in Python computes every flit
+that the tile should send, and a self-checking testbench of ``gemv_tile`` plays all of
+the tile's neighbours and compares what it sees against the model. The testbench was
+written from the Prawn-GEMV interface and the Prawn-GEMV specification, not from the
+RTL.
+
+Reference model
+---------------
+
+The model in ``model/gemv.py`` holds the arithmetic, the chunk map and the ring:
+
+* The slice multiply-accumulate takes INT8 weights and activations and accumulates
+  into INT32 with two's-complement wrap. Columns from ``MAC_COLUMNS`` to 15 give 0.
+* Pass ``p`` of an operation uses weight set ``p / BATCH`` and token ``p % BATCH``,
+  and its partials form words ``(p % 8) x 16`` to ``(p % 8) x 16 + 15`` of local
+  chunk ``p / 8``, one column to a word and one slice to a lane.
+* The reduce-scatter runs over all 8 ranks. Local chunk ``k`` of rank ``r`` is chunk
+  ``(r - 1 - k) mod 8``. At hop ``k`` rank ``r`` sends its local chunk 0 unchanged, or
+  for ``k`` from 1 to 6 the sum of the upstream flit and its local chunk ``k``. Its
+  local chunk 7 plus the upstream hop 6 is the reduced chunk ``r``.
+
+Weights and activations come from a 32-bit xorshift generator (``x ^= x << 13``,
+``x ^= x >> 17``, ``x ^= x << 5``), which the testbench repeats bit for bit. Every
+operation of every rank has its own weight seed and activation seed. A stream starts
+with the state after its seed, and each new state is one 32-bit word:
+
+* A weight-fill beat is 8 successive words, word ``i`` in bits ``32i + 31 : 32i``. The
+  beats of an operation follow the order of the Prawn-GEMV interface, section Weight
+  fill and activation.
+* An activation beat is 2 successive words, the first in bits 31:0.
+
+You regenerate the case files and check the model with:
+
+.. code-block:: sh
+
+   python3 model/make_cases.py          # writes tests/cases/
+   python3 model/make_cases.py --check  # fails if tests/cases/ is out of date
+   python3 -m model.selftest            # hand-computed MAC, chunk map and ring examples
+
+``make_cases.py`` reads ``MAC_COLUMNS`` from ``rtl/gemv_pkg.sv``, so you must
+regenerate the cases whenever that value changes. The testbench refuses cases made
+for another column count.
+
+Case files
+~~~~~~~~~~
+
+Each case is four files in ``tests/cases/``, read with ``$readmemh``. Only the seeds
+of the tile's own rank are in them, because the other ranks reach the tile only
+through the upstream flits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - one line per
+     - contents
+   * - ``NAME.params.hex``
+     - 32-bit word
+     - words 0 to 7: format (1), rank, ``MAC_COLUMNS``, operations, then 8 words for
+       each operation: pass words, batch, weight seed, activation seed, the values
+       written to ``PASS_WORDS`` and ``BATCH``, tag, 0
+   * - ``NAME.ring_in.hex``
+     - upstream flit
+     - header in bits 147:128 and data in 127:0, 896 flits for each operation
+   * - ``NAME.ring_out.hex``
+     - expected ring-out flit
+     - as above
+   * - ``NAME.result.hex``
+     - expected result flit
+     - 128 bits, 128 flits for each operation
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - rank
+     - operations
+   * - ``workload``
+     - 3
+     - 3 at 256 words and batch 4
+   * - ``short``
+     - 6
+     - 4 at 16 words and batch 4
+   * - ``mixed``
+     - 0
+     - 16 words at batch 1, 32 words at batch 2 (written as 40), 32 words at batch 8,
+       and 16 words at batch 4 (written as 5 and 3)
+
+The testbench replaces the tag field of every flit with the tag that the tile gives
+the operation, so that it can run a case's operations again after a reset.
+
+Testbench
+---------
+
+``tb/gemv_tile_tb.sv`` instantiates the tile as ``dut`` and acts as:
+
+* the host on the register port, on ``reg_clk`` at 4.0 ns with a phase of its own,
+* the NoC router on weight fill, activation and result, which is not reset with the
+  core,
+* and the link controller of the upstream rank on ring in and of the downstream rank on
+  ring out, both reset with ``rst_n``.
+
+``clk`` runs at the period given by ``+period_ns`` (0.8889 ns by default). The
+testbench drives the core inputs 0.1 ns after each ``clk`` edge and samples the
+outputs at the same moment. The host raises ``reg_req`` 0.2 ns after a ``reg_clk``
+edge with the inverse of the intended write enable, address and data, and settles them
+only 1.9 ns after the edge, late in their 2.0 ns budget. It raises the next request in
+the ``reg_clk`` cycle in which it first sees ``reg_ack`` low. The link controllers are
+registered: a credit seen in one cycle is used in the next, and a flit taken in one
+cycle is credited in the next at the earliest.
+
+You build and run every run, or the runs that you name, with:
+
+.. code-block:: sh
+
+   tb/run_bench.sh
+   tb/run_bench.sh "+test=core_reset +seed=6"
+
+The build and the logs go to ``build/bench/``. Each run prints its progress and ends
+with ``BENCH PASS`` or ``BENCH FAIL``. A watchdog ends a run after 250 us of
+simulated time. The eight runs take about 6 s of simulation together, well inside the
+40 s that the sign-off bench check allows.
+
+Checks in every run
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - check
+   * - ring out
+     - Every flit equals the model's next flit (header with reserved bits 0, and data),
+       in order. No flit is sent without a credit.
+   * - ring in
+     - The tile never returns more credits than the 8 that the upstream rank holds.
+       After each reset it returns exactly 8 initial credits in cycles 16 to 23 after
+       ``rst_n`` rises (one cycle of tolerance each way), and the upstream rank holds 8
+       at cycle 32.
+   * - result
+     - Every flit equals the model's next flit, in order. ``res_valid`` is never high
+       unless ``res_ready`` was high two cycles earlier.
+   * - weight fill, activation
+     - ``wfill_ready`` and ``act_ready`` stay low until the host has written the arm
+       bit, although the router offers beats from the first cycle.
+   * - all core ports
+     - From the fourth cycle of a core reset until its release, ``ring_in_credit``,
+       ``ring_out_valid``, ``res_valid``, ``wfill_ready`` and ``act_ready`` are low.
+   * - register port
+     - ``reg_ack`` rises only for a request, within 64 ``reg_clk`` cycles of it while
+       the core is out of reset, and falls after ``reg_req`` falls. ``reg_rdata`` is 0
+       after a write. ``reg_ack`` never rises once the core has been in reset for
+       4 ``clk`` and 3 ``reg_clk`` cycles, and is low from the second ``reg_clk`` edge
+       of a register reset (the fourth at power-up, from a random state).
+   * - idle state
+     - After the operations the tile holds 8 ring-out credits and no buffered flit.
+       ``OPS`` reads 0, ``STATUS`` shows the tile idle with the count of finished
+       operations, ``RING_CHUNKS`` counts 8 for each operation and ``RING_DROPS``
+       equals the flits that the testbench corrupted.
+
+Runs
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - plusargs
+     - case
+     - what the run does and checks
+     - design-review findings
+   * - ``+test=workload``
+     - workload
+     - Three operations at batch 4 and 256-word passes, with a gap-free fill, eager
+       upstream flits, prompt credits and ``res_ready`` high. Prints the figures.
+     - weight fill has no slack at batch 4
+   * - ``+test=regs +seed=2``
+     - short
+     - Reset values, unmapped and reserved addresses (with each address bit from 5 to
+       15 set in turn, so that a decoder that ignores one aliases a register),
+       read-only registers, field widths, ignored address bits 1:0, arm bits. ``STATUS.busy`` during an
+       operation. Eight flits waiting in the buffer before their operation starts.
+       A write of 3 to ``OPS`` swept over 10 offsets around an operation start
+       (``OPS`` must read 2 or 3). A ``RING_STATUS.drop`` clear swept over 24 offsets
+       around a drop (the bit may end either way, but must stay set when the drop
+       comes last). Every access has the late address.
+     - Register data not settled when the core acts. Early flits dropped.
+   * - ``+test=ring_errors +seed=3``
+     - short
+     - ``RING_TAG`` written to 6, so that the tags wrap. Eleven corrupted flits: a
+       stale tag before the first flit, wrong index, chunk and hop, a repeat of the
+       previous flit, the last flit of the previous operation, a flit from the next
+       hop, and three in a row. Random reserved header bits on every good flit. Flits
+       arrive before their chunk exists. Ring stalls and random credit delays during
+       partial bursts. Then 65,528 more drops to saturate ``RING_DROPS``.
+     - Upstream flit added to an unwritten local word. Early flits dropped.
+   * - ``+test=backpressure +seed=4``
+     - short
+     - Ring-out credits withheld for 800 cycles from flit 40 of the second
+       operation's first chunk. That chunk and the next three then hold the four banks,
+       so the tile must take every upstream flit of hops 0 to 2 and none of hop 3, and
+       ``RING_STATUS`` must show the credits that the tile holds. Then, to the end of
+       the third operation, ``res_ready`` random at 50%, random upstream gaps and credit
+       delays, and six stalls of ring in inside chunks.
+     - Result backpressure after the wait point. Slices overrun four full banks.
+       Write-back meets a local write.
+   * - ``+test=lockstep +seed=5``
+     - short
+     - All ranks in lockstep. The upstream rank sends its flit ``n`` only after the
+       tile has sent its own flit ``n``, and the downstream rank returns a credit one
+       cycle after each credit of the tile, its own initial credits included, so the
+       neighbours behave as copies of the tile.
+     - Ring deadlock when every output is busy. Newer sums overtake an older chunk.
+   * - ``+test=core_reset +seed=6``
+     - short
+     - Three core resets alone in traffic: in mid-operation during partial hand-off
+       with both ends released together, during the result chunk with the link
+       controllers released 8 cycles late and their initial credits from cycle 23, and
+       during weight fill before an operation starts, released 3 cycles late. After
+       each, the reset values, streams unready until armed, and correct results of
+       the operations run again. A register request raised during the reset completes
+       after it, and one raised in the first ``reg_clk`` cycle after the release is
+       served.
+     - Core reset alone breaks ring credits. Streams lose alignment. Clock gating
+       blocks the reset. Initial credits lost on a skewed release.
+   * - ``+test=reg_reset +seed=7``
+     - short
+     - Register resets at 1 to 8 ``reg_clk`` cycles into an access during traffic, each
+       followed by a read of ``ID`` raised with the release. A write of 1 to ``OPS``
+       cut by a register reset just before its acknowledge: exactly one operation must
+       run. Both resets together, released in either order.
+     - none
+   * - ``+test=params +seed=8``
+     - mixed
+     - Batches 1, 2, 4 and 8, passes of 16 and 32 words, and the values 40, 5 and 3
+       written to ``PASS_WORDS`` and ``BATCH``, each operation after the last one has
+       finished.
+     - Short passes overrun the hand-off (16 words in every run but the workload).
+       Columns below 16 mix tokens (every run checks the partial stream at the
+       synthesized ``MAC_COLUMNS``)
+
+Figures
+~~~~~~~
+
+The workload run prints these lines. The steady-state window runs from the first
+ring-out flit of the second operation to that of the third, so it holds one whole
+operation after the first weight set has been filled.
+
+.. list-table::
+   :header-rows: 1
+
+   * - line
+     - how it is measured
+   * - ``FIGURE macs_per_cycle X``
+     - ``64 x PASS_WORDS x 2 x MAC_COLUMNS x 4`` MACs for each operation in the window,
+       divided by the window's cycles
+   * - ``FIGURE mac_columns N``
+     - read from ``COLUMNS``
+   * - ``FIGURE batch_tokens N``
+     - read from ``BATCH``
+   * - ``FIGURE ring_in_flits_per_cycle X``
+     - for each upstream chunk (hops 0 to 6) of the second and third operations, 128
+       divided by the cycles from its first to its last credit returned, taking the
+       lowest of these
+   * - ``FIGURE ring_out_flits_per_cycle X``
+     - for each ring-out chunk of hops 1 to 6 of the same operations, 128 divided by
+       the cycles from its first to its last flit, taking the lowest of these
+
+Hop 0 is left out of the ring-out figure, because the tile sends its first chunk as
+the slices write it, at 16 flits a pass.
+
+What is not checked
+~~~~~~~~~~~~~~~~~~~
+
+* The register races cannot be aimed at one cycle from the ports. The sweeps check
+  that every outcome is a legal one and print how often each order was seen, but a
+  same-cycle rule that picks the wrong winner looks like the two events one cycle
+  apart.
+* The initial ring-in credits are accepted one cycle early or late, because the count
+  of cycles after an asynchronous ``rst_n`` rise depends on where the edge falls.
+* ``PASS_WORDS`` and ``BATCH`` are read back only after legal writes. The interface
+  does not say whether an illegal value reads back as written or as taken.
+* ``PASS_WORDS`` and ``BATCH`` are changed only while the tile is idle and before
+  any beat of the next operation is offered.
+* ``RING_CHUNKS`` is not run to its wrap, which needs 65,536 chunks.
+* A write to ``RING_RANK`` or ``RING_TAG`` during an operation is not tried.
+* ``scan_en``, ``test_mode`` and the scan chains stay at 0. Scan has its own shift
+  simulation.
+* No legal operation wraps an INT32, so the wrap is checked only in the model's
+  self-test.
+* The link controllers never leave reset before ``rst_n`` rises, because they are
+  reset by it. Their release is skewed later only, by up to 8 cycles.
+* Lockstep is modelled by mirroring the tile's own timing. It does not model eight
+  ranks that drift apart.
+* The even parity of the late change is not covered.
