@@ -71,6 +71,8 @@
   "model": "model/gemv.py",
   "macros": [
     "fakeram_256x64",
+    "fakeram_256x128",
+    "fakeregfile_128x64",
     "mac_slice",
     "ring_engine"
   ],
