@@ -91,3 +91,12 @@ equiv_clocks_ring_engine := clk
 equiv: $(LEVEL_DIR)/4_place.v
 	PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) EQUIV_CLOCKS="$(equiv_clocks_$(LEVEL))" \
 	tools/equiv.sh $(LEVEL) $< build/synth/$(LEVEL)/stages build/equiv/$(LEVEL) $(RTL)
+
+# Continuous integration, the README's test command
+.PHONY: ci model
+ci:
+	scripts/ci.sh
+
+# Ring protocol models, outside continuous integration
+model:
+	model/murphi/run.sh

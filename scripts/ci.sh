@@ -1,0 +1,67 @@
+#!/bin/sh
+# Continuous integration checks
+
+set -u
+cd "$(dirname "$0")/.." || exit 1
+out=build/ci
+mkdir -p "$out"
+failed=""
+
+# Run one step, keep its log, note a failure and go on
+step() {
+  name=$1
+  shift
+  echo "ci: $name"
+  start=$(date +%s)
+  if "$@" > "$out/$name.log" 2>&1; then
+    echo "ci: $name passed in $(( $(date +%s) - start )) s"
+  else
+    echo "ci: $name FAILED in $(( $(date +%s) - start )) s, last lines of $out/$name.log:"
+    tail -n 15 "$out/$name.log" | sed 's/^/ci:   /'
+    failed="$failed $name"
+  fi
+}
+
+# Start the testbench and mutant runs of each level in the background
+for level in mac_slice ring_engine gemv_tile; do
+  echo "ci: function checks of $level started"
+  signoff run "signoff/$level.toml" --only lock,design,bench,mutants --out "$out/function_$level" \
+    > "$out/function_$level.log" 2>&1 &
+  eval "pid_$level=$!"
+done
+
+# Check the model and the generated files
+step model_selftest python3 -m model.selftest
+step cases_current python3 model/make_cases.py --check
+step pin_order python3 scripts/pin_order.py --check
+
+# Synthesize every level, then place both partitions
+step synthesis make synth
+for level in mac_slice ring_engine; do
+  step "place_$level" make place LEVEL=$level
+  step "floorplan_check_$level" make check_floorplan LEVEL=$level
+done
+step equivalence_mac_slice make equiv LEVEL=mac_slice
+
+# Hold every level's constraints to its limits
+for level in mac_slice ring_engine gemv_tile; do
+  step "early_$level" make early LEVEL=$level
+done
+
+# Collect the function checks
+for level in mac_slice ring_engine gemv_tile; do
+  eval "pid=\$pid_$level"
+  if wait "$pid"; then
+    echo "ci: function checks of $level passed"
+  else
+    echo "ci: function checks of $level FAILED"
+    failed="$failed function_$level"
+  fi
+  grep -E "^(PASS|FAIL|ERROR|SIGNOFF)|survivor|figures" "$out/function_$level.log" | sed 's/^/ci:   /'
+done
+
+if [ -n "$failed" ]; then
+  echo "ci: FAILED:$failed"
+  exit 1
+fi
+echo "ci: all checks passed"
