@@ -23,7 +23,7 @@ second review of the revised plan. Every fix is part of the Prawn-GEMV specifica
      - high
      - A received flit never waits for the output. When the output is busy, its sum
        is written back into its bank word and sent later from the bank.
-     - Murphi message model (deadlock), lockstep ring run
+     - Murphi message model (deadlock), testbench run ``lockstep``
    * - **No fill slack at batch 4.** Fill and compute of a weight set both take 1,024
        cycles. A fill that starts when the swap reaches the slices arrives about 3
        cycles late. A weight set then takes 1,027 cycles and the tile reaches only
@@ -32,27 +32,27 @@ second review of the revised plan. Every fix is part of the Prawn-GEMV specifica
      - A weight set counts as present at its last accepted beat, and the next fill
        starts in the swap cycle. The fill pipeline then runs ahead by its depth
        and stays gap-free across slice changes.
-     - workload run, ``macs_per_cycle`` at batch 4
+     - testbench run ``workload`` (``macs_per_cycle`` at batch 4)
    * - **Result backpressure arrives too late.** ``res_ready`` low for one cycle
        reaches the issue stage two cycles later, when up to five flits are already
        past the receive buffer with nowhere to wait.
      - medium
      - An 8-flit result FIFO, whose free count less the flits in flight gates issue.
-     - result backpressure run (``res_ready`` random during the final chunk)
+     - testbench run ``backpressure`` (``res_ready`` random during the final chunks)
    * - **Short passes overrun the hand-off.** A pass of 8 words ends every 8 cycles,
        but a hand-off takes 16 beats, and the output register is reloaded while beats
        8 to 15 are unsent.
      - medium
      - Passes are at least 16 words long.
-     - minimum pass run
+     - testbench run ``params`` and every run but ``workload``, all at 16-word passes
    * - **Narrow slices mix tokens across ranks.** With 12 MAC columns a pass gives 12
        words. Chunk boundaries then fall at different pass offsets on different ranks
        and the lane add sums partials of different tokens.
      - medium
      - A pass always sends 16 beats, with zeros past the last column, and ``BATCH``
        divides 8.
-     - reference model chunk map, column map run at the synthesized
-       ``MAC_COLUMNS``
+     - reference model self-test (chunk map), and every testbench run, which checks
+       the partial stream at the synthesized ``MAC_COLUMNS``
    * - **Core reset alone breaks the link credits.** After a core reset the receiver
        returns 8 new credits to an upstream sender that still holds 8, and its buffer
        can overflow. The sender restarts with none, and the downstream end, not reset,
@@ -60,14 +60,14 @@ second review of the revised plan. Every fix is part of the Prawn-GEMV specifica
      - high
      - ``rst_n`` also resets the link controllers' port logic. Both ends restart
        together, and the operation is aborted.
-     - core reset in traffic run, with the link controller model reset with the core
+     - testbench run ``core_reset``, with the link controller model reset with the core
    * - **Streams out of phase after a core reset.** The NoC router, not reset,
        continues a fill at beat 301, which the restarted sequencer writes as slice 0,
        word 0, and every later weight set stays out of phase.
      - high
      - ``wfill_ready`` and ``act_ready`` stay low after a core reset until the host
        arms each stream again.
-     - core reset in traffic run (no beat taken before the arm, correct results
+     - testbench run ``core_reset`` (no beat taken before the arm, correct results
        after it)
    * - **Clock gating hides the reset.** With the sequencer in reset the gated
        registers see no clock edge. ``part_valid`` and the beat counter are then
@@ -75,7 +75,7 @@ second review of the revised plan. Every fix is part of the Prawn-GEMV specifica
      - high
      - Every clock-gate enable includes the reset, and valid, counter and control
        flops are not gated.
-     - four-state reset simulation, core reset during a partial hand-off
+     - four-state reset simulation (not yet written), testbench run ``core_reset`` (a reset during a partial hand-off)
    * - **Register request overtakes its address.** ``reg_req`` arrives early in the
        ``reg_clk`` period and ``reg_addr`` at the end of its 2.0 ns budget, but the
        synchronized request can act within 1.98 ns, before the address settles.
@@ -83,7 +83,7 @@ second review of the revised plan. Every fix is part of the Prawn-GEMV specifica
      - Every register-port input is registered on ``reg_clk`` at the port, and only
        the registered request is synchronized. The crossing has a written maximum
        delay.
-     - clock-domain crossing check, late register address run
+     - clock-domain crossing check, testbench run ``regs`` (every access with the late address)
    * - **Upstream flit added to an unwritten word.** Rank ``r - 1`` produces a chunk a
        full chunk period before rank ``r``, so its flits arrive before the local word
        exists and stale data is added.
@@ -91,7 +91,7 @@ second review of the revised plan. Every fix is part of the Prawn-GEMV specifica
      - Each bank carries its tag, chunk and written-word count, and a flit waits for
        its local data. A flit that matches no queued chunk is dropped, counted and
        flagged.
-     - Murphi message model (data), early upstream run, stale tag run
+     - Murphi message model (data), testbench runs ``regs`` and ``ring_errors``
    * - **No taps in the SRAM pin channels.** Four 16.72 um macros in a 93 um slice
        leave two channels of about 13 um, and the stock tap command skips rows shorter
        than 14 um. The read registers there break the tap rule.
@@ -105,7 +105,7 @@ second review of the revised plan. Every fix is part of the Prawn-GEMV specifica
      - medium
      - The fill stage sits in the strip at the centre and the broadcast splits west
        and east. The specification keeps a crossing budget of about 380 wires.
-     - global-route congestion map of the top, kept in a run record
+     - global-route congestion map of the top, run record Top strip and channel
    * - **Port registers at two clock depths.** If the top balances a partition's
        clock pin against its own flops, the partition's port registers sit 100 to
        150 ps later than the top's, which breaks skew and costs about a thousand hold
@@ -139,14 +139,14 @@ second review of the revised plan. Every fix is part of the Prawn-GEMV specifica
      - high
      - The next expected header is held at the buffer head until its local chunk is
        completely written. Only other headers are dropped.
-     - Murphi message model, early upstream run
+     - Murphi message model, testbench runs ``regs`` and ``ring_errors``
    * - **Slices overrun four full banks.** When the ring backs up, all four chunk
        banks fill while the slices go on computing, and the next partials find no
        bank.
      - high
      - ``part_credit`` pulses when a bank frees. The sequencer holds one credit for
        each free bank and waits for one before the first pass of a chunk.
-     - Murphi message model (bank ownership), full banks run with ring-out credits
+     - Murphi message model (bank ownership), testbench run ``backpressure`` with ring-out credits
        withheld
    * - **Write-back meets a local write.** If an add may start as soon as its own
        local word is written, its write-back can fall in the same cycle as a later
@@ -154,7 +154,7 @@ second review of the revised plan. Every fix is part of the Prawn-GEMV specifica
      - high
      - An add waits until its bank's local chunk is completely written. No local
        write can then meet a write-back in that bank.
-     - Murphi models, early upstream run with the ring output held busy
+     - Murphi models, testbench run ``backpressure`` (ring output held busy)
    * - **Initial credits lost on a skewed reset release.** When the tile and the link
        controller leave reset a few cycles apart, credit pulses that one end sends
        while the other is still in reset are lost, and the link runs short of credits
@@ -162,7 +162,7 @@ second review of the revised plan. Every fix is part of the Prawn-GEMV specifica
      - high
      - Initial credits are returned no earlier than cycle 16 after ``rst_n`` rises,
        and each end counts credits from cycle 8 at the latest.
-     - skewed reset run (tile and link controller model released at different
+     - testbench run ``core_reset`` (tile and link controller model released at different
        cycles)
    * - **Register data not settled when the core acts.** With request, address and
        data captured at the same ``reg_clk`` edge, the synchronized request can act
@@ -171,7 +171,7 @@ second review of the revised plan. Every fix is part of the Prawn-GEMV specifica
      - The request is launched one ``reg_clk`` cycle after address and data are
        captured, and the crossing has a written maximum delay of one ``reg_clk``
        period.
-     - clock-domain crossing check, late register address run
+     - clock-domain crossing check, testbench run ``regs`` (every access with the late address)
 
 High severity marks wrong results, lost data, a deadlock or a missed target in normal
 use. Medium marks the same in a corner of use, or a layout fault that a later check
