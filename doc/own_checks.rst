@@ -1,0 +1,177 @@
+Prawn-GEMV own checks
+=====================
+
+The sign-off command covers most of the tile's targets. Four short checks of the
+project's own cover the rest: a four-state reset simulation, the ring loop, the
+layout figures that the specification limits, and a scan shift through every chain.
+Each check prints its progress, ends with one verdict line, and also fails when it
+cannot run (a missing tool, file or report line, a line it cannot read, or a time
+limit). Each one also runs a self-test that plants a fault in a copy under
+``build/own`` and must see the check fail on it.
+
+.. table:: Checks, limits and latest figures
+
+   ==============================  ===========================  =====================================
+   check                           limit                        latest figure
+   ==============================  ===========================  =====================================
+   ``make fourstate``              no unknown control output    0 unknown in 1,905 ``clk`` samples
+                                   after reset                  of 20 signals and 418 ``reg_clk``
+                                                                samples of ``reg_ack``
+   ``make ringloop``               at most 5 cycles             4 cycles, every one of 128 flits
+   ``make figures LEVEL=...``      SLVT at most 25% of cells,   SLVT 1.64% flat, pins all on their
+                                   every pin on its edge        edges, flat utilization 50.3%
+   ``make scanshift LEVEL=...``    every chain shifts through   all 12 chains pass (4 in each level)
+                                   exactly its length
+   ==============================  ===========================  =====================================
+
+``make own_checks`` runs all of them on every level. The figures above come from
+that run on the RTL of commit 4333f07 and the latest placement of each level. They
+are placement figures, before the clock tree and routing. The simulator and its
+options are called from ``tools/simulate.sh`` alone.
+
+Four-state reset
+----------------
+
+``tests/fourstate/run.py`` simulates the RTL of ``gemv_tile`` with both partitions
+and the macro models in four states, with no initial value anywhere in the design.
+Both clocks run at their periods (``clk`` 0.8889 ns, ``reg_clk`` 4.0 ns with its own
+phase) from time 0. Every input but ``scan_en`` and ``test_mode`` starts unknown.
+After 3 cycles the testbench asserts ``rst_n`` and ``reg_rst_n`` together and ties the
+valids and handshakes low, while the data buses stay unknown. ``rst_n`` is released
+16 cycles later and ``reg_rst_n`` two ``reg_clk`` cycles after it. The tile then idles
+for 200 cycles, takes 10 register accesses to the top and the ring engine (``ID``,
+``RING_RANK``, ``PASS_WORDS``, ``CTRL`` arming both streams, ``STATUS``,
+``RING_TAG`` and ``RING_STATUS``, each read checked), and idles 200 cycles more
+with both streams armed.
+
+These signals are sampled at both edges of their clock:
+
+.. table:: Judged control signals
+
+   ================  ===============================================================
+   domain            signals
+   ================  ===============================================================
+   ``clk``, top      ``wfill_ready``, ``act_ready``, ``ring_in_credit``,
+                     ``ring_out_valid``, ``res_valid``
+   ``clk``, slices   ``part_valid``, ``cmd_valid`` and ``wfill_valid`` of each of
+                     ``u_slice0`` to ``u_slice3``
+   ``clk``, ring     ``part_credit``, ``rb_ack`` and ``rb_req`` of ``u_ring``
+   ``reg_clk``       ``reg_ack``
+   ================  ===============================================================
+
+Judging starts 4 cycles after each reset falls, in that reset's own clock. The
+Prawn-GEMV interface (section Resets) gives the core 4 cycles to enter reset, and
+the register side has the same synchronizer and port register. Judging therefore
+covers the last 12 cycles of the reset and every sample from the release on, which
+is 0 cycles after the release. A single unknown or floating sample fails the run.
+
+The self-test removes the reset of the start-up counter of the initial ring credits
+in ``ring_receive_buffer.sv``. ``ring_in_credit`` is then unknown from cycle 24, 5
+cycles after the release, and the check fails on it.
+
+It leaves out:
+
+* Netlists. The RTL ``if`` takes its else branch on an unknown condition, so an
+  unknown that passes only through a condition can stay hidden here.
+* Traffic on the fill, activation and ring ports, and the data outputs.
+* A reset of one domain alone, or in mid-traffic. The testbench covers these.
+
+Ring loop
+---------
+
+``tests/ringloop/run.py`` simulates ``ring_engine`` alone as rank 0 with tag 0. It
+writes 256 partial beats (local chunks 0 and 1), returns downstream credits as a
+registered link controller would, and waits until chunk 0 has left whole. It then
+sends the 128 upstream flits of hop 0 for local chunk 1, one for each ring-in
+credit. Every flit that leaves is checked against the expected header and lane
+sums. The loop of a flit is the number of ``clk`` edges from the edge that loads the
+ring-in port register to the edge that loads the ring-out port register. The
+Prawn-GEMV specification (section Add pipeline) designs it at 4 cycles and limits it
+to 5. The check prints ``ring loop N cycles`` with the longest loop and fails above
+5.
+
+The self-test adds one and then two register stages behind the ring-out port in
+copies of ``ring_sender.sv``. The first must measure exactly one cycle more (5) and
+the second must fail (6). Both did.
+
+It leaves out the path through the top's pins, contention (a sum with no credit is
+written back and leaves later, which the limit does not count), and timing, which
+sign-off checks.
+
+Layout figures
+--------------
+
+``scripts/layout_figures.py`` reads a level's DEF, by default
+``build/LEVEL/4_place.def``, with the kit's LEF files. You can pass the routed DEF
+with ``FIGURES_DEF``. It fails on any DEF statement that it does not know, on a
+``COMPONENTS`` or ``PINS`` entry that it cannot read or whose count differs from the
+section's count, and on a master that no LEF gives.
+
+.. table:: Layout figures at placement
+
+   ===============  ==============  ===========  =================================
+   level            SLVT share      utilization  pins on their edges
+   ===============  ==============  ===========  =================================
+   ``mac_slice``    279 of 14,344   65.3%        338 of 338 (north)
+                    cells, 1.95%
+   ``ring_engine``  38 of 10,648    62.6%        653 of 653 (431 north, 156 west,
+                    cells, 0.36%                 66 east)
+   ``gemv_tile``    34 of 4,458     76.6%        891 of 891 (756 north, 135 west)
+                    cells, 0.76%
+   flat             1,188 of        50.3%
+                    72,482, 1.64%
+   ===============  ==============  ===========  =================================
+
+The SLVT share counts cells whose master ends in ``_SL`` over all standard cells,
+leaving out fill, tap and decap cells. A level's utilization is the area of its
+cells, taps and macros over its core, which is the bounding box of its rows and
+macros, with the partitions counted as macros at the top. The flat figure adds
+each partition's cells, taps and macros once for each instance (four
+``mac_slice``, one ``ring_engine``) to the top's own over the top's core of
+392.04 x 196.02 um. It is reported against the 52% that the outline was sized for,
+and not judged. At the top every pin of the north and west tables of the
+Prawn-GEMV pin order must lie within 0.5 um of that edge, and every signal pin must
+be in one of them. In a partition every pin must lie on the edge that the level's
+``pin_edges`` setting names.
+
+The self-test fails copies with a signal pin moved to the centre of the die, with
+half of the LVT cells renamed SLVT, with a component that has lost its placement,
+and with an entry that is not a pin.
+
+It leaves out the SLVT share by area, and the shape of a pin, because only its
+placement point is judged.
+
+Scan shift
+----------
+
+``tests/scanshift/run.py`` simulates a placed netlist with renamed copies of the
+kit's regular-Vt cell models, made at run time for each threshold in the netlist.
+In shift mode (``scan_en`` and, at the top, ``test_mode`` at 1, resets inactive,
+both clocks at 10 ns) it shifts random bits into every chain for the longest chain
+plus 64 cycles. The chain lengths come from the ``chain N: M flops`` lines of the
+placement log, whose total must equal the number of scan flops in the netlist. A
+chain passes when nothing known leaves it for exactly its length in shifts and the
+input stream then leaves it bit for bit. Each scan flop drives the next from its
+``QN`` output, so the stream must come out inverted when the length is odd.
+
+.. table:: Scan chains at placement
+
+   ===============  ==============  ============================================
+   level            chains          flops in each
+   ===============  ==============  ============================================
+   ``mac_slice``    0 to 3          659, 659, 659, 658
+   ``ring_engine``  0 to 3          990 each
+   ``gemv_tile``    20 to 23        285, 285, 283 (``clk``), 141 (``reg_clk``)
+   ===============  ==============  ============================================
+
+The top's placement keeps no netlist, so the target writes one from
+``build/gemv_tile/4_place.odb`` with ``tests/scanshift/write_netlist.tcl``. The
+partitions are black boxes there, made from the ports of their placed netlists, and
+their chains 0 to 19 are checked in their own runs.
+
+The self-test ties the scan input of the first scan flop in a copy of the netlist to
+0. Exactly one chain must then fail, and it did at every level.
+
+It leaves out capture, the partitions' chains through the top's pins, and shift
+timing, which sign-off checks. An inverter that repair puts on a chain fails the
+polarity check even though the chain works, and you then have to confirm it by hand.
