@@ -369,9 +369,13 @@ Resets
    * - ``rst_n`` released
      - The core leaves reset 4 cycles after ``rst_n`` rises. It counts
        ``ring_out_credit`` pulses from then on, and returns its 8 initial ring-in
-       credits as pulses in cycles 16 to 23 after ``rst_n`` rises. The link
-       controller, reset by the same ``rst_n``, must count credits from cycle 8 at
-       the latest and return its initial credits no earlier than cycle 16. Both
+       credits as one pulse a cycle from cycle 16 after ``rst_n`` rises (cycles 16
+       to 23). A credit for a flit that is dropped in that window takes its own
+       pulse in the stream and moves the remaining initial pulses one cycle later, so
+       no credit is merged with another. The link controller, reset by the same
+       ``rst_n``, must count credits from cycle 8 at the latest, return its initial
+       credits no earlier than cycle 16, and never merge two credits into one
+       pulse. Both
        streams stay unready until armed. Every register holds its reset value.
    * - ``reg_rst_n`` low
      - The register side drops a half-done access and holds ``reg_ack`` low. The

@@ -1,0 +1,403 @@
+Prawn-GEMV model checking
+=========================
+
+The reduce-scatter protocol of the ring engine is checked with two small Murphi models
+before its RTL is written. The message model (``model/murphi/ring_messages.m``) is a
+ring of three ranks that exchange flits, credits and result flits, with one rule for
+each step of one rank. The pipeline model (``model/murphi/ring_pipeline.m``) is one
+rank of the ring engine, cycle by cycle, with its receive buffer, add pipeline, bank
+ports, sender, credits and result FIFO, and with the upstream rank, the downstream
+rank, the slices and the NoC router as environments that obey the rules of the
+Prawn-GEMV interface. Both models check the protocol rules of the Prawn-GEMV
+specification, section Ring engine, for ownership, data, order and deadlock.
+
+Running the models
+------------------
+
+You run every check with ``make model``, which calls ``model/murphi/run.sh``. It is
+not part of continuous integration. The script needs the model checker of the Debian
+package ``rumur`` and a C compiler, and it fails at once if either is missing. It
+writes one variant of a model for each check, generates its verifier with 4 threads,
+compiles it with ``-O2 -mcx16``, and runs it with a limit of 300 s. A check that runs
+past the limit fails. All output goes to ``build/murphi/``, where ``NAME.log`` holds
+the verifier's report and, for a failing variant, the counterexample trace.
+
+.. code-block:: sh
+
+   make model                          # every check, about 8 minutes
+   model/murphi/run.sh pipeline        # the checks whose names contain "pipeline"
+
+A check either must pass, with no error and every cover reached, or must fail with a
+given error. A check of the second kind changes constants of the model so that it
+breaks a rule on purpose. It restores a rule that the Prawn-GEMV design review or these
+models found faulty, or it undoes one of the decisions below, and it shows that the
+models see the fault. The script prints its progress and ends with a table of the
+checks and ``model: all checks gave the expected outcome``, or with the number of
+checks that went wrong and a non-zero exit status.
+
+Sizes
+-----
+
+Each model is cut to the smallest size at which the requests that the rules arbitrate
+can meet. Three ranks are the smallest ring with all three kinds of local chunk: the
+injected chunk (``k = 0``), an added and forwarded chunk, and the final chunk that goes
+to the result port. Chunks are one flit longer than the credit count, because the
+overtaking fault needs an older chunk that waits for credits with words still unsent.
+Two banks are the fewest with which the ring can run at all (see the check
+``messages_one_bank``), and two operations make banks change hands between operations
+and tags wrap.
+
+.. list-table::
+   :header-rows: 1
+
+   * - parameter
+     - tile
+     - message model
+     - pipeline model
+   * - ranks
+     - 8
+     - 3
+     - 1, with chunk numbers of a ring of 3
+   * - chunk banks
+     - 4
+     - 2
+     - 2
+   * - flits in a chunk
+     - 128
+     - 3
+     - 3
+   * - receive-buffer entries and link credits
+     - 8
+     - 2
+     - 2, and 4 in ``pipeline_credit_window``
+   * - result FIFO entries
+     - 8
+     - 1
+     - 2
+   * - operations, tags
+     - any, 8 tags
+     - 2, 2 tags
+     - 2, 2 tags, and 1 operation in ``pipeline_credit_window``
+   * - initial ring-in credit pulses
+     - cycles 16 to 23
+     - not modelled
+     - one per credit from cycle 16
+
+Message model
+-------------
+
+Each rank holds its banks (valid, ``k``, tag, written, done and send counts, and the
+words), its expected upstream header, its ring-out credits and a result FIFO. A rule
+writes a whole local chunk into the tail bank, takes the head flit of the upstream
+link, sends one word from the head bank, delivers one credit, or lets the result port
+take one flit. Links hold flits in order, and credits travel back as messages, so
+every ordering of steps between ranks is explored. A word records the set of ranks
+whose partials it holds, with its chunk, operation and index.
+
+A message that a rank does not expect is an error: a flit whose header is not the
+expected one, a credit for a sender that already holds all its credits, and a result
+flit out of order. In the tile such a flit would be dropped and the operation could
+never complete, so the model stops there.
+
+Every rule but the final idle one moves a bounded count forward (chunks written, flits
+taken or sent, credits delivered, results taken), so every path ends. A state with no
+enabled rule before every result has been taken is therefore a deadlock, and the
+verifier reports it as one.
+
+Pipeline model
+--------------
+
+One rule is one clock cycle. Its parameters are the inputs that the neighbours drive in
+that cycle: an upstream flit or a stray flit, a partial beat, a credit pulse from the
+downstream rank, and ``res_ready``. Every register takes its next value from the
+current values alone, and a bank read returns the word as it was before a write at the
+same edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - add path
+     - send path
+   * - 0
+     - ring-in port register, which feeds the head directly when the buffer is empty
+     -
+   * - 1
+     - header matched, bank read address captured, credit pulse registered
+     - read address captured, credit or FIFO slot reserved
+   * - 2
+     - read data registered, upstream data alongside
+     - read data registered
+   * - 3
+     - sum register
+     - ring-out port register or result FIFO
+   * - 4
+     - ring-out port register, result FIFO or write-back, and done count
+     -
+
+The upstream rank sends the flits of hops 0 and 1 of each operation in order, only
+with a credit, and it may send one stray flit whose header differs from the expected
+one in its chunk field alone. The downstream rank checks every flit against the next
+one expected and frees its entries at any time. The slices send partial beats in any
+cycle once the sequencer holds a bank credit for the chunk, and the router raises
+``res_ready`` at will. In the first cycles after reset the upstream link controller
+counts credits from any cycle between 0 and 8, and the downstream one returns its
+initial credits in any cycles from 16 on.
+
+A bank's words are undefined until written and again once the bank frees, so a read of
+a word before its write is caught. Every idle register (an invalid pipeline stage, an
+empty buffer entry, the start-up counters once reset is over) is undefined as well,
+which keeps the state count down.
+
+The neighbours can always let the rank finish, so the pipeline model checks deadlock
+with a liveness property: from every reachable state some sequence of inputs completes
+both operations.
+
+Checks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - property
+     - how the models check it
+   * - no deadlock
+     - message model: no state without an enabled rule before the end. Pipeline
+       model: every operation can still complete from every reachable state.
+   * - data
+     - An add of words of a different chunk, operation or index fails. A rank added
+       twice fails. Every ring-out word holds its local partial and, for ``k`` from 1
+       on, exactly one upstream partial. Every result holds every rank exactly once.
+   * - order
+     - The downstream rank and the router take flits only in index order and chunks
+       only in production order.
+   * - bank ownership
+     - A partial beat that finds its tail bank still holding a chunk fails, as does a
+       bank that frees with an add in flight. Done and send counts never pass the
+       written count.
+   * - bank ports
+     - Never two writes on one bank write port in a cycle, never a read of a word
+       before its write, and never a bypass and a send from the bank in one cycle.
+   * - overflow
+     - Receive buffer, downstream buffer, both credit counters, result FIFO and bank
+       credits. Ring-in and ring-out credits are conserved in every state.
+   * - reset
+     - No credit pulse reaches an end that is still in reset, and no initial credit
+       pulse falls in the same cycle as a returned credit.
+   * - reach
+     - Each model lists covers: bypass and write-back to both outputs, a flit waiting
+       for its chunk, full buffers, a send losing the read port to an add, a bank
+       passing to the second operation, and more. A cover that is never reached fails
+       the check, so that a model cannot pass by never reaching a case.
+
+Decisions taken in the models
+-----------------------------
+
+The rules leave some timing open. The models fix it as follows, and the RTL must do the
+same.
+
+* A word counts as done (its bank's done count becomes ``index + 1``) at the edge at
+  which its write-back is written or its bypass enters the output, not when the sum
+  is formed. A send from the bank can then read the word no earlier than
+  one cycle after its write. ``pipeline_early_done`` shows what fails otherwise.
+* A send from the bank takes three edges (read address, read data register, output),
+  one fewer than the add path. With the rule that a bypass waits for no send in
+  flight, a bypass and a send never reach the output in one cycle and never compete
+  for one credit, so the ring-out port register needs no arbiter. The models check
+  both.
+* A bypass takes its ring-out credit at the sum stage, and a send from the bank at
+  issue. The credit counter adds the registered ``ring_out_credit`` pulse.
+* The result FIFO counts its entries and the sends in flight to it, and a flit that
+  leaves it in the same cycle does not make room. ``res_valid`` is loaded only from
+  the registered ``res_ready``.
+* The receive buffer has as many entries as credits, behind the ring-in port register,
+  which is not an entry.
+* A bank frees in the cycle after its last word has left the send pipeline, and
+  ``part_credit`` pulses in the next cycle. The model lets the sequencer spend its bank
+  credit at the first beat of a chunk, which is later than the tile does it and so
+  allows more.
+* A head flit with a header other than the expected one is dropped at once, even if a
+  later local chunk would match it. The expected flit blocks the buffer while it
+  waits, which the deadlock checks show is safe.
+* Adds take a bank's read port before sends, and only the head chunk sends.
+
+Finding: returned credit meets an initial credit
+------------------------------------------------
+
+The rules of the specification let a flit leave the receive buffer in any cycle after
+reset, and they also have the tile return its 8 initial credits as pulses in cycles 16
+to 23. The link controller may send as soon as it holds a credit. A flit that reaches
+the buffer head in that window and leaves it returns its credit in a cycle that
+already carries an initial pulse. An expected flit cannot leave so early, because its
+local chunk takes far longer to produce, but a stale flit (which can arrive after a
+core reset in traffic) is dropped at once. ``ring_in_credit`` carries one pulse a
+cycle, so one credit is lost and the upstream link keeps one credit fewer for good.
+
+The pipeline model shows this with 4 credits (check ``pipeline_pop_in_credit_window``):
+the first initial pulse goes out in cycle 16, the upstream rank sends a stray flit in
+cycle 17, the flit is dropped in cycle 18 from the port register, and its credit pulse
+would fall in cycle 19, the last initial one. With 2 credits the window closes before
+a flit can arrive, which is why that check uses 4.
+
+The smallest fix, and the one the models now hold, is a change to the receive rule:
+the buffer head neither issues nor drops a flit before cycle 23, in which the last
+initial credit pulse goes out. The buffer can hold every flit that the upstream
+rank can send in that time, because it holds one entry for every credit. The check
+``pipeline_credit_window`` passes with the change, and ``pipeline_pop_in_credit_window``
+fails without it. A counter of credits owed, with one pulse per cycle while it is not
+zero, would also work, but it lets initial credits spill past cycle 23.
+
+The ring engine's RTL takes that second fix: a returned credit takes its own pulse and
+the remaining initial pulses move one cycle later each, as the Prawn-GEMV interface
+(section Resets) states. The models hold the first fix, so the RTL's choice rests on
+the ring engine's unit simulation and on the testbench, not on a model check.
+
+The same hazard exists in the link controller, which returns its own initial credits
+from cycle 16 while it may already free entries, so it must not merge a returned
+credit with an initial one either. No other rule was found wrong at these sizes.
+
+Counterexamples and testbench runs
+----------------------------------
+
+Each old rule gives a counterexample, and each counterexample is a directed scenario
+for the testbench at full size (8 ranks, 128-flit chunks, 8 credits). The traces are
+in ``build/murphi/NAME.log``. Because the verifier runs in 4 threads, a trace can
+differ between runs, but the error is always the same.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - old rule and what the model shows
+     - directed testbench scenario
+   * - ``messages_old_bypass``, ``pipeline_old_bypass``
+     - A sum leaves whenever the output can take it. The injected chunk still has a
+       word to send when an upstream flit is added to the complete chunk ``k = 1``, and
+       the sum takes the next credit ahead of that word. The downstream rank sees hop 1
+       before the end of hop 0 and drops it, so its operation never completes. In the
+       pipeline model the injected chunk waits because it is longer than its credits.
+     - Return no ring-out credits after the initial 8, so that an injected chunk stops
+       after 8 flits, while the upstream rank sends hop 0 for the complete chunk
+       ``k = 1``. Then return one credit. The next ring-out flit must be flit 8 of hop
+       0, and every flit after it in order.
+   * - ``messages_old_receive``, ``pipeline_old_receive``
+     - A flit that matches no queued chunk is dropped. The upstream rank sends hop 0
+       before the rank has started its chunk ``k = 1``, and the flit is lost.
+     - After reset, send the first flits of hop 0 before the slices start the rank's
+       second chunk. They must wait in the buffer with their credits held, and
+       ``RING_DROPS`` must stay 0.
+   * - ``messages_old_production``, ``pipeline_old_production``
+     - The sequencer starts a chunk without a bank credit. The slices write three
+       chunks while the ring has no credits, and the third finds no free bank.
+     - Withhold ring-out credits from the start of an operation. The sequencer must
+       stop before the first pass of the fifth chunk, no partial beat may arrive while
+       all four banks are valid, and the passes must resume after a ``part_credit``.
+   * - ``pipeline_old_wait_word``
+     - An add waits for its own word only. The sum of word 0 of chunk ``k = 1`` is
+       written back (the injected chunk is still the head) in the cycle in which the
+       slices write word 1 of the same bank.
+     - Send hop 0 while the rank's chunk ``k = 1`` is being written, with ring-out
+       credits withheld so that sums are written back. Each flit must wait until the
+       chunk's 128th beat, and a bench assertion on the ring engine must see at most
+       one write enable on each bank in every cycle.
+   * - ``pipeline_old_credit_start``
+     - Each end returns its initial credits as soon as it leaves reset. The link
+       controller leaves reset in cycle 0 and pulses a credit while the ring engine is
+       in reset until cycle 4, and the credit is lost.
+     - Release the link controller models from reset at cycle 8, the latest allowed,
+       and let them return their initial credits from cycle 16, the earliest. Both
+       sides must then hold 8 credits.
+   * - ``pipeline_early_done``
+     - A word counts as done when its sum is formed. In the cycle in which the sum of
+       the head chunk's next word sits in the sum stage, the sender sees the word as
+       ready and takes it while the bypass sends it too. When the sum is written back
+       instead, the send reads the old local word (seen once with the bypass turned
+       off).
+     - With ring-out credits withheld so that a word of the head chunk is written
+       back, return one credit at each delay from 0 to 6 cycles after that sum leaves
+       the sum stage. Every ring-out flit must hold local plus upstream, once.
+   * - ``pipeline_pop_in_credit_window``
+     - A flit may leave the buffer while initial credits are still going out. A stray
+       flit dropped in cycle 18 needs a credit pulse in cycle 19, which already
+       carries an initial one.
+     - Send a flit with a stale tag in the cycle after the upstream model counts the
+       first initial credit. It must be dropped no earlier than cycle 23, and the
+       upstream model must count 9 pulses (8 initial, 1 for the drop).
+   * - ``messages_one_bank``
+     - With one bank each rank's injected chunk holds its only bank while it waits for
+       credits, and the downstream rank cannot take the flits until it has a bank for
+       its next chunk. The ring deadlocks, as the deadlock argument of the specification
+       predicts for fewer than two banks.
+     - none, because the tile has four banks. The ``lockstep`` run covers the
+       dependency between ranks.
+
+Results
+-------
+
+One run of ``make model`` on a 15-core machine busy with other jobs, with 4 threads
+for each verifier, took 7.4 minutes, of which about 1.5 minutes were generation and
+compiling. The counterexamples take a few thousand states and about a second each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - expected
+     - states
+     - time
+   * - ``messages``
+     - pass
+     - 11,307,771
+     - 129 s
+   * - ``pipeline``
+     - pass
+     - 805,199
+     - 126 s
+   * - ``pipeline_credit_window``
+     - pass
+     - 386,755
+     - 76 s
+   * - 11 old-rule and decision checks
+     - the error given above
+     - fewer than 30,000
+     - 1 s each
+
+Most of the pipeline model's time goes to proving the liveness property, which the
+verifier does on one thread after the search.
+
+These runs were made once by hand and are not part of ``make model``, because they
+run past the five-minute limit or change the model. The last one shows that the
+liveness property does catch a rank that stops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - outcome
+   * - message model with a liveness property that every operation completes on every
+       rank
+     - passed, 11,307,771 states in 538 s
+   * - pipeline model with 4 credits and 2 operations
+     - passed with every cover reached, 2,597,067 states in 609 s
+   * - pipeline model whose bank frees only while its last word is in the send
+       pipeline, so that a bank whose last word was bypassed never frees, with the
+       final-state invariant removed
+     - liveness property violated, 815,327 states in 240 s
+
+What the models leave out
+-------------------------
+
+* The sizes in the table above. In particular, 2 tags cannot show that 8 tags never
+  alias, and ``make model`` runs the pipeline model with 4 credits for one operation
+  only (the run with two operations passed once by hand, as the table above shows).
+* In the message model, all of a chunk's partials arrive in one step, and an add, a
+  send or a bypass is one atomic step, so timing inside a rank is left to the pipeline
+  model.
+* In the pipeline model, only one rank is modelled, and its neighbours follow the
+  link rules. The upstream rank sends at most one stray flit, which differs only in
+  its chunk field.
+* Data values, lanes, zero lanes for missing columns and the late parity change. A
+  word records where its partials came from, not their values.
+* A core reset in traffic, and writes to ``RING_RANK`` and ``RING_TAG``. Only the
+  release from reset is modelled.
+* The ``RING_STATUS``, ``RING_DROPS`` and ``RING_CHUNKS`` registers.
