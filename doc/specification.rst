@@ -600,6 +600,20 @@ Model checking
 The ring protocol is model-checked in Murphi before its RTL is written. The models,
 their sizes, what they leave out and what they found are in the Prawn-GEMV model
 checking. The protocol rules in section Ring engine are the ones that the models check.
+Writing the pipeline model settled these points, which the RTL follows:
+
+* A word counts as done at the edge of its write-back or bypass, not when its sum is
+  formed. Counted earlier, the sender and the bypass could take the same word.
+* A send from the bank takes three edges to the ring-out port register, one fewer
+  than the add path, so a bypass and a bank send never meet at the port register or
+  compete for one credit, and the port needs no arbiter.
+* The result FIFO's room ignores a pop in the same cycle.
+* The ring-in port register is not a receive-buffer entry.
+* A bank frees in the cycle after its last send leaves the send pipeline, and
+  ``part_credit`` pulses in the cycle after that.
+* A credit returned while the initial credits go out takes a pulse of its own, as
+  the Prawn-GEMV interface gives in section Resets. The models found that it could
+  otherwise fall on an initial pulse and be lost.
 
 Late change
 -----------
