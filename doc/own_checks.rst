@@ -175,3 +175,119 @@ The self-test ties the scan input of the first scan flop in a copy of the netlis
 It leaves out capture, the partitions' chains through the top's pins, and shift
 timing, which sign-off checks. An inverter that repair puts on a chain fails the
 polarity check even though the chain works, and you then have to confirm it by hand.
+
+Flat timing
+-----------
+
+``make flat_timing`` times the tile as one design, with every partition copy as its
+routed netlist and its own extracted parasitics, so that the paths through the
+partition pins are timed as they are built. The top's sign-off times the partitions
+by their timing views, and each partition's sign-off times it alone, so neither sees
+these paths whole.
+
+``scripts/flat_timing.tcl`` runs one session for one mode at one corner. It reads the
+kit's Liberty of the corner (SS for the slow corner, FF for the fast one) for every
+threshold that the netlists use, and the single typical view of each SRAM and
+register file. It reads the routed netlists of ``mac_slice``, ``ring_engine`` and
+``gemv_tile`` (``build/LEVEL/8_final.v``) and links the top with the partitions as
+netlists, never as their timing views. The top's parasitics are read as they are, and
+each partition's once for each copy with ``read_spef -path``: ``u_slice0`` to
+``u_slice3`` take ``mac_slice``'s and ``u_ring`` takes ``ring_engine``'s. The session
+then reads the top's constraints of the mode with the clock tree marked as built,
+propagates the clocks, and reports slack. The top's constraints derate cells and nets
+by 5% and the activation-buffer SRAMs by 10%. The session gives the partitions' SRAMs
+and register files the same 10%, as their own constraints do.
+
+``scripts/flat_timing.py`` runs the session for both modes (``func`` and ``shift``) at
+both corners, each in a folder of its own under ``build/flat/run``, and prints the
+summary table. The run fails on any of these:
+
+* a negative setup or hold slack anywhere, in a mode at a corner
+* a net with a load whose driver has no parasitics or only part of them
+* a partition copy without parasitics, or other copies than the five above
+* a register clock pin that no clock reaches
+* a partition netlist or parasitics file that differs from its hand-off copy in
+  ``build/views``, because the top was then built on other views
+* a session that stops, prints an error or a parasitics message other than the
+  counts that the annotation report judges, leaves its results unfinished, writes a
+  line that the script cannot read, or runs past 15 minutes
+
+Drivers whose net has no load are counted apart and not judged. In the run below they
+were 1,235 open carry outputs of adders in the slices and four buffers of the top
+whose outputs are open. Instances without connections (fillers
+and taps) are left out of the netlists before they are read, because they have no
+timing view.
+
+Running it
+~~~~~~~~~~
+
+You run ``make flat_timing`` once every level is routed. It reads the top's
+``build/gemv_tile/8_final.v`` and ``8_final.spef``. You can time other files, such as
+the sign-off's own extraction, with ``--top-netlist`` and ``--top-spef``. Each session
+keeps its log, the worst setup and hold paths (``setup.rpt``, ``hold.rpt``), the worst
+path through the pins of each partition copy (``crossing_setup.rpt``,
+``crossing_hold.rpt``), the unannotated drivers (``annotation.txt``) and a
+``results.txt`` that the script reads.
+``build/flat/run/summary.txt`` keeps the table and names the input files by
+checksum.
+
+Before the top is routed, ``make flat_timing FLAT_DEV=1`` writes a netlist from
+``build/gemv_tile/4_place.odb`` (or the database that ``FLAT_DEV_DB`` names) and times
+it without top parasitics. It writes into ``build/flat/dev``, does not judge the nets
+that reach the top, and always ends with ``FLAT TIMING NOT A PASS``.
+
+The self-test runs the functional mode at the slow corner twice more. The first run
+leaves out the parasitics of ``u_slice2``, and must report that copy and its
+unannotated nets. The second makes every buffer on the worst setup path through a
+partition's pins a hold buffer (``HB4xp67``) in a copy of the netlist, and must see
+the setup WNS drop below zero. Both failed as they must: 19,009 unannotated nets in
+``u_slice2``, and 7 buffers on the ``u_ring`` path took the setup WNS from 63.7 to
+-561.1 ps.
+
+Latest figures
+~~~~~~~~~~~~~~
+
+The first routed top (``8_final.v`` with checksum 0b7c41d77b7b) and the routed
+partitions of the same build give these figures, in ps. The crossing columns give the
+worst path through the pins of any partition copy. Every net with a load was
+annotated.
+
+.. table:: Flat timing of the first routed top
+
+   ======  ======  =========  =========  ========  ========  ==============  =============
+   mode    corner  setup WNS  setup TNS  hold WNS  hold TNS  crossing setup  crossing hold
+   ======  ======  =========  =========  ========  ========  ==============  =============
+   func    slow    63.7       0.0        2.4       0.0       82.6            25.6
+   func    fast    258.0      0.0        -6.0      -6.0      258.0           8.4
+   shift   slow    419.0      0.0        2.4       0.0       9193.7          25.6
+   shift   fast    631.7      0.0        -6.0      -6.0      9369.1          8.4
+   ======  ======  =========  =========  ========  ========  ==============  =============
+
+The run fails on hold at the fast corner in both modes. The one failing path goes from
+the ``wfill_data[185]`` pin to its port register ``u_fill_path.port_data[185]``. The
+top's own final report reads the same path at -0.1 ps. The worst path through the
+partition pins is ``u_ring``'s result register to ``res_data[16]`` for setup, and the
+``ring_in_data[78]`` pin to ``u_ring``'s receive register for hold.
+
+Limits
+~~~~~~
+
+The top's constraints count the port delays from the register nearest the mean clock
+arrival. Flat, that mean is taken over all 15,381 ``clk`` registers, and in the top's
+sign-off over the top's own 857 alone. The summary prints both means for every
+session. In the run above the flat mean was 12.2 ps earlier at the slow corner and
+4.9 ps earlier at the fast one, which costs the input ports that much hold and gives
+them that much setup, and does the opposite for the output ports. Most of the gap
+between -6.0 and -0.1 ps above comes from this.
+
+It leaves out:
+
+* Coupling, because the couplings in the parasitics count as capacitance to ground.
+* A corner of its own for the wires, because the kit has one set of extraction rules
+  and both corners read the same parasitics.
+* Slew, capacitance and fanout limits, clock skew and the port budgets, which
+  sign-off checks at each level.
+* Unconstrained endpoints, which are counted in ``results.txt`` but not judged.
+
+The timer of the layout tool does the timing, not that of sign-off, so its figures
+can differ from sign-off's by a few picoseconds.
