@@ -121,8 +121,9 @@ You build and run every run, or the runs that you name, with:
 
 The build and the logs go to ``build/bench/``. Each run prints its progress and ends
 with ``BENCH PASS`` or ``BENCH FAIL``. A watchdog ends a run after 250 us of
-simulated time. The eight runs take about 6 s of simulation together, well inside the
-40 s that the sign-off bench check allows.
+simulated time. The eight runs take about 12 s of simulation together, well inside the
+40 s that the sign-off bench check allows. ``BENCH_OUT`` moves the build and the logs
+to another folder.
 
 Checks in every run
 ~~~~~~~~~~~~~~~~~~~
@@ -138,8 +139,8 @@ Checks in every run
    * - ring in
      - The tile never returns more credits than the 8 that the upstream rank holds.
        After each reset it returns exactly 8 initial credits in cycles 16 to 23 after
-       ``rst_n`` rises (one cycle of tolerance each way), and the upstream rank holds 8
-       at cycle 32.
+       ``rst_n`` rises (14 to 21 in test mode, one cycle of tolerance each way), and the
+       upstream rank holds 8 at cycle 32.
    * - result
      - Every flit equals the model's next flit, in order. ``res_valid`` is never high
        unless ``res_ready`` was high two cycles earlier.
@@ -149,6 +150,9 @@ Checks in every run
    * - all core ports
      - From the fourth cycle of a core reset until its release, ``ring_in_credit``,
        ``ring_out_valid``, ``res_valid``, ``wfill_ready`` and ``act_ready`` are low.
+       The core may still run for 3 cycles after ``rst_n`` falls, so the testbench
+       takes no result flit and judges no ready in those cycles, even when a short
+       pulse has already ended.
    * - register port
      - ``reg_ack`` rises only for a request, within 64 ``reg_clk`` cycles of it while
        the core is out of reset, and falls after ``reg_req`` falls. ``reg_rdata`` is 0
@@ -189,12 +193,17 @@ Runs
      - Register data not settled when the core acts. Early flits dropped.
    * - ``+test=ring_errors +seed=3``
      - short
-     - ``RING_TAG`` written to 6, so that the tags wrap. Eleven corrupted flits: a
-       stale tag before the first flit, wrong index, chunk and hop, a repeat of the
+     - ``RING_TAG`` written to 6, so that the tags wrap. Twenty-three corrupted flits:
+       a stale tag before the first flit, wrong index, chunk and hop, a repeat of the
        previous flit, the last flit of the previous operation, a flit from the next
-       hop, and three in a row. Random reserved header bits on every good flit. Flits
-       arrive before their chunk exists. Ring stalls and random credit delays during
-       partial bursts. Then 65,528 more drops to saturate ``RING_DROPS``.
+       hop, three in a row, and one or two ahead of hops 4, 5 and 6 of the last three
+       operations. Random reserved header bits on every good flit. Flits arrive before
+       their chunk exists. From the second operation on, half of the fill cycles are
+       gaps, so the local chunks finish late and the first flit of every hop waits
+       at the head of the buffer. Because the drops shift the buffer's write pointer,
+       the waiting flits of hops 4 to 6 sit in six of the eight entries. Ring stalls
+       and random credit delays during partial bursts. Then 65,516 more drops to
+       saturate ``RING_DROPS``.
      - Upstream flit added to an unwritten local word. Early flits dropped.
    * - ``+test=backpressure +seed=4``
      - short
@@ -222,7 +231,14 @@ Runs
        each, the reset values, streams unready until armed, and correct results of
        the operations run again. A register request raised during the reset completes
        after it, and one raised in the first ``reg_clk`` cycle after the release is
-       served.
+       served. Then 16 pulses of ``rst_n`` of 0.4 ns, at 16 successive cycles after
+       the fifth ring-out flit of an operation, so that one falls at every point of a
+       pass while the slices hand off partials. After each the tile must send no flit
+       until the next operation and must return its 8 initial credits, and an
+       operation run after the last pulse must be correct. Last, both resets in test
+       mode. The core leaves reset 4 cycles after ``rst_n`` rises, of which the
+       synchronizer takes 2, so with the synchronizers bypassed the initial credits
+       must come 2 cycles early.
      - Core reset alone breaks ring credits. Streams lose alignment. Clock gating
        blocks the reset. Initial credits lost on a skewed release.
    * - ``+test=reg_reset +seed=7``
@@ -230,7 +246,11 @@ Runs
      - Register resets at 1 to 8 ``reg_clk`` cycles into an access during traffic, each
        followed by a read of ``ID`` raised with the release. A write of 1 to ``OPS``
        cut by a register reset just before its acknowledge: exactly one operation must
-       run. Both resets together, released in either order.
+       run. Twelve ``reg_rst_n`` pulses of 1.5 ns, each cutting a read of ``COLUMNS``
+       that waited through a core reset, with the core released at 12 successive
+       ``clk`` cycles against the pulse. The core side then takes the read before, as
+       or after the register side resets, and the read of ``ID`` raised next must
+       return ``ID``. Both resets together, released in either order.
      - none
    * - ``+test=params +seed=8``
      - mixed
@@ -286,8 +306,8 @@ What is not checked
   any beat of the next operation is offered.
 * ``RING_CHUNKS`` is not run to its wrap, which needs 65,536 chunks.
 * A write to ``RING_RANK`` or ``RING_TAG`` during an operation is not tried.
-* ``scan_en``, ``test_mode`` and the scan chains stay at 0. Scan has its own shift
-  simulation.
+* ``scan_en`` and the scan chains stay at 0, and ``test_mode`` is raised only around
+  one reset. Scan has its own shift simulation.
 * No legal operation wraps an INT32, so the wrap is checked only in the model's
   self-test.
 * The link controllers never leave reset before ``rst_n`` rises, because they are
@@ -295,3 +315,84 @@ What is not checked
 * Lockstep is modelled by mirroring the tile's own timing. It does not model eight
   ranks that drift apart.
 * The even parity of the late change is not covered.
+
+Mutants
+~~~~~~~
+
+The sign-off mutant check draws its mutants from the RTL of each level. Three former
+survivors are caught by the runs above. Mutant 92 of ``gemv_tile`` (``weight_valid``
+of a slice set in every cycle out of reset) and mutant 6 of ``mac_slice``
+(``cmd_valid_q`` stuck at 1) start a hand-off of stale partials after a short core
+reset, which the short pulses of ``core_reset`` show as ring-out flits with no
+operation. Mutant 11 of ``ring_engine`` breaks the header compare of one buffer entry
+at hops 4 to 6 for a flit that waits at the head, which the fill gaps of
+``ring_errors`` bring about.
+
+Surviving mutants
+~~~~~~~~~~~~~~~~~
+
+The survivors below change nothing that the tile's ports can show. They stay as
+weaknesses of the bench and are not counted as covered.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level, mutant
+     - change
+     - why no input sequence shows it
+   * - ``gemv_tile`` 23
+     - ``ce_in`` of ``u_act_buffer.u_abuf1`` stuck at 1
+     - The buffer then reads in every cycle. Its read address moves only with a read
+       command, so an extra read while a word is in use returns that word again. The
+       output changes only after the last command that uses the word has taken its
+       activations, or while the buffer is idle and takes the next batch, and the next
+       command that issues reads the word that it needs.
+   * - ``gemv_tile`` 32
+     - ``~bypass`` stuck at 1 in the bank write enable
+     - A sum that leaves by the bypass is also written back into its bank word. That
+       word has been added already and the send count has passed it, so nothing reads
+       it before the next chunk's partials overwrite the bank.
+   * - ``gemv_tile`` 90
+     - ``partial_load`` of slice 0 loses its reset
+     - ``partial_load`` can then stay high in the first cycle of a core reset. In
+       functional mode the slice's reset lasts at least two cycles, because the
+       synchronizer releases on its second edge, and in the second cycle the reset of
+       the beat counter overrides the load. Only a one-cycle reset in test mode could
+       show it, and the testbench runs no traffic in test mode.
+   * - ``gemv_tile`` 104, ``mac_slice`` 106
+     - accumulator clock gate of one column always enabled
+     - The accumulator also loads in cycles without a product. The sequencer stalls
+       only where a weight set begins, which is a pass start, so such a cycle falls
+       between passes. The output register has taken the sum by then, and the first
+       command of the next pass restarts the accumulator.
+   * - ``mac_slice`` 94, 96, 100, 107
+     - reset term of the carry-save or product clock gate of one column stuck
+     - These registers have no reset, and each is read only in the cycle after it
+       loaded a valid command's data. Loading them in every cycle, or not during
+       reset, leaves every partial as it was.
+   * - ``ring_engine`` 91
+     - ``~rst_n`` stuck at 0 in the enable of the delayed upstream data
+     - The register has no reset and is added only to a sum whose bank read loaded it,
+       so its value in and after a reset never reaches a port.
+   * - ``ring_engine`` 98
+     - ``sum_result`` stuck at 0 in ``~sum_result``, in the enable of the ring-out
+       data register
+     - ``ring_out_hdr`` and ``ring_out_data`` then also load the sums bound for the
+       result port, in cycles with ``ring_out_valid`` low. The Prawn-GEMV interface
+       gives no value for them in those cycles, so the testbench does not check them
+       there.
+
+Coverage
+~~~~~~~~
+
+Two branches are reached only by unusual resets. The ``test_mode`` arm of
+``reset_sync`` is reached only in test mode, by the last reset of ``core_reset``. The
+arms of ``top_reg_port`` in which the register side, after its reset, sees the core
+side still busy (``SETTLE`` and ``SETTLE_AGAIN``) are reached by the short register
+resets of ``reg_reset``. The register resets of whole ``reg_clk`` cycles in the same
+run never reached them.
+
+The ``default`` arms of the state machines of ``top_reg_port`` (line 125) and
+``top_reg_core`` (line 147) are not reached. Each reset sets its state register to a
+used code and no transition leads to an unused one, so no input at the ports reaches
+these arms.

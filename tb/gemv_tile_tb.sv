@@ -145,6 +145,9 @@ module gemv_tile_tb;
   int  rst_rise_cycle;
   real rst_fall_time;
   bit  in_reset_quiet;
+  bit  core_pulse_due;
+  real core_pulse_ns;
+  int  credit_first;
 
   // Weight fill source
   int  fill_sched;
@@ -153,6 +156,7 @@ module gemv_tile_tb;
   logic [31:0] fill_state;
   bit  fill_arm_ok;
   int  fill_beats_taken;
+  int  fill_gap_pct;
 
   // Activation source
   int  act_sched;
@@ -245,6 +249,8 @@ module gemv_tile_tb;
   int  host_latency;
   int  host_aborted;
   int  host_completed;
+  int  reg_pulse_cycle;
+  real reg_pulse_ns;
 
   // Helpers
 
@@ -332,21 +338,19 @@ module gemv_tile_tb;
     // Apply a reset change of the core domain and of the link controllers
     if (rst_n !== core_rst_target) begin
       rst_n = core_rst_target;
-      if (!rst_n) begin
-        rst_fall_cycle = cycle;
-        rst_fall_time = $realtime;
-        fill_arm_ok = 1'b0;
-        act_arm_ok = 1'b0;
-        up_link = 1'b0;
-        dn_link = 1'b0;
-      end else begin
-        rst_rise_cycle = cycle;
-        up_release_cycle = cycle + up_skew;
-        dn_release_cycle = cycle + dn_skew;
-        up_initial_pulses = 0;
-        up_initial_first = -1;
-        up_initial_last = -1;
-      end
+      if (!rst_n) note_core_fall();
+      else note_core_rise();
+    end
+
+    // Pulse rst_n for less than a cycle
+    if (core_pulse_due) begin
+      core_pulse_due = 1'b0;
+      rst_n = 1'b0;
+      note_core_fall();
+      note_core_rise();
+      fork
+        #(core_pulse_ns) rst_n = 1'b1;
+      join_none
     end
     in_reset_quiet = !rst_n && cycle >= rst_fall_cycle + 4;
 
@@ -371,12 +375,32 @@ module gemv_tile_tb;
     end
   endtask
 
+  function automatic void note_core_fall();
+    rst_fall_cycle = cycle;
+    rst_fall_time = $realtime;
+    fill_arm_ok = 1'b0;
+    act_arm_ok = 1'b0;
+    up_link = 1'b0;
+    dn_link = 1'b0;
+  endfunction
+
+  function automatic void note_core_rise();
+    rst_rise_cycle = cycle;
+    up_release_cycle = cycle + up_skew;
+    dn_release_cycle = cycle + dn_skew;
+    up_initial_pulses = 0;
+    up_initial_first = -1;
+    up_initial_last = -1;
+  endfunction
+
   task automatic check_initial_credits();
     if (up_initial_pulses != 8) begin
       fail($sformatf("%0d initial ring-in credits after reset, expected 8", up_initial_pulses));
-    end else if (up_initial_first < rst_rise_cycle + 15 || up_initial_last > rst_rise_cycle + 24) begin
-      fail($sformatf("initial ring-in credits in cycles %0d to %0d after rst_n rose, expected 16 to 23",
-                     up_initial_first - rst_rise_cycle, up_initial_last - rst_rise_cycle));
+    end else if (up_initial_first < rst_rise_cycle + credit_first - 1
+                 || up_initial_last > rst_rise_cycle + credit_first + 8) begin
+      fail($sformatf("initial ring-in credits in cycles %0d to %0d after rst_n rose, expected %0d to %0d",
+                     up_initial_first - rst_rise_cycle, up_initial_last - rst_rise_cycle,
+                     credit_first, credit_first + 7));
     end
     if (up_credits + up_inflight != 8) begin
       fail($sformatf("upstream holds %0d credits after reset, expected 8", up_credits + up_inflight));
@@ -588,8 +612,9 @@ module gemv_tile_tb;
   task automatic result_step();
     logic [127:0] expected;
 
-    // Take no flit in reset, where the operation is lost and a power-up state is random
-    if (res_valid === 1'b1 && rst_n) begin
+    // Take no flit in reset, where the operation is lost and a power-up state is random, nor in the
+    // cycles before a short reset reaches the core
+    if (res_valid === 1'b1 && rst_n && cycle >= rst_fall_cycle + 4) begin
       if (res_ready_before !== 1'b1) begin
         fail("res_valid high although res_ready was low two cycles earlier");
       end
@@ -630,10 +655,12 @@ module gemv_tile_tb;
 
   task automatic fill_step();
     logic [255:0] beat;
-    if (wfill_ready === 1'b1 && !fill_arm_ok && (rst_n || cycle >= rst_fall_cycle + 4)) begin
+    bit gap;
+    if (wfill_ready === 1'b1 && !fill_arm_ok && cycle >= rst_fall_cycle + 4) begin
       fail("wfill_ready high before the fill stream was armed");
     end
-    if (fill_sched < fill_limit && fill_sched < sched_count) begin
+    gap = fill_gap_pct > 0 && random_below(100) < fill_gap_pct;
+    if (fill_sched < fill_limit && fill_sched < sched_count && !gap) begin
       beat = fill_word(fill_state);
       wfill_valid = 1'b1;
       wfill_data = beat;
@@ -659,7 +686,7 @@ module gemv_tile_tb;
     logic [63:0] beat;
     logic [31:0] first;
     bit last;
-    if (act_ready === 1'b1 && !act_arm_ok && (rst_n || cycle >= rst_fall_cycle + 4)) begin
+    if (act_ready === 1'b1 && !act_arm_ok && cycle >= rst_fall_cycle + 4) begin
       fail("act_ready high before the activation stream was armed");
     end
     last = act_sched < sched_count && act_beat == act_beats(act_sched) - 1;
@@ -704,6 +731,10 @@ module gemv_tile_tb;
     reg_cycle++;
     ack = reg_ack === 1'b1;
 
+    // The synchronized reset of a pulse reaches reg_ack two edges later, so an acknowledge at
+    // the next edge is not judged
+    if (reg_cycle == reg_pulse_cycle + 1) ack = 1'b0;
+
     // Apply a reset change of the register domain
     if (reg_rst_n !== reg_rst_target) begin
       reg_rst_n = reg_rst_target;
@@ -715,6 +746,21 @@ module gemv_tile_tb;
       fail("reg_ack rose while the core domain was in reset");
     end
     reg_ack_before = ack;
+
+    // Pulse the register reset for less than a cycle, dropping the access under way
+    if (reg_cycle == reg_pulse_cycle) begin
+      $display("[%s] register reset pulse of %0.1f ns", now(), reg_pulse_ns);
+      if (host_busy && !host_acked) host_aborted++;
+      host_busy = 1'b0;
+      host_state = HOST_IDLE;
+      reg_req = 1'b0;
+      reg_rst_fall = reg_cycle;
+      reg_rst_n = 1'b0;
+      #(reg_pulse_ns);
+      reg_rst_n = 1'b1;
+      reg_rst_rise = reg_cycle;
+      return;
+    end
 
     if (!reg_rst_n) begin
       if (host_busy && !host_acked) begin
@@ -851,6 +897,18 @@ module gemv_tile_tb;
     repeat (count) @(posedge reg_clk);
   endtask
 
+  task automatic wait_ring_out(input int sched, input int flits, input int limit, input string what);
+    int start;
+    start = cycle;
+    while (out_sched < sched || (out_sched == sched && out_flit < flits)) begin
+      @(posedge clk);
+      if (cycle - start > limit) begin
+        fail($sformatf("%s: ring out has not reached flit %0d of operation %0d after %0d cycles", what, flits, sched, limit));
+        finish_run();
+      end
+    end
+  endtask
+
   task automatic wait_results(input int upto, input int limit, input string what);
     int start;
     start = cycle;
@@ -933,6 +991,18 @@ module gemv_tile_tb;
     dn_initial_delay = initial_delay;
     core_rst_target = 1'b0;
     wait_cycles(hold);
+    restart_schedule();
+  endtask
+
+  // The link controllers restart only once the core is in reset, because the tile can still
+  // send for 3 cycles after the pulse
+  task automatic core_pulse();
+    $display("[%s] core reset pulse of %0.1f ns", now(), core_pulse_ns);
+    up_skew = 5;
+    dn_skew = 5;
+    dn_initial_delay = 0;
+    core_pulse_due = 1'b1;
+    wait_cycles(1);
     restart_schedule();
   endtask
 
@@ -1242,10 +1312,22 @@ module gemv_tile_tb;
     inject(1, 0, REPEAT_PREVIOUS);
     inject(1, 300, WRONG_HOP);
     inject(1, 301, REPEAT_PREVIOUS);
+    inject(1, 512, WRONG_INDEX);
+    inject(1, 640, WRONG_INDEX);
+    inject(1, 768, WRONG_INDEX);
     inject(2, 128, SKIP_AHEAD);
+    inject(2, 512, WRONG_INDEX);
+    inject(2, 640, WRONG_INDEX);
     inject(2, 700, STALE_TAG);
     inject(2, 700, WRONG_CHUNK);
     inject(2, 700, WRONG_HOP);
+    inject(2, 768, WRONG_INDEX);
+    inject(3, 512, WRONG_INDEX);
+    inject(3, 512, WRONG_CHUNK);
+    inject(3, 640, WRONG_INDEX);
+    inject(3, 640, WRONG_CHUNK);
+    inject(3, 768, WRONG_INDEX);
+    inject(3, 768, WRONG_CHUNK);
     inject(3, 895, WRONG_INDEX);
     up_reserved_random = 1'b1;
 
@@ -1259,8 +1341,13 @@ module gemv_tile_tb;
     act_limit = sched_count;
     start_operations(case_ops);
 
+    // Gaps in the weight fill from the second operation on slow the local chunks, so that the first
+    // flit of every hop waits at the head of the buffer, at entries shifted by the drops
+    while (fill_sched < 1) @(posedge clk);
+    fill_gap_pct = 50;
+
     // Ring stalls during partial bursts of the third operation
-    while (out_sched < 2) @(posedge clk);
+    wait_ring_out(2, 0, 3 * op_cycles(0) + 4000, "before the ring stalls");
     $display("[%s] ring stalls", now());
     up_mode = GAPS;
     up_gap_pct = 30;
@@ -1274,11 +1361,12 @@ module gemv_tile_tb;
       up_hold = 1'b0;
       dn_hold = 1'b0;
     end
-    while (out_sched < 3) @(posedge clk);
+    wait_ring_out(3, 0, op_cycles(0) + 4000, "during the ring stalls");
     up_mode = EAGER;
     dn_mode = PROMPT;
 
     wait_results(sched_count, case_ops * op_cycles(0) + 6000, "dropped headers");
+    fill_gap_pct = 0;
     if (injected != inject_count) fail($sformatf("%0d of %0d faulty flits sent", injected, inject_count));
     $display("[%s] %0d faulty flits sent", now(), injected);
     reg_expect(RING_STATUS, 32'h1, 32'h1, "RING_STATUS.drop after drops");
@@ -1456,6 +1544,41 @@ module gemv_tile_tb;
     start_operations(1);
     wait_results(sched_count, op_cycles(2) + 4000, "after reset during fill");
     check_idle(1, 8, 0);
+
+    // Resets shorter than a cycle at each cycle of a pass, while the slices hand off the first chunk
+    $display("[%s] short core resets at 16 offsets from the fifth ring-out flit", now());
+    for (int offset = 0; offset < 16; offset++) begin
+      schedule(0);
+      configure(0);
+      open_streams(sched_count);
+      start_operations(1);
+      wait_ring_out(sched_count - 1, 5, op_cycles(0), "before a short reset");
+      wait_cycles(offset);
+      core_pulse();
+      fill_beats_taken = 0;
+      act_beats_taken = 0;
+      wait_cycles(40);
+    end
+    check_reset_values("after short core resets");
+    rearm_and_run(0, 1);
+    check_idle(1, 8, 0);
+
+    // Both resets in test mode, where the synchronizers are bypassed and the core leaves reset
+    // 2 cycles after rst_n rises
+    $display("[%s] both resets in test mode", now());
+    test_mode = 1'b1;
+    credit_first = 14;
+    reg_rst_target = 1'b0;
+    core_reset(10, 0, 0);
+    reg_rst_target = 1'b1;
+    core_release();
+    host_request(1'b0, ID, 32'h0);
+    host_finish(value);
+    if (value !== 32'h5047_4D56) fail($sformatf("ID reads %08h after both resets in test mode", value));
+    wait_cycles(40);
+    test_mode = 1'b0;
+    credit_first = 16;
+    check_reset_values("after both resets in test mode");
   endtask
 
   // Register reset alone, in mid-access
@@ -1523,6 +1646,29 @@ module gemv_tile_tb;
     fill_beats_taken = 0;
     act_beats_taken = 0;
     rearm_and_run(0, 1);
+
+    // Register reset pulses shorter than a reg_clk cycle, as the core side takes a request that
+    // waited through a core reset. The next request must return its own data.
+    $display("[%s] short register resets as a waiting request is taken", now());
+    for (int offset = 0; offset < 12; offset++) begin
+      core_reset(6, 0, 0);
+      host_request(1'b0, COLUMNS, 32'h0);
+      wait_reg_cycles(4);
+      reg_pulse_cycle = reg_cycle + 4;
+      wait_cycles(offset);
+      core_release();
+      host_request(1'b0, ID, 32'h0);
+      host_finish(value);
+      if (value !== 32'h5047_4D56) begin
+        fail($sformatf("ID reads %08h after a register reset pulse %0d cycles from the core release", value, offset));
+      end
+      reg_pulse_cycle = -1;
+      wait_cycles(40);
+    end
+    fill_beats_taken = 0;
+    act_beats_taken = 0;
+    rearm_and_run(0, 1);
+    check_idle(1, 8, 0);
 
     $display("[%s] both resets, register domain released first", now());
     core_reset(10, 0, 3);
@@ -1632,6 +1778,9 @@ module gemv_tile_tb;
     rst_rise_cycle = 0;
     rst_fall_time = 0.0;
     in_reset_quiet = 1'b0;
+    core_pulse_due = 1'b0;
+    core_pulse_ns = 0.4;
+    credit_first = 16;
     sched_count = 0;
     next_tag = 0;
     fill_sched = 0;
@@ -1640,6 +1789,7 @@ module gemv_tile_tb;
     fill_state = 32'h1;
     fill_arm_ok = 1'b0;
     fill_beats_taken = 0;
+    fill_gap_pct = 0;
     act_sched = 0;
     act_beat = 0;
     act_limit = 0;
@@ -1707,6 +1857,8 @@ module gemv_tile_tb;
     host_latency = 0;
     host_aborted = 0;
     host_completed = 0;
+    reg_pulse_cycle = -1;
+    reg_pulse_ns = 1.5;
     ring_in_valid = 1'b0;
     ring_in_hdr = '0;
     ring_in_data = '0;

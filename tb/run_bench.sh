@@ -3,7 +3,7 @@
 
 set -u
 root=$(cd "$(dirname "$0")/.." && pwd)
-out=$root/build/bench
+out=${BENCH_OUT:-$root/build/bench}
 threads=4
 period_ns=0.8889
 cd "$root" || exit 1
