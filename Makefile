@@ -14,7 +14,7 @@ resets_ring_engine := rst_n
 resets_gemv_tile := rst_n reg_rst_n
 blackboxes_gemv_tile := mac_slice ring_engine
 
-.PHONY: synth floorplan pdn place placed_def check_floorplan early clean_level FORCE
+.PHONY: synth floorplan pdn place placed_def cts groute route final views picture check_floorplan early clean_level FORCE
 .DELETE_ON_ERROR:
 
 # Content stamps
@@ -69,6 +69,83 @@ $(LEVEL_DIR)/4_place.odb $(LEVEL_DIR)/4_place.def $(LEVEL_DIR)/4_place.v &: $(ST
 	$(STAGE_ENV) $(LAYOUT) flow/place.tcl > $(@D)/4_place.log 2>&1 || { tail -30 $(@D)/4_place.log; exit 1; }
 	@grep -h "^placed" $(@D)/4_place.log
 
+# Clock tree, routing and the final layout of a partition
+# The top has its own rules for these stages in flow/gemv_tile.mk.
+ifneq ($(filter $(LEVEL),mac_slice ring_engine),)
+cts: $(LEVEL_DIR)/5_cts.odb
+groute: $(LEVEL_DIR)/6_groute.odb
+route: $(LEVEL_DIR)/7_route.odb
+final: $(LEVEL_DIR)/8_final.gds
+
+$(eval $(call content_stamp,$(LEVEL)_cts,$(LEVEL_DIR)/4_place.odb flow/cts.tcl $(FLOW_COMMON) constraints/$(LEVEL).func.sdc tools/tools.mk))
+
+$(LEVEL_DIR)/5_cts.odb: $(STAMPS)/$(LEVEL)_cts.md5
+	$(STAGE_ENV) $(LAYOUT) flow/cts.tcl > $(@D)/5_cts.log 2>&1 || { tail -30 $(@D)/5_cts.log; exit 1; }
+	@grep -h "^insertion delay\|^clock tree" $(@D)/5_cts.log
+
+$(eval $(call content_stamp,$(LEVEL)_groute,$(LEVEL_DIR)/5_cts.odb flow/groute.tcl $(FLOW_COMMON) constraints/$(LEVEL).func.sdc))
+
+$(LEVEL_DIR)/6_groute.odb: $(STAMPS)/$(LEVEL)_groute.md5
+	$(STAGE_ENV) $(LAYOUT) flow/groute.tcl > $(@D)/6_groute.log 2>&1 || { tail -30 $(@D)/6_groute.log; exit 1; }
+	@grep -h "^global route" $(@D)/6_groute.log
+
+$(eval $(call content_stamp,$(LEVEL)_route,$(LEVEL_DIR)/6_groute.odb flow/route.tcl $(FLOW_COMMON) constraints/$(LEVEL).func.sdc))
+
+$(LEVEL_DIR)/7_route.odb: $(STAMPS)/$(LEVEL)_route.md5
+	$(STAGE_ENV) $(LAYOUT) flow/route.tcl > $(@D)/7_route.log 2>&1 || { tail -30 $(@D)/7_route.log; exit 1; }
+	@grep -h "^detailed route" $(@D)/7_route.log
+
+$(eval $(call content_stamp,$(LEVEL)_final,$(LEVEL_DIR)/7_route.odb flow/final.tcl $(FLOW_COMMON) constraints/$(LEVEL).func.sdc))
+
+$(LEVEL_DIR)/8_final.odb $(LEVEL_DIR)/8_final.def $(LEVEL_DIR)/8_final.v &: $(STAMPS)/$(LEVEL)_final.md5
+	$(STAGE_ENV) $(LAYOUT) flow/final.tcl > $(@D)/8_final.log 2>&1 || { tail -30 $(@D)/8_final.log; exit 1; }
+	@grep -h "^final" $(@D)/8_final.log
+
+# Stream the final layout with the cells' own layouts, as instances
+macro_mac_slice := fakeram_256x128
+macro_ring_engine := fakeregfile_128x64
+
+$(LEVEL_DIR)/8_final.gds: $(LEVEL_DIR)/8_final.def flow/stream.py
+	klayout -zz -r flow/stream.py -rd platform=$(PLATFORM_DIR) -rd macro=$(macro_$(LEVEL)) \
+	  -rd source=$< -rd target=$@ > $(@D)/8_stream.log 2>&1 || { tail -20 $(@D)/8_stream.log; exit 1; }
+	@tail -1 $(@D)/8_stream.log
+
+# Hand-off views, each corner's timing model in a session of its own
+VIEWS_DIR := build/views
+VIEW_CORNERS := slow typical fast
+VIEW_LIBS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(LEVEL)_$(corner).lib)
+
+views: $(VIEW_LIBS) $(VIEWS_DIR)/$(LEVEL).lef $(VIEWS_DIR)/$(LEVEL).spef $(VIEWS_DIR)/$(LEVEL).v \
+  $(VIEWS_DIR)/$(LEVEL).sdc $(LEVEL_DIR)/8_final.gds
+
+$(eval $(call content_stamp,$(LEVEL)_views,$(LEVEL_DIR)/8_final.odb flow/views.tcl $(FLOW_COMMON) constraints/$(LEVEL).func.sdc))
+
+$(VIEW_LIBS): $(VIEWS_DIR)/$(LEVEL)_%.lib: $(STAMPS)/$(LEVEL)_views.md5
+	@mkdir -p $(@D)
+	VIEW_CORNER=$* VIEWS_DIR=$(VIEWS_DIR) $(STAGE_ENV) $(LAYOUT) flow/views.tcl > $(VIEWS_DIR)/$(LEVEL)_$*.log 2>&1 \
+	  || { tail -30 $(VIEWS_DIR)/$(LEVEL)_$*.log; exit 1; }
+	@grep -h "^views" $(VIEWS_DIR)/$(LEVEL)_$*.log
+
+$(VIEWS_DIR)/$(LEVEL).lef: $(VIEWS_DIR)/$(LEVEL)_slow.lib ;
+
+$(VIEWS_DIR)/$(LEVEL).spef: $(LEVEL_DIR)/8_final.odb
+	cp $(LEVEL_DIR)/8_final.spef $@
+
+$(VIEWS_DIR)/$(LEVEL).v: $(LEVEL_DIR)/8_final.v
+	cp $< $@
+
+$(VIEWS_DIR)/$(LEVEL).sdc: constraints/$(LEVEL).func.sdc
+	cp $< $@
+
+# Picture of the routed level, with the cells, the macros and the M6 wires
+picture: $(LEVEL_DIR)/8_final.png
+
+$(LEVEL_DIR)/8_final.png: $(LEVEL_DIR)/8_final.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) MACRO=$(macro_$(LEVEL)) DEF=$< PNG=$@ RESOLUTION=0.25 \
+	  HIDDEN="M1 M2 M3 M4 M5 V1 V2 V3 V4 V5" openroad -exit flow/picture.tcl > $(@D)/picture.log 2>&1 \
+	  || { tail -20 $(@D)/picture.log; exit 1; }
+endif
+
 # Checks of the placed level
 check_floorplan: $(LEVEL_DIR)/4_place.def
 	PLATFORM_DIR=$(PLATFORM_DIR) python3 scripts/check_floorplan.py --level $(LEVEL) --def $< \
@@ -100,3 +177,48 @@ ci:
 # Ring protocol models, outside continuous integration
 model:
 	model/murphi/run.sh
+
+# Own checks
+# Each check also runs its self-test on a planted fault. The figures and
+# scan checks read the level's latest layout and do not rebuild it.
+OWN_DIR := build/own
+OWN_SIM_ENV := SIMULATE="$(SIMULATE)" THREADS=$(THREADS)
+FIGURES_DEF ?= $(LEVEL_DIR)/4_place.def
+figures_partitions_gemv_tile := --partition-def mac_slice=build/mac_slice/4_place.def \
+  --partition-def ring_engine=build/ring_engine/4_place.def
+scanshift_netlist_gemv_tile := $(OWN_DIR)/scanshift/gemv_tile/4_place.v
+
+.PHONY: fourstate ringloop figures scanshift own_checks
+
+fourstate:
+	$(OWN_SIM_ENV) python3 tests/fourstate/run.py --self-test
+
+ringloop:
+	$(OWN_SIM_ENV) python3 tests/ringloop/run.py --self-test
+
+figures:
+	PLATFORM_DIR=$(PLATFORM_DIR) python3 scripts/layout_figures.py --level $(LEVEL) --def $(FIGURES_DEF) \
+	  $(figures_partitions_$(LEVEL)) --self-test
+
+# The top's placement keeps no netlist, so write one from its database
+scanshift:
+ifeq ($(LEVEL),gemv_tile)
+	@mkdir -p $(dir $(scanshift_netlist_gemv_tile))
+	PLACED_DB=$(LEVEL_DIR)/4_place.odb PLACED_NETLIST=$(scanshift_netlist_gemv_tile) \
+	  $(LAYOUT) tests/scanshift/write_netlist.tcl > $(OWN_DIR)/scanshift/gemv_tile/write_netlist.log 2>&1 \
+	  || { tail -20 $(OWN_DIR)/scanshift/gemv_tile/write_netlist.log; exit 1; }
+endif
+	$(OWN_SIM_ENV) python3 tests/scanshift/run.py --level $(LEVEL) \
+	  $(if $(scanshift_netlist_$(LEVEL)),--netlist $(scanshift_netlist_$(LEVEL))) --self-test
+
+own_checks: fourstate ringloop
+	$(MAKE) figures scanshift LEVEL=mac_slice
+	$(MAKE) figures scanshift LEVEL=ring_engine
+	$(MAKE) figures scanshift LEVEL=gemv_tile
+
+# Flat timing of both levels with their parasitics. FLAT_DEV=1 times the
+# placed top without parasitics instead, and never passes.
+.PHONY: flat_timing
+flat_timing:
+	LAYOUT='$(LAYOUT)' PLATFORM_DIR=$(PLATFORM_DIR) python3 scripts/flat_timing.py \
+	  $(if $(FLAT_DEV),--dev $(if $(FLAT_DEV_DB),--dev-db $(FLAT_DEV_DB))) --self-test

@@ -66,3 +66,39 @@ proc report_stage {stage} {
     -digits 1 > $out_dir/$stage.timing.rpt
   report_design_area
 }
+
+# Read the cells and the macros at the corners given as name and process
+# pairs (slow SS, fast FF). The macros have one view, which serves every corner.
+proc read_corner_liberties {corners} {
+  global platform macro_master
+  set lib_dir $platform/lib/NLDM
+  set several [expr {[dict size $corners] > 1}]
+  if {$several} { define_corners {*}[dict keys $corners] }
+  dict for {corner process} $corners {
+    set options [expr {$several ? [list -corner $corner] : {}}]
+    foreach vt {LVT SLVT} {
+      foreach group {INVBUF_%s_%s_nldm_220122.lib.gz SIMPLE_%s_%s_nldm_211120.lib.gz
+                     AO_%s_%s_nldm_211120.lib.gz OA_%s_%s_nldm_211120.lib.gz
+                     SEQ_%s_%s_nldm_220123.lib} {
+        read_liberty {*}$options $lib_dir/asap7sc7p5t_[format $group $vt $process]
+      }
+    }
+    read_liberty {*}$options $lib_dir/$macro_master.lib
+  }
+}
+
+# Report setup at the slow corner and hold at both, and keep the worst paths
+proc report_corners {stage} {
+  global out_dir
+  set setup [worst_slack -max -corner slow]
+  set tns [total_negative_slack -max -corner slow]
+  set hold_slow [worst_slack -min -corner slow]
+  set hold_fast [worst_slack -min -corner fast]
+  report_checks -path_delay max -corner slow -format full_clock_expanded -fields {fanout cap slew} \
+    -digits 1 > $out_dir/$stage.timing.rpt
+  report_checks -path_delay min -corner fast -format full_clock_expanded -fields {fanout cap slew} \
+    -digits 1 > $out_dir/$stage.hold.rpt
+  report_design_area
+  return [format "setup WNS %.1f ps, TNS %.1f ps at SS, hold WNS %.1f ps at SS and %.1f ps at FF" \
+    $setup $tns $hold_slow $hold_fast]
+}

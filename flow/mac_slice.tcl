@@ -71,3 +71,19 @@ set max_layer M6
 # Placement
 set place_density 0.70
 set scan_chains 4
+
+# Clock tree
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_cluster_size 24
+
+# Repair after the tree
+# The hold margin covers the gap between estimated and extracted wires, and
+# the few picoseconds by which flat timing of the tile reads worse.
+set setup_margin 20
+set hold_margin 5
+
+# Fill
+# Plain fillers in both flavours only: the decap cells draw M1 that can
+# crowd the router's vias once the wires are in.
+set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

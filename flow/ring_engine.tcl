@@ -85,10 +85,14 @@ set pin_edges [list \
 set pin_pitch 0.192
 
 # Power grid
-# M6 straps are the supply pins, 10.8 um apart, and the top reaches them
-# through its own M7 straps.
+# M6 straps are the supply pins, and the top reaches them through its own M7
+# straps. They stand 3.6 um apart, three times as close as in the slices,
+# because the eight register files draw over 8 mW each by their Liberty and
+# the power that sign-off adds. At 10.8 um the thin M5 straps and the vias
+# onto the macros' M4 pins dropped 2.1% of the supply there, against the 1%
+# limit of a partition.
 set grid_m5 {width 0.12 spacing 0.072 pitch 5.4 offset 2.7}
-set grid_m6 {width 0.288 spacing 0.096 pitch 10.8 offset 5.4}
+set grid_m6 {width 0.288 spacing 0.096 pitch 3.6 offset 1.8}
 
 # Routing
 set pin_layers {north M5 south M5 west M4 east M4}
@@ -98,3 +102,19 @@ set max_layer M6
 # Placement
 set place_density 0.70
 set scan_chains 4
+
+# Clock tree
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_cluster_size 24
+
+# Repair after the tree
+# The hold margin covers the gap between estimated and extracted wires, and
+# the few picoseconds by which flat timing of the tile reads worse.
+set setup_margin 20
+set hold_margin 5
+
+# Fill
+# Plain fillers in both flavours only: the decap cells draw M1 that can
+# crowd the router's vias once the wires are in.
+set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

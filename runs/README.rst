@@ -75,5 +75,129 @@ rest on the typical-only SRAM and register-file views are estimates.
      - not run
      - 660
      - `top strip and channel <top_strip_channel.rst>`_
+   * - R6
+     - after 4333f07
+     - ``mac_slice``
+     - clock tree, macros on copies of leaf buffers
+     - +40.8
+     - 0
+     - +10.0 (FF)
+     - not run
+     - not run
+     - not recorded
+     - `partition clock tree <partition_clock_tree.rst>`_
+   * - R7
+     - after 4333f07
+     - both
+     - clock tree, macros on buffers off the trunk
+     - +35.6 (``mac_slice``)
+     - 0
+     - -21.6 (FF, ``ring_engine``)
+     - not run
+     - not run
+     - not recorded
+     - `partition clock tree <partition_clock_tree.rst>`_
+   * - R8
+     - after 4333f07
+     - both
+     - clock tree, macros on the tree
+     - +39.7 and +52.8
+     - 0
+     - +10.0 and +6.1 (FF)
+     - not run
+     - not run
+     - not recorded
+     - `partition clock tree <partition_clock_tree.rst>`_
+   * - R9
+     - after 4333f07
+     - both
+     - global route, hold margin 5 ps
+     - +46.6 and +41.1
+     - 0
+     - +8.3 and +6.0 (FF)
+     - 0
+     - not run
+     - not recorded
+     - `partition clock tree <partition_clock_tree.rst>`_
+   * - R10
+     - after 4333f07
+     - ``mac_slice``
+     - sign-off, all but record passed
+     - +44.9
+     - 0
+     - +5.2 (FF)
+     - 0
+     - 0
+     - 2,594
+     - `partition sign-off <partition_signoff.rst>`_
+   * - R11
+     - after 4333f07
+     - ``ring_engine``
+     - sign-off, structure and ir failed
+     - +59.5
+     - 0
+     - +1.5 (FF)
+     - 0
+     - 0
+     - 2,497
+     - `partition sign-off <partition_signoff.rst>`_
+   * - R12
+     - after 4333f07
+     - ``ring_engine``
+     - drop only, M6 pitch 5.4 um
+     - not run
+     - not run
+     - not run
+     - 0
+     - not run
+     - not recorded
+     - `partition sign-off <partition_signoff.rst>`_
+   * - R13
+     - after 4333f07
+     - ``ring_engine``
+     - drop only, M6 pitch 3.6 um
+     - not run
+     - not run
+     - not run
+     - 0
+     - not run
+     - not recorded
+     - `partition sign-off <partition_signoff.rst>`_
+   * - R14
+     - after 4333f07
+     - ``ring_engine``
+     - SIGNOFF PASS
+     - +59.2
+     - 0
+     - +0.7 (FF)
+     - 0
+     - 0
+     - 2,500
+     - `partition sign-off <partition_signoff.rst>`_
+   * - R15
+     - after 4333f07
+     - ``ring_engine``
+     - SIGNOFF PASS, hold repaired after routing
+     - +56.9
+     - 0
+     - +5.5 (FF)
+     - 0
+     - 0
+     - 2,529
+     - `partition sign-off <partition_signoff.rst>`_
+   * - R16
+     - after 4333f07
+     - ``mac_slice``
+     - SIGNOFF PASS, hold repaired after routing
+     - +45.4
+     - 0
+     - +9.9 (FF)
+     - 0
+     - 0
+     - 2,613
+     - `partition sign-off <partition_signoff.rst>`_
 
 Cell areas are of the placed standard cells, without macros, taps or partitions.
+From R6 on the timing is with the built clock tree, and hold is the worst of SS and
+FF. Where a row names both partitions, the first figure is ``mac_slice``'s. The
+sign-off rows give sign-off's own figures on the extracted layout.

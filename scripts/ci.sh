@@ -34,12 +34,15 @@ done
 step model_selftest python3 -m model.selftest
 step cases_current python3 model/make_cases.py --check
 step pin_order python3 scripts/pin_order.py --check
+step fourstate make fourstate
+step ring_loop make ringloop
 
 # Synthesize every level, then place both partitions
 step synthesis make synth
 for level in mac_slice ring_engine; do
   step "place_$level" make place LEVEL=$level
   step "floorplan_check_$level" make check_floorplan LEVEL=$level
+  step "figures_$level" make figures LEVEL=$level
 done
 step equivalence_mac_slice make equiv LEVEL=mac_slice
 

@@ -5,8 +5,8 @@ design = "designs/mac_slice.json"
 
 [files]
 synth = "build/synth/mac_slice/netlist.v"
-def = "build/mac_slice/6_final.def"
-gds = "build/mac_slice/6_final.gds"
+def = "build/mac_slice/8_final.def"
+gds = "build/mac_slice/8_final.gds"
 
 [[macro]]
 name = "fakeram_256x128"

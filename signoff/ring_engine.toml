@@ -5,8 +5,8 @@ design = "designs/ring_engine.json"
 
 [files]
 synth = "build/synth/ring_engine/netlist.v"
-def = "build/ring_engine/6_final.def"
-gds = "build/ring_engine/6_final.gds"
+def = "build/ring_engine/8_final.def"
+gds = "build/ring_engine/8_final.gds"
 
 [[macro]]
 name = "fakeregfile_128x64"
@@ -58,6 +58,22 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the layout swaps every flop for a scan flop and stitches four chains"
+
+# Register-bus bits that no register uses, and the reserved header bits
+[[allow]]
+what = "unread_input"
+names = ["rb_addr[0]", "rb_addr[1]"]
+reason = "register addresses are word aligned, so address bits 1:0 select only a byte and are ignored, as the register map of the interface specification states"
+
+[[allow]]
+what = "unread_input"
+names = ["rb_wdata[3]", "rb_wdata[4]", "rb_wdata[5]", "rb_wdata[6]", "rb_wdata[7]", "rb_wdata[8]", "rb_wdata[9]", "rb_wdata[10]", "rb_wdata[11]", "rb_wdata[12]", "rb_wdata[13]", "rb_wdata[14]", "rb_wdata[15]", "rb_wdata[16]", "rb_wdata[17]", "rb_wdata[18]", "rb_wdata[19]", "rb_wdata[20]", "rb_wdata[21]", "rb_wdata[22]", "rb_wdata[23]", "rb_wdata[24]", "rb_wdata[25]", "rb_wdata[26]", "rb_wdata[27]", "rb_wdata[28]", "rb_wdata[29]", "rb_wdata[30]", "rb_wdata[31]"]
+reason = "no writable field of the ring engine's registers lies above bit 2 (RING_RANK and RING_TAG are 3 bits, the drop clear is bit 0), and the register map defines the other write-data bits as ignored"
+
+[[allow]]
+what = "constant_output"
+names = ["ring_out_hdr[16]", "ring_out_hdr[17]", "ring_out_hdr[18]", "ring_out_hdr[19]"]
+reason = "the flit header's reserved bits 19:16 are sent as zero in the frozen design, as the interface specification defines"
 
 # Macros of the rest of the tile, for the testbench
 [[macro]]
