@@ -183,9 +183,10 @@ model:
 # scan checks read the level's latest layout and do not rebuild it.
 OWN_DIR := build/own
 OWN_SIM_ENV := SIMULATE="$(SIMULATE)" THREADS=$(THREADS)
-FIGURES_DEF ?= $(LEVEL_DIR)/4_place.def
-figures_partitions_gemv_tile := --partition-def mac_slice=build/mac_slice/4_place.def \
-  --partition-def ring_engine=build/ring_engine/4_place.def
+FIGURES_STAGE ?= 4_place
+FIGURES_DEF ?= $(LEVEL_DIR)/$(FIGURES_STAGE).def
+figures_partitions_gemv_tile := --partition-def mac_slice=build/mac_slice/$(FIGURES_STAGE).def \
+  --partition-def ring_engine=build/ring_engine/$(FIGURES_STAGE).def
 scanshift_netlist_gemv_tile := $(OWN_DIR)/scanshift/gemv_tile/4_place.v
 
 .PHONY: fourstate ringloop figures scanshift own_checks
@@ -222,3 +223,8 @@ own_checks: fourstate ringloop
 flat_timing:
 	LAYOUT='$(LAYOUT)' PLATFORM_DIR=$(PLATFORM_DIR) python3 scripts/flat_timing.py \
 	  $(if $(FLAT_DEV),--dev $(if $(FLAT_DEV_DB),--dev-db $(FLAT_DEV_DB))) --self-test
+
+# Whole sign-off of every level and the own checks, outside continuous integration
+.PHONY: signoff
+signoff:
+	scripts/signoff_all.sh

@@ -394,7 +394,9 @@ def self_test(args, masters, partition_designs):
     die = re.search(r"^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \) ;", text, re.M)
     pin = re.search(r"^(    - \S+ \+ NET \S+ \+ DIRECTION \w+ \+ USE SIGNAL\n(?:.*\n)*?\s+\+ (?:PLACED|FIXED) )"
                     r"\( -?\d+ -?\d+ \)", text, re.M)
-    cells = re.findall(r"^    - \S+ (\w+_ASAP7_75t_L) \+ (?:PLACED|FIXED)", text, re.M)
+    logic = r"(?!FILLER|TAPCELL|DECAP)\w+_ASAP7_75t_"
+    placed = r"(?: \+ SOURCE \w+)? \+ (?:PLACED|FIXED)"
+    cells = re.findall(rf"^    - \S+ ({logic}L){placed}", text, re.M)
     if not die or not pin or not cells:
         raise InputError("the DEF lacks what the self-test changes")
     centre = f"( {(int(die.group(1)) + int(die.group(3))) // 2} {(int(die.group(2)) + int(die.group(4))) // 2} )"
@@ -402,7 +404,7 @@ def self_test(args, masters, partition_designs):
 
     def to_slvt(source):
         swapped = iter(range(half))
-        return re.sub(r"^(    - \S+ \w+_ASAP7_75t_)L( \+ (?:PLACED|FIXED))",
+        return re.sub(rf"^(    - \S+ {logic})L({placed})",
                       lambda m: m.group(1) + ("SL" if next(swapped, None) is not None else "L") + m.group(2),
                       source, flags=re.M)
 
