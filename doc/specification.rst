@@ -529,15 +529,19 @@ would sit 100 to 150 ps later than the top's, and the boundaries would need abou
 thousand hold buffers (both estimates). The hold buffers that remain at the boundaries
 are counted in the cell estimates.
 
-.. table:: Insertion-delay budgets (estimates, replaced by each partition's measured
-   figures)
+.. table:: Insertion delay of the routed partitions, mean register arrival on the
+   extracted views (run R16 of the runs table)
 
-   ===============  ===================  =====
-   partition        SS, 0.63 V, 100 C    FF
-   ===============  ===================  =====
-   ``mac_slice``    150 ps               75 ps
-   ``ring_engine``  120 ps               60 ps
-   ===============  ===================  =====
+   ===============  ===================  =======  =======  ===================
+   partition        SS, 0.63 V, 100 C    TT       FF       first estimate (SS)
+   ===============  ===================  =======  =======  ===================
+   ``mac_slice``    171 ps               129 ps   105 ps   150 ps
+   ``ring_engine``  146 ps               109 ps   88 ps    120 ps
+   ===============  ===================  =======  =======  ===================
+
+Both trees came out 20 to 30 ps longer than the first estimate, because the SRAMs and
+register files stay on the register tree and are balanced with the registers. The top
+takes these figures from the partitions' Liberty views.
 
 The ``reg_clk`` tree serves only the register side of the crossing and is not
 balanced against ``clk``.

@@ -76,7 +76,7 @@ rest on the typical-only SRAM and register-file views are estimates.
      - 660
      - `top strip and channel <top_strip_channel.rst>`_
    * - R6
-     - after 4333f07
+     - before 8867d23
      - ``mac_slice``
      - clock tree, macros on copies of leaf buffers
      - +40.8
@@ -87,7 +87,7 @@ rest on the typical-only SRAM and register-file views are estimates.
      - not recorded
      - `partition clock tree <partition_clock_tree.rst>`_
    * - R7
-     - after 4333f07
+     - before 8867d23
      - both
      - clock tree, macros on buffers off the trunk
      - +35.6 (``mac_slice``)
@@ -98,7 +98,7 @@ rest on the typical-only SRAM and register-file views are estimates.
      - not recorded
      - `partition clock tree <partition_clock_tree.rst>`_
    * - R8
-     - after 4333f07
+     - before 8867d23
      - both
      - clock tree, macros on the tree
      - +39.7 and +52.8
@@ -109,7 +109,7 @@ rest on the typical-only SRAM and register-file views are estimates.
      - not recorded
      - `partition clock tree <partition_clock_tree.rst>`_
    * - R9
-     - after 4333f07
+     - before 8867d23
      - both
      - global route, hold margin 5 ps
      - +46.6 and +41.1
@@ -120,7 +120,7 @@ rest on the typical-only SRAM and register-file views are estimates.
      - not recorded
      - `partition clock tree <partition_clock_tree.rst>`_
    * - R10
-     - after 4333f07
+     - before 8867d23
      - ``mac_slice``
      - sign-off, all but record passed
      - +44.9
@@ -131,7 +131,7 @@ rest on the typical-only SRAM and register-file views are estimates.
      - 2,594
      - `partition sign-off <partition_signoff.rst>`_
    * - R11
-     - after 4333f07
+     - before 8867d23
      - ``ring_engine``
      - sign-off, structure and ir failed
      - +59.5
@@ -142,7 +142,7 @@ rest on the typical-only SRAM and register-file views are estimates.
      - 2,497
      - `partition sign-off <partition_signoff.rst>`_
    * - R12
-     - after 4333f07
+     - before 8867d23
      - ``ring_engine``
      - drop only, M6 pitch 5.4 um
      - not run
@@ -153,7 +153,7 @@ rest on the typical-only SRAM and register-file views are estimates.
      - not recorded
      - `partition sign-off <partition_signoff.rst>`_
    * - R13
-     - after 4333f07
+     - before 8867d23
      - ``ring_engine``
      - drop only, M6 pitch 3.6 um
      - not run
@@ -164,7 +164,7 @@ rest on the typical-only SRAM and register-file views are estimates.
      - not recorded
      - `partition sign-off <partition_signoff.rst>`_
    * - R14
-     - after 4333f07
+     - before 8867d23
      - ``ring_engine``
      - SIGNOFF PASS
      - +59.2
@@ -175,7 +175,7 @@ rest on the typical-only SRAM and register-file views are estimates.
      - 2,500
      - `partition sign-off <partition_signoff.rst>`_
    * - R15
-     - after 4333f07
+     - 8867d23
      - ``ring_engine``
      - SIGNOFF PASS, hold repaired after routing
      - +56.9
@@ -186,7 +186,7 @@ rest on the typical-only SRAM and register-file views are estimates.
      - 2,529
      - `partition sign-off <partition_signoff.rst>`_
    * - R16
-     - after 4333f07
+     - 8867d23
      - ``mac_slice``
      - SIGNOFF PASS, hold repaired after routing
      - +45.4
