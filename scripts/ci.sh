@@ -25,7 +25,7 @@ step() {
 # Start the testbench and mutant runs of each level in the background
 for level in mac_slice ring_engine gemv_tile; do
   echo "ci: function checks of $level started"
-  signoff run "signoff/$level.toml" --only lock,design,bench,mutants --out "$out/function_$level" \
+  signoff run "signoff/$level.toml" --only lock,design,bench,coverage,mutants --out "$out/function_$level" \
     > "$out/function_$level.log" 2>&1 &
   eval "pid_$level=$!"
 done
