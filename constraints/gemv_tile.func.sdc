@@ -25,6 +25,12 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x64]
 # synchronizers are not bypassed.
 set_case_analysis 0 [get_ports test_mode]
 
+# Reserved header bits
+# The ring engine drives ring_out_hdr[19:16] from ties, so its timing view has
+# no arc to them. Hold them at 0, the value the interface defines, so that the
+# outputs are known constants and not unclocked ends.
+set_case_analysis 0 [get_pins {u_ring/ring_out_hdr[16] u_ring/ring_out_hdr[17] u_ring/ring_out_hdr[18] u_ring/ring_out_hdr[19]}]
+
 # Neighbours' drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 4.0 [all_outputs]
@@ -69,6 +75,14 @@ set_output_delay {*}$register -min 0 [get_ports {reg_ack reg_rdata*}]
 # Scan, with chain 23 on reg_clk and the others on clk
 set_input_delay {*}$core -max 100 [get_ports scan_en]
 set_input_delay {*}$core -min 0 [get_ports scan_en]
+
+# scan_en also reaches the reg_clk flops of chain 23. Its delay counts on
+# clk, which is asynchronous to reg_clk, so those paths are bounded by one
+# clk period, as the register-port crossings are, and get no hold check.
+set_max_delay 888.9 -ignore_clock_latency -from [get_ports scan_en] -to [all_registers -clock reg_clk]
+set_false_path -hold -from [get_ports scan_en] -to [all_registers -clock reg_clk]
+
+# Scan chains
 set core_scan_in {}
 set core_scan_out {}
 for {set chain 0} {$chain < 23} {incr chain} {

@@ -26,6 +26,12 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x64]
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]
 
+# Reserved header bits
+# The ring engine drives ring_out_hdr[19:16] from ties, so its timing view has
+# no arc to them. Hold them at 0, the value the interface defines, so that the
+# outputs are known constants and not unclocked ends.
+set_case_analysis 0 [get_pins {u_ring/ring_out_hdr[16] u_ring/ring_out_hdr[17] u_ring/ring_out_hdr[18] u_ring/ring_out_hdr[19]}]
+
 # Neighbours' drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 4.0 [all_outputs]

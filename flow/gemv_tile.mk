@@ -2,9 +2,20 @@
 
 GEMV_TILE_DIR := build/gemv_tile
 GEMV_TILE_DEV_VIEWS := $(GEMV_TILE_DIR)/dev_views
-GEMV_TILE_VIEWS ?= $(GEMV_TILE_DEV_VIEWS)
 GEMV_TILE_PARTITIONS := mac_slice ring_engine
-GEMV_TILE_VIEW_FILES := $(foreach partition,$(GEMV_TILE_PARTITIONS),$(GEMV_TILE_VIEWS)/$(partition).lef $(GEMV_TILE_VIEWS)/$(partition).lib)
+
+# Partition views
+# The routed partitions' hand-off views serve by default. The development
+# views (GEMV_TILE_VIEWS=$(GEMV_TILE_DEV_VIEWS)) let the top be placed
+# before the partitions are routed, at the slow corner only.
+GEMV_TILE_VIEWS ?= build/views
+ifeq ($(GEMV_TILE_VIEWS),$(GEMV_TILE_DEV_VIEWS))
+GEMV_TILE_VIEW_FILES := $(foreach partition,$(GEMV_TILE_PARTITIONS),$(GEMV_TILE_VIEWS)/$(partition).lef \
+  $(GEMV_TILE_VIEWS)/$(partition).lib)
+else
+GEMV_TILE_VIEW_FILES := $(foreach partition,$(GEMV_TILE_PARTITIONS),$(GEMV_TILE_VIEWS)/$(partition).lef \
+  $(GEMV_TILE_VIEWS)/$(partition)_slow.lib $(GEMV_TILE_VIEWS)/$(partition)_fast.lib)
+endif
 GEMV_TILE_SETUP := flow/gemv_tile_setup.tcl flow/gemv_tile_settings.tcl
 GEMV_TILE_PINS := flow/pins/north.txt flow/pins/west.txt
 GEMV_TILE_RUN := GEMV_TILE_VIEWS=$(GEMV_TILE_VIEWS) $(LAYOUT)
@@ -39,7 +50,7 @@ $(eval $(call content_stamp,gemv_tile_floorplan,build/synth/gemv_tile/netlist.v 
   flow/gemv_tile_floorplan.tcl $(GEMV_TILE_SETUP) constraints/gemv_tile.func.sdc doc/pin_order.rst))
 $(eval $(call content_stamp,gemv_tile_pdn,$(GEMV_TILE_DIR)/2_floorplan.odb flow/gemv_tile_pdn.tcl $(GEMV_TILE_SETUP)))
 $(eval $(call content_stamp,gemv_tile_place,$(GEMV_TILE_DIR)/3_pdn.odb flow/gemv_tile_place.tcl $(GEMV_TILE_SETUP) \
-  constraints/gemv_tile.func.sdc))
+  constraints/gemv_tile.func.sdc $(GEMV_TILE_VIEW_FILES)))
 
 $(GEMV_TILE_DIR)/2_floorplan.odb: $(STAMPS)/gemv_tile_floorplan.md5
 	@mkdir -p $(@D)
@@ -63,3 +74,60 @@ $(GEMV_TILE_DIR)/5_congestion.rpt: $(GEMV_TILE_DIR)/4_place.odb flow/gemv_tile_c
 $(GEMV_TILE_DIR)/4_place.png: $(GEMV_TILE_DIR)/4_place.def flow/gemv_tile_picture.tcl flow/gemv_tile_settings.tcl
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) GEMV_TILE_VIEWS=$(GEMV_TILE_VIEWS) DEF=$< PNG=$@ \
 	  openroad -exit flow/gemv_tile_picture.tcl > $(@D)/picture.log 2>&1 || { tail -20 $(@D)/picture.log; exit 1; }
+
+# Clock tree, routing and the final layout
+.PHONY: gemv_tile-cts gemv_tile-groute gemv_tile-route gemv_tile-final gemv_tile-picture-routed
+gemv_tile-cts: $(GEMV_TILE_DIR)/5_cts.odb
+gemv_tile-groute: $(GEMV_TILE_DIR)/6_groute.odb
+gemv_tile-route: $(GEMV_TILE_DIR)/7_route.odb
+gemv_tile-final: $(GEMV_TILE_DIR)/8_final.gds
+
+$(eval $(call content_stamp,gemv_tile_cts,$(GEMV_TILE_DIR)/4_place.odb flow/gemv_tile_cts.tcl $(GEMV_TILE_SETUP) \
+  constraints/gemv_tile.func.sdc $(GEMV_TILE_VIEW_FILES) tools/tools.mk))
+
+$(GEMV_TILE_DIR)/5_cts.odb: $(STAMPS)/gemv_tile_cts.md5
+	$(GEMV_TILE_RUN) flow/gemv_tile_cts.tcl > $(@D)/5_cts.log 2>&1 || { tail -30 $(@D)/5_cts.log; exit 1; }
+	@grep -h "^insertion delay\|^partition registers\|^clock tree" $(@D)/5_cts.log
+
+$(eval $(call content_stamp,gemv_tile_groute,$(GEMV_TILE_DIR)/5_cts.odb flow/gemv_tile_groute.tcl $(GEMV_TILE_SETUP) \
+  constraints/gemv_tile.func.sdc $(GEMV_TILE_VIEW_FILES)))
+
+$(GEMV_TILE_DIR)/6_groute.odb $(GEMV_TILE_DIR)/6_groute.guide &: $(STAMPS)/gemv_tile_groute.md5
+	$(GEMV_TILE_RUN) flow/gemv_tile_groute.tcl > $(@D)/6_groute.log 2>&1 || { tail -30 $(@D)/6_groute.log; exit 1; }
+	@grep -h "^global route" $(@D)/6_groute.log
+
+$(eval $(call content_stamp,gemv_tile_route,$(GEMV_TILE_DIR)/6_groute.odb flow/gemv_tile_route.tcl $(GEMV_TILE_SETUP) \
+  $(GEMV_TILE_VIEW_FILES)))
+
+$(GEMV_TILE_DIR)/7_route.odb: $(STAMPS)/gemv_tile_route.md5
+	$(GEMV_TILE_RUN) flow/gemv_tile_route.tcl > $(@D)/7_route.log 2>&1 || { tail -30 $(@D)/7_route.log; exit 1; }
+	@grep -h "^detailed route" $(@D)/7_route.log
+
+$(eval $(call content_stamp,gemv_tile_final,$(GEMV_TILE_DIR)/7_route.odb flow/gemv_tile_final.tcl $(GEMV_TILE_SETUP) \
+  constraints/gemv_tile.func.sdc $(GEMV_TILE_VIEW_FILES)))
+
+$(GEMV_TILE_DIR)/8_final.odb $(GEMV_TILE_DIR)/8_final.def $(GEMV_TILE_DIR)/8_final.v $(GEMV_TILE_DIR)/8_final.spef &: \
+  $(STAMPS)/gemv_tile_final.md5
+	$(GEMV_TILE_RUN) flow/gemv_tile_final.tcl > $(@D)/8_final.log 2>&1 || { tail -30 $(@D)/8_final.log; exit 1; }
+	@grep -h "^final" $(@D)/8_final.log
+
+# Stream the final layout with the cells' and the partitions' own layouts
+GEMV_TILE_PARTITION_GDS := mac_slice=build/mac_slice/8_final.gds ring_engine=build/ring_engine/8_final.gds
+
+$(eval $(call content_stamp,gemv_tile_stream,$(GEMV_TILE_DIR)/8_final.def flow/gemv_tile_stream.py \
+  $(foreach partition,$(GEMV_TILE_PARTITION_GDS),$(lastword $(subst =, ,$(partition)))) \
+  $(foreach partition,$(GEMV_TILE_PARTITIONS),$(GEMV_TILE_VIEWS)/$(partition).lef)))
+
+$(GEMV_TILE_DIR)/8_final.gds: $(STAMPS)/gemv_tile_stream.md5
+	klayout -zz -r flow/gemv_tile_stream.py -rd platform=$(PLATFORM_DIR) -rd views=$(GEMV_TILE_VIEWS) \
+	  -rd partitions="$(GEMV_TILE_PARTITION_GDS)" -rd source=$(GEMV_TILE_DIR)/8_final.def -rd target=$@ \
+	  > $(@D)/8_stream.log 2>&1 || { tail -20 $(@D)/8_stream.log; exit 1; }
+	@grep -h "^merged\|^wrote" $(@D)/8_stream.log
+
+# Picture of the routed top
+gemv_tile-picture-routed: $(GEMV_TILE_DIR)/8_final.png
+
+$(GEMV_TILE_DIR)/8_final.png: $(GEMV_TILE_DIR)/8_final.def flow/gemv_tile_picture.tcl flow/gemv_tile_settings.tcl
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) GEMV_TILE_VIEWS=$(GEMV_TILE_VIEWS) DEF=$< PNG=$@ RESOLUTION=0.5 \
+	  HIDDEN="M1 M2 M3 M4 M5 M6 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8" \
+	  openroad -exit flow/gemv_tile_picture.tcl > $(@D)/picture_routed.log 2>&1 || { tail -20 $(@D)/picture_routed.log; exit 1; }

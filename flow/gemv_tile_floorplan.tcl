@@ -87,8 +87,7 @@ if {[llength $rings] != 1} { error "found [llength $rings] instances of $ring_ma
 set ring [lindex $rings 0]
 lassign [master_size $ring] ring_width ring_height
 set ring_x [ring_origin_x $ring_width]
-set ring_y [expr {$core_margin_y + [snap [expr {$core_top - $strip_height - $ring_height - $core_margin_y}] \
-  $row_height -floor]}]
+set ring_y [snap [expr {$core_top - $strip_height - $ring_height}] $ring_grid_y]
 place_fixed $ring $ring_x $ring_y R0
 set slice_top [expr {$core_margin_y + $slice_height}]
 puts [format "band from %.2f to %.2f um, strip %.2f um, channel above the slices %.2f um" \

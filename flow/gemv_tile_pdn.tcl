@@ -33,19 +33,24 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $cut_pitch_m8_m9
 # Partitions
 # M6 and M8 are both horizontal, so M7 straps over each partition join its
 # M6 supply pins to the mesh. They are laid from the partition's origin.
-define_pdn_grid -name partitions -macro -cells [list $slice_master $ring_master] \
-  -voltage_domains CORE -grid_over_boundary
-dict with grid_m7 {
-  add_pdn_stripe -grid partitions -layer M7 -width $width -spacing $spacing -pitch $pitch -offset $offset
+foreach {grid master strap} [list slices $slice_master $grid_m7_slice ring $ring_master $grid_m7] {
+  define_pdn_grid -name $grid -macro -cells $master -voltage_domains CORE -grid_over_boundary
+  dict with strap {
+    add_pdn_stripe -grid $grid -layer M7 -width $width -spacing $spacing -pitch $pitch -offset $offset
+  }
+  add_pdn_connect -grid $grid -layers {M6 M7} -cut_pitch $cut_pitch_m6_m7
+  add_pdn_connect -grid $grid -layers {M7 M8} -cut_pitch $cut_pitch_m7_m8
 }
-add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch $cut_pitch_m6_m7
-add_pdn_connect -grid partitions -layers {M7 M8} -cut_pitch $cut_pitch_m7_m8
 
 # Activation SRAMs
-# Their M4 supply pins are reached from the M5 straps that cross them.
+# Their M4 supply pins are reached from M5 straps of their own across them.
 define_pdn_grid -name srams -macro -cells $abuf_master -voltage_domains CORE \
   -halo [list $macro_halo_x $macro_halo_y $macro_halo_x $macro_halo_y]
+dict with grid_m5_sram {
+  add_pdn_stripe -grid srams -layer M5 -width $width -spacing $spacing -pitch $pitch -offset $offset
+}
 add_pdn_connect -grid srams -layers {M4 M5}
+add_pdn_connect -grid srams -layers {M5 M6}
 
 pdngen
 check_power_grid -net VDD

@@ -14,10 +14,15 @@ foreach partition $partitions {
 }
 read_def $::env(DEF)
 
-# Show the cells, blocks and pins with the M7 to M9 supply straps
+# Show the cells, blocks and pins with the upper layers, or hide the layers
+# named in HIDDEN
 # Display controls reach save_image only as its options, outside the GUI.
+set hidden {M1 M2 M3 M4 M5 M6}
+if {[info exists ::env(HIDDEN)]} {
+  set hidden $::env(HIDDEN)
+}
 set options {}
-foreach layer {M1 M2 M3 M4 M5 M6} {
+foreach layer $hidden {
   lappend options -display_option [list Layers/$layer false]
 }
 set resolution 0.2

@@ -7,7 +7,7 @@ read_constraints
 set block [ord::get_db_block]
 
 # First placement, for the chain order
-global_placement -timing_driven -density $place_density
+global_placement -timing_driven -routability_driven -density $place_density
 
 # Scan chains
 # Chains 20 to 22 take the clk flops in three strips of equal count, west
@@ -113,32 +113,13 @@ dict for {chain strip} $chains {
 }
 
 # Place again with the chains, then repair and legalize
-global_placement -incremental -timing_driven -density $place_density
+global_placement -incremental -timing_driven -routability_driven -density $place_density
 estimate_parasitics -placement
 repair_design
 repair_timing -setup
 
 # Strip cells
-# The legalizer keeps cells outside a group out of its region, so a
-# buffer that repair left in the strip joins the group of the box it is in.
-set adopted 0
-foreach inst [$block getInsts] {
-  if {[$inst getGroup] ne "NULL" || [$inst isFixed] || [[$inst getMaster] isBlock]} continue
-  set box [$inst getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  foreach region [$block getRegions] {
-    foreach boundary [$region getBoundaries] {
-      if {$x >= [$boundary xMin] && $x <= [$boundary xMax] && $y >= [$boundary yMin] && $y <= [$boundary yMax]} {
-        [lindex [$region getGroups] 0] addInst $inst
-        incr adopted
-        break
-      }
-    }
-    if {[$inst getGroup] ne "NULL"} break
-  }
-}
-puts "$adopted cells in the strip joined its groups"
+join_regions
 detailed_placement
 check_placement
 

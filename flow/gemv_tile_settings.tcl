@@ -6,9 +6,9 @@ set netlist build/synth/gemv_tile/netlist.v
 set out_dir build/gemv_tile
 
 # Partition views
-# The partitions' own abstracts and timing views take the place of the
-# development views once their flows write them.
-set views_dir $out_dir/dev_views
+# The routed partitions' hand-off views, or the development views in
+# $out_dir/dev_views before the partitions are routed
+set views_dir build/views
 if {[info exists ::env(GEMV_TILE_VIEWS)]} { set views_dir $::env(GEMV_TILE_VIEWS) }
 set partitions {mac_slice ring_engine}
 
@@ -48,6 +48,12 @@ set slice_channel 5.0
 set strip_height 7.0
 set block_grid 0.432
 
+# The ring engine also has M4 pins on its west and east edges, so its origin
+# sits on a 2.16 um grid in y, the least common multiple of the 0.27 um row
+# and the 0.048 um M4 pitch. Off that grid the router finds no access to
+# them. The nearest grid line leaves a strip of 6.75 um.
+set ring_grid_y 2.16
+
 # Activation buffer
 # The two SRAMs face each other across a 13.05 um pin channel, the same as
 # in a slice, at the east end of the west region and level with the band's
@@ -71,10 +77,15 @@ set tap_distance 25
 # gets a box of its own at the centre, sized from its cells at the density
 # below. The fill counters stay free, because the strip has no room for
 # their logic.
+# The broadcast buses drop from the fill stage on M7 over u_ring into the
+# channel above the slices. At 35% the box was 42 um wide, and the drops
+# crowded the channel at its two ends, where the detailed route left 515
+# to 749 violations. At 12% the box spans 121 um, most of u_ring, and the
+# drops spread along the channel.
 set strip_members {u_fill_path.port_* u_fill_path.u_port_gate.* u_fill_path.wfill_ready*
                    u_act_buffer.port_* u_act_buffer.u_port_gate.* u_act_buffer.act_ready*}
 set centre_members {u_fill_path.slice_* u_fill_path.u_centre_gate.*}
-set centre_density 0.35
+set centre_density 0.12
 
 # Pins
 # Orders come from the pin-order tables, north west to east and west north
@@ -87,19 +98,30 @@ set pin_strap_clearance 0.072
 # Routing
 set min_layer M2
 set max_layer M7
+set m2_adjustment 0.3
 
 # Power grid
 # Top cells: M1 and M2 rails, M5 and M6 straps in the top regions only
-# (the partitions block M1 to M6), M7 straps over the whole core, and the
-# M8 and M9 mesh at twice the M7 pitch, with the 1.6 um straps that are
-# known to pass the ASAP7 rule deck. Over each partition the M7 straps are
-# laid from the partition's own origin at 10.8 um, the pitch of its M6
-# supply pins, so that every copy gets the same vias. Offsets count from
-# the core or the partition's lower left corner.
+# (the partitions block M1 to M6), M7 straps over the whole core, an M8
+# mesh at the M7 pitch and M9 at twice that, with the 1.6 um straps that
+# are known to pass the ASAP7 rule deck. Over each partition the M7 straps
+# are laid from the partition's own origin, so that every copy gets the same
+# vias, at 10.8 um, the pitch of its M6 supply pins. Offsets count from the
+# core or the partition's lower left corner.
+# Over the slices the M7 straps stand twice as dense and are 0.544 um wide,
+# a width known to pass the deck. Most of the drop lies in those straps
+# between an M8 strap and a slice's M6 pins: at 0.288 um and 10.8 um, with M8
+# at 21.6 um, the slices' pins sagged by 2.2% (VDD) and 3.3% (VSS) of the
+# supply with M9 held ideal, against the top's share of 2%. No top signal
+# needs M7 over a slice, while the fill broadcast drops on M7 over u_ring.
+# The activation SRAMs get M5 straps of their own across their M4 supply
+# pins, which the top's M5 straps cross only twice.
 set grid_m5 {width 0.12 spacing 0.072 pitch 10.8 offset 2.7}
 set grid_m6 {width 0.288 spacing 0.096 pitch 10.8 offset 5.4}
 set grid_m7 {width 0.288 spacing 0.096 pitch 10.8 offset 2.7}
-set grid_m8 {width 1.6 spacing 1.6 pitch 21.6 offset 4.0}
+set grid_m7_slice {width 0.544 spacing 0.096 pitch 5.4 offset 2.7}
+set grid_m5_sram {width 0.12 spacing 0.072 pitch 2.16 offset 0.54}
+set grid_m8 {width 1.6 spacing 1.6 pitch 10.8 offset 4.0}
 set grid_m9 {width 1.6 spacing 1.6 pitch 21.6 offset 4.0}
 
 # Via cut pitches that the ASAP7 rule deck needs above M6
@@ -114,3 +136,35 @@ set m9_resistance 8.9e-3
 
 # Placement
 set place_density 0.60
+
+# Ports
+# Every port that switches gets an LVT buffer, which repair sizes later.
+set port_buffer BUFx2_ASAP7_75t_L
+
+# Clock tree
+# The tree drives each partition's clock pin early by the latency of its
+# view, so the registers on both sides of a partition port meet. The cells
+# and clusters are the partitions' own.
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_cluster_size 24
+
+# Repair after the tree
+# The hold margin covers the few picoseconds by which the input ports'
+# paths read worse once the routes are extracted.
+set setup_margin 20
+set hold_margin 10
+
+# Hold cells
+# An input port's hold check starts at a register near the mean clock
+# arrival, early by its 5% derate, and ends at a port register late by its
+# own, about 35 ps apart at SS with the top's latency of some 340 ps. Every
+# input so needs that much delay, and plain buffers took 1,400 cells a
+# repair, crowding the strip. The LVT delay cells, which the bar on weak
+# sizes would keep out, give the same delay with a third of the cells.
+set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+
+# Fill
+# Plain fillers only, as in the partitions: the decap cells draw M1 that
+# can crowd the router's vias.
+set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

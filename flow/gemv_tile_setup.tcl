@@ -22,23 +22,45 @@ proc read_lefs {} {
   }
 }
 
-# Read the slow corner, LVT and SLVT, the RVT clock gate, the SRAMs and the
-# partitions' timing views
-proc read_liberties {} {
-  global platform abuf_master views_dir partitions
+# Return a partition's timing view at a corner
+# The hand-off views have a file for each corner, the development views one
+# slow-corner file.
+proc partition_liberty {partition corner} {
+  global views_dir
+  set corner_view $views_dir/${partition}_$corner.lib
+  if {[file exists $corner_view]} { return $corner_view }
+  if {$corner ne "slow"} { error "$views_dir has no $corner view of $partition" }
+  return $views_dir/$partition.lib
+}
+
+# Read the cells, the SRAMs and the partitions at the corners given as name
+# and process pairs (slow SS, fast FF): LVT and SLVT, and the RVT clock gate.
+# The SRAMs have one typical view, which serves every corner.
+proc read_corner_liberties {corners} {
+  global platform abuf_master partitions
   set lib_dir $platform/lib/NLDM
-  foreach vt {LVT SLVT} {
-    foreach group {INVBUF_%s_SS_nldm_220122.lib.gz SIMPLE_%s_SS_nldm_211120.lib.gz
-                   AO_%s_SS_nldm_211120.lib.gz OA_%s_SS_nldm_211120.lib.gz
-                   SEQ_%s_SS_nldm_220123.lib} {
-      read_liberty $lib_dir/asap7sc7p5t_[format $group $vt]
+  set several [expr {[dict size $corners] > 1}]
+  if {$several} { define_corners {*}[dict keys $corners] }
+  dict for {corner process} $corners {
+    set options [expr {$several ? [list -corner $corner] : {}}]
+    foreach vt {LVT SLVT} {
+      foreach group {INVBUF_%s_%s_nldm_220122.lib.gz SIMPLE_%s_%s_nldm_211120.lib.gz
+                     AO_%s_%s_nldm_211120.lib.gz OA_%s_%s_nldm_211120.lib.gz
+                     SEQ_%s_%s_nldm_220123.lib} {
+        read_liberty {*}$options $lib_dir/asap7sc7p5t_[format $group $vt $process]
+      }
+    }
+    read_liberty {*}$options $lib_dir/asap7sc7p5t_SEQ_RVT_${process}_nldm_220123.lib
+    read_liberty {*}$options $lib_dir/$abuf_master.lib
+    foreach partition $partitions {
+      read_liberty {*}$options [partition_liberty $partition $corner]
     }
   }
-  read_liberty $lib_dir/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
-  read_liberty $lib_dir/$abuf_master.lib
-  foreach partition $partitions {
-    read_liberty $views_dir/$partition.lib
-  }
+}
+
+# Read the slow corner alone
+proc read_liberties {} {
+  read_corner_liberties {slow SS}
 }
 
 # Read the constraints and the wire model
@@ -49,6 +71,14 @@ proc read_constraints {} {
   set_layer_rc -layer M8 -resistance $m8_resistance
   set_layer_rc -layer M9 -resistance $m9_resistance
   set_dont_use [get_lib_cells $dont_use_cells]
+}
+
+# Repair hold at both corners, with the delay cells that only this repair uses
+proc repair_hold {} {
+  global hold_cells hold_margin
+  unset_dont_use [get_lib_cells $hold_cells]
+  repair_timing -hold -hold_margin $hold_margin
+  set_dont_use [get_lib_cells $hold_cells]
 }
 
 # Return the instances whose master has the given name
@@ -148,4 +178,138 @@ proc report_stage {stage} {
     -digits 1 > $out_dir/$stage.timing.rpt
   report_checks -path_delay min -digits 1 >> $out_dir/$stage.timing.rpt
   report_design_area
+}
+
+# Put each free cell that stands in a region into that region's group
+# The legalizer keeps cells outside a group out of its region, so a buffer
+# that repair or the tree left in the strip would otherwise be pushed out.
+proc join_regions {} {
+  set block [ord::get_db_block]
+  set joined 0
+  foreach inst [$block getInsts] {
+    if {[$inst getGroup] ne "NULL" || [$inst isFixed] || [[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    foreach region [$block getRegions] {
+      foreach boundary [$region getBoundaries] {
+        if {$x >= [$boundary xMin] && $x <= [$boundary xMax] && $y >= [$boundary yMin] && $y <= [$boundary yMax]} {
+          [lindex [$region getGroups] 0] addInst $inst
+          incr joined
+          break
+        }
+      }
+      if {[$inst getGroup] ne "NULL"} break
+    }
+  }
+  puts "$joined cells in the strip joined its groups"
+}
+
+# Return setup at the slow corner and hold at both, and keep the worst paths
+proc report_corners {stage} {
+  global out_dir
+  set setup [worst_slack -max -corner slow]
+  set tns [total_negative_slack -max -corner slow]
+  set hold_slow [worst_slack -min -corner slow]
+  set hold_fast [worst_slack -min -corner fast]
+  report_checks -path_delay max -corner slow -format full_clock_expanded -fields {fanout cap slew} \
+    -digits 1 > $out_dir/$stage.timing.rpt
+  report_checks -path_delay min -corner fast -format full_clock_expanded -fields {fanout cap slew} \
+    -digits 1 > $out_dir/$stage.hold.rpt
+  report_checks -path_delay min -corner slow -format full_clock_expanded -fields {fanout cap slew} \
+    -digits 1 >> $out_dir/$stage.hold.rpt
+  report_design_area
+  return [format "setup WNS %.1f ps, TNS %.1f ps at SS, hold WNS %.1f ps at SS and %.1f ps at FF" \
+    $setup $tns $hold_slow $hold_fast]
+}
+
+# Return the rising clk edge's arrival at a pin, midway between early and late
+proc clock_arrival {pin corner} {
+  with_output_to_variable text { report_arrival -scene $corner -digits 3 $pin }
+  if {![regexp {\(clk \^\) r ([-\d.]+):([-\d.]+)} $text -> early late]} {
+    error "clk reaches [get_full_name $pin] with no rising edge at $corner"
+  }
+  return [expr {($early + $late) / 2}]
+}
+
+# Return the earliest and the latest register latency inside a partition at
+# a clock-pin slew, from the clock-tree-path tables of its timing view
+proc view_latency {view slew} {
+  set file [open $view]
+  set text [read $file]
+  close $file
+  set latency {}
+  foreach kind {min max} {
+    set table_pattern [string map [list KIND $kind] \
+      {timing_type : KIND_clock_tree_path;\s*cell_rise\((\w+)\) \{\s*values\("([^"]+)"\)}]
+    if {![regexp $table_pattern $text -> template values]} {
+      error "$view has no ${kind}_clock_tree_path table"
+    }
+    set template_pattern [string map [list TEMPLATE $template] \
+      {lu_table_template\(TEMPLATE\) \{\s*variable_1 : input_net_transition;\s*index_1\("([^"]+)"\)}]
+    if {![regexp $template_pattern $text -> slews]} {
+      error "$view has no template $template of one input slew"
+    }
+    set slews [split $slews ,]
+    set values [split $values ,]
+    set index 0
+    while {$index < [llength $slews] - 2 && $slew > [lindex $slews [expr {$index + 1}]]} { incr index }
+    lassign [lrange $slews $index $index+1] slew0 slew1
+    lassign [lrange $values $index $index+1] value0 value1
+    lappend latency [expr {$value0 + ($value1 - $value0) * ($slew - $slew0) / ($slew1 - $slew0)}]
+  }
+  return $latency
+}
+
+# Return the clock pins of the top's registers that launch into or capture
+# from the pins of one partition
+proc port_registers {inst} {
+  set found {}
+  set inputs [get_pins -of_objects $inst -filter "direction == input"]
+  set outputs [get_pins -of_objects $inst -filter "direction == output"]
+  foreach pin [get_fanin -to $inputs -startpoints_only] {
+    if {[get_property $pin is_port]} continue
+    if {[get_property [get_property $pin instance] is_macro]} continue
+    dict set found [get_full_name $pin] $pin
+  }
+  foreach pin [get_fanout -from $outputs -endpoints_only] {
+    if {[get_property $pin is_port]} continue
+    set cell [get_property $pin instance]
+    if {[get_property $cell is_macro]} continue
+    set clock_pin [get_pins -quiet [get_full_name $cell]/CLK]
+    if {[llength $clock_pin]} { dict set found [get_full_name $clock_pin] $clock_pin }
+  }
+  return [dict values $found]
+}
+
+# Report each partition's clock: the arrival at its pin, the latency that
+# its view gives, and the offset of its registers' mean from the mean of
+# the top's registers that talk to it, at each corner
+proc report_partition_clocks {stage} {
+  global out_dir partitions
+  set report [open $out_dir/$stage.partition_clocks.rpt w]
+  puts $report [format "%-9s %-6s %8s %14s %10s %10s %14s %8s" instance corner "pin (ps)" "view (ps)" \
+    "regs (ps)" "top (ps)" "top range" "offset"]
+  set worst 0.0
+  foreach partition $partitions {
+    foreach inst [get_cells -filter "ref_name == $partition" *] {
+      set top_pins [port_registers $inst]
+      foreach corner {slow fast} {
+        set pin [get_pins [get_full_name $inst]/clk]
+        set arrival [clock_arrival $pin $corner]
+        lassign [view_latency [partition_liberty $partition $corner] [get_property $pin slew_max_rise]] early late
+        set registers [expr {$arrival + ($early + $late) / 2}]
+        set times [lmap top_pin $top_pins { clock_arrival $top_pin $corner }]
+        set top [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+        set offset [expr {$registers - $top}]
+        if {abs($offset) > abs($worst)} { set worst $offset }
+        puts $report [format "%-9s %-6s %8.1f %6.1f to %5.1f %10.1f %10.1f %6.1f to %5.1f %8.1f" \
+          [get_full_name $inst] $corner $arrival $early $late $registers $top \
+          [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] $offset]
+      }
+    }
+  }
+  close $report
+  puts [read [open $out_dir/$stage.partition_clocks.rpt]]
+  return $worst
 }

@@ -196,6 +196,50 @@ rest on the typical-only SRAM and register-file views are estimates.
      - 0
      - 2,613
      - `partition sign-off <partition_signoff.rst>`_
+   * - R17
+     - after 8a0feac
+     - ``gemv_tile``
+     - detailed route, fill stage box 42 um
+     - +37.8 (global route)
+     - 0
+     - +7.4 (global route)
+     - 0
+     - 515 router violations
+     - not recorded
+     - `top detailed route <top_route.rst>`_
+   * - R18
+     - after 8a0feac
+     - ``gemv_tile``
+     - whole sign-off, fill stage box 121 um
+     - +116.1
+     - 0
+     - -2.6
+     - 0
+     - 0 router, deck not judged
+     - 1,067.7
+     - `top detailed route <top_route.rst>`_, `top sign-off <top_signoff.rst>`_
+   * - R19
+     - after 8a0feac
+     - ``gemv_tile``
+     - whole sign-off
+     - +111.7
+     - 0
+     - +3.2
+     - 0
+     - 0
+     - 1,034.6
+     - `top sign-off <top_signoff.rst>`_
+   * - R20
+     - after 8a0feac
+     - ``gemv_tile``
+     - whole sign-off
+     - +107.4
+     - 0
+     - +3.3
+     - 0
+     - 0
+     - 1,000.8
+     - `top sign-off <top_signoff.rst>`_
 
 Cell areas are of the placed standard cells, without macros, taps or partitions.
 From R6 on the timing is with the built clock tree, and hold is the worst of SS and
