@@ -247,27 +247,26 @@ the setup WNS drop below zero. Both failed as they must: 19,009 unannotated nets
 Latest figures
 ~~~~~~~~~~~~~~
 
-The first routed top (``8_final.v`` with checksum 0b7c41d77b7b) and the routed
-partitions of the same build give these figures, in ps. The crossing columns give the
-worst path through the pins of any partition copy. Every net with a load was
-annotated.
+The top of run R20 (``8_final.v`` with checksum 3f7df0f7552c, commit 99b4247) and the
+routed partitions of the same build give these figures, in ps. The crossing columns
+give the worst path through the pins of any partition copy. Every net with a load was
+annotated, and the run passes.
 
-.. table:: Flat timing of the first routed top
+.. table:: Flat timing of the top of run R20
 
    ======  ======  =========  =========  ========  ========  ==============  =============
    mode    corner  setup WNS  setup TNS  hold WNS  hold TNS  crossing setup  crossing hold
    ======  ======  =========  =========  ========  ========  ==============  =============
-   func    slow    63.7       0.0        2.4       0.0       82.6            25.6
-   func    fast    258.0      0.0        -6.0      -6.0      258.0           8.4
-   shift   slow    419.0      0.0        2.4       0.0       9193.7          25.6
-   shift   fast    631.7      0.0        -6.0      -6.0      9369.1          8.4
+   func    slow    63.7       0.0        10.6      0.0       65.3            25.9
+   func    fast    244.1      0.0        0.7       0.0       244.1           8.4
+   shift   slow    661.5      0.0        10.6      0.0       9176.4          25.9
+   shift   fast    763.9      0.0        0.7       0.0       9355.2          8.4
    ======  ======  =========  =========  ========  ========  ==============  =============
 
-The run fails on hold at the fast corner in both modes. The one failing path goes from
-the ``wfill_data[185]`` pin to its port register ``u_fill_path.port_data[185]``. The
-top's own final report reads the same path at -0.1 ps. The worst path through the
-partition pins is ``u_ring``'s result register to ``res_data[16]`` for setup, and the
-``ring_in_data[78]`` pin to ``u_ring``'s receive register for hold.
+The first routed top, before the hold margin at the input ports rose to 10 ps, failed
+here with -6.0 ps of hold at the fast corner on the path from the ``wfill_data[185]``
+pin to its port register, where the top's own report read -0.1 ps. The fast-corner
+hold of 0.7 ps that remains is thin.
 
 Limits
 ~~~~~~
@@ -275,10 +274,10 @@ Limits
 The top's constraints count the port delays from the register nearest the mean clock
 arrival. Flat, that mean is taken over all 15,381 ``clk`` registers, and in the top's
 sign-off over the top's own 857 alone. The summary prints both means for every
-session. In the run above the flat mean was 12.2 ps earlier at the slow corner and
+session. In the first routed top the flat mean was 12.2 ps earlier at the slow corner and
 4.9 ps earlier at the fast one, which costs the input ports that much hold and gives
 them that much setup, and does the opposite for the output ports. Most of the gap
-between -6.0 and -0.1 ps above comes from this.
+between -6.0 and -0.1 ps in that run came from this.
 
 It leaves out:
 

@@ -197,7 +197,7 @@ rest on the typical-only SRAM and register-file views are estimates.
      - 2,613
      - `partition sign-off <partition_signoff.rst>`_
    * - R17
-     - after 8a0feac
+     - before 99b4247
      - ``gemv_tile``
      - detailed route, fill stage box 42 um
      - +37.8 (global route)
@@ -208,7 +208,7 @@ rest on the typical-only SRAM and register-file views are estimates.
      - not recorded
      - `top detailed route <top_route.rst>`_
    * - R18
-     - after 8a0feac
+     - before 99b4247
      - ``gemv_tile``
      - whole sign-off, fill stage box 121 um
      - +116.1
@@ -219,7 +219,7 @@ rest on the typical-only SRAM and register-file views are estimates.
      - 1,067.7
      - `top detailed route <top_route.rst>`_, `top sign-off <top_signoff.rst>`_
    * - R19
-     - after 8a0feac
+     - before 99b4247
      - ``gemv_tile``
      - whole sign-off
      - +111.7
@@ -230,7 +230,7 @@ rest on the typical-only SRAM and register-file views are estimates.
      - 1,034.6
      - `top sign-off <top_signoff.rst>`_
    * - R20
-     - after 8a0feac
+     - 99b4247
      - ``gemv_tile``
      - whole sign-off
      - +107.4
