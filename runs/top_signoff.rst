@@ -6,7 +6,7 @@ with ``signoff run signoff/gemv_tile.toml`` and ``patience = 2``. Each took abou
 minutes. The figures are the command's own, at SS for setup.
 
 First run (R18)
---------------
+---------------
 
 .. code-block:: text
 
@@ -42,7 +42,7 @@ The fixes, in the order of the list:
   stand at 0.544 um and 5.4 um.
 
 Second run (R19)
----------------
+----------------
 
 Everything passed but ``ir``, ``levels`` and ``record``:
 
@@ -58,7 +58,7 @@ the command's own script on the placed layout read 1.11% (VDD) and 1.59% (VSS) b
 the next run.
 
 Third run (R20)
---------------
+---------------
 
 .. code-block:: text
 
@@ -109,10 +109,11 @@ sparse need a denser M9 than this grid has.
 The ring engine's power is not in these figures. The check counts a block's power
 from its own passing run, and no run has yet judged the current ring engine GDS. The
 check also feeds each block's current into the middle of each of its supply pin
-shapes. With the ring engine's 71.9 mW added, the same analysis read 6.5% (VDD) at
-the middle of ``u_ring``, and 4.1% with M7 straps over it as dense as over the slices.
-Expect ``ir`` to fail once the ring engine's run on its current GDS passes.
+shapes. The ring engine's run gives it 71.9 mW, which enters under M7 straps sparser
+than those over the slices, so ``ir`` is expected to fail once a run of the ring
+engine judges its current GDS. That drop has not been measured.
 
-Not run: flat timing of the routed top with the partitions' netlists and parasitics,
-the project's layout-figure and scan-shift scripts on the routed top, and a second
+Run since: the flat timing of this top with the partitions' netlists and parasitics
+passes (the Prawn-GEMV own checks, section Flat timing), and the layout figures pass
+on the routed DEFs. Not run: the scan-shift script on the routed top, and a second
 draw of the DRC deck's windows (it checked 160 of 800).
