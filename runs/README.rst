@@ -240,6 +240,17 @@ rest on the typical-only SRAM and register-file views are estimates.
      - 0
      - 1,000.8
      - `top sign-off <top_signoff.rst>`_
+   * - R21
+     - 2450c0c
+     - ``gemv_tile``
+     - whole sign-off after a passing ``ring_engine`` run on its current GDS
+     - +107.4
+     - 0
+     - +3.3
+     - 0
+     - 0
+     - 1,000.8
+     - `top sign-off <top_signoff.rst>`_
 
 Cell areas are of the placed standard cells, without macros, taps or partitions.
 From R6 on the timing is with the built clock tree, and hold is the worst of SS and

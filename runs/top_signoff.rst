@@ -110,8 +110,22 @@ The ring engine's power is not in these figures. The check counts a block's powe
 from its own passing run, and no run has yet judged the current ring engine GDS. The
 check also feeds each block's current into the middle of each of its supply pin
 shapes. The ring engine's run gives it 71.9 mW, which enters under M7 straps sparser
-than those over the slices, so ``ir`` is expected to fail once a run of the ring
-engine judges its current GDS. That drop has not been measured.
+than those over the slices, so ``ir`` was expected to fail once a run of the ring
+engine judged its current GDS.
+
+Run R21 did that. The ring engine's whole run on its current GDS ended SIGNOFF PASS,
+and the top's whole run then failed ``ir``, with the other checks as in R20:
+
+.. code-block:: text
+
+   FAIL  ir           0 of 2 items passed, 432 s
+           fail drop/VDD: 6.5346 % (at most 2), 45.7 mV at u_ring (198.558, 166.614)
+           fail drop/VSS: 5.403 % (at most 2), 37.8 mV at u_ring (198.558, 166.23)
+
+The worst point is the middle of ``u_ring``, where its current enters the top through
+the middle of its M6 supply pins. The fix belongs in the top's grid over the ring
+engine: M7 straps as dense as over the slices, and more M8 and M9 over the north band.
+It stands in the pending list with these figures.
 
 Run since: the flat timing of this top with the partitions' netlists and parasitics
 passes (the Prawn-GEMV own checks, section Flat timing), and the layout figures pass
