@@ -48,7 +48,7 @@ $(foreach partition,$(GEMV_TILE_PARTITIONS),$(eval $(call gemv_tile_dev_view,$(p
 # Layout stages, each from the database of the stage before
 $(eval $(call content_stamp,gemv_tile_floorplan,build/synth/gemv_tile/netlist.v $(GEMV_TILE_VIEW_FILES) $(GEMV_TILE_PINS) \
   flow/gemv_tile_floorplan.tcl $(GEMV_TILE_SETUP) constraints/gemv_tile.func.sdc doc/pin_order.rst))
-$(eval $(call content_stamp,gemv_tile_pdn,$(GEMV_TILE_DIR)/2_floorplan.odb flow/gemv_tile_pdn.tcl $(GEMV_TILE_SETUP)))
+$(eval $(call content_stamp,gemv_tile_pdn,$(GEMV_TILE_DIR)/2_floorplan.odb flow/gemv_tile_pdn.tcl flow/gemv_tile_feed_check.tcl $(GEMV_TILE_SETUP)))
 $(eval $(call content_stamp,gemv_tile_place,$(GEMV_TILE_DIR)/3_pdn.odb flow/gemv_tile_place.tcl $(GEMV_TILE_SETUP) \
   constraints/gemv_tile.func.sdc $(GEMV_TILE_VIEW_FILES)))
 

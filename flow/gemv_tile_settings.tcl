@@ -102,27 +102,47 @@ set m2_adjustment 0.3
 
 # Power grid
 # Top cells: M1 and M2 rails, M5 and M6 straps in the top regions only
-# (the partitions block M1 to M6), M7 straps over the whole core, an M8
-# mesh at the M7 pitch and M9 at twice that, with the 1.6 um straps that
-# are known to pass the ASAP7 rule deck. Over each partition the M7 straps
-# are laid from the partition's own origin, so that every copy gets the same
-# vias, at 10.8 um, the pitch of its M6 supply pins. Offsets count from the
-# core or the partition's lower left corner.
-# Over the slices the M7 straps stand twice as dense and are 0.544 um wide,
-# a width known to pass the deck. Most of the drop lies in those straps
-# between an M8 strap and a slice's M6 pins: at 0.288 um and 10.8 um, with M8
-# at 21.6 um, the slices' pins sagged by 2.2% (VDD) and 3.3% (VSS) of the
-# supply with M9 held ideal, against the top's share of 2%. No top signal
-# needs M7 over a slice, while the fill broadcast drops on M7 over u_ring.
-# The activation SRAMs get M5 straps of their own across their M4 supply
-# pins, which the top's M5 straps cross only twice.
+# (the partitions block M1 to M6), and M7 straps over the whole core. M8
+# and M9 carry no signal, so they are laid out for the partitions' feed.
+# The sign-off drop analysis feeds each partition's whole current into the
+# middle of each of its M6 supply pin shapes, so the ring engine's 72 mW
+# arrive at 13 points a net, 7.9 mA each, on 0.288 um pins of 1.3 ohm a
+# micron. Under M7 straps at 10.8 um and M8 and M9 at 10.8 and 21.6 um that
+# point sagged by 6.5% (VDD) and 5.4% (VSS) in run R21. Each partition so
+# gets a feed column over the middle of its pins: M7 straps of 0.544 um at
+# 0.64 um alternating VDD and VSS, a narrow M8 row over each pin row, and
+# M9 straps stacked over the M7 straps, so that the current climbs from
+# the pin to the supply pins without running sideways. The columns'
+# M9 straps are supply pins like the others. Elsewhere M8 gets wide rows
+# between the pin rows and M9 pairs at 21.6 um, clear of the columns.
+# Widths and gaps keep to the ASAP7 technology LEF: M8 and M9 below
+# 0.5 um wide need 0.04 um, 1.6 um wide straps 1.0 um (spacing table),
+# M7 straps of 0.544 um 0.072 um.
 set grid_m5 {width 0.12 spacing 0.072 pitch 10.8 offset 2.7}
 set grid_m6 {width 0.288 spacing 0.096 pitch 10.8 offset 5.4}
 set grid_m7 {width 0.288 spacing 0.096 pitch 10.8 offset 2.7}
-set grid_m7_slice {width 0.544 spacing 0.096 pitch 5.4 offset 2.7}
 set grid_m5_sram {width 0.12 spacing 0.072 pitch 2.16 offset 0.54}
-set grid_m8 {width 1.6 spacing 1.6 pitch 10.8 offset 4.0}
-set grid_m9 {width 1.6 spacing 1.6 pitch 21.6 offset 4.0}
+# Over the slices the M7 straps stand at 0.544 um and 5.4 um, laid so that
+# one pair sits astride the middle of the pins; no top signal needs M7 over
+# a slice. Over the ring engine the 10.8 um straps stay, since the fill
+# broadcast drops on M7 over it, and the feed column is added.
+set grid_m7_slice {width 0.544 spacing 0.096 pitch 5.4}
+# Feed column: sets of a VDD and a VSS strap at this pitch, the first VDD
+# strap this far left of the pin middle
+set feed_sets 3
+set feed_pitch 1.28
+set feed_start -1.6
+set feed_m7_width 0.544
+set feed_m9_width 0.48
+# M8 rows over a pin pair: VSS 0.384 um below VDD in both partitions; each
+# row is 0.48 um wide and 0.32 um of it lies away from the other net's row
+set pin_pair_step 0.384
+set row_m8_width 0.48
+set row_m8_overhang 0.32
+# Wide M8 rows and M9 pairs
+set wide_width 1.6
+set wide_space 1.0
+set grid_m9 {pitch 21.6 offset 6.4}
 
 # Via cut pitches that the ASAP7 rule deck needs above M6
 set cut_pitch_m6_m7 0.078
