@@ -103,7 +103,18 @@ $(GEMV_TILE_DIR)/7_route.odb: $(STAMPS)/gemv_tile_route.md5
 	$(GEMV_TILE_RUN) flow/gemv_tile_route.tcl > $(@D)/7_route.log 2>&1 || { tail -30 $(@D)/7_route.log; exit 1; }
 	@grep -h "^detailed route" $(@D)/7_route.log
 
-$(eval $(call content_stamp,gemv_tile_final,$(GEMV_TILE_DIR)/7_route.odb flow/gemv_tile_final.tcl $(GEMV_TILE_SETUP) \
+# Hold repair on the routed layout
+.PHONY: gemv_tile-eco
+gemv_tile-eco: $(GEMV_TILE_DIR)/7_eco.odb
+
+$(eval $(call content_stamp,gemv_tile_eco,$(GEMV_TILE_DIR)/7_route.odb flow/gemv_tile_eco.tcl $(GEMV_TILE_SETUP) \
+  constraints/gemv_tile.func.sdc $(GEMV_TILE_VIEW_FILES)))
+
+$(GEMV_TILE_DIR)/7_eco.odb: $(STAMPS)/gemv_tile_eco.md5
+	$(GEMV_TILE_RUN) flow/gemv_tile_eco.tcl > $(@D)/7_eco.log 2>&1 || { tail -30 $(@D)/7_eco.log; exit 1; }
+	@grep -h "^eco" $(@D)/7_eco.log
+
+$(eval $(call content_stamp,gemv_tile_final,$(GEMV_TILE_DIR)/7_eco.odb flow/gemv_tile_final.tcl $(GEMV_TILE_SETUP) \
   constraints/gemv_tile.func.sdc $(GEMV_TILE_VIEW_FILES)))
 
 $(GEMV_TILE_DIR)/8_final.odb $(GEMV_TILE_DIR)/8_final.def $(GEMV_TILE_DIR)/8_final.v $(GEMV_TILE_DIR)/8_final.spef &: \

@@ -2,7 +2,7 @@
 
 source [file dirname [info script]]/gemv_tile_setup.tcl
 read_corner_liberties {slow SS fast FF}
-read_db $out_dir/7_route.odb
+read_db $out_dir/7_eco.odb
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]

@@ -171,9 +171,14 @@ set clock_cluster_size 24
 
 # Repair after the tree
 # The hold margin covers the few picoseconds by which the input ports'
-# paths read worse once the routes are extracted.
+# paths read worse once the routes are extracted, and the top's paths read
+# worse again in flat timing with the partitions' own clock trees: at a
+# margin of 10 ps the routed top held +3.3 ps at FF alone and +0.7 ps flat.
 set setup_margin 20
-set hold_margin 10
+set hold_margin 15
+# Hold margin of the repair on the routed and extracted layout, which
+# covers the top's paths reading some 5 ps worse in flat timing
+set eco_hold_margin 10
 
 # Hold cells
 # An input port's hold check starts at a register near the mean clock
