@@ -3,14 +3,20 @@
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 THREADS ?= 4
 
+# Synthesis and layout repeat exactly only at the thread count that made
+# them, so theirs is fixed and THREADS leaves it alone. A level's makefile
+# may set LAYOUT_THREADS for its own stages.
+SYNTH_THREADS := 4
+LAYOUT_THREADS = 4
+
 # Synthesis
-SYNTHESIZE = PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_THREADS=$(THREADS) gatesyn tools/synth.tcl
+SYNTHESIZE = PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_THREADS=$(SYNTH_THREADS) gatesyn tools/synth.tcl
 
 # Layout, one stage script at a time
 # The tree builder spends skew on setup unless it is bounded. The bound keeps
 # the port registers close to the mean clock arrival, as sign-off requires.
 CTS_OPTIONS = -max_skew 25
-LAYOUT = PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) CTS_OPTIONS="$(CTS_OPTIONS)" laypnr -exit
+LAYOUT = PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(LAYOUT_THREADS) CTS_OPTIONS="$(CTS_OPTIONS)" laypnr -exit
 
 # Simulation and equivalence
 SIMULATE = poppy sim
