@@ -18,7 +18,14 @@ GEMV_TILE_VIEW_FILES := $(foreach partition,$(GEMV_TILE_PARTITIONS),$(GEMV_TILE_
 endif
 GEMV_TILE_SETUP := flow/gemv_tile_setup.tcl flow/gemv_tile_settings.tcl
 GEMV_TILE_PINS := flow/pins/north.txt flow/pins/west.txt
-GEMV_TILE_RUN := GEMV_TILE_VIEWS=$(GEMV_TILE_VIEWS) $(LAYOUT)
+GEMV_TILE_RUN = GEMV_TILE_VIEWS=$(GEMV_TILE_VIEWS) $(LAYOUT)
+
+# The top's stages run on 8 threads, the partitions' on 4; private keeps
+# the count from the prerequisites, such as a partition built on the way
+GEMV_TILE_STAGES = $(addprefix $(GEMV_TILE_DIR)/,2_floorplan.odb 3_pdn.odb 4_place.odb 4_place.def \
+  5_congestion.rpt 5_cts.odb 6_groute.odb 6_groute.guide 7_route.odb 7_eco.odb 8_final.odb 8_final.def \
+  8_final.v 8_final.spef)
+$(GEMV_TILE_STAGES): private LAYOUT_THREADS = 8
 
 .PHONY: gemv_tile-pins gemv_tile-views gemv_tile-floorplan gemv_tile-pdn gemv_tile-place \
   gemv_tile-congestion gemv_tile-picture
