@@ -1,4 +1,23 @@
 name,figure,value
+gemv_tile,bench_batch_tokens,4
+gemv_tile,bench_mac_columns,16
+gemv_tile,bench_macs_per_cycle,128
+gemv_tile,bench_ring_in_flits_per_cycle,1
+gemv_tile,bench_ring_out_flits_per_cycle,1
+gemv_tile,cell_area_um2,1019.01
+gemv_tile,core_area_um2,24663.2
+gemv_tile,die_area_um2,78979.3
+gemv_tile,excepted_endpoints,650
+gemv_tile,exceptions,23
+gemv_tile,hold_slack_ns,0.011775
+gemv_tile,macs_per_column_cycle,8
+gemv_tile,max_delays_ns,4.8889
+gemv_tile,period_ns,0.8889
+gemv_tile,power_mw,260.379
+gemv_tile,setup_slack_ns,0.105424
+gemv_tile,synth_cells,2683
+gemv_tile,timed_endpoints,8965
+gemv_tile,wire_length_um,215952
 mac_slice,bench_batch_tokens,4
 mac_slice,bench_mac_columns,16
 mac_slice,bench_macs_per_cycle,128

@@ -26,7 +26,7 @@ step() {
 for level in mac_slice ring_engine; do
   step "layout_$level" make final views picture LEVEL=$level
 done
-step layout_gemv_tile make gemv_tile-final
+step layout_gemv_tile make gemv_tile-final gemv_tile-picture-routed
 
 # Run the sign-off command on each level, partitions first, into
 # build/signoff/NAME, where the top's levels check finds the partitions' runs
