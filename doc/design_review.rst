@@ -121,8 +121,9 @@ second review of the revised plan. Every fix is part of the Prawn-GEMV specifica
      - medium
      - M7 power straps over each partition, at most 20 um apart and aligned to its M6
        pins, taken out of the top's M7 signal budget.
-     - IR check at both levels, run record comparing the flat drop with the sum of
-       the levels
+     - IR check at both levels; the record "Top sign-off" (section Drop of both
+       levels) gives the sum of the levels at each partition. A flat drop analysis
+       was not run.
    * - **Newer sums overtake an older chunk.** A sum of a newer chunk leaves while
        the unsent flits of an older chunk wait for credits. Once a chunk is longer
        than the credit count, the downstream buffer fills with flits that it cannot

@@ -72,7 +72,14 @@ inverted.
 Power
 -----
 
-The tile's supplies reach it on M9 straps. The sign-off drop is computed with ideal
-sources on those straps, and the chip's bump plan must feed them. The drop limit of 3%
-per rail is shared out as 2% at the top and 1% in each partition, and the chip's own
-grid drop comes on top.
+The tile's supplies reach it on M9 straps, 31 pin shapes a net, each running the
+core's height. Sixteen pairs of 1.6 um straps stand about 21.6 um apart. Over the
+middle of each partition copy's pins a feed column of six 0.48 um straps at 0.64 um,
+alternating VDD and VSS, takes that partition's current straight up from its M6 pins
+through stacked vias. The chip's grid must join every one of these shapes, the narrow
+ones too: the sign-off drop of 1.33% (VDD) and 1.17% (VSS) at the top (run R24) is
+computed with ideal sources on all of them, and the chip's bump plan must feed them.
+The drop limit of 3% per rail is shared out as 2% at the top and 1% in each
+partition, and the chip's own grid drop comes on top. A trial with micro-bumps on a
+43.2 um checkerboard was made on an earlier grid (run R20) and read 3.4 to 3.6%; it
+was not repeated on this one.

@@ -240,33 +240,35 @@ The self-test runs the functional mode at the slow corner twice more. The first 
 leaves out the parasitics of ``u_slice2``, and must report that copy and its
 unannotated nets. The second makes every buffer on the worst setup path through a
 partition's pins a hold buffer (``HB4xp67``) in a copy of the netlist, and must see
-the setup WNS drop below zero. Both failed as they must: 19,009 unannotated nets in
-``u_slice2``, and 7 buffers on the ``u_ring`` path took the setup WNS from 63.7 to
--561.1 ps.
+the setup WNS drop below zero. Both failed as they must on the top of run R23: 19,009
+unannotated nets in ``u_slice2``, and 7 buffers on the ``u_ring`` path took the setup
+WNS from 63.0 to -657.0 ps.
 
 Latest figures
 ~~~~~~~~~~~~~~
 
-The top of run R20 (``8_final.v`` with checksum 3f7df0f7552c, commit 99b4247) and the
-routed partitions of the same build give these figures, in ps. The crossing columns
-give the worst path through the pins of any partition copy. Every net with a load was
-annotated, and the run passes.
+The top of run R23 (``8_final.v`` with checksum e1fd6a25bd31, built by the flow of
+commit 5f64c3e) and the routed partitions of the same build give these figures, in
+ps. The crossing columns give the worst path through the pins of any partition copy.
+Every net with a load was annotated, and the run passes.
 
-.. table:: Flat timing of the top of run R20
+.. table:: Flat timing of the top of run R23
 
    ======  ======  =========  =========  ========  ========  ==============  =============
    mode    corner  setup WNS  setup TNS  hold WNS  hold TNS  crossing setup  crossing hold
    ======  ======  =========  =========  ========  ========  ==============  =============
-   func    slow    63.7       0.0        10.6      0.0       65.3            25.9
-   func    fast    244.1      0.0        0.7       0.0       244.1           8.4
-   shift   slow    661.5      0.0        10.6      0.0       9176.4          25.9
-   shift   fast    763.9      0.0        0.7       0.0       9355.2          8.4
+   func    slow    63.0       0.0        20.5      0.0       63.0            29.0
+   func    fast    223.0      0.0        5.4       0.0       223.0           9.4
+   shift   slow    540.1      0.0        20.5      0.0       9174.1          29.0
+   shift   fast    704.0      0.0        5.4       0.0       9334.1          9.4
    ======  ======  =========  =========  ========  ========  ==============  =============
 
 The first routed top, before the hold margin at the input ports rose to 10 ps, failed
 here with -6.0 ps of hold at the fast corner on the path from the ``wfill_data[185]``
-pin to its port register, where the top's own report read -0.1 ps. The fast-corner
-hold of 0.7 ps that remains is thin.
+pin to its port register, where the top's own report read -0.1 ps. The top of run R22,
+the first with the feed columns, failed by 3.6 ps on the path from ``act_data[37]``,
+where its own report read +1.6 ps; the hold repair on the routed layout (stage
+``7_eco``) closed that.
 
 Limits
 ~~~~~~

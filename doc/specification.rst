@@ -502,6 +502,14 @@ join them directly. The top therefore runs M7 power straps over each partition, 
 most 20 um apart and aligned to its M6 pins, and these tracks are taken out of the
 top's M7 signal budget. Over a slice that is at least 5 strap pairs in 93 um.
 
+A partition's current reaches the top's grid through its M6 pins, and the sign-off
+drop analysis feeds all of it into the middle of each pin shape. Over the middle of
+each partition copy's pins the top therefore stacks a feed column: M7 straps
+alternating VDD and VSS (six at 0.64 um over the ring engine, where the fill broadcast
+needs the rest of M7; a pair of the 5.4 um straps over a slice), a narrow M8 row of
+each net over each pair of pin rows, and M9 supply straps over the M7 straps. The
+rest of M8 and M9 is a mesh of 1.6 um straps.
+
 The static IR-drop limit of 3% per rail is split into 1% inside each partition and 2%
 in the top, because the drops of the two levels add (7 mV and 14 mV at 0.7 V).
 

@@ -251,6 +251,39 @@ rest on the typical-only SRAM and register-file views are estimates.
      - 0
      - 1,000.8
      - `top sign-off <top_signoff.rst>`_
+   * - R22
+     - 121e103
+     - ``gemv_tile``
+     - final layout with the feed columns, flat timing
+     - +82.3 (flow's report)
+     - 0
+     - +1.6 (FF, flow's report); flat -3.6
+     - 0
+     - 0
+     - not recorded
+     - `top sign-off <top_signoff.rst>`_
+   * - R23
+     - 5f64c3e
+     - ``gemv_tile``
+     - whole sign-off after the hold repair on the routed layout
+     - +105.4
+     - 0
+     - +11.8
+     - 0
+     - 0
+     - 1,019
+     - `top sign-off <top_signoff.rst>`_
+   * - R24
+     - da723c6
+     - ``gemv_tile``
+     - whole sign-off with ``--record``, SIGNOFF PASS
+     - +105.4
+     - 0
+     - +11.8
+     - 0
+     - 0
+     - 1,019
+     - `top sign-off <top_signoff.rst>`_
 
 Cell areas are of the placed standard cells, without macros, taps or partitions.
 From R6 on the timing is with the built clock tree, and hold is the worst of SS and
