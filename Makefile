@@ -187,7 +187,10 @@ FIGURES_STAGE ?= 4_place
 FIGURES_DEF ?= $(LEVEL_DIR)/$(FIGURES_STAGE).def
 figures_partitions_gemv_tile := --partition-def mac_slice=build/mac_slice/$(FIGURES_STAGE).def \
   --partition-def ring_engine=build/ring_engine/$(FIGURES_STAGE).def
-scanshift_netlist_gemv_tile := $(OWN_DIR)/scanshift/gemv_tile/4_place.v
+# The scan shift reads the placed netlists unless SCANSHIFT_STAGE=8_final
+# names the routed ones; the top's placement keeps no netlist of its own
+SCANSHIFT_STAGE ?= 4_place
+scanshift_netlist = $(if $(filter gemv_tile4_place,$(LEVEL)$(SCANSHIFT_STAGE)),$(OWN_DIR)/scanshift/gemv_tile/4_place.v,$(LEVEL_DIR)/$(SCANSHIFT_STAGE).v)
 
 .PHONY: fourstate ringloop figures scanshift own_checks
 
@@ -203,14 +206,13 @@ figures:
 
 # The top's placement keeps no netlist, so write one from its database
 scanshift:
-ifeq ($(LEVEL),gemv_tile)
-	@mkdir -p $(dir $(scanshift_netlist_gemv_tile))
-	PLACED_DB=$(LEVEL_DIR)/4_place.odb PLACED_NETLIST=$(scanshift_netlist_gemv_tile) \
+ifeq ($(LEVEL)$(SCANSHIFT_STAGE),gemv_tile4_place)
+	@mkdir -p $(dir $(scanshift_netlist))
+	PLACED_DB=$(LEVEL_DIR)/4_place.odb PLACED_NETLIST=$(scanshift_netlist) \
 	  $(LAYOUT) tests/scanshift/write_netlist.tcl > $(OWN_DIR)/scanshift/gemv_tile/write_netlist.log 2>&1 \
 	  || { tail -20 $(OWN_DIR)/scanshift/gemv_tile/write_netlist.log; exit 1; }
 endif
-	$(OWN_SIM_ENV) python3 tests/scanshift/run.py --level $(LEVEL) \
-	  $(if $(scanshift_netlist_$(LEVEL)),--netlist $(scanshift_netlist_$(LEVEL))) --self-test
+	$(OWN_SIM_ENV) python3 tests/scanshift/run.py --level $(LEVEL) --netlist $(scanshift_netlist) --self-test
 
 own_checks: fourstate ringloop
 	$(MAKE) figures scanshift LEVEL=mac_slice

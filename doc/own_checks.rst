@@ -144,7 +144,8 @@ placement point is judged.
 Scan shift
 ----------
 
-``tests/scanshift/run.py`` simulates a placed netlist with renamed copies of the
+``tests/scanshift/run.py`` simulates a placed netlist, or with
+``SCANSHIFT_STAGE=8_final`` the routed one (as ``make signoff`` does), with renamed copies of the
 kit's regular-Vt cell models, made at run time for each threshold in the netlist.
 In shift mode (``scan_en`` and, at the top, ``test_mode`` at 1, resets inactive,
 both clocks at 10 ns) it shifts random bits into every chain for the longest chain
@@ -165,9 +166,12 @@ input stream then leaves it bit for bit. Each scan flop drives the next from its
    ===============  ==============  ============================================
 
 The top's placement keeps no netlist, so the target writes one from
-``build/gemv_tile/4_place.odb`` with ``tests/scanshift/write_netlist.tcl``. The
-partitions are black boxes there, made from the ports of their placed netlists, and
-their chains 0 to 19 are checked in their own runs.
+``build/gemv_tile/4_place.odb`` with ``tests/scanshift/write_netlist.tcl``; the routed
+top has ``build/gemv_tile/8_final.v``. The partitions are black boxes there, made from
+the ports of their netlists, and their chains 0 to 19 are checked in their own runs.
+On the routed netlists of run R23 and its partitions, with the hold buffers of the
+routed layout on the chains, all 12 chains passed and each self-test caught its cut
+chain.
 
 The self-test ties the scan input of the first scan flop in a copy of the netlist to
 0. Exactly one chain must then fail, and it did at every level.

@@ -40,7 +40,7 @@ step ring_loop make ringloop
 step flat_timing make flat_timing
 for level in mac_slice ring_engine gemv_tile; do
   step "figures_$level" make figures LEVEL=$level FIGURES_STAGE=8_final
-  step "scan_shift_$level" make scanshift LEVEL=$level
+  step "scan_shift_$level" make scanshift LEVEL=$level SCANSHIFT_STAGE=8_final
 done
 
 if [ -n "$failed" ]; then
