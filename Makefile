@@ -49,6 +49,9 @@ build/synth/%/netlist.v: $(STAMPS)/synth_%.md5
 LEVEL_DIR := build/$(LEVEL)
 STAGE_ENV := LEVEL=$(LEVEL) LEVEL_DIR=$(LEVEL_DIR) NETLIST=build/synth/$(LEVEL)/netlist.v
 
+# The top has its own rules for every stage in flow/gemv_tile.mk, so these
+# stand only for a partition, and make with LEVEL=gemv_tile overrides none of them.
+ifneq ($(filter $(LEVEL),mac_slice ring_engine),)
 floorplan: $(LEVEL_DIR)/2_floorplan.odb
 pdn: $(LEVEL_DIR)/3_pdn.odb
 place: $(LEVEL_DIR)/4_place.odb
@@ -70,8 +73,6 @@ $(LEVEL_DIR)/4_place.odb $(LEVEL_DIR)/4_place.def $(LEVEL_DIR)/4_place.v &: $(ST
 	@grep -h "^placed" $(@D)/4_place.log
 
 # Clock tree, routing and the final layout of a partition
-# The top has its own rules for these stages in flow/gemv_tile.mk.
-ifneq ($(filter $(LEVEL),mac_slice ring_engine),)
 cts: $(LEVEL_DIR)/5_cts.odb
 groute: $(LEVEL_DIR)/6_groute.odb
 route: $(LEVEL_DIR)/7_route.odb
