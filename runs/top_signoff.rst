@@ -190,6 +190,10 @@ passing run. With the rows removed, R24 ran once with ``--record`` on the same l
    N/A   record       19 figures were written to runs/signoff.csv, not compared
    SIGNOFF PASS gemv_tile: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
+A second draw of the DRC deck's windows on the same layout (``--only drc --seed 2``,
+its own output folder) passed as well: another 160 of the 800 windows, with 108,608
+markers in the 19 rules that stock blocks break too.
+
 The worst drop now lies at top cells in the channel above the slices, not at a
 partition. The figures of R24 are in ``runs/signoff.csv``. The micro-bump trial above
 was made on the grid of R20 and was not repeated on this one.
