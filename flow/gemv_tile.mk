@@ -67,7 +67,7 @@ $(GEMV_TILE_DIR)/2_floorplan.odb: $(STAMPS)/gemv_tile_floorplan.md5
 
 $(GEMV_TILE_DIR)/3_pdn.odb: $(STAMPS)/gemv_tile_pdn.md5
 	$(GEMV_TILE_RUN) flow/gemv_tile_pdn.tcl > $(@D)/3_pdn.log 2>&1 || { tail -30 $(@D)/3_pdn.log; exit 1; }
-	@grep -h "straps over it\|strap pieces" $(@D)/3_pdn.log
+	@grep -h "straps over it\|strap pieces\|^feed check: [0-9]\|^feed check self-test" $(@D)/3_pdn.log
 
 $(GEMV_TILE_DIR)/4_place.odb $(GEMV_TILE_DIR)/4_place.def &: $(STAMPS)/gemv_tile_place.md5
 	$(GEMV_TILE_RUN) flow/gemv_tile_place.tcl > $(@D)/4_place.log 2>&1 || { tail -30 $(@D)/4_place.log; exit 1; }

@@ -162,8 +162,9 @@ set ring_offsets {}
 for {set k 0} {$k < 2 * $feed_sets} {incr k} {
   lappend ring_offsets [expr {$feed_start + $k * $feed_pitch / 2}] [expr {$k % 2 ? "VSS" : "VDD"}]
 }
-set missing_feed [check_feed [list $slice_master [list [expr {-$feed_pitch / 4}] VDD [expr {$feed_pitch / 4}] VSS] \
-  $ring_master $ring_offsets]]
+set feed_offsets [list $slice_master [list [expr {-$feed_pitch / 4}] VDD [expr {$feed_pitch / 4}] VSS] \
+  $ring_master $ring_offsets]
+set missing_feed [check_feed $feed_offsets]
 puts "feed check: $missing_feed shapes missing"
 
 # Straps over each partition
@@ -230,4 +231,29 @@ puts "[llength $strap_spans] $north_layer strap pieces in the strip, [llength $b
 if {[llength $blocked_pins]} { puts "pins under straps: [lrange $blocked_pins 0 9]" }
 if {$problems || [llength $blocked_pins] || $missing_feed} { error "the grid misses its targets" }
 
-write_db $out_dir/3_pdn.odb
+write_db $out_dir/3_pdn.odb.new
+
+# Self-test of the feed check
+# Once the database is written, take the first VDD M9 strap of the ring
+# engine's column and the VSS M8 row over the slices' lowest pin pair out of
+# the grid in memory: the check must then find those two shapes missing.
+proc feed_shapes_at {block net layer axis at} {
+  set found {}
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach shape [$swire getWires] {
+      if {[$shape isVia] || [[$shape getTechLayer] getName] ne $layer} continue
+      if {$axis eq "x" && abs([$shape xMin] + [$shape xMax] - 2 * $at) <= 6} { lappend found $shape }
+      if {$axis eq "y" && abs([$shape yMin] - $at) <= 3} { lappend found $shape }
+    }
+  }
+  return $found
+}
+lassign [[lindex [instances_of $ring_master] 0] getOrigin] ring_x
+set cut_x [expr {round(($pin_middle($ring_master) + $feed_start) * $dbu) + $ring_x}]
+set cut_y [expr {round(([lindex $pair_rows 0] - $pin_pair_step - $row_m8_overhang) * $dbu)}]
+set cut [concat [feed_shapes_at $block VDD M9 x $cut_x] [feed_shapes_at $block VSS M8 y $cut_y]]
+foreach shape $cut { odb::dbSBox_destroy $shape }
+set caught [check_feed $feed_offsets]
+puts "feed check self-test: [llength $cut] shapes cut, $caught missing"
+if {[llength $cut] != 2 || $caught < 2} { error "the feed check did not catch the cut shapes" }
+file rename -force $out_dir/3_pdn.odb.new $out_dir/3_pdn.odb

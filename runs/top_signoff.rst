@@ -158,7 +158,10 @@ its settings in ``flow/gemv_tile_settings.tcl``):
 While this layout was being developed, the grid builder dropped straps that came too
 close to another set's strap of the other net, without a message. The grid stage so
 looks for every feed shape (``flow/gemv_tile_feed_check.tcl``); on the grid of R21 it
-finds 166 of them missing and fails, and on the new grid none.
+finds 166 of them missing and fails, and on the new grid none. Each run of the stage
+then cuts one M9 feed strap and one M8 row out of the grid in memory, after the
+database is written, and the check must find them missing: it finds 5 (the M8 row
+runs over all four slices).
 
 R22 routed the new grid with no violations, but the final top held only +1.6 ps at FF
 on the input port ``act_data[37]``, and flat timing failed by 3.6 ps on the same path:
