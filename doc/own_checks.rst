@@ -22,6 +22,9 @@ limit). Each one also runs a self-test that plants a fault in a copy under
                                    every pin on its edge        edges, flat utilization 50.3%
    ``make scanshift LEVEL=...``    every chain shifts through   all 12 chains pass (4 in each level)
                                    exactly its length
+   ``make flat_timing``            setup and hold met flat;     +63.0 ps setup, +5.4 ps hold;
+                                   clock tree of each level     skew 20.7 to 24.6 ps a level, 33.1 ps
+                                                                over the tile at SS
    ==============================  ===========================  =====================================
 
 ``make own_checks`` runs all of them on every level. The figures above come from
@@ -240,13 +243,21 @@ Before the top is routed, ``make flat_timing FLAT_DEV=1`` writes a netlist from
 it without top parasitics. It writes into ``build/flat/dev``, does not judge the nets
 that reach the top, and always ends with ``FLAT TIMING NOT A PASS``.
 
-The self-test runs the functional mode at the slow corner twice more. The first run
-leaves out the parasitics of ``u_slice2``, and must report that copy and its
-unannotated nets. The second makes every buffer on the worst setup path through a
-partition's pins a hold buffer (``HB4xp67``) in a copy of the netlist, and must see
-the setup WNS drop below zero. Both failed as they must on the top of run R23: 19,009
-unannotated nets in ``u_slice2``, and 7 buffers on the ``u_ring`` path took the setup
-WNS from 63.0 to -657.0 ps.
+Each session also gives the clock tree of every level: the arrival of ``clk`` at
+each partition copy's clock pin, at every register of the top and of each copy
+(earliest, mean and latest), and from them each level's own insertion delay (the mean
+register arrival less the arrival at its clock pin) and its skew (latest less
+earliest). A copy whose registers ``clk`` does not reach fails the run.
+
+The self-test runs the functional mode at the slow corner three times more. The first
+run leaves out the parasitics of ``u_slice2``, and must report that copy and its
+unannotated nets. The second leaves the clock pin of ``u_slice0`` open in a copy of
+the top's netlist, and must report that no register of that copy is clocked. The
+third makes every buffer on the worst setup path through a partition's pins a hold
+buffer (``HB4xp67``) in a copy of the netlist, and must see the setup WNS drop below
+zero. All three failed as they must on the top of run R23: 19,009 unannotated nets in
+``u_slice2``, no clocked register in ``u_slice0``, and 7 buffers on the ``u_ring`` path
+took the setup WNS from 63.0 to -657.0 ps.
 
 Latest figures
 ~~~~~~~~~~~~~~
@@ -266,6 +277,34 @@ Every net with a load was annotated, and the run passes.
    shift   slow    540.1      0.0        20.5      0.0       9174.1          29.0
    shift   fast    704.0      0.0        5.4       0.0       9334.1          9.4
    ======  ======  =========  =========  ========  ========  ==============  =============
+
+.. table:: Clock trees of ``clk`` on the top of run R23, functional mode, in ps from
+   the ``clk`` port
+
+   ======  ============  =========  =========  =========  ========  ======  ======  =====
+   corner  level         registers  clock pin  insertion  earliest  mean    latest  skew
+   ======  ============  =========  =========  =========  ========  ======  ======  =====
+   SS      top           857        port       321.4      311.8     321.4   333.2   21.5
+   SS      ``u_ring``    3,968      161.3      155.0      302.2     316.4   326.8   24.6
+   SS      ``u_slice0``  2,639      129.3      181.9      302.1     311.2   322.8   20.7
+   SS      ``u_slice1``  2,639      129.2      181.7      301.8     310.9   322.5   20.7
+   SS      ``u_slice2``  2,639      128.5      180.8      300.2     309.3   320.9   20.7
+   SS      ``u_slice3``  2,639      133.4      183.2      307.5     316.6   328.2   20.7
+   SS      all           15,381                           300.2     313.7   333.2   33.1
+   FF      top           857        port       195.1      190.1     195.1   198.4   8.2
+   FF      ``u_ring``    3,968      97.8       93.8       183.0     191.6   198.7   15.7
+   FF      ``u_slice0``  2,639      77.4       111.6      183.4     188.9   197.4   14.0
+   FF      ``u_slice1``  2,639      77.1       111.2      182.8     188.3   196.7   14.0
+   FF      ``u_slice2``  2,639      75.2       110.6      180.2     185.8   194.2   14.0
+   FF      ``u_slice3``  2,639      79.7       112.5      186.7     192.2   200.7   14.0
+   FF      all           15,381                           180.2     189.9   200.7   20.4
+   ======  ============  =========  =========  =========  ========  ======  ======  =====
+
+A slice's own insertion delay here (about 182 ps at SS) is some 11 ps longer than the
+171 ps that the Prawn-GEMV specification, section Clock plan, took from its timing
+view, and the ring engine's 9 ps longer; the cause has not been looked into. The top
+drives each copy's clock pin early, and its registers' mean arrival lies 4.8 to 12.1
+ps before the top's own at SS and 2.9 to 9.3 ps before it at FF.
 
 The first routed top, before the hold margin at the input ports rose to 10 ps, failed
 here with -6.0 ps of hold at the fast corner on the path from the ``wfill_data[185]``

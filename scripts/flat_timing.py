@@ -205,7 +205,8 @@ def session_env(inputs, mode, corner, out_dir, netlists=None, copy_spefs=None):
 # Read one session's results; any line that cannot be read stops the check
 def read_results(path):
     results = {"copies": {}, "missing": [], "unannotated": {}, "partial": {}, "reported": {},
-               "references": {}, "arrivals": {}, "crossing_setup": {}, "crossing_hold": {}, "development": False}
+               "references": {}, "arrivals": {}, "crossing_setup": {}, "crossing_hold": {}, "development": False,
+               "trees": {}, "tree_pins": {}}
     if not path.is_file():
         raise CheckError(f"{path} not written")
     lines = path.read_text().splitlines()
@@ -226,6 +227,11 @@ def read_results(path):
             results["references"][words[1]] = words[2]
         elif key == "arrival" and len(words) == 5:
             results["arrivals"][(words[1], words[2])] = (int(words[3]), float(words[4]))
+        elif key == "tree" and len(words) == 7 and words[1] == "clk":
+            count = int(words[3])
+            results["trees"][words[2]] = None if count == 0 else (count, *map(float, words[4:7]))
+        elif key == "tree_pin" and len(words) == 4 and words[1] == "clk":
+            results["tree_pins"][words[2]] = None if words[3] == "none" else float(words[3])
         elif key in ("reported_unannotated", "reported_partial") and len(words) == 2:
             results["reported"][key.split("_")[1]] = int(words[1])
         elif key in ("unannotated", "partial") and len(words) == 3:
@@ -243,6 +249,9 @@ def read_results(path):
             raise CheckError(f"{path} has no {key}")
     if len(results["arrivals"]) != 4:
         raise CheckError(f"{path} lacks a mean clock arrival")
+    if "top" not in results["trees"] or set(results["tree_pins"]) != set(results["copies"]) \
+            or set(results["trees"]) != set(results["copies"]) | {"top"}:
+        raise CheckError(f"{path} lacks the clock tree of a level")
     if set(results["reported"]) != {"unannotated", "partial"}:
         raise CheckError(f"{path} lacks an annotation count")
     return results
@@ -288,6 +297,12 @@ def judge(results, expected_copies):
             faults.append(f"{count} {'partly ' if kind == 'partial' else ''}unannotated nets in {owner}")
     if results["unclocked"]:
         faults.append(f"{results['unclocked']} register clock pins unclocked")
+    for level, tree in sorted(results["trees"].items()):
+        if tree is None:
+            faults.append(f"no clk register of {level} is clocked")
+    for name, arrival in sorted(results["tree_pins"].items()):
+        if arrival is None:
+            faults.append(f"clk does not reach the clock pin of {name}")
     for side in ("setup", "hold"):
         if abs(results[f"{side}_wns"]) >= NO_PATH_PS:
             faults.append(f"no {side} path timed")
@@ -330,6 +345,32 @@ def summary_lines(table):
                      f"{results['references']['clk']}")
     counts = {group: table[0][1]["arrivals"][("clk", group)][0] for group in ("top", "all")}
     lines.append(f"Mean clock arrival in ps at the top's own {counts['top']} clk registers and at all {counts['all']}.")
+    lines += ["", f"{'corner':6} {'level':12} {'registers':>9} {'clock pin':>9} {'insertion':>9} {'earliest':>9} "
+              f"{'mean':>9} {'latest':>9} {'skew':>7}"]
+    for (mode, corner), results in table:
+        if mode != "func":
+            continue
+        for level in ["top"] + sorted(results["copies"]):
+            tree = results["trees"].get(level)
+            if tree is None:
+                lines.append(f"{corner:6} {level:12} {'none':>9}")
+                continue
+            count, low, mean, high = tree
+            pin = 0.0 if level == "top" else results["tree_pins"].get(level)
+            pin_text = "port" if level == "top" else ("none" if pin is None else f"{pin:.1f}")
+            own = "none" if pin is None else f"{mean - pin:.1f}"
+            lines.append(f"{corner:6} {level:12} {count:9d} {pin_text:>9} {own:>9} {low:9.1f} {mean:9.1f} "
+                         f"{high:9.1f} {high - low:7.1f}")
+        trees = [tree for tree in results["trees"].values() if tree is not None]
+        low = min(tree[1] for tree in trees)
+        high = max(tree[3] for tree in trees)
+        count = sum(tree[0] for tree in trees)
+        mean = sum(tree[0] * tree[2] for tree in trees) / count
+        lines.append(f"{corner:6} {'all':12} {count:9d} {'':>9} {'':>9} {low:9.1f} {mean:9.1f} {high:9.1f} "
+                     f"{high - low:7.1f}")
+    lines.append("Clock trees of clk in the functional mode, in ps from the clk port: the arrival at a partition "
+                 "copy's clock pin, its own insertion delay (mean register arrival less that), the earliest, mean "
+                 "and latest register arrival, and the skew between them.")
     return lines
 
 
@@ -381,8 +422,27 @@ def slow_down(inputs, buffers, out_dir):
     return netlists
 
 
+# Write netlist copies in which one partition copy's clock pin is open
+def unclock_copy(inputs, name, out_dir):
+    top = inputs.netlists[-1]
+    text = top.read_text()
+    module = inputs.copies[name]
+    match = re.search(rf"^\s*{module}\s+\\?{re.escape(name)}\s*\((.*?)\);", text, re.M | re.S)
+    if not match:
+        raise CheckError(f"{name} not found in {top}")
+    body, count = re.subn(r"\.clk\s*\([^)]*\)", ".clk()", match.group(1))
+    if count != 1:
+        raise CheckError(f"{name} has {count} clk connections in {top}")
+    netlists = []
+    for path in inputs.netlists:
+        copy = out_dir / path.name
+        copy.write_text(text[:match.start(1)] + body + text[match.end(1):] if path == top else path.read_text())
+        netlists.append(copy)
+    return netlists
+
+
 def self_test(inputs, clean, clean_dir, out_dir):
-    say("self-test: a partition copy without parasitics, and a slowed path")
+    say("self-test: a partition copy without parasitics, one without its clock, and a slowed path")
     passed = True
 
     # Drop one slice's parasitics
@@ -394,6 +454,18 @@ def self_test(inputs, clean, clean_dir, out_dir):
     say(f"self-test: without the parasitics of {dropped}: "
         f"{'fails as it must' if seen and faults else 'NOT SEEN'} ({'; '.join(faults[:3])})")
     passed &= bool(seen and faults)
+
+    # Cut one slice copy's clock pin off its net
+    cut = sorted(name for name, module in inputs.copies.items() if module == PARTITIONS[0])[0]
+    netlist_dir = out_dir / "unclocked_copy"
+    netlist_dir.mkdir(parents=True)
+    netlists = unclock_copy(inputs, cut, netlist_dir)
+    results = run_session(inputs, "func", "slow", netlist_dir, netlists=netlists)
+    faults = judge(results, inputs.copies)
+    seen = results["trees"].get(cut) is None and any(cut in fault for fault in faults)
+    say(f"self-test: the clock pin of {cut} cut off: {'fails as it must' if seen else 'NOT SEEN'} "
+        f"({'; '.join(fault for fault in faults if cut in fault)})")
+    passed &= bool(seen)
 
     # Slow down the worst crossing setup path
     slack, name, buffers = crossing_buffers(clean_dir, clean, inputs.copies)
@@ -419,7 +491,7 @@ def main():
     parser.add_argument("--top-netlist", default=str(ROOT / "build" / TOP / "8_final.v"), help="routed top netlist")
     parser.add_argument("--top-spef", default=str(ROOT / "build" / TOP / "8_final.spef"), help="routed top parasitics")
     parser.add_argument("--out", help="output folder, build/flat/run or build/flat/dev by default")
-    parser.add_argument("--self-test", action="store_true", help="also run on two planted faults")
+    parser.add_argument("--self-test", action="store_true", help="also run on three planted faults")
     args = parser.parse_args()
     out_dir = Path(args.out) if args.out else ROOT / "build" / "flat" / ("dev" if args.dev else "run")
     if out_dir.exists():

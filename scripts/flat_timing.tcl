@@ -74,24 +74,59 @@ foreach {clock words} [list clk $core reg_clk $register] {
 # The port delays count from the register nearest the mean of every register
 # here, but from the mean of the top's own registers in the top's sign-off,
 # where the partitions are timing views.
+# For clk, also keep the earliest and latest register arrival of each level
+# (the top's own registers and each partition copy's) for its clock tree.
+proc clock_arrival_at {pin clock} {
+  with_output_to_variable text { report_arrival $pin }
+  if {![regexp [format {\(%s \^\) r ([-0-9.]+):([-0-9.]+)} $clock] $text -> early late]} {
+    error "cannot read the clock arrival at [get_full_name $pin]: $text"
+  }
+  return [expr {($early + $late) / 2}]
+}
 foreach clock {clk reg_clk} {
   set sums {top {0.0 0} all {0.0 0}}
+  set trees {}
   foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
     if {[get_property [get_cells -of_objects $pin] is_macro]} continue
-    with_output_to_variable text { report_arrival $pin }
-    if {![regexp [format {\(%s \^\) r ([-0-9.]+):([-0-9.]+)} $clock] $text -> early late]} {
-      error "cannot read the clock arrival at [get_full_name $pin]: $text"
-    }
-    set groups [expr {[lindex [split [get_full_name $pin] /] 0] in $copies ? "all" : "top all"}]
+    set arrival [clock_arrival_at $pin $clock]
+    set owner [lindex [split [get_full_name $pin] /] 0]
+    set groups [expr {$owner in $copies ? "all" : "top all"}]
     foreach group $groups {
       lassign [dict get $sums $group] total count
-      dict set sums $group [list [expr {$total + ($early + $late) / 2}] [incr count]]
+      dict set sums $group [list [expr {$total + $arrival}] [incr count]]
+    }
+    set level [expr {$owner in $copies ? $owner : "top"}]
+    if {[dict exists $trees $level]} {
+      lassign [dict get $trees $level] low high total count
+      dict set trees $level [list [expr {min($low, $arrival)}] [expr {max($high, $arrival)}] \
+        [expr {$total + $arrival}] [incr count]]
+    } else {
+      dict set trees $level [list $arrival $arrival $arrival 1]
     }
   }
   dict for {group sum} $sums {
     lassign $sum total count
     if {$count == 0} { error "no register of $clock in $group is clocked" }
     puts $results [format "arrival %s %s %d %.2f" $clock $group $count [expr {$total / $count}]]
+  }
+  if {$clock ne "clk"} continue
+  foreach level [concat top $copies] {
+    if {![dict exists $trees $level]} {
+      puts $results "tree clk $level 0 none none none"
+      continue
+    }
+    lassign [dict get $trees $level] low high total count
+    puts $results [format "tree clk %s %d %.2f %.2f %.2f" $level $count $low [expr {$total / $count}] $high]
+  }
+  # The arrival at each partition copy's clock pin starts its own tree
+  foreach name $copies {
+    set pin [get_pins -quiet $name/clk]
+    if {$pin eq ""} { error "$name has no clk pin" }
+    if {[catch {clock_arrival_at $pin clk} arrival]} {
+      puts $results "tree_pin clk $name none"
+    } else {
+      puts $results [format "tree_pin clk %s %.2f" $name $arrival]
+    }
   }
 }
 flush $results
