@@ -1576,9 +1576,31 @@ module gemv_tile_tb;
     host_finish(value);
     if (value !== 32'h5047_4D56) fail($sformatf("ID reads %08h after both resets in test mode", value));
     wait_cycles(40);
+    check_reset_values("after both resets in test mode");
+
+    // One-cycle core resets in test mode at each cycle of a pass, while the slices hand off
+    // the first chunk. With the synchronizer bypassed, a pulse of one period that spans one
+    // rising edge holds the core in reset for that cycle alone.
+    $display("[%s] one-cycle core resets in test mode at 16 offsets from the fifth ring-out flit", now());
+    core_pulse_ns = period_ns;
+    for (int offset = 0; offset < 16; offset++) begin
+      schedule(0);
+      configure(0);
+      open_streams(sched_count);
+      start_operations(1);
+      wait_ring_out(sched_count - 1, 5, op_cycles(0), "before a one-cycle reset in test mode");
+      wait_cycles(offset);
+      core_pulse();
+      fill_beats_taken = 0;
+      act_beats_taken = 0;
+      wait_cycles(40);
+    end
+    core_pulse_ns = 0.4;
+    check_reset_values("after one-cycle core resets in test mode");
+    rearm_and_run(0, 1);
+    check_idle(1, 8, 0);
     test_mode = 1'b0;
     credit_first = 16;
-    check_reset_values("after both resets in test mode");
   endtask
 
   // Register reset alone, in mid-access
