@@ -18,8 +18,8 @@ limit). Each one also runs a self-test that plants a fault in a copy under
                                    after reset                  of 20 signals and 418 ``reg_clk``
                                                                 samples of ``reg_ack``
    ``make ringloop``               at most 5 cycles             4 cycles, every one of 128 flits
-   ``make figures LEVEL=...``      SLVT at most 25% of cells,   SLVT 1.64% flat, pins all on their
-                                   every pin on its edge        edges, flat utilization 50.3%
+   ``make figures LEVEL=...``      SLVT at most 25% of cells,   SLVT 1.76% flat, pins all on their
+                                   every pin on its edge        edges, flat utilization 52.7%
    ``make scanshift LEVEL=...``    every chain shifts through   all 12 chains pass (4 in each level)
                                    exactly its length
    ``make flat_timing``            setup and hold met flat;     +63.0 ps setup, +5.4 ps hold;
@@ -27,9 +27,9 @@ limit). Each one also runs a self-test that plants a fault in a copy under
                                                                 over the tile at SS
    ==============================  ===========================  =====================================
 
-``make own_checks`` runs all of them on every level. The figures above come from
-that run on the RTL of commit 4333f07 and the latest placement of each level. They
-are placement figures, before the clock tree and routing. The simulator and its
+``make own_checks`` runs all of them on every level, and ``make signoff`` runs them on
+the routed layouts. The figures above come from ``make signoff`` on a clean checkout of
+commit 68f656b (run R26), on the routed layout of every level. The simulator and its
 options are called from ``tools/simulate.sh`` alone.
 
 Four-state reset

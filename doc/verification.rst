@@ -235,10 +235,13 @@ Runs
        the fifth ring-out flit of an operation, so that one falls at every point of a
        pass while the slices hand off partials. After each the tile must send no flit
        until the next operation and must return its 8 initial credits, and an
-       operation run after the last pulse must be correct. Last, both resets in test
+       operation run after the last pulse must be correct. Then both resets in test
        mode. The core leaves reset 4 cycles after ``rst_n`` rises, of which the
        synchronizer takes 2, so with the synchronizers bypassed the initial credits
-       must come 2 cycles early.
+       must come 2 cycles early. Last, still in test mode, 16 pulses of one period,
+       each across one rising edge, at the same 16 points of a pass: with the
+       synchronizer bypassed each holds the core in reset for one cycle, and the same
+       checks follow.
      - Core reset alone breaks ring credits. Streams lose alignment. Clock gating
        blocks the reset. Initial credits lost on a skewed release.
    * - ``+test=reg_reset +seed=7``
@@ -331,7 +334,11 @@ at hops 4 to 6 for a flit that waits at the head, which the fill gaps of
 Surviving mutants
 ~~~~~~~~~~~~~~~~~
 
-The survivors below change nothing that the tile's ports can show. They stay as
+Mutant 90 of ``gemv_tile`` (``partial_load`` of slice 0 without its reset) survived
+until ``core_reset`` gained its one-cycle resets in test mode: a functional core reset
+lasts at least two cycles, and in the second the reset of the beat counter overrides
+the load. Run R26 catches it. The survivors below change nothing that the tile's ports
+can show. They stay as
 weaknesses of the bench and are not counted as covered.
 
 .. list-table::
@@ -352,13 +359,6 @@ weaknesses of the bench and are not counted as covered.
      - A sum that leaves by the bypass is also written back into its bank word. That
        word has been added already and the send count has passed it, so nothing reads
        it before the next chunk's partials overwrite the bank.
-   * - ``gemv_tile`` 90
-     - ``partial_load`` of slice 0 loses its reset
-     - ``partial_load`` can then stay high in the first cycle of a core reset. In
-       functional mode the slice's reset lasts at least two cycles, because the
-       synchronizer releases on its second edge, and in the second cycle the reset of
-       the beat counter overrides the load. Only a one-cycle reset in test mode could
-       show it, and the testbench runs no traffic in test mode.
    * - ``gemv_tile`` 104, ``mac_slice`` 106
      - accumulator clock gate of one column always enabled
      - The accumulator also loads in cycles without a product. The sequencer stalls
@@ -386,7 +386,7 @@ Coverage
 ~~~~~~~~
 
 Two branches are reached only by unusual resets. The ``test_mode`` arm of
-``reset_sync`` is reached only in test mode, by the last reset of ``core_reset``. The
+``reset_sync`` is reached only in test mode, by the test-mode resets at the end of ``core_reset``. The
 arms of ``top_reg_port`` in which the register side, after its reset, sees the core
 side still busy (``SETTLE`` and ``SETTLE_AGAIN``) are reached by the short register
 resets of ``reg_reset``. The register resets of whole ``reg_clk`` cycles in the same

@@ -296,6 +296,19 @@ rest on the typical-only SRAM and register-file views are estimates.
      - 0
      - 1,019 (top)
      - `sign-off from a clean checkout <make_signoff.rst>`_
+   * - R26
+     - 68f656b
+     - all
+     - ``make signoff`` on a clean checkout after the clock-tree figures and the
+       one-cycle test-mode resets: three whole sign-off runs with SIGNOFF PASS, every
+       own check passed
+     - +45.4, +56.9, +105.4
+     - 0
+     - +9.9, +5.5, +11.8
+     - 0
+     - 0
+     - 1,019 (top)
+     - `sign-off from a clean checkout <make_signoff.rst>`_
 
 Cell areas are of the placed standard cells, without macros, taps or partitions.
 From R6 on the timing is with the built clock tree, and hold is the worst of SS and
