@@ -1,10 +1,10 @@
 # GEMV tile top level: limits from the specification
 kind = "block"
 kit = "asap7"
-cells = 20000                  # ceiling: twice the planned 10,000 of the top's own logic
+cells = 5400                   # ceiling: twice the top's own 2,688 cells at first synthesis
 
 [limits]
-ir_drop_pct = 2.0              # this level's share of the 3% per rail
+ir_drop_pct = 1.75             # this level's share of the 3% per rail
 
 [routing]
 top_layer = "M7"
@@ -95,3 +95,10 @@ min = 1.0
 [[goal]]
 figure = "bench_ring_out_flits_per_cycle"
 min = 1.0
+
+# Outline, from the RTL freeze: 52% of the first full pass's 40,522 um2 of cells
+# and macros gives a core of 394.8 x 197.4 um and a die of about 400.2 x 200.1 um
+[[goal]]
+figure = "die_area_um2"
+min = 78900
+max = 80100

@@ -1,10 +1,10 @@
 # MAC slice partition: limits from the specification
 kind = "block"
 kit = "asap7"
-cells = 48000                  # ceiling: twice the planned 24,000
+cells = 26700                  # ceiling: twice the 13,318 cells at first synthesis
 
 [limits]
-ir_drop_pct = 1.0              # this level's share of the 3% per rail
+ir_drop_pct = 1.25             # this level's share of the 3% per rail
 
 [power]
 macro_mw.fakeram_256x128 = 4.0                # per instance, for IR analysis

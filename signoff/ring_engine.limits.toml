@@ -1,10 +1,10 @@
 # Ring engine partition: limits from the specification
 kind = "block"
 kit = "asap7"
-cells = 38000                  # ceiling: twice the planned 19,000
+cells = 19200                  # ceiling: twice the 9,578 cells at first synthesis
 
 [limits]
-ir_drop_pct = 1.0              # this level's share of the 3% per rail
+ir_drop_pct = 1.25             # this level's share of the 3% per rail
 
 [power]
 macro_mw.fakeregfile_128x64 = 2.5                # per instance, for IR analysis
