@@ -176,9 +176,11 @@ set clock_cluster_size 24
 # margin of 10 ps the routed top held +3.3 ps at FF alone and +0.7 ps flat.
 set setup_margin 20
 set hold_margin 15
-# Hold margin of the repair on the routed and extracted layout, which
-# covers the top's paths reading some 5 ps worse in flat timing
-set eco_hold_margin 10
+# Hold margin of the repair on the routed and extracted layout: the 10 ps
+# that flat timing must keep at FF, and 7 ps more, because flat timing takes
+# the port budgets' reference from the mean clock arrival of every register
+# and reads the top's port paths up to 6.5 ps worse
+set eco_hold_margin 17
 
 # Hold cells
 # An input port's hold check starts at a register near the mean clock

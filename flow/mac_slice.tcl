@@ -78,10 +78,11 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_cluster_size 24
 
 # Repair after the tree
-# The hold margin covers the gap between estimated and extracted wires, and
-# the few picoseconds by which flat timing of the tile reads worse.
+# The hold margin is the 10 ps that flat timing of the tile must keep at FF.
+# Flat timing reads a slice's own paths as alone, and the paths into it
+# 9.5 ps better or more, so nothing is added.
 set setup_margin 20
-set hold_margin 5
+set hold_margin 10
 
 # Fill
 # Plain fillers in both flavours only: the decap cells draw M1 that can
