@@ -38,7 +38,7 @@ repair_design
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
 
 # Repair hold at both corners
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 detailed_placement
 check_placement
 check_constraints

@@ -83,6 +83,7 @@ set clock_cluster_size 24
 # 9.5 ps better or more, so nothing is added.
 set setup_margin 20
 set hold_margin 10
+set hold_buffer_percent 40
 
 # Fill
 # Plain fillers in both flavours only: the decap cells draw M1 that can

@@ -111,9 +111,12 @@ set clock_cluster_size 24
 # Repair after the tree
 # The hold margin is the 10 ps that flat timing of the tile must keep at FF,
 # and 3 ps more, because the paths from the ring-in ports read up to 2.9 ps
-# worse flat than alone.
+# worse flat than alone. The scan and ring-in paths then need some 4,000
+# hold buffers, more than the repair's default cap of a fifth of the cells,
+# which stopped it at 4.5 ps.
 set setup_margin 20
 set hold_margin 13
+set hold_buffer_percent 40
 
 # Fill
 # Plain fillers in both flavours only: the decap cells draw M1 that can
