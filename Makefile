@@ -33,6 +33,7 @@ endef
 FORCE:
 
 include flow/gemv_tile.mk
+include flow/handoff.mk
 
 synth: $(foreach level,$(LEVELS),build/synth/$(level)/netlist.v)
 
