@@ -221,6 +221,19 @@ own_checks: fourstate ringloop
 	$(MAKE) figures scanshift LEVEL=ring_engine
 	$(MAKE) figures scanshift LEVEL=gemv_tile
 
+# Room for the late change in a routed ring engine, and a box outside the
+# core, which must fail
+ROOM_DB ?= build/ring_engine/8_final.odb
+.PHONY: ring_room
+ring_room:
+	@mkdir -p $(OWN_DIR)
+	ROOM_DB=$(ROOM_DB) $(LAYOUT) flow/ring_engine_room.tcl > $(OWN_DIR)/ring_room.log 2>&1 \
+	  || { tail -5 $(OWN_DIR)/ring_room.log; exit 1; }
+	@grep "^room" $(OWN_DIR)/ring_room.log
+	@if ROOM_DB=$(ROOM_DB) ROOM_BOX="0.5 60 5.5 70" $(LAYOUT) flow/ring_engine_room.tcl > /dev/null 2>&1; then \
+	  echo "room: the count passed on a box outside the core"; exit 1; \
+	else echo "room: self-test passed, a box outside the core fails"; fi
+
 # Flat timing of both levels with their parasitics. FLAT_DEV=1 times the
 # placed top without parasitics instead, and never passes.
 .PHONY: flat_timing
