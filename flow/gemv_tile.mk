@@ -149,3 +149,30 @@ $(GEMV_TILE_DIR)/8_final.png: $(GEMV_TILE_DIR)/8_final.def flow/gemv_tile_pictur
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) GEMV_TILE_VIEWS=$(GEMV_TILE_VIEWS) DEF=$< PNG=$@ RESOLUTION=0.5 \
 	  HIDDEN="M1 M2 M3 M4 M5 M6 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8" \
 	  openroad -exit flow/gemv_tile_picture.tcl > $(@D)/picture_routed.log 2>&1 || { tail -20 $(@D)/picture_routed.log; exit 1; }
+
+# Floorplan picture of the routed top: partitions, SRAMs, cells and pin groups
+.PHONY: gemv_tile-picture-floorplan
+gemv_tile-picture-floorplan: $(GEMV_TILE_DIR)/8_final_floorplan.png
+
+$(GEMV_TILE_DIR)/8_final_floorplan.png: $(GEMV_TILE_DIR)/8_final.def scripts/floorplan_picture.py \
+  $(foreach partition,$(GEMV_TILE_PARTITIONS),$(GEMV_TILE_VIEWS)/$(partition).lef)
+	klayout -zz -r scripts/floorplan_picture.py -rd platform=$(PLATFORM_DIR) -rd views=$(GEMV_TILE_VIEWS) \
+	  -rd partitions="$(GEMV_TILE_PARTITIONS)" -rd source=$< -rd target=$@ \
+	  > $(@D)/picture_floorplan.log 2>&1 || { tail -20 $(@D)/picture_floorplan.log; exit 1; }
+	@tail -1 $(@D)/picture_floorplan.log
+
+# Congestion of the routed top across the cuts through u_ring, with a map of
+# the global route's horizontal usage around it
+.PHONY: gemv_tile-route-congestion
+gemv_tile-route-congestion: $(GEMV_TILE_DIR)/8_route_congestion.rpt
+
+$(GEMV_TILE_DIR)/8_route_congestion.rpt $(GEMV_TILE_DIR)/8_route_congestion.map $(GEMV_TILE_DIR)/8_route_congestion.png &: \
+  $(GEMV_TILE_DIR)/8_final.odb $(GEMV_TILE_DIR)/6_groute.guide flow/gemv_tile_route_congestion.tcl \
+  scripts/congestion_picture.py $(GEMV_TILE_SETUP)
+	$(GEMV_TILE_RUN) flow/gemv_tile_route_congestion.tcl > $(@D)/8_route_congestion.log 2>&1 \
+	  || { tail -30 $(@D)/8_route_congestion.log; exit 1; }
+	klayout -zz -r scripts/congestion_picture.py -rd source=$(@D)/8_route_congestion.map \
+	  -rd target=$(@D)/8_route_congestion.png > $(@D)/picture_congestion.log 2>&1 \
+	  || { tail -20 $(@D)/picture_congestion.log; exit 1; }
+	@cat $(@D)/8_route_congestion.rpt
+	@tail -1 $(@D)/picture_congestion.log
