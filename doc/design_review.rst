@@ -177,3 +177,60 @@ second review of the revised plan. Every fix is part of the Prawn-GEMV specifica
 High severity marks wrong results, lost data, a deadlock or a missed target in normal
 use. Medium marks the same in a corner of use, or a layout fault that a later check
 would have found. The Murphi models are described in the Prawn-GEMV model checking.
+
+Lane parity
+-----------
+
+The section Lane parity of the Prawn-GEMV specification was reviewed in the same way
+before the change's RTL and testbench were written, by one reviewer who received only
+the requirements and that section. Its fixes are part of the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 8 32 20
+
+   * - failing case
+     - severity
+     - fix
+     - covered by
+   * - **Idle cycles counted.** If the sticky bit and the count follow the lane bits
+       without the flit's valid, a port register that holds one bad flit, or takes
+       idle data, counts once a cycle, and data flops without reset leave the count
+       unknown after reset.
+     - medium
+     - The lane-error bits are gated by the flit's valid at edge 1.
+     - testbench run ``parity`` (single bad flit followed by idle cycles), four-state
+       run of the ECO design
+   * - **Flits during a core reset.** The section relied on the link controller to
+       send nothing during reset and did not say when the first flit after reset is
+       taken.
+     - medium
+     - The ring-in port register takes no flit while the core is in reset, and the
+       first flit after it is taken as the Prawn-GEMV interface gives in section
+       Resets.
+     - testbench run ``parity`` (core reset in mid-traffic with bad flits pending)
+   * - **Parity bits may have no pins or port flops.** Reserved inputs that drive
+       nothing can lose their pins and flops in synthesis, and an ECO would then need
+       new pins or would compare the parity of one flit with the data of the next.
+     - medium
+     - The frozen ring engine keeps ``ring_in_hdr[19:16]`` in its port register, held
+       through synthesis, and the section says so.
+     - ``[frozen]`` pin check of the ECO ring engine's sign-off; the frozen netlist
+       holds the four port flops
+   * - **New flip-flops outside scan.** The change adds about 22 flip-flops, and full
+       scan is a target with frozen scan pins.
+     - medium
+     - The new flip-flops are scan flip-flops stitched into one ring-engine chain,
+       which grows by their number.
+     - scan shift check of the ECO design, through every chain
+   * - **Access type of the count.** ``RW`` for a register that any write clears
+       predicts the written value on the next read.
+     - low
+     - The count's access is ``RO, WC``.
+     - testbench run ``parity`` (writes of other data to both registers)
+   * - **Room off the placement grid.** 6 x 33.6 um fits neither whole rows of 0.27 um
+       nor whole sites of 0.054 um.
+     - low
+     - The room is given in rows and sites of the routed layout.
+     - free-site count of the routed frozen ring engine (record "Closure of the frozen
+       design")

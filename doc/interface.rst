@@ -281,8 +281,10 @@ within 6 cycles of the credit pulse that allows it.
      - operation tag
      - tag of the operation
    * - 19:16
-     - reserved
-     - ignored on ``ring_in_hdr``, driven 0 on ``ring_out_hdr``
+     - reserved, or lane parity
+     - ignored on ``ring_in_hdr`` in the frozen design, and the even parity of lanes
+       0 to 3 in the ECO design (section Lane parity); driven 0 on ``ring_out_hdr``
+       in both
 
 Rank ``r`` of a ring of 8 produces its local chunks in the order ``r-1``, ``r-2``
 and so on down to ``r`` (modulo 8). Its local chunk ``k`` (0 to 7 within an
@@ -504,16 +506,89 @@ operation ends, which costs about ``2 x PASS_WORDS`` cycles between operations.
      - reserved
      - RO
      - 0
-     - reads 0
+     - reads 0 in the frozen design; ``RING_PARITY`` in the ECO design
    * - 0x10F4
      - reserved
      - RO
      - 0
-     - reads 0
+     - reads 0 in the frozen design; ``RING_PARITY_ERRORS`` in the ECO design
 
 A drop and a write of 1 to ``RING_STATUS.drop`` in the same cycle leave the bit set.
 A write to ``RING_RANK`` or ``RING_TAG`` takes effect for the next chunk that is
 allocated; the tile does not check that it is idle.
+
+Lane parity
+-----------
+
+In the ECO design the link controller sends even parity for each 32-bit lane of a
+ring-in flit, and the ring engine checks it. Nothing else at the ports changes.
+
+.. list-table:: Parity bits of a ring-in flit
+   :header-rows: 1
+
+   * - header bit
+     - lane
+     - data bits
+   * - ``ring_in_hdr[16]``
+     - 0
+     - ``ring_in_data[31:0]``
+   * - ``ring_in_hdr[17]``
+     - 1
+     - ``ring_in_data[63:32]``
+   * - ``ring_in_hdr[18]``
+     - 2
+     - ``ring_in_data[95:64]``
+   * - ``ring_in_hdr[19]``
+     - 3
+     - ``ring_in_data[127:96]``
+
+A lane is in error when its 32 data bits and its parity bit hold an odd number of
+ones. Every flit that the tile takes on the ring-in port is checked, whatever its
+header and whether it is later added, forwarded or dropped. A flit in error is
+handled like any other, so its data is summed and sent on. The tile sends no parity,
+and ``ring_out_hdr[19:16]`` stays 0.
+
+.. list-table:: Parity registers of the ECO design
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x10F0
+     - ``RING_PARITY``
+     - RW1C
+     - 0
+     - bit 0 ``error``: a flit with an error in any lane has arrived; write 1 to
+       clear
+   * - 0x10F4
+     - ``RING_PARITY_ERRORS``
+     - RO, WC
+     - 0
+     - bits 15:0, flits with an error in at least one lane, saturating at 0xFFFF
+
+WC means that any write clears the register, whatever its data. Other bits read 0,
+and writes to them are ignored. A flit with errors in several lanes is counted once.
+Once the count reaches 0xFFFF it stays there until a write to ``RING_PARITY_ERRORS``
+or a core reset clears it, while ``RING_PARITY.error`` goes on being set.
+
+At the ring engine's register bus (``rb_`` ports of ``u_ring``), a write takes effect
+at the edge after the one at which the bus is sampled, as for the other ring-engine
+registers. The error of a flit that the ring-in pins take at edge t takes effect at
+edge t + 2, so it meets a write sampled at edge t + 1. At that meeting the error wins:
+``RING_PARITY.error`` stays set, and ``RING_PARITY_ERRORS`` becomes 1, because the flit
+is counted after the clear. A write sampled at edge t + 2 or later clears the flit's
+error, and one sampled at edge t or earlier is followed by it. A read returns the
+state after the edge at which the bus is sampled. Through the tile's register port
+these edges cannot be aimed at one cycle, because the port crosses from ``reg_clk``.
+
+A core reset clears both registers, and the tile takes no ring-in flit while the core
+is in reset, so nothing is checked then. The first flit taken after the reset is
+checked like any other. A register reset alone leaves both registers as they are,
+and they go on recording errors. A read in the first cycle that the register port
+accepts after either reset returns the current state, which is 0 in both registers
+after a core reset if no flit in error has arrived since.
 
 mac_slice ports
 ---------------

@@ -510,8 +510,11 @@ needs the rest of M7; a pair of the 5.4 um straps over a slice), a narrow M8 row
 each net over each pair of pin rows, and M9 supply straps over the M7 straps. The
 rest of M8 and M9 is a mesh of 1.6 um straps.
 
-The static IR-drop limit of 3% per rail is split into 1% inside each partition and 2%
-in the top, because the drops of the two levels add (7 mV and 14 mV at 0.7 V).
+The static IR-drop limit of 3% per rail is split into 1.25% inside each partition and
+1.75% in the top, because the drops of the two levels add (8.75 mV and 12.25 mV at
+0.7 V). The first pass had 1% and 2%. The top measured 1.33% and its stack with a
+partition at most 1.54%, while the ring engine's 0.99% left nothing for the lane
+parity checker, so 0.25% moved from the top to each partition.
 
 .. table:: Macro power for IR analysis
 
@@ -590,7 +593,7 @@ outline             2:1, long edge north, 52% starting utilization, plain
 pin edges           ring, fill, activation and result north, register port and
                     scan west
 layers              partitions M1 to M6, top M1 to M7, M8 and M9 for power
-static IR drop      3% per rail, 1% in each partition and 2% in the top
+static IR drop      3% per rail, 1.25% in each partition and 1.75% in the top
 threshold voltage   SLVT at most 25% of cells, most MAC paths in LVT
 throughput          8 MACs per column per cycle at ``BATCH`` 4, 1 ring flit per
                     cycle each way
@@ -627,15 +630,129 @@ Writing the pipeline model settled these points, which the RTL follows:
   the Prawn-GEMV interface gives in section Resets. The models found that it could
   otherwise fall on an initial pulse and be lost.
 
-Late change
+Lane parity
 -----------
 
 After the frozen design closes, the link controller adds even parity for each 32-bit
-lane in ``ring_in_hdr[19:16]``. The frozen design already keeps these bits in the
-ring-in port register. The change is an ECO in ``ring_engine``, placed in the
-low-density area beside the chunk-bank macros. It checks every arriving flit and
-shows a sticky error bit and an error count at the reserved addresses 0x10F0 and
-0x10F4. Outline, pins, the ring loop and every target stay as frozen.
+lane of a ring flit and carries it in the reserved header bits ``ring_in_hdr[19:16]``.
+The tile checks it. The change is an ECO in ``ring_engine``: its cells are placed in
+the room kept beside the chunk-bank macros, every frozen cell keeps its place, and
+outline, pins, the ring loop and every target stay as frozen.
+
+.. table:: Parity bits of a ring-in flit
+
+   ==================  ==========================  =====================
+   header bit          lane                        data bits
+   ==================  ==========================  =====================
+   ``ring_in_hdr[16]``  0                           ``ring_in_data[31:0]``
+   ``ring_in_hdr[17]``  1                           ``ring_in_data[63:32]``
+   ``ring_in_hdr[18]``  2                           ``ring_in_data[95:64]``
+   ``ring_in_hdr[19]``  3                           ``ring_in_data[127:96]``
+   ==================  ==========================  =====================
+
+A lane is in error when its 32 data bits and its parity bit hold an odd number of
+ones. The frozen ring engine already has pins for ``ring_in_hdr[19:16]`` and keeps the
+four bits in its ring-in port register, unread, so the change needs no new pin or port
+flop. Every flit that the ring-in port register takes is checked, whatever its header
+and whether it is later added to a local word, forwarded or dropped. The check does
+not change how the flit is handled, so a flit in error is summed and sent on like any
+other. The tile sends no parity: ``ring_out_hdr[19:16]`` stays 0, and the link
+controller generates the parity of the tile's outgoing flits.
+
+Checker pipeline
+~~~~~~~~~~~~~~~~
+
+The checker reads the ring-in port register, which also starts the ring loop. To keep
+the parity trees off the loop's paths, the checker has its own register stage.
+
+.. table:: Parity pipeline, in edges from the one at which the ring-in pins are
+   sampled
+
+   ====  ======================================================================
+   edge  stage
+   ====  ======================================================================
+   0     ring-in port register (valid, header with its parity bits, data)
+   1     four lane-error bits, each the parity of its lane and parity bit, gated
+         by the flit's valid
+   2     sticky error bit and error count, from the OR of the four lane bits
+   ====  ======================================================================
+
+Each output of the port register gains one to three gate inputs (synthesis builds the
+trees partly from full adders, so some data bits feed two or three of them) and a
+wire to the checker, and nothing else in the loop changes. The loop stays at 4 cycles.
+
+Registers
+~~~~~~~~~
+
+The two reserved addresses of the ring engine's register map take the checker's
+state, a sticky error bit (``RING_PARITY`` at 0x10F0) and a 16-bit saturating count of
+flits in error (``RING_PARITY_ERRORS`` at 0x10F4). Both are in the core domain, so a
+core reset clears them and a register reset alone does not. Their fields, the
+outcome when an error meets a clearing write, and the behaviour at each reset are
+given in the Prawn-GEMV interface, section Lane parity. The sticky bit follows the
+rule of ``RING_STATUS.drop``, in which an event wins over a clear in the same cycle,
+and the count takes the event after the clear. The ring-in port register's valid is
+held low while the core is in reset, as in the frozen design, so no flit is checked
+then.
+
+Scan
+~~~~
+
+The new flip-flops are scan flip-flops like every other, and the ECO stitches them
+into one of the ring engine's four chains, which grows by their number. The scan shift
+check runs through every chain of the ECO design.
+
+Cost
+~~~~
+
+A trial synthesis of the patched ring engine, with the frozen design's settings,
+gives the checker's size. The whole ring engine grows from 9,578 to 9,804 cells
+(+226) and from 3,969.5 to 3,999.6 um2 of cells (+30.0 um2). About 29 of those cells
+come from synthesis reworking logic that the change does not touch, which the ECO does
+not take over, because it copies only the changed registers' cones.
+
+.. table:: Checker size (trial synthesis, an estimate before layout)
+
+   =====================================  =====  ========  =====
+   part                                   cells  area um2  sites
+   =====================================  =====  ========  =====
+   parity trees and valid gating          90     14.4
+   sticky bit, count and clear logic      64     6.3
+   flip-flops (4 lane, 1 sticky, 16       21     6.1       420
+   count)
+   checker total                          175    26.9      1,843
+   read-data multiplexer, added cells     22     1.9
+   =====================================  =====  ========  =====
+
+The changed registers are the 21 new flip-flops and the read-data register
+``rdata_q[15:0]`` of the register block. The 175 cells take 1,843 placement sites of
+0.054 x 0.27 um.
+
+Room, timing and power
+~~~~~~~~~~~~~~~~~~~~~~
+
+The frozen floorplan keeps the room between the two halves of the bank row, 10.5 um
+below and west of the ring-in port registers' mean location. It is a partial
+placement blockage of 20% density, from (72.006, 0.270) to (78.006, 33.870) um in the
+ring engine's die, and global placement treats it as full, so only the clock tree and
+repair could add cells to it. It covers 124 rows of 110 sites, 13,640 sites in all,
+against the checker's 1,843 (13.5%). In the routed frozen ring engine of run R26 not
+one of those sites holds a cell, filler or tap, and ``scripts/eco_room.tcl`` reports
+the count for any routed ring engine.
+
+In the routed frozen ring engine of run R26, the paths from the port register's data
+outputs have 597.7 ps of setup slack at SS, and their hold slack at FF is 13.8 ps on
+functional paths and 9.4 ps on scan paths. Each output drives 1 to 3 loads of 1.0 to
+8.5 fF through the buffers to its 10 sinks. The one to three gate inputs that the
+checker adds to each output cost a few picoseconds on paths with nearly 600 ps to
+spare, and none of the ring loop's paths starts at these outputs through the checker.
+
+At one flit per cycle with random data (activity 0.5 on every ring-in data and header
+pin, 0.1 elsewhere, at TT), a power analysis of the trial netlist against the frozen
+one gives 0.06 mW more, an estimate. The ring engine's sign-off run counts 71.9 mW, of
+which 69.4 mW is in the register files, at 0.99% static drop. Drop follows current,
+so the checker adds under 0.01 percentage points even at ten times the estimate, and
+the ring engine stays inside its 1.25%.
 
 References
 ----------
