@@ -4,51 +4,51 @@ gemv_tile,bench_mac_columns,16
 gemv_tile,bench_macs_per_cycle,128
 gemv_tile,bench_ring_in_flits_per_cycle,1
 gemv_tile,bench_ring_out_flits_per_cycle,1
-gemv_tile,cell_area_um2,1019.01
+gemv_tile,cell_area_um2,1081.5
 gemv_tile,core_area_um2,24663.2
 gemv_tile,die_area_um2,78979.3
 gemv_tile,excepted_endpoints,650
 gemv_tile,exceptions,23
-gemv_tile,hold_slack_ns,0.011775
+gemv_tile,hold_slack_ns,0.016377
 gemv_tile,macs_per_column_cycle,8
 gemv_tile,max_delays_ns,4.8889
 gemv_tile,period_ns,0.8889
-gemv_tile,power_mw,260.379
-gemv_tile,setup_slack_ns,0.105424
+gemv_tile,power_mw,261.482
+gemv_tile,setup_slack_ns,0.121929
 gemv_tile,synth_cells,2683
 gemv_tile,timed_endpoints,8965
-gemv_tile,wire_length_um,215952
+gemv_tile,wire_length_um,221663
 mac_slice,bench_batch_tokens,4
 mac_slice,bench_mac_columns,16
 mac_slice,bench_macs_per_cycle,128
 mac_slice,bench_ring_in_flits_per_cycle,1
 mac_slice,bench_ring_out_flits_per_cycle,1
-mac_slice,cell_area_um2,2613.28
+mac_slice,cell_area_um2,2667.25
 mac_slice,core_area_um2,12270.1
 mac_slice,die_area_um2,12377.6
 mac_slice,excepted_endpoints,0
 mac_slice,exceptions,1
-mac_slice,hold_slack_ns,0.009867
+mac_slice,hold_slack_ns,0.009987
 mac_slice,period_ns,0.8889
-mac_slice,power_mw,42.461
-mac_slice,setup_slack_ns,0.045446
+mac_slice,power_mw,42.6657
+mac_slice,setup_slack_ns,0.043572
 mac_slice,synth_cells,13314
 mac_slice,timed_endpoints,14566
-mac_slice,wire_length_um,149066
+mac_slice,wire_length_um,149908
 ring_engine,bench_batch_tokens,4
 ring_engine,bench_mac_columns,16
 ring_engine,bench_macs_per_cycle,128
 ring_engine,bench_ring_in_flits_per_cycle,1
 ring_engine,bench_ring_out_flits_per_cycle,1
-ring_engine,cell_area_um2,2528.77
+ring_engine,cell_area_um2,2657.6
 ring_engine,core_area_um2,7108.04
 ring_engine,die_area_um2,7209.58
 ring_engine,excepted_endpoints,0
 ring_engine,exceptions,1
-ring_engine,hold_slack_ns,0.005543
+ring_engine,hold_slack_ns,0.013018
 ring_engine,period_ns,0.8889
-ring_engine,power_mw,71.8869
-ring_engine,setup_slack_ns,0.05694
+ring_engine,power_mw,71.9118
+ring_engine,setup_slack_ns,0.046232
 ring_engine,synth_cells,9570
 ring_engine,timed_endpoints,21769
-ring_engine,wire_length_um,116275
+ring_engine,wire_length_um,118972
