@@ -737,7 +737,7 @@ placement blockage of 20% density, from (72.006, 0.270) to (78.006, 33.870) um i
 ring engine's die, and global placement treats it as full, so only the clock tree and
 repair could add cells to it. It covers 124 rows of 110 sites, 13,640 sites in all,
 against the checker's 1,843 (13.5%). In the routed frozen ring engine of run R26 not
-one of those sites holds a cell, filler or tap, and ``scripts/eco_room.tcl`` reports
+one of those sites holds a cell, filler or tap, and ``make ring_room`` reports
 the count for any routed ring engine.
 
 In the routed frozen ring engine of run R26, the paths from the port register's data

@@ -309,6 +309,19 @@ rest on the typical-only SRAM and register-file views are estimates.
      - 0
      - 1,019 (top)
      - `sign-off from a clean checkout <make_signoff.rst>`_
+   * - R27
+     - f71b5dd
+     - all
+     - closure against the updated limits: hold margins from flat timing, ``make
+       signoff`` on a clean checkout, then three whole runs with ``--record``, SIGNOFF
+       PASS; a first attempt at b107ffb left 58 route violations in ``ring_engine``
+     - +43.6, +46.2, +121.9
+     - 0
+     - +10.0, +13.0, +16.4
+     - 0
+     - 0
+     - 1,082 (top)
+     - `closure of the frozen design <closure.rst>`_
 
 Cell areas are of the placed standard cells, without macros, taps or partitions.
 From R6 on the timing is with the built clock tree, and hold is the worst of SS and
