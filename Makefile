@@ -34,6 +34,7 @@ FORCE:
 
 include flow/gemv_tile.mk
 include flow/handoff.mk
+include flow/eco.mk
 
 synth: $(foreach level,$(LEVELS),build/synth/$(level)/netlist.v)
 

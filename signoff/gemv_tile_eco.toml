@@ -1,0 +1,135 @@
+# GEMV tile with the lane parity ECO: top-level sign-off
+
+include = "signoff/gemv_tile.limits.toml"
+design = "designs/gemv_tile_eco.json"
+
+# The top's run reads the partitions' layouts too, so its tools get twice the time
+patience = 2
+
+# Partition views: the frozen slices' and the ECO ring engine's hand-off views
+[vars]
+views = "build/views"
+eco_views = "build/views_eco"
+
+[files]
+synth = "build/synth/gemv_tile/netlist.v"
+def = "build/gemv_tile/8_final.def"
+gds = "build/gemv_tile_eco/8_final.gds"
+
+# The top's own layout is the frozen one, merged with the ECO ring engine
+[frozen]
+start = "build/gemv_tile/8_final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "netlist", "placement", "clock_tree"]
+layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "V1", "V2", "V3", "V4", "V5", "V6", "V7", "V8"]
+reason = "the lane parity change lies inside ring_engine, so the top keeps its netlist, placement, clock tree and every wire"
+
+# Macros
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/macros/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["rtl/macros/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/macros/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "mac_slice"
+lef = "$views/mac_slice.lef"
+gds = "build/mac_slice/8_final.gds"
+lib = { slow = "$views/mac_slice_slow.lib", typical = "$views/mac_slice_typical.lib", fast = "$views/mac_slice_fast.lib" }
+
+[[macro]]
+name = "ring_engine"
+lef = "$eco_views/ring_engine.lef"
+gds = "build/ring_engine_eco/8_final.gds"
+lib = { slow = "$eco_views/ring_engine_slow.lib", typical = "$eco_views/ring_engine_typical.lib", fast = "$eco_views/ring_engine_fast.lib" }
+report = "build/signoff/ring_engine_eco/report.json"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/gemv_tile.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/gemv_tile.shift.sdc"]
+
+# Scan ports in the functional mode, and the functional budgets in shift mode
+[[timing.port]]
+name = "scan_en"
+input_ns = [0.0, 0.100]
+
+[[timing.port]]
+name = ["scan_in[23]", "scan_out[23]"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+input_ns = [0.0, 0.300]
+output_ns = [0.0, 0.300]
+
+[[timing.port]]
+name = ["ring_in_*", "ring_out_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.320]
+output_ns = [0.0, 0.320]
+
+[[timing.port]]
+name = ["wfill_*", "res_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.400]
+
+[[timing.port]]
+name = "act_*"
+modes = ["shift"]
+input_ns = [0.0, 0.360]
+output_ns = [0.0, 0.360]
+
+[[timing.port]]
+name = ["reg_req", "reg_we", "reg_addr*", "reg_wdata*", "reg_ack", "reg_rdata*"]
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the layout swaps every flop of the top for a scan flop and stitches chains 20 to 23"
+
+# Clock-domain crossings of the register port and the reset synchronizers
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_core.ack_level", "u_reg_core.busy_level", "u_reg_port.request_level"]
+reason = "the request, busy and acknowledge levels of the register-port handshake, each registered in its own domain and taken into the other through a two-flop synchronizer, as the specification's section Register port crossing describes"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.hold_we", "u_reg_port.hold_addr", "u_reg_port.hold_wdata"]
+reason = "the captured access is held stable from a full reg_clk period before the request level rises until the access ends, and the clk side copies it only on the start that follows the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_core.rdata_hold"]
+reason = "the read data is loaded one clk period before the acknowledge level rises and held while it is high, and the reg_clk side takes it only when the synchronized acknowledge arrives"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset_sync.stage1", "u_core_reset_sync.stage2"]
+modes = ["func"]
+reason = "the core reset is asserted asynchronously and released through a two-flop synchronizer on clk, as the specification's section Resets describes"
+
+[[crossing]]
+scheme = "reset"
+from = ["reg_rst_n"]
+to = ["u_reg_reset_sync.stage1", "u_reg_reset_sync.stage2"]
+modes = ["func"]
+reason = "the register-port reset is asserted asynchronously and released through a two-flop synchronizer on reg_clk, as the specification's section Resets describes"
