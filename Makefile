@@ -35,6 +35,7 @@ FORCE:
 include flow/gemv_tile.mk
 include flow/handoff.mk
 include flow/eco.mk
+include flow/eco_checks.mk
 
 synth: $(foreach level,$(LEVELS),build/synth/$(level)/netlist.v)
 

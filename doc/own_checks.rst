@@ -14,8 +14,8 @@ limit). Each one also runs a self-test that plants a fault in a copy under
    ==============================  ===========================  =====================================
    check                           limit                        latest figure
    ==============================  ===========================  =====================================
-   ``make fourstate``              no unknown control output    0 unknown in 1,905 ``clk`` samples
-                                   after reset                  of 20 signals and 418 ``reg_clk``
+   ``make fourstate``              no unknown control output    0 unknown in 2,121 ``clk`` samples
+                                   after reset                  of 20 signals and 466 ``reg_clk``
                                                                 samples of ``reg_ack``
    ``make ringloop``               at most 5 cycles             4 cycles, every one of 128 flits
    ``make figures LEVEL=...``      SLVT at most 25% of cells,   SLVT 1.76% flat, pins all on their
@@ -29,8 +29,9 @@ limit). Each one also runs a self-test that plants a fault in a copy under
 
 ``make own_checks`` runs all of them on every level, and ``make signoff`` runs them on
 the routed layouts. The figures above come from ``make signoff`` on a clean checkout of
-commit 68f656b (run R26), on the routed layout of every level. The simulator and its
-options are called from ``tools/simulate.sh`` alone.
+commit 68f656b (run R26), on the routed layout of every level. The four-state figure
+comes from the same checkout with the two lane parity reads added to its testbench. The
+simulator and its options are called from ``tools/simulate.sh`` alone.
 
 Four-state reset
 ----------------
@@ -42,10 +43,13 @@ phase) from time 0. Every input but ``scan_en`` and ``test_mode`` starts unknown
 After 3 cycles the testbench asserts ``rst_n`` and ``reg_rst_n`` together and ties the
 valids and handshakes low, while the data buses stay unknown. ``rst_n`` is released
 16 cycles later and ``reg_rst_n`` two ``reg_clk`` cycles after it. The tile then idles
-for 200 cycles, takes 10 register accesses to the top and the ring engine (``ID``,
+for 200 cycles, takes 12 register accesses to the top and the ring engine (``ID``,
 ``RING_RANK``, ``PASS_WORDS``, ``CTRL`` arming both streams, ``STATUS``,
-``RING_TAG`` and ``RING_STATUS``, each read checked), and idles 200 cycles more
-with both streams armed.
+``RING_TAG``, ``RING_STATUS``, ``RING_PARITY`` and ``RING_PARITY_ERRORS``, each read
+checked), and idles 200 cycles more with both streams armed. Both lane parity
+registers must read 0. A ring engine without the parity check returns 0 from
+their addresses (0x10F0 and 0x10F4) as from every unused one, so the same accesses
+serve the RTL with and without the ECO.
 
 These signals are sampled at both edges of their clock:
 
@@ -230,11 +234,12 @@ Running it
 
 You run ``make flat_timing`` once every level is routed. It reads the top's
 ``build/gemv_tile/8_final.v`` and ``8_final.spef``. You can time other files, such as
-the sign-off's own extraction, with ``--top-netlist`` and ``--top-spef``. Each session
-keeps its log, the worst setup and hold paths (``setup.rpt``, ``hold.rpt``), the worst
-path through the pins of each partition copy (``crossing_setup.rpt``,
-``crossing_hold.rpt``), the unannotated drivers (``annotation.txt``) and a
-``results.txt`` that the script reads.
+the sign-off's own extraction, with ``--top-netlist`` and ``--top-spef``, and another
+build of the ring engine with ``--ring`` and ``--ring-views`` (see Lane parity ECO
+below). Each session keeps its log, the worst setup and hold paths (``setup.rpt``,
+``hold.rpt``), the worst path through the pins of each partition copy
+(``crossing_setup.rpt``, ``crossing_hold.rpt``), the unannotated drivers
+(``annotation.txt``) and a ``results.txt`` that the script reads.
 ``build/flat/run/summary.txt`` keeps the table and names the input files by
 checksum.
 
@@ -335,3 +340,103 @@ It leaves out:
 
 The timer of the layout tool does the timing, not that of sign-off, so its figures
 can differ from sign-off's by a few picoseconds.
+
+Lane parity ECO
+---------------
+
+The ECO tile is the frozen top and the four frozen slices with the ring engine of the
+lane parity ECO in ``u_ring``. ``make own_checks_eco`` runs the four checks above on
+it and ``make flat_timing_eco`` times it flat, with the same limits and self-tests as
+the frozen runs. Both targets read the ECO's files as they are and never rebuild them.
+They write into ``build/own_eco`` and ``build/flat_eco/run``, so the frozen results
+stay as they are.
+
+.. table:: Inputs of the ECO runs
+
+   ===========================  ==============================================
+   check                        ECO input
+   ===========================  ==============================================
+   four-state reset, ring loop  the patched RTL in ``build/eco/src/rtl``, with
+                                the testbenches of the checkout
+   layout figures               ``build/ring_engine_eco/8_final.def``, and the
+                                final DEF of each other level
+   scan shift                   ``build/ring_engine_eco/8_final.v``, and the
+                                final netlist of each other level
+   flat timing of ``u_ring``    ``build/ring_engine_eco/8_final.v`` and
+                                ``8_final.spef``, which must equal their
+                                hand-off copies in ``build/views_eco``
+   ===========================  ==============================================
+
+Every level is checked on its final layout, because the ECO layout has no placed
+stage. At the top, the figures count the ECO ring engine's cells in the flat
+figures, and the scan shift takes the ring engine's black box from its ECO netlist.
+The slices and the top are the frozen ones and must give the frozen figures.
+
+Two checks change with the ECO:
+
+* The four-state run takes ``--parity-registers``. Its self-test then also removes the
+  reset of the parity error count in ``ring_registers.sv``, and the read of
+  ``RING_PARITY_ERRORS`` must fail on it.
+* The ECO adds the parity flops to one ring-engine chain, so the placement log no
+  longer gives that chain's length. The ring engine's scan shift takes
+  ``--trace-chains`` and traces every chain in the netlist instead, from
+  ``scan_out`` back through buffers, inverters and scan flops to ``scan_in``. The
+  traced chains must hold every scan flop of the netlist. Given ``--log`` as well, each
+  chain that the log reports must have the traced length.
+
+You can give both targets the frozen ring engine and the frozen RTL with
+``ECO_CHECK_INPUTS=frozen``. They then read ``rtl``, ``build/ring_engine`` and
+``build/views``, leave out the parity self-test, and compare the traced chains with
+the placement log. On the routed layouts of run R26 they gave the figures of the
+frozen runs.
+
+.. table:: Own checks and flat timing of the ECO tile, against the frozen tile of run
+   R26, on the routed layouts
+
+   ====================================  ========================  ========================
+   figure                                frozen                    ECO
+   ====================================  ========================  ========================
+   four-state unknown samples            0 of 2,121 and 466        0 of 2,121 and 466
+   parity registers read after reset     0 and 0                   0 and 0
+   ring loop                             4 cycles                  4 cycles
+   ``ring_engine`` SLVT share            42 of 14,989, 0.28%       63 of 15,323, 0.41%
+   ``ring_engine`` utilization           68.0%                     68.5%
+   flat SLVT share                       1,630 of 92,854, 1.76%    1,651 of 93,188, 1.77%
+   flat utilization                      52.7%                     52.7%
+   ``ring_engine`` chains 0 to 3         990 each                  990, 990, 1,011, 990
+   setup WNS, ``func`` at SS             63.0 ps                   63.7 ps
+   hold WNS at SS and FF                 20.5 ps, 5.4 ps           19.7 ps, 5.3 ps
+   crossing hold at SS and FF            29.0 ps, 9.4 ps           31.1 ps, 10.5 ps
+   ``u_ring`` skew at SS and FF          24.6 ps, 15.7 ps          96.9 ps, 56.3 ps
+   ====================================  ========================  ========================
+
+Every check passed on the ECO tile, and every self-test caught its fault. The slices'
+and the top's figures and chains did not change. The self-test of the parity count
+read ``0000xxxx`` from ``RING_PARITY_ERRORS``.
+
+Note that the ECO ring engine's skew grew. Its 21 new flops (``u_parity.lane_error_q``
+and the parity flag and count in ``u_registers``) take ``clk`` at about 216 ps at SS,
+where the ring engine's other registers take it from 280 ps on. Flat timing still meets
+setup and hold with it, but it does not judge skew, which the ring engine's sign-off
+checks.
+
+Parity rules at the ring engine's ports
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tile's testbench reaches the parity registers only through the register port,
+whose crossing into the core cannot be aimed at one cycle, so it accepts either
+outcome of a write that meets a flit inside that window. ``make parity_check``
+(``tests/parity/run.py``) tests the exact rules on the patched ring engine alone,
+where the register bus and the ring-in link are the design's own ports. It drives
+every lane and parity bit alone, several bad lanes in one flit, even flips and flits
+with valid low, a bad flit sampled at edge t against a clearing write sampled at
+t - 2 to t + 2 for both registers, reads at the edge after each update, the count
+through 65,536 flits in error to its saturation and clear, and a core reset with
+errors pending, including a flit on its last edge. ``make own_checks_eco`` runs it.
+
+Its self-test runs it twice more on faulty copies of the patched register block:
+once with the clear winning over an error in ``RING_PARITY``, where it must report the
+meeting at t + 1, and once with the count wrapping instead of saturating. Both
+failed as they must, and the run stops when the text that a fault replaces is no
+longer in the source. On the frozen RTL the check fails, because there is no parity
+checker to test.

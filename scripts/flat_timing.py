@@ -116,11 +116,13 @@ def gather_inputs(args, out_dir):
         raise CheckError(f"PLATFORM_DIR gives no Liberty folder {lib_dir}")
 
     sources = {}
+    level_dirs = {"mac_slice": ROOT / "build/mac_slice", "ring_engine": ROOT / args.ring}
+    view_dirs = {"mac_slice": ROOT / "build/views", "ring_engine": ROOT / args.ring_views}
     for level in PARTITIONS:
-        netlist = ROOT / "build" / level / "8_final.v"
-        spef = ROOT / "build" / level / "8_final.spef"
-        for flow_file, view in [(netlist, ROOT / "build/views" / f"{level}.v"),
-                                (spef, ROOT / "build/views" / f"{level}.spef")]:
+        netlist = level_dirs[level] / "8_final.v"
+        spef = level_dirs[level] / "8_final.spef"
+        for flow_file, view in [(netlist, view_dirs[level] / f"{level}.v"),
+                                (spef, view_dirs[level] / f"{level}.spef")]:
             if not flow_file.is_file():
                 raise CheckError(f"{flow_file} not found")
             if not view.is_file() or digest(view) != digest(flow_file):
@@ -139,6 +141,8 @@ def gather_inputs(args, out_dir):
             if not path.is_file():
                 raise CheckError(f"{path} not found: the routed top is needed, or a --dev run")
         inputs.named = f"routed top {args.top_netlist}"
+    if level_dirs["ring_engine"] != ROOT / "build/ring_engine":
+        inputs.named += f", ring engine from {level_dirs['ring_engine']}"
 
     cells = set()
     modules = set()
@@ -490,6 +494,10 @@ def main():
                         help="top database of a development run")
     parser.add_argument("--top-netlist", default=str(ROOT / "build" / TOP / "8_final.v"), help="routed top netlist")
     parser.add_argument("--top-spef", default=str(ROOT / "build" / TOP / "8_final.spef"), help="routed top parasitics")
+    parser.add_argument("--ring", default="build/ring_engine",
+                        help="folder of the routed ring engine that u_ring takes, such as build/ring_engine_eco")
+    parser.add_argument("--ring-views", default="build/views",
+                        help="folder of the ring engine's hand-off views, such as build/views_eco")
     parser.add_argument("--out", help="output folder, build/flat/run or build/flat/dev by default")
     parser.add_argument("--self-test", action="store_true", help="also run on three planted faults")
     args = parser.parse_args()

@@ -389,7 +389,7 @@ class Figures:
 # Each bad copy must fail the check named with it
 def self_test(args, masters, partition_designs):
     text = Path(args.def_path).read_text()
-    out_dir = ROOT / "build/own/figures" / args.level
+    out_dir = Path(args.out) if args.out else ROOT / "build/own/figures" / args.level
     out_dir.mkdir(parents=True, exist_ok=True)
     die = re.search(r"^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \) ;", text, re.M)
     pin = re.search(r"^(    - \S+ \+ NET \S+ \+ DIRECTION \w+ \+ USE SIGNAL\n(?:.*\n)*?\s+\+ (?:PLACED|FIXED) )"
@@ -441,6 +441,7 @@ def main():
     parser.add_argument("--partition-def", action="append", default=[], metavar="NAME=DEF",
                         help="a partition's DEF, for the top's flat figures")
     parser.add_argument("--lef", action="append", default=[], help="more LEF files, such as partition views")
+    parser.add_argument("--out", help="folder of the self-test's copies, build/own/figures/LEVEL by default")
     parser.add_argument("--self-test", action="store_true", help="also check that bad copies of the DEF fail")
     args = parser.parse_args()
     args.def_path = args.def_path or str(ROOT / "build" / args.level / "4_place.def")

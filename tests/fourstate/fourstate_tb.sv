@@ -250,6 +250,12 @@ module fourstate_tb;
     write(16'h1004, 32'd5);
     expect_read(16'h1004, 32'h0000_0007, 32'd5);
     expect_read(16'h1008, 32'h0000_0001, 32'd0);
+
+    // Read the lane parity flag and error count, both 0 after reset
+    // A ring engine without the parity check reads 0 at these unused
+    // addresses too, so the reads stand in every run.
+    expect_read(16'h10F0, 32'hFFFF_FFFF, 32'd0);
+    expect_read(16'h10F4, 32'hFFFF_FFFF, 32'd0);
     if (wfill_ready !== 1'b1 || act_ready !== 1'b1) begin
       $error("fourstate: the armed streams are not ready (wfill_ready %b, act_ready %b)", wfill_ready, act_ready);
       $finish;

@@ -23,6 +23,15 @@ FAULT_FROM = """    if (!rst_n) begin
     end else if (startup != 4'(CREDIT_DELAY)) begin"""
 FAULT_TO = """    if (startup != 4'(CREDIT_DELAY)) begin"""
 
+# The RTL with the lane parity registers also loses the reset of the error
+# count, which must then read unknown
+PARITY_FILE = "ring_registers.sv"
+PARITY_FROM = """    if (!rst_n) begin
+      parity_count <= '0;
+    end else if (write & (addr_q == PARITY_ERRORS_ADDR)) begin"""
+PARITY_TO = """    if (write & (addr_q == PARITY_ERRORS_ADDR)) begin"""
+PARITY_READ = "read 10f4 gave"
+
 
 class CheckError(Exception):
     pass
@@ -88,29 +97,36 @@ def simulate(rtl_dir, out_dir):
     return passed, result.returncode, lines + errors
 
 
-def plant_fault(out_dir):
+def plant_fault(rtl_dir, out_dir, name, original, planted, what):
     fault_rtl = out_dir / "rtl"
     if fault_rtl.exists():
         shutil.rmtree(fault_rtl)
-    shutil.copytree(ROOT / "rtl", fault_rtl)
-    path = fault_rtl / FAULT_FILE
+    shutil.copytree(rtl_dir, fault_rtl)
+    path = fault_rtl / name
     text = path.read_text()
-    if text.count(FAULT_FROM) != 1:
-        raise CheckError(f"the reset of the start-up counter is no longer in {FAULT_FILE}, so the fault cannot be planted")
-    path.write_text(text.replace(FAULT_FROM, FAULT_TO))
+    if text.count(original) != 1:
+        raise CheckError(f"the reset of {what} is no longer in {name}, so the fault cannot be planted")
+    path.write_text(text.replace(original, planted))
     return fault_rtl
 
 
 def main():
     parser = argparse.ArgumentParser(description="Four-state reset simulation of the tile RTL.")
+    parser.add_argument("--rtl-root", default=".",
+                        help="folder that holds the rtl folder to simulate, such as build/eco/src")
     parser.add_argument("--out", default="build/own/fourstate", help="output folder")
+    parser.add_argument("--parity-registers", action="store_true",
+                        help="the RTL has the lane parity registers, whose self-test then also runs")
     parser.add_argument("--self-test", action="store_true",
                         help="also run a copy whose start-up counter has no reset, which must fail")
     args = parser.parse_args()
     out_dir = (ROOT / args.out).resolve()
+    rtl_dir = (ROOT / args.rtl_root / "rtl").resolve()
 
     try:
-        passed, code, lines = simulate(ROOT / "rtl", out_dir / "design")
+        if not rtl_dir.is_dir():
+            raise CheckError(f"no RTL folder {rtl_dir}")
+        passed, code, lines = simulate(rtl_dir, out_dir / "design")
         for line in lines:
             if line.startswith("fourstate:") or "ERROR" in line:
                 print(line, flush=True)
@@ -118,7 +134,8 @@ def main():
 
         caught = True
         if args.self_test:
-            fault_rtl = plant_fault(out_dir / "fault")
+            fault_rtl = plant_fault(rtl_dir, out_dir / "fault", FAULT_FILE, FAULT_FROM, FAULT_TO,
+                                    "the start-up counter")
             say(f"self-test: {FAULT_FILE} without the start-up counter's reset, in {fault_rtl}")
             fault_passed, fault_code, fault_lines = simulate(fault_rtl, out_dir / "fault")
             named = any("ring_in_credit is" in line for line in fault_lines)
@@ -129,6 +146,22 @@ def main():
                     break
             say(f"self-test {'caught' if caught else 'MISSED'} the planted fault "
                 f"(simulator exit {fault_code}, ring_in_credit named: {named})")
+
+            # Check that the parity count read catches a count without reset
+            if args.parity_registers:
+                fault_rtl = plant_fault(rtl_dir, out_dir / "parity_fault", PARITY_FILE, PARITY_FROM, PARITY_TO,
+                                        "the parity error count")
+                say(f"self-test: {PARITY_FILE} without the parity error count's reset, in {fault_rtl}")
+                fault_passed, fault_code, fault_lines = simulate(fault_rtl, out_dir / "parity_fault")
+                named = any(PARITY_READ in line for line in fault_lines)
+                for line in fault_lines:
+                    if PARITY_READ in line:
+                        print(f"  {line}", flush=True)
+                        break
+                parity_caught = not fault_passed and named
+                say(f"self-test {'caught' if parity_caught else 'MISSED'} the count without reset "
+                    f"(simulator exit {fault_code}, RING_PARITY_ERRORS read named: {named})")
+                caught = caught and parity_caught
     except CheckError as error:
         say(f"FAIL: {error}")
         return 2

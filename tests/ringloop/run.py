@@ -16,10 +16,8 @@ KIT_CELLS = FLOW_HOME / "platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_
 LIMIT = 5
 TIMEOUT_S = 600
 
-ENGINE_FILES = ["gemv_pkg.sv", "clock_gate.sv", "regfile_128x64.sv", "ring_adder.sv",
-                "ring_bank_control.sv", "ring_lane_adder.sv", "ring_receive_buffer.sv",
-                "ring_registers.sv", "ring_result_fifo.sv", "ring_sender.sv", "ring_engine.sv",
-                "macros/fakeregfile_128x64.sv"]
+SHARED_FILES = ["gemv_pkg.sv", "clock_gate.sv", "regfile_128x64.sv"]
+MACRO_FILES = ["macros/fakeregfile_128x64.sv"]
 
 # The planted fault delays the ring-out port by extra register stages
 FAULT_FILE = "ring_sender.sv"
@@ -36,11 +34,17 @@ def say(text):
     print(f"ringloop: {text}", flush=True)
 
 
+# The shared files, every ring_* block with ring_engine.sv last, and the macro model
+def engine_files(rtl_dir):
+    blocks = sorted(path.name for path in rtl_dir.glob("ring_*.sv") if path.name != "ring_engine.sv")
+    return SHARED_FILES + blocks + ["ring_engine.sv"] + MACRO_FILES
+
+
 def cell_models(rtl_dir, out_dir):
     if not KIT_CELLS.is_file():
         raise CheckError(f"ASAP7 cell models not found at {KIT_CELLS}")
     flavours = set()
-    for name in ENGINE_FILES:
+    for name in engine_files(rtl_dir):
         flavours.update(re.findall(r"_ASAP7_75t_([A-Z]+)\b", (rtl_dir / name).read_text()))
     if not flavours:
         raise CheckError("no ASAP7 cell is instantiated in the ring engine, so the clock gates have no model")
@@ -58,7 +62,7 @@ def cell_models(rtl_dir, out_dir):
 # Run the harness on one copy of the RTL and return the measured loop
 def measure(rtl_dir, out_dir):
     out_dir.mkdir(parents=True, exist_ok=True)
-    sources = [rtl_dir / name for name in ENGINE_FILES]
+    sources = [rtl_dir / name for name in engine_files(rtl_dir)]
     missing = [str(path) for path in sources if not path.is_file()]
     if missing:
         raise CheckError(f"missing sources: {', '.join(missing)}")
@@ -87,11 +91,11 @@ def measure(rtl_dir, out_dir):
     return int(figures[0])
 
 
-def plant_stages(out_dir, stages):
+def plant_stages(rtl_dir, out_dir, stages):
     fault_rtl = out_dir / "rtl"
     if fault_rtl.exists():
         shutil.rmtree(fault_rtl)
-    shutil.copytree(ROOT / "rtl", fault_rtl)
+    shutil.copytree(rtl_dir, fault_rtl)
     path = fault_rtl / FAULT_FILE
     text = path.read_text()
     if text.count(FAULT_FROM) != 1:
@@ -116,14 +120,19 @@ def plant_stages(out_dir, stages):
 
 def main():
     parser = argparse.ArgumentParser(description="Measures the ring loop of the ring engine RTL.")
+    parser.add_argument("--rtl-root", default=".",
+                        help="folder that holds the rtl folder to simulate, such as build/eco/src")
     parser.add_argument("--out", default="build/own/ringloop", help="output folder")
     parser.add_argument("--self-test", action="store_true",
                         help="also measure copies with one and two extra ring-out stages")
     args = parser.parse_args()
     out_dir = (ROOT / args.out).resolve()
+    rtl_dir = (ROOT / args.rtl_root / "rtl").resolve()
 
     try:
-        loop = measure(ROOT / "rtl", out_dir / "design")
+        if not rtl_dir.is_dir():
+            raise CheckError(f"no RTL folder {rtl_dir}")
+        loop = measure(rtl_dir, out_dir / "design")
         passed = loop <= LIMIT
         print(f"ring loop {loop} cycles", flush=True)
         say(f"design {'within' if passed else 'OVER'} the limit of {LIMIT} cycles")
@@ -131,9 +140,9 @@ def main():
         # One extra stage must add exactly one cycle, and two must fail the limit.
         caught = True
         if args.self_test:
-            one = measure(plant_stages(out_dir / "one_stage", 1), out_dir / "one_stage")
+            one = measure(plant_stages(rtl_dir, out_dir / "one_stage", 1), out_dir / "one_stage")
             say(f"self-test: one extra ring-out stage measures {one} cycles, expected {loop + 1}")
-            two = measure(plant_stages(out_dir / "two_stages", 2), out_dir / "two_stages")
+            two = measure(plant_stages(rtl_dir, out_dir / "two_stages", 2), out_dir / "two_stages")
             say(f"self-test: two extra ring-out stages measure {two} cycles, expected {loop + 2}")
             caught = one == loop + 1 and two == loop + 2 and two > LIMIT
             say(f"self-test {'caught' if caught else 'MISSED'} the planted stages")

@@ -17,6 +17,7 @@ KIT_FILES = ["asap7sc7p5t_AO_RVT_TT_201020.v", "asap7sc7p5t_INVBUF_RVT_TT_201020
              "asap7sc7p5t_SIMPLE_RVT_TT_201020.v", "empty.v"]
 PARTITIONS = ["mac_slice", "ring_engine"]
 PATTERN_BITS = 64
+CHAIN_CELLS = ("BUF", "HB", "INV")
 TIMEOUT_S = 1800
 
 
@@ -42,6 +43,47 @@ def chain_lengths(log_path):
     return lengths
 
 
+# Chain lengths traced in the netlist, from each scan output back through
+# buffers, inverters and scan flops to its scan input. At the top, a chain
+# that reaches a partition's pins is left to the partition's own run.
+def traced_lengths(level, netlist):
+    text = netlist.read_text()
+    width = re.search(r"^\s*output \[(\d+):0\] scan_out;", module_header(text, level).group(2), re.M)
+    if not width:
+        raise CheckError(f"{netlist} has no scan_out bus")
+    drivers = {}
+    partition_nets = set()
+    for cell, name, body in re.findall(r"^ (\w+) (\\?\S+) +\((.*?)\);", text, re.M | re.S):
+        pins = {pin: net.strip() for pin, net in re.findall(r"\.(\w+)\(([^()]*)\)", body)}
+        if cell in PARTITIONS:
+            partition_nets.update(net.strip() for value in pins.values() for net in re.split(r"[{},]", value))
+        for pin in ("Y", "QN", "Q"):
+            if pins.get(pin):
+                drivers[pins[pin]] = (cell, name, pins)
+    partition_nets.discard("")
+
+    lengths = {}
+    for chain in range(int(width.group(1)) + 1):
+        net, flops, seen = f"scan_out[{chain}]", 0, set()
+        while net != f"scan_in[{chain}]" and net not in partition_nets:
+            if net in seen or net not in drivers:
+                raise CheckError(f"the path of chain {chain} in {netlist} stops at the net {net or 'none'}")
+            seen.add(net)
+            cell, name, pins = drivers[net]
+            if cell.startswith("SDFH"):
+                flops += 1
+                net = pins.get("SI", "")
+            elif cell.startswith(CHAIN_CELLS):
+                net = pins.get("A", "")
+            else:
+                raise CheckError(f"the path of chain {chain} in {netlist} passes {cell} {name}")
+        if net not in partition_nets:
+            lengths[chain] = flops
+    if not lengths:
+        raise CheckError(f"no chain of {netlist} runs through its own cells")
+    return lengths
+
+
 def module_header(text, name):
     match = re.search(rf"^module {name} \((.*?)\);(.*?)^\s*(?:wire|[A-Za-z_]\w* \\?\S+ \(|endmodule)",
                       text, re.S | re.M)
@@ -51,8 +93,8 @@ def module_header(text, name):
 
 
 # A black box of a partition, from its placed netlist's ports
-def black_box(level):
-    path = ROOT / "build" / level / "4_place.v"
+def black_box(level, path=None):
+    path = path or ROOT / "build" / level / "4_place.v"
     if not path.is_file():
         raise CheckError(f"{path} not found, which the black box of {level} is made from")
     header = module_header(path.read_text(), level)
@@ -84,7 +126,7 @@ def cell_models(netlist_text, out_dir):
     return models
 
 
-def run_shift(level, netlist, chains, shifts, out_dir):
+def run_shift(level, netlist, chains, shifts, out_dir, box_netlists):
     text = netlist.read_text()
     header = module_header(text, level)
     width = re.search(r"^\s*input \[(\d+):0\] scan_in;", header.group(2), re.M)
@@ -99,7 +141,7 @@ def run_shift(level, netlist, chains, shifts, out_dir):
     if level == "gemv_tile":
         lines.append("`define SCAN_TOP_LEVEL")
         stubs = out_dir / "black_boxes.v"
-        stubs.write_text("".join(black_box(partition) for partition in PARTITIONS))
+        stubs.write_text("".join(black_box(partition, box_netlists.get(partition)) for partition in PARTITIONS))
         sources.append(stubs)
     sources[0].write_text("\n".join(lines) + "\n")
     sources += cell_models(text, out_dir)
@@ -188,6 +230,10 @@ def main():
     parser.add_argument("--level", required=True, choices=PARTITIONS + ["gemv_tile"])
     parser.add_argument("--netlist", help="placed netlist, build/LEVEL/4_place.v by default")
     parser.add_argument("--log", help="placement log with the chain lengths, build/LEVEL/4_place.log by default")
+    parser.add_argument("--trace-chains", action="store_true",
+                        help="trace the chain lengths in the netlist; a log given with --log must agree")
+    parser.add_argument("--ring-netlist", help="netlist that gives the ring engine's ports at the top, "
+                                               "build/ring_engine/4_place.v by default")
     parser.add_argument("--out", help="output folder, build/own/scanshift/LEVEL by default")
     parser.add_argument("--self-test", action="store_true", help="also shift through a copy with one chain cut")
     args = parser.parse_args()
@@ -198,24 +244,37 @@ def main():
     try:
         if not netlist.is_file():
             raise CheckError(f"netlist {netlist} not found")
-        lengths = chain_lengths(log_path)
+        if args.trace_chains:
+            lengths = traced_lengths(args.level, netlist)
+            source = f"traced in {netlist}"
+            if args.log:
+                logged = chain_lengths(log_path)
+                differ = [f"chain {chain}: {count} in the log, {lengths.get(chain)} traced"
+                          for chain, count in sorted(logged.items()) if lengths.get(chain) != count]
+                if differ:
+                    raise CheckError(f"{log_path} and the netlist disagree: {'; '.join(differ)}")
+                source += f", as {log_path} reports"
+        else:
+            lengths = chain_lengths(log_path)
+            source = f"from {log_path}"
         scan_flops = len(re.findall(r"^ SDFH\w+ ", netlist.read_text(), re.M))
         say(f"{args.level}: chains {', '.join(f'{c} ({n})' for c, n in sorted(lengths.items()))} "
-            f"from {log_path}, {scan_flops} scan flops in {netlist}")
+            f"{source}, {scan_flops} scan flops in {netlist}")
         if sum(lengths.values()) != scan_flops:
-            raise CheckError(f"the chains hold {sum(lengths.values())} flops and the netlist {scan_flops}; "
-                             "the log and the netlist are not from one run")
+            cause = "some are on no chain" if args.trace_chains else "the log and the netlist are not from one run"
+            raise CheckError(f"the chains hold {sum(lengths.values())} flops and the netlist {scan_flops}; {cause}")
         shifts = max(lengths.values()) + PATTERN_BITS
 
         (out_dir / "design").mkdir(parents=True, exist_ok=True)
-        failed = judge(run_shift(args.level, netlist, lengths, shifts, out_dir / "design"), lengths)
+        box_netlists = {"ring_engine": Path(args.ring_netlist)} if args.ring_netlist else {}
+        failed = judge(run_shift(args.level, netlist, lengths, shifts, out_dir / "design", box_netlists), lengths)
 
         caught = True
         if args.self_test:
             (out_dir / "cut").mkdir(parents=True, exist_ok=True)
             copy, flop, net = cut_chain(netlist, out_dir / "cut")
             say(f"self-test: scan input of {flop} cut from {net} in {copy}")
-            cut_failed = judge(run_shift(args.level, copy, lengths, shifts, out_dir / "cut"), lengths)
+            cut_failed = judge(run_shift(args.level, copy, lengths, shifts, out_dir / "cut", box_netlists), lengths)
             caught = len(cut_failed) == 1
             say(f"self-test {'caught' if caught else 'MISSED'} the cut chain (failing chains {cut_failed})")
     except CheckError as error:
