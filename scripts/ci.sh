@@ -30,6 +30,16 @@ for level in mac_slice ring_engine gemv_tile; do
   eval "pid_$level=$!"
 done
 
+# Patch a copy of the sources for the lane parity ECO, and start the
+# testbench runs of both ECO configurations
+step eco_sources make eco_sources
+for level in ring_engine_eco gemv_tile_eco; do
+  echo "ci: function checks of $level started"
+  signoff run "signoff/$level.toml" --only lock,design,bench --out "$out/function_$level" \
+    > "$out/function_$level.log" 2>&1 &
+  eval "pid_$level=$!"
+done
+
 # Check the model and the generated files
 step model_selftest python3 -m model.selftest
 step cases_current python3 model/make_cases.py --check
@@ -52,7 +62,7 @@ for level in mac_slice ring_engine gemv_tile; do
 done
 
 # Collect the function checks
-for level in mac_slice ring_engine gemv_tile; do
+for level in mac_slice ring_engine gemv_tile ring_engine_eco gemv_tile_eco; do
   eval "pid=\$pid_$level"
   if wait "$pid"; then
     echo "ci: function checks of $level passed"

@@ -28,10 +28,15 @@ for level in mac_slice ring_engine; do
 done
 step layout_gemv_tile make gemv_tile-final gemv_tile-picture-routed
 
-# Run the sign-off command on each level, partitions first, into
-# build/signoff/NAME, where the top's levels check finds the partitions' runs
-for level in mac_slice ring_engine gemv_tile; do
-  step "signoff_$level" signoff run "signoff/$level.toml"
+# Build the lane parity ECO on the frozen ring engine, and the hand-off of
+# both designs, which also merges the ECO tile
+step layout_ring_engine_eco make eco_layout
+step handoff make handoff LEVEL=gemv_tile
+
+# Run the release sign-off of each configuration, partitions first, into
+# build/signoff/NAME, where a top's levels check finds its partitions' runs
+for config in mac_slice ring_engine gemv_tile ring_engine_eco gemv_tile_eco; do
+  step "signoff_$config" signoff run "signoff/$config.toml" --release
 done
 
 # Run the own checks on the final layouts
@@ -42,6 +47,12 @@ for level in mac_slice ring_engine gemv_tile; do
   step "figures_$level" make figures LEVEL=$level FIGURES_STAGE=8_final
   step "scan_shift_$level" make scanshift LEVEL=$level SCANSHIFT_STAGE=8_final
 done
+
+# Run the own checks on the ECO design, its flat timing, and the room count
+step own_checks_eco make own_checks_eco
+step flat_timing_eco make flat_timing_eco
+step ring_room make ring_room
+step ring_room_eco make ring_room ROOM_DB=build/ring_engine_eco/8_final.odb
 
 if [ -n "$failed" ]; then
   echo "signoff: FAILED:$failed"
