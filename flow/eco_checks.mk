@@ -48,7 +48,7 @@ ECO_SCANSHIFTS := $(addprefix scanshift_eco-,$(LEVELS))
 .PHONY: own_checks_eco fourstate_eco ringloop_eco parity_check figures_eco scanshift_eco flat_timing_eco \
   $(ECO_FIGURES) $(ECO_SCANSHIFTS)
 
-own_checks_eco: fourstate_eco ringloop_eco $(ECO_CHECK_PARITY) figures_eco scanshift_eco
+own_checks_eco: fourstate_eco ringloop_eco $(ECO_CHECK_PARITY) figures_eco scanshift_eco eco_tile_frozen
 
 fourstate_eco:
 	$(OWN_SIM_ENV) python3 tests/fourstate/run.py --rtl-root $(ECO_CHECK_SOURCES) \
@@ -83,3 +83,24 @@ $(ECO_SCANSHIFTS): scanshift_eco-%:
 flat_timing_eco:
 	LAYOUT='$(LAYOUT)' PLATFORM_DIR=$(PLATFORM_DIR) python3 scripts/flat_timing.py --ring $(ECO_CHECK_RING) \
 	  --ring-views $(ECO_CHECK_RING_VIEWS) --out $(FLAT_ECO_DIR)/run --self-test
+
+# ECO tile against the frozen top
+# The sign-off command's frozen check refuses a start that equals the final
+# layout, and the ECO leaves the top's layout and the ring engine's abstract
+# as they were. This holds both to the frozen files byte for byte, and must
+# fail on a copy with one changed byte.
+ECO_TILE_PAIRS := $(GEMV_TILE_DIR)/8_final.def=$(HANDOFF_ECO_TILE)/8_final.def \
+  $(GEMV_TILE_VIEWS)/ring_engine.lef=$(HANDOFF_ECO_RING_VIEWS)/ring_engine.lef
+
+.PHONY: eco_tile_frozen
+eco_tile_frozen:
+	@for pair in $(ECO_TILE_PAIRS); do \
+	  frozen=$${pair%%=*}; eco=$${pair#*=}; \
+	  cmp $$frozen $$eco || { echo "eco tile: $$eco differs from $$frozen"; exit 1; }; \
+	  echo "eco tile: $$eco equals $$frozen"; \
+	done
+	@mkdir -p $(OWN_DIR)/eco_tile
+	@sed '0,/COMPONENTS/s/COMPONENTS/COMPONENTS /' $(HANDOFF_ECO_TILE)/8_final.def > $(OWN_DIR)/eco_tile/changed.def
+	@if cmp -s $(GEMV_TILE_DIR)/8_final.def $(OWN_DIR)/eco_tile/changed.def; then \
+	  echo "eco tile: the comparison passed a changed copy"; exit 1; \
+	else echo "eco tile: self-test passed, a copy with one changed byte differs"; fi

@@ -94,6 +94,12 @@ $(HANDOFF_ECO_TILE)/8_final.gds: $(STAMPS)/handoff_eco_stream.md5
 	  > $(@D)/8_stream.log 2>&1 || { tail -20 $(@D)/8_stream.log; exit 1; }
 	@grep -h "^merged\|^wrote" $(@D)/8_stream.log
 
+# Give the ECO tile its own copy of the top's layout, which its sign-off
+# holds to the frozen top
+$(eval $(call handoff_copy,handoff_eco_def,$(HANDOFF_ECO_TILE)/8_final.def,$(GEMV_TILE_DIR)/8_final.def))
+
+handoff-eco: $(HANDOFF_ECO_TILE)/8_final.def
+
 # Tile abstract and timing models, each corner in a session of its own
 # Several corners in one session would give every model the slow
 # clock-to-output times. The abstract comes from the slow session.

@@ -18,6 +18,25 @@ gemv_tile,setup_slack_ns,0.121929
 gemv_tile,synth_cells,2683
 gemv_tile,timed_endpoints,8965
 gemv_tile,wire_length_um,221663
+gemv_tile_eco,bench_batch_tokens,4
+gemv_tile_eco,bench_mac_columns,16
+gemv_tile_eco,bench_macs_per_cycle,128
+gemv_tile_eco,bench_ring_in_flits_per_cycle,1
+gemv_tile_eco,bench_ring_out_flits_per_cycle,1
+gemv_tile_eco,cell_area_um2,1081.5
+gemv_tile_eco,core_area_um2,24663.2
+gemv_tile_eco,die_area_um2,78979.3
+gemv_tile_eco,excepted_endpoints,650
+gemv_tile_eco,exceptions,23
+gemv_tile_eco,hold_slack_ns,0.016377
+gemv_tile_eco,macs_per_column_cycle,8
+gemv_tile_eco,max_delays_ns,4.8889
+gemv_tile_eco,period_ns,0.8889
+gemv_tile_eco,power_mw,261.534
+gemv_tile_eco,setup_slack_ns,0.121929
+gemv_tile_eco,synth_cells,2683
+gemv_tile_eco,timed_endpoints,8965
+gemv_tile_eco,wire_length_um,221663
 mac_slice,bench_batch_tokens,4
 mac_slice,bench_mac_columns,16
 mac_slice,bench_macs_per_cycle,128
@@ -52,3 +71,20 @@ ring_engine,setup_slack_ns,0.046232
 ring_engine,synth_cells,9570
 ring_engine,timed_endpoints,21769
 ring_engine,wire_length_um,118972
+ring_engine_eco,bench_batch_tokens,4
+ring_engine_eco,bench_mac_columns,16
+ring_engine_eco,bench_macs_per_cycle,128
+ring_engine_eco,bench_ring_in_flits_per_cycle,1
+ring_engine_eco,bench_ring_out_flits_per_cycle,1
+ring_engine_eco,cell_area_um2,2694.19
+ring_engine_eco,core_area_um2,7108.04
+ring_engine_eco,die_area_um2,7209.58
+ring_engine_eco,excepted_endpoints,0
+ring_engine_eco,exceptions,1
+ring_engine_eco,hold_slack_ns,0.011751
+ring_engine_eco,period_ns,0.8889
+ring_engine_eco,power_mw,71.9766
+ring_engine_eco,setup_slack_ns,0.0399
+ring_engine_eco,synth_cells,9796
+ring_engine_eco,timed_endpoints,21874
+ring_engine_eco,wire_length_um,132371

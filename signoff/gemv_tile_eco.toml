@@ -13,12 +13,13 @@ eco_views = "build/views_eco"
 
 [files]
 synth = "build/synth/gemv_tile/netlist.v"
-def = "build/gemv_tile/8_final.def"
+def = "build/gemv_tile_eco/8_final.def"
 gds = "build/gemv_tile_eco/8_final.gds"
 
-# The top's own layout is the frozen one, merged with the ECO ring engine
+# The top's own layout is the frozen one, copied for the ECO tile and merged
+# with the ECO ring engine
 [frozen]
-start = "build/gemv_tile/8_final.odb"
+start = "build/gemv_tile/8_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "netlist", "placement", "clock_tree"]
 layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "V1", "V2", "V3", "V4", "V5", "V6", "V7", "V8"]
 reason = "the lane parity change lies inside ring_engine, so the top keeps its netlist, placement, clock tree and every wire"
