@@ -18,18 +18,18 @@ limit). Each one also runs a self-test that plants a fault in a copy under
                                    after reset                  of 20 signals and 466 ``reg_clk``
                                                                 samples of ``reg_ack``
    ``make ringloop``               at most 5 cycles             4 cycles, every one of 128 flits
-   ``make figures LEVEL=...``      SLVT at most 25% of cells,   SLVT 1.76% flat, pins all on their
-                                   every pin on its edge        edges, flat utilization 52.7%
+   ``make figures LEVEL=...``      SLVT at most 25% of cells,   SLVT 1.06% flat, pins all on their
+                                   every pin on its edge        edges, flat utilization 53.2%
    ``make scanshift LEVEL=...``    every chain shifts through   all 12 chains pass (4 in each level)
                                    exactly its length
-   ``make flat_timing``            setup and hold met flat;     +63.0 ps setup, +5.4 ps hold;
-                                   clock tree of each level     skew 20.7 to 24.6 ps a level, 33.1 ps
+   ``make flat_timing``            setup and hold met flat;     +63.1 ps setup, +13.2 ps hold;
+                                   clock tree of each level     skew 19.9 to 25.8 ps a level, 34.1 ps
                                                                 over the tile at SS
    ==============================  ===========================  =====================================
 
 ``make own_checks`` runs all of them on every level, and ``make signoff`` runs them on
 the routed layouts. The figures above come from ``make signoff`` on a clean checkout of
-commit 68f656b (run R26), on the routed layout of every level. The four-state figure
+commit f71b5dd (run R27), on the routed layout of every level. The four-state figure
 comes from the same checkout with the two lane parity reads added to its testbench. The
 simulator and its options are called from ``tools/simulate.sh`` alone.
 
@@ -267,49 +267,53 @@ took the setup WNS from 63.0 to -657.0 ps.
 Latest figures
 ~~~~~~~~~~~~~~
 
-The top of run R23 (``8_final.v`` with checksum e1fd6a25bd31, built by the flow of
-commit 5f64c3e) and the routed partitions of the same build give these figures, in
+The routed top of run R27 (``8_final.v`` with checksum 7a3b5b44ca08, built from
+commit f71b5dd) and the routed partitions of the same build give these figures, in
 ps. The crossing columns give the worst path through the pins of any partition copy.
 Every net with a load was annotated, and the run passes.
 
-.. table:: Flat timing of the top of run R23
+.. table:: Flat timing of the top of run R27
 
    ======  ======  =========  =========  ========  ========  ==============  =============
    mode    corner  setup WNS  setup TNS  hold WNS  hold TNS  crossing setup  crossing hold
    ======  ======  =========  =========  ========  ========  ==============  =============
-   func    slow    63.0       0.0        20.5      0.0       63.0            29.0
-   func    fast    223.0      0.0        5.4       0.0       223.0           9.4
-   shift   slow    540.1      0.0        20.5      0.0       9174.1          29.0
-   shift   fast    704.0      0.0        5.4       0.0       9334.1          9.4
+   func    slow    63.1       0.0        31.8      0.0       101.6           53.1
+   func    fast    255.0      0.0        13.2      0.0       255.0           21.4
+   shift   slow    609.8      0.0        31.8      0.0       9212.7          53.1
+   shift   fast    739.1      0.0        13.2      0.0       9366.1          21.4
    ======  ======  =========  =========  ========  ========  ==============  =============
 
-.. table:: Clock trees of ``clk`` on the top of run R23, functional mode, in ps from
+.. table:: Clock trees of ``clk`` on the top of run R27, functional mode, in ps from
    the ``clk`` port
 
    ======  ============  =========  =========  =========  ========  ======  ======  =====
    corner  level         registers  clock pin  insertion  earliest  mean    latest  skew
    ======  ============  =========  =========  =========  ========  ======  ======  =====
-   SS      top           857        port       321.4      311.8     321.4   333.2   21.5
-   SS      ``u_ring``    3,968      161.3      155.0      302.2     316.4   326.8   24.6
-   SS      ``u_slice0``  2,639      129.3      181.9      302.1     311.2   322.8   20.7
-   SS      ``u_slice1``  2,639      129.2      181.7      301.8     310.9   322.5   20.7
-   SS      ``u_slice2``  2,639      128.5      180.8      300.2     309.3   320.9   20.7
-   SS      ``u_slice3``  2,639      133.4      183.2      307.5     316.6   328.2   20.7
-   SS      all           15,381                           300.2     313.7   333.2   33.1
-   FF      top           857        port       195.1      190.1     195.1   198.4   8.2
-   FF      ``u_ring``    3,968      97.8       93.8       183.0     191.6   198.7   15.7
-   FF      ``u_slice0``  2,639      77.4       111.6      183.4     188.9   197.4   14.0
-   FF      ``u_slice1``  2,639      77.1       111.2      182.8     188.3   196.7   14.0
-   FF      ``u_slice2``  2,639      75.2       110.6      180.2     185.8   194.2   14.0
-   FF      ``u_slice3``  2,639      79.7       112.5      186.7     192.2   200.7   14.0
-   FF      all           15,381                           180.2     189.9   200.7   20.4
+   SS      top           857        port       327.1      316.6     327.1   336.5   19.9
+   SS      ``u_ring``    3,968      166.4      153.1      305.0     319.5   330.9   25.8
+   SS      ``u_slice0``  2,639      137.1      180.5      308.6     317.5   329.3   20.7
+   SS      ``u_slice1``  2,639      140.2      180.3      311.5     320.4   332.2   20.7
+   SS      ``u_slice2``  2,639      143.4      182.5      317.0     325.9   337.7   20.7
+   SS      ``u_slice3``  2,639      145.1      182.3      318.4     327.4   339.1   20.7
+   SS      all           15,381                           305.0     322.2   339.1   34.1
+   FF      top           857        port       196.6      193.2     196.6   200.2   7.0
+   FF      ``u_ring``    3,968      99.9       92.9       184.5     192.8   200.1   15.6
+   FF      ``u_slice0``  2,639      83.3       111.2      188.9     194.6   202.8   13.9
+   FF      ``u_slice1``  2,639      82.2       110.2      186.8     192.4   200.7   13.9
+   FF      ``u_slice2``  2,639      82.6       111.8      188.7     194.4   202.7   13.9
+   FF      ``u_slice3``  2,639      84.7       111.8      190.7     196.4   204.6   13.9
+   FF      all           15,381                           184.5     194.1   204.6   20.1
    ======  ============  =========  =========  =========  ========  ======  ======  =====
 
-A slice's own insertion delay here (about 182 ps at SS) is some 11 ps longer than the
-171 ps that the Prawn-GEMV specification, section Clock plan, took from its timing
-view, and the ring engine's 9 ps longer; the cause has not been looked into. The top
-drives each copy's clock pin early, and its registers' mean arrival lies 4.8 to 12.1
-ps before the top's own at SS and 2.9 to 9.3 ps before it at FF.
+A slice's own insertion delay here (about 181 ps at SS) is some 10 ps longer than the
+171 ps of its timing view, and the ring engine's about 7 ps longer. The record
+"Closure of the frozen design" traces it to the partition's clock pin: the views are
+written with an ideal clock edge at the port, while flat the pin sees 20 to 28 ps of
+slew, and flat timing counts the top's wire from its last buffer to the pin inside
+the partition. Both lie on the common part of every clock path in the partition, so
+hold inside it reads the same flat as alone. The top drives each copy's clock pin
+early, and its registers' mean arrival lies from 9.6 ps before the top's own to
+0.3 ps after it at SS, and 0.2 to 4.2 ps before it at FF.
 
 The first routed top, before the hold margin at the input ports rose to 10 ps, failed
 here with -6.0 ps of hold at the fast corner on the path from the ``wfill_data[185]``
@@ -390,8 +394,8 @@ You can give both targets the frozen ring engine and the frozen RTL with
 the placement log. On the routed layouts of run R26 they gave the figures of the
 frozen runs.
 
-.. table:: Own checks and flat timing of the ECO tile, against the frozen tile of run
-   R26, on the routed layouts
+.. table:: Own checks and flat timing of the ECO tile (E1), against the frozen tile of
+   run R27, on the routed layouts
 
    ====================================  ========================  ========================
    figure                                frozen                    ECO
@@ -399,26 +403,29 @@ frozen runs.
    four-state unknown samples            0 of 2,121 and 466        0 of 2,121 and 466
    parity registers read after reset     0 and 0                   0 and 0
    ring loop                             4 cycles                  4 cycles
-   ``ring_engine`` SLVT share            42 of 14,989, 0.28%       63 of 15,323, 0.41%
-   ``ring_engine`` utilization           68.0%                     68.5%
-   flat SLVT share                       1,630 of 92,854, 1.76%    1,651 of 93,188, 1.77%
-   flat utilization                      52.7%                     52.7%
+   ``ring_engine`` SLVT share            42 of 16,379, 0.26%       42 of 16,695, 0.25%
+   ``ring_engine`` utilization           69.8%                     70.3%
+   flat SLVT share                       1,030 of 97,349, 1.06%    1,030 of 97,665, 1.05%
+   flat utilization                      53.2%                     53.2%
    ``ring_engine`` chains 0 to 3         990 each                  990, 990, 1,011, 990
-   setup WNS, ``func`` at SS             63.0 ps                   63.7 ps
-   hold WNS at SS and FF                 20.5 ps, 5.4 ps           19.7 ps, 5.3 ps
-   crossing hold at SS and FF            29.0 ps, 9.4 ps           31.1 ps, 10.5 ps
-   ``u_ring`` skew at SS and FF          24.6 ps, 15.7 ps          96.9 ps, 56.3 ps
+   setup WNS, ``func`` at SS             63.1 ps                   39.1 ps
+   hold WNS at SS and FF                 31.8 ps, 13.2 ps          31.1 ps, 12.3 ps
+   crossing hold at SS and FF            53.1 ps, 21.4 ps          54.2 ps, 20.9 ps
+   ``u_ring`` skew at SS and FF          25.8 ps, 15.6 ps          29.8 ps, 16.2 ps
    ====================================  ========================  ========================
 
 Every check passed on the ECO tile, and every self-test caught its fault. The slices'
-and the top's figures and chains did not change. The self-test of the parity count
-read ``0000xxxx`` from ``RING_PARITY_ERRORS``.
+and the top's figures and chains did not change. The worst setup path of the ECO tile
+lies inside the ECO ring engine, which its own sign-off gives as +39.9 ps. The 21 new
+flip-flops hang on a copy of a leaf buffer of the ring engine's tree, placed with them
+in the room. A first version that put them on a leaf net that also drives clock gates
+clocked them 84 ps early, which the ring engine's sign-off failed.
 
-Note that the ECO ring engine's skew grew. Its 21 new flops (``u_parity.lane_error_q``
-and the parity flag and count in ``u_registers``) take ``clk`` at about 216 ps at SS,
-where the ring engine's other registers take it from 280 ps on. Flat timing still meets
-setup and hold with it, but it does not judge skew, which the ring engine's sign-off
-checks.
+The top of the ECO tile is the frozen top's layout. The sign-off command's frozen
+check cannot compare it, because it refuses a start that equals the final layout, so
+``make eco_tile_frozen`` holds the ECO tile's DEF and the ECO ring engine's abstract to
+the frozen files byte for byte. Its self-test compares a copy with one changed byte,
+which must differ. ``make own_checks_eco`` runs it.
 
 Parity rules at the ring engine's ports
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

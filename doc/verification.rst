@@ -317,7 +317,8 @@ What is not checked
   reset by it. Their release is skewed later only, by up to 8 cycles.
 * Lockstep is modelled by mirroring the tile's own timing. It does not model eight
   ranks that drift apart.
-* The even parity of the late change is not covered.
+* The frozen testbench does not cover the even parity of the late change. The ECO
+  testbench does (section Lane parity ECO below).
 
 Mutants
 ~~~~~~~
@@ -396,3 +397,49 @@ The ``default`` arms of the state machines of ``top_reg_port`` (line 125) and
 ``top_reg_core`` (line 147) are not reached. Each reset sets its state register to a
 used code and no transition leads to an unused one, so no input at the ports reaches
 these arms.
+
+
+Lane parity ECO
+---------------
+
+The ECO's testbench is ``tb/gemv_tile_tb.sv`` with ``eco/parity_tb.patch`` applied,
+and it runs on the patched RTL in ``build/eco/src``. The link controller model puts
+even parity on every flit that it sends, and a scoreboard keeps the expected
+``RING_PARITY`` and ``RING_PARITY_ERRORS`` from the ring-in pins and the register
+port. Every read of either register is judged against it, and every run reads both
+at its end. Runs with no injected error must read 0 in both. ``ring_errors`` puts
+lane errors on half of its stream flits (1,776 flits in error at its end), and
+``check_reset_values`` expects both registers at 0.
+
+The run ``+test=parity +seed=9`` adds the directed cases: one bad bit in each lane
+alone, as a data bit and as the parity bit; even numbers of flips, which must not
+count; several bad lanes in one flit, counted once; bad flits that are dropped, with
+``RING_DROPS`` and ``RING_STATUS.drop`` checked beside the count; writes of other data
+to both registers and through the byte addresses 0x10F2 and 0x10F7; eight bad flits
+waiting in the receive buffer; an operation with a quarter of its flits in error,
+whose sums must still be right; a core reset in traffic with errors pending, with a
+read held through the reset and one in the first cycle after it, and flits driven
+while the core is held in reset, which must not count; two register resets alone in
+traffic, with 18 bad flits during one of them, all counted; the count through 65,536
+flits in error to 0xFFFF, held there while more arrive, then cleared; and a sweep of
+a clearing write against one bad flit.
+
+The testbench reaches the registers only through the register port, whose crossing
+into the core takes 10 to 30 ``clk`` edges, so the sweep can tell a clear well before
+a flit from one well after it, and checks that the two registers agree inside the
+window, but it cannot check the same-cycle rule. With the clear winning over an error
+the tile testbench still passes. ``make parity_check`` (the Prawn-GEMV own checks,
+section Parity rules at the ring engine's ports) checks that rule exactly on the ring
+engine alone, and its self-test fails on that fault.
+
+Two faults planted by hand in a copy of the patched register block fail the
+``parity`` run: a count that wraps instead of saturating (``RING_PARITY_ERRORS ...
+reads 00000000, expected 0000ffff``) and a clear of the error bit that is ignored
+(28 errors, among them the sweep's ``read 1 and 1 after a RING_PARITY clear``). The
+workload keeps 128.00 MACs per cycle and 1.000 flits per cycle each way with parity
+on. The mutant check of ``ring_engine_eco`` (run E1) caught 30 of its 30 mutants and
+18 of 20 in control logic. The two survivors, 91 and 98, are the frozen ring engine's
+clock-gate terms described above. The only survivor of ``gemv_tile_eco``, mutant 24,
+makes the change of the frozen top's mutant 23 (``ce_in`` of ``u_act_buffer.u_abuf1``
+stuck at 1).
+
