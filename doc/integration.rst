@@ -192,9 +192,43 @@ core's height. Sixteen pairs of 1.6 um straps stand about 21.6 um apart. Over th
 middle of each partition copy's pins a feed column of six 0.48 um straps at 0.64 um,
 alternating VDD and VSS, takes that partition's current straight up from its M6 pins
 through stacked vias. The chip's grid must join every one of these shapes, the narrow
-ones too: the sign-off drop of 1.33% (VDD) and 1.17% (VSS) at the top (run R24) is
+ones too: the sign-off drop of 1.12% (VDD) and 1.10% (VSS) at the top (run R27) is
 computed with ideal sources on all of them, and the chip's bump plan must feed them.
 The drop limit of 3% per rail is shared out as 1.75% at the top and 1.25% in each
 partition, and the chip's own grid drop comes on top. A trial with micro-bumps on a
 43.2 um checkerboard was made on an earlier grid (run R20) and read 3.4 to 3.6%; it
 was not repeated on this one.
+
+Budgets, pin orders and runs
+----------------------------
+
+Each partition port has a budget in its partition's constraints, derived in the
+Prawn-GEMV partition budgets. The north and west pin orders are written from the
+link controller's and the NoC router's interface tables in the Prawn-GEMV pin order,
+and ``scripts/pin_order.py`` writes ``flow/pins/`` from them. The runs that decided
+the layouts, with their figures, are in ``runs/README.rst``.
+
+Lane parity ECO
+---------------
+
+The ECO tile differs from the frozen tile only inside ``u_ring``. Its pins, pin order,
+outline, abstract and the top's layout are the frozen ones, so a chip floorplan made
+for the frozen tile takes the ECO tile unchanged. What changes at the ports and
+registers is given in the Prawn-GEMV interface, section Lane parity:
+
+* The link controller must send even parity for each 32-bit lane in
+  ``ring_in_hdr[19:16]``. A flit with wrong parity is still taken, summed and sent
+  on, and is only counted.
+* ``ring_out_hdr[19:16]`` stays 0. The link controller generates the parity of the
+  flits that it sends on from the tile.
+* ``RING_PARITY`` (0x10F0) and ``RING_PARITY_ERRORS`` (0x10F4), which read 0 in the
+  frozen tile, hold the sticky error bit and the saturating count of flits in error.
+  A core reset clears both, and a register reset alone does not.
+* Scan chain 18 of the tile (chain 2 of ``u_ring``) is 21 flip-flops longer, 1,011
+  instead of 990.
+
+The ECO's timing models come from the ECO ring engine's views. Its ring engine has
++39.9 ps of setup at SS and +11.8 ps of hold at FF by its own sign-off, and the tile
+times flat at +39.1 ps of setup and +12.3 ps of hold (run E1). The static drop of the
+ring engine stays at 0.99%, and the chip's grid feeds it as for the frozen tile.
+
