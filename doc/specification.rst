@@ -728,6 +728,14 @@ The changed registers are the 21 new flip-flops and the read-data register
 ``rdata_q[15:0]`` of the register block. The 175 cells take 1,843 placement sites of
 0.054 x 0.27 um.
 
+The ECO built on the closed ring engine added 347 cells and removed 31 (run E1 of the
+record "Ring engine lane parity ECO"), about 130 more than the estimate. It rebuilds
+the whole read-data multiplexer of bits 15:0 from the patched netlist, because reusing
+frozen gates that compute the same terms drew long wires to the room and cost 74 ps of
+setup. The other extra cells are a clock buffer, a scan-enable buffer and 14 repair
+buffers. The 333 cells that the stage places hold 2,665 of the room's 13,640 sites,
+and the 14 repair buffers stand outside it.
+
 Room, timing and power
 ~~~~~~~~~~~~~~~~~~~~~~
 
