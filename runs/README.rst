@@ -322,6 +322,18 @@ rest on the typical-only SRAM and register-file views are estimates.
      - 0
      - 1,082 (top)
      - `closure of the frozen design <closure.rst>`_
+   * - E1
+     - 40209e4
+     - ``ring_engine_eco``, ``gemv_tile_eco``
+     - lane parity ECO on the ring engine of R27, whole runs with ``--record``:
+       ring engine SIGNOFF PASS; tile open on its frozen check (a tool item)
+     - +39.9, +121.9
+     - 0
+     - +11.8, +16.4
+     - 0
+     - 0
+     - 2,694 (ring engine)
+     - `ring engine lane parity ECO <ring_engine_eco.rst>`_
 
 Cell areas are of the placed standard cells, without macros, taps or partitions.
 From R6 on the timing is with the built clock tree, and hold is the worst of SS and
