@@ -557,6 +557,28 @@ takes these figures from the partitions' Liberty views.
 The ``reg_clk`` tree serves only the register side of the crossing and is not
 balanced against ``clk``.
 
+Flat timing of the tile must keep 10 ps of hold slack at FF beyond the 8 ps
+uncertainty, so that an ECO that reroutes nets inside a partition has room. Each
+level repairs hold to that margin plus the amount by which flat timing reads its
+paths worse than the level alone:
+
+.. table:: Hold repair margins
+
+   ===============  ======  =================================================
+   level            margin  flat against alone at FF
+   ===============  ======  =================================================
+   ``mac_slice``    10 ps   its own paths equal, paths into it 9.5 ps better
+   ``ring_engine``  13 ps   paths from the ring-in ports up to 2.9 ps worse
+   ``gemv_tile``    17 ps   port paths up to 6.5 ps worse, because flat timing
+                            takes the port budgets' reference from the mean of
+                            every register
+   ===============  ======  =================================================
+
+The partitions repair at the clock tree stage and the top on its routed layout. The
+ring engine needs about 4,000 hold buffers for its margin, so its repair may add
+buffers up to 40% of its cells. The derivation is in the record "Closure of the
+frozen design".
+
 Utilization
 ~~~~~~~~~~~
 
