@@ -121,24 +121,24 @@ abstract have a pin for every port bit of ``gemv_tile.v`` (891 bits), with the s
 direction, and it fails otherwise. With ``HANDOFF_SELF_TEST=1`` it also shows that the
 check fails on a copy of the SS model cut to half its lines.
 
-.. list-table:: Tile models of the frozen tile, from the R26 layout
+.. list-table:: Tile models of release run R28, as their sessions print them
    :header-rows: 1
 
    * - model
-     - worst setup slack
-     - worst hold slack
+     - worst setup slack, frozen and ECO
+     - worst hold slack, frozen and ECO
      - timing arcs
    * - ``gemv_tile_ss.lib``
-     - +79.2 ps
-     - +26.5 ps
+     - +97.7 ps, +96.7 ps
+     - +31.8 ps, +31.8 ps
      - 1,776
    * - ``gemv_tile_tt.lib``
-     - +177.2 ps
-     - +18.8 ps
+     - +203.4 ps, +202.7 ps
+     - +21.9 ps, +21.9 ps
      - 1,776
    * - ``gemv_tile_ff.lib``
-     - +234.1 ps
-     - +11.3 ps
+     - +264.0 ps, +263.5 ps
+     - +16.4 ps, +16.4 ps
      - 1,776
 
 Building the hand-off
