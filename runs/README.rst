@@ -334,6 +334,19 @@ rest on the typical-only SRAM and register-file views are estimates.
      - 0
      - 2,694 (ring engine)
      - `ring engine lane parity ECO <ring_engine_eco.rst>`_
+   * - R28
+     - 0fc84c3
+     - all five configurations
+     - release 1.0: ``make signoff`` on a clean checkout, both designs rebuilt,
+       ``--release`` on every configuration: four SIGNOFF PASS, ``gemv_tile_eco``
+       FAIL on its frozen check only (a tool item); every own check passed
+     - +43.6, +46.2, +121.9, +39.9, +121.9
+     - 0
+     - +10.0, +13.0, +16.4, +11.8, +16.4
+     - 0
+     - 0
+     - 1,082 (top)
+     - `release 1.0 <release.rst>`_
 
 Cell areas are of the placed standard cells, without macros, taps or partitions.
 From R6 on the timing is with the built clock tree, and hold is the worst of SS and
