@@ -206,7 +206,7 @@ Each partition port has a budget in its partition's constraints, derived in the
 Prawn-GEMV partition budgets. The north and west pin orders are written from the
 link controller's and the NoC router's interface tables in the Prawn-GEMV pin order,
 and ``scripts/pin_order.py`` writes ``flow/pins/`` from them. The runs that decided
-the layouts, with their figures, are in ``runs/README.rst``.
+the layouts, with their figures, are in the runs table of the repository.
 
 Lane parity ECO
 ---------------
