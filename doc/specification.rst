@@ -663,14 +663,14 @@ outline, pins, the ring loop and every target stay as frozen.
 
 .. table:: Parity bits of a ring-in flit
 
-   ==================  ==========================  =====================
-   header bit          lane                        data bits
-   ==================  ==========================  =====================
-   ``ring_in_hdr[16]``  0                           ``ring_in_data[31:0]``
-   ``ring_in_hdr[17]``  1                           ``ring_in_data[63:32]``
-   ``ring_in_hdr[18]``  2                           ``ring_in_data[95:64]``
-   ``ring_in_hdr[19]``  3                           ``ring_in_data[127:96]``
-   ==================  ==========================  =====================
+   ===================  ====  ========================
+   header bit           lane  data bits
+   ===================  ====  ========================
+   ``ring_in_hdr[16]``  0     ``ring_in_data[31:0]``
+   ``ring_in_hdr[17]``  1     ``ring_in_data[63:32]``
+   ``ring_in_hdr[18]``  2     ``ring_in_data[95:64]``
+   ``ring_in_hdr[19]``  3     ``ring_in_data[127:96]``
+   ===================  ====  ========================
 
 A lane is in error when its 32 data bits and its parity bit hold an odd number of
 ones. The frozen ring engine already has pins for ``ring_in_hdr[19:16]`` and keeps the
