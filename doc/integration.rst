@@ -227,6 +227,12 @@ registers is given in the Prawn-GEMV interface, section Lane parity:
 * Scan chain 18 of the tile (chain 2 of ``u_ring``) is 21 flip-flops longer, 1,011
   instead of 990.
 
+The ECO is signed off at the ring engine, whose configuration holds it to the frozen
+ring engine. The ECO tile's sign-off has no frozen check, which reads not applicable,
+because its top-level layout is the frozen top's file. ``make eco_tile_frozen`` shows
+that the ECO tile's DEF and the ring engine's abstract equal the frozen ones byte for
+byte.
+
 The ECO's timing models come from the ECO ring engine's views. Its ring engine has
 +39.9 ps of setup at SS and +11.8 ps of hold at FF by its own sign-off, and the tile
 times flat at +39.1 ps of setup and +12.3 ps of hold (run E1). The static drop of the

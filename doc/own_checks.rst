@@ -421,8 +421,8 @@ flip-flops hang on a copy of a leaf buffer of the ring engine's tree, placed wit
 in the room. A first version that put them on a leaf net that also drives clock gates
 clocked them 84 ps early, which the ring engine's sign-off failed.
 
-The top of the ECO tile is the frozen top's layout. The sign-off command's frozen
-check cannot compare it, because it refuses a start that equals the final layout, so
+The top of the ECO tile is the frozen top's layout, so the ECO tile's sign-off has no
+frozen table (the Prawn-GEMV specification, section Sign-off of the ECO).
 ``make eco_tile_frozen`` holds the ECO tile's DEF and the ECO ring engine's abstract to
 the frozen files byte for byte. Its self-test compares a copy with one changed byte,
 which must differ. ``make own_checks_eco`` runs it.

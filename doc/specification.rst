@@ -784,6 +784,20 @@ which 69.4 mW is in the register files, at 0.99% static drop. Drop follows curre
 so the checker adds under 0.01 percentage points even at ten times the estimate, and
 the ring engine stays inside its 1.25%.
 
+Sign-off of the ECO
+~~~~~~~~~~~~~~~~~~~
+
+The ECO is signed off at the level that it changes. The configuration
+``ring_engine_eco`` holds the ECO ring engine to the routed frozen ring engine with
+its ``[frozen]`` table (pins, pin order, outline and the placement of every frozen
+cell but the 31 removed ones) and with the size goals of this section. The ECO tile, ``gemv_tile_eco``, has no
+``[frozen]`` table, so its ``frozen`` check reads not applicable. Its top-level layout
+is the frozen top's file itself, and a comparison of a file with itself can show
+nothing. ``make eco_tile_frozen`` shows instead that the ECO tile's DEF and the ECO
+ring engine's abstract equal the frozen top's DEF and the frozen ring engine's
+abstract byte for byte. It runs in ``make own_checks_eco`` and must fail on a copy
+with one changed byte.
+
 References
 ----------
 

@@ -85,10 +85,9 @@ flat_timing_eco:
 	  --ring-views $(ECO_CHECK_RING_VIEWS) --out $(FLAT_ECO_DIR)/run --self-test
 
 # ECO tile against the frozen top
-# The sign-off command's frozen check refuses a start that equals the final
-# layout, and the ECO leaves the top's layout and the ring engine's abstract
-# as they were. This holds both to the frozen files byte for byte, and must
-# fail on a copy with one changed byte.
+# The ECO leaves the top's layout and the ring engine's abstract as they were,
+# so the ECO tile's sign-off has no frozen table. This holds both to the
+# frozen files byte for byte, and must fail on a copy with one changed byte.
 ECO_TILE_PAIRS := $(GEMV_TILE_DIR)/8_final.def=$(HANDOFF_ECO_TILE)/8_final.def \
   $(GEMV_TILE_VIEWS)/ring_engine.lef=$(HANDOFF_ECO_RING_VIEWS)/ring_engine.lef
 

@@ -94,7 +94,7 @@ $(HANDOFF_ECO_TILE)/8_final.gds: $(STAMPS)/handoff_eco_stream.md5
 	  > $(@D)/8_stream.log 2>&1 || { tail -20 $(@D)/8_stream.log; exit 1; }
 	@grep -h "^merged\|^wrote" $(@D)/8_stream.log
 
-# Give the ECO tile its own copy of the top's layout, which its sign-off
+# Give the ECO tile its own copy of the top's layout, which eco_tile_frozen
 # holds to the frozen top
 $(eval $(call handoff_copy,handoff_eco_def,$(HANDOFF_ECO_TILE)/8_final.def,$(GEMV_TILE_DIR)/8_final.def))
 

@@ -11,18 +11,13 @@ patience = 2
 views = "build/views"
 eco_views = "build/views_eco"
 
+# The top's layout is the frozen top's, copied beside the merged GDS. The ECO
+# lies inside ring_engine, whose own sign-off holds it to the frozen ring engine,
+# so this configuration has no [frozen] table.
 [files]
 synth = "build/synth/gemv_tile/netlist.v"
 def = "build/gemv_tile_eco/8_final.def"
 gds = "build/gemv_tile_eco/8_final.gds"
-
-# The top's own layout is the frozen one, copied for the ECO tile and merged
-# with the ECO ring engine
-[frozen]
-start = "build/gemv_tile/8_final.def"
-keep = ["ports", "pins", "pin_order", "outline", "netlist", "placement", "clock_tree"]
-layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "V1", "V2", "V3", "V4", "V5", "V6", "V7", "V8"]
-reason = "the lane parity change lies inside ring_engine, so the top keeps its netlist, placement, clock tree and every wire"
 
 # Macros
 [[macro]]
