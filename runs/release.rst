@@ -112,7 +112,25 @@ levels) and of E1 (ECO ring engine), so the figures of those records hold for R2
      - PASS
      - FAIL (``frozen``, a tool item)
 
-Flat timing (own check): the frozen tile meets setup by +63.1 ps at SS and hold by
-+13.2 ps at FF, and the ECO tile by ECO_+63.1 ps and ECO_+13.2 ps.
+Flat timing (own check, R28's ``flat_timing`` and ``flat_timing_eco`` steps): the
+frozen tile meets setup by +63.1 ps at SS and hold by +13.2 ps at FF, and the ECO tile
+by +39.1 ps at SS and +12.3 ps at FF. Both worst setup paths cross ``u_ring``. The
+summaries of the two steps give, in ps:
+
+.. code-block:: text
+
+   frozen tile (build/flat/run/summary.txt)
+   mode   corner  setup WNS   setup TNS  hold WNS    hold TNS
+   func   slow         63.1         0.0      31.8         0.0
+   func   fast        255.0         0.0      13.2         0.0
+   shift  slow        609.8         0.0      31.8         0.0
+   shift  fast        739.1         0.0      13.2         0.0
+
+   ECO tile (build/flat_eco/run/summary.txt)
+   mode   corner  setup WNS   setup TNS  hold WNS    hold TNS
+   func   slow         39.1         0.0      31.1         0.0
+   func   fast        254.7         0.0      12.3         0.0
+   shift  slow        609.8         0.0      31.1         0.0
+   shift  fast        739.1         0.0      12.3         0.0
 
 Not checked: the top's DRC deck ran on its usual 160 of 800 windows in each top run.
