@@ -101,7 +101,8 @@ $(LEVEL_DIR)/7_route.odb: $(STAMPS)/$(LEVEL)_route.md5
 
 $(eval $(call content_stamp,$(LEVEL)_final,$(LEVEL_DIR)/7_route.odb flow/final.tcl $(FLOW_COMMON) constraints/$(LEVEL).func.sdc))
 
-$(LEVEL_DIR)/8_final.odb $(LEVEL_DIR)/8_final.def $(LEVEL_DIR)/8_final.v &: $(STAMPS)/$(LEVEL)_final.md5
+$(LEVEL_DIR)/8_final.odb $(LEVEL_DIR)/8_final.def $(LEVEL_DIR)/8_final.v $(LEVEL_DIR)/8_final.spef &: \
+  $(STAMPS)/$(LEVEL)_final.md5
 	$(STAGE_ENV) $(LAYOUT) flow/final.tcl > $(@D)/8_final.log 2>&1 || { tail -30 $(@D)/8_final.log; exit 1; }
 	@grep -h "^final" $(@D)/8_final.log
 
@@ -109,9 +110,11 @@ $(LEVEL_DIR)/8_final.odb $(LEVEL_DIR)/8_final.def $(LEVEL_DIR)/8_final.v &: $(ST
 macro_mac_slice := fakeram_256x128
 macro_ring_engine := fakeregfile_128x64
 
-$(LEVEL_DIR)/8_final.gds: $(LEVEL_DIR)/8_final.def flow/stream.py
+$(eval $(call content_stamp,$(LEVEL)_stream,$(LEVEL_DIR)/8_final.def flow/stream.py))
+
+$(LEVEL_DIR)/8_final.gds: $(STAMPS)/$(LEVEL)_stream.md5
 	klayout -zz -r flow/stream.py -rd platform=$(PLATFORM_DIR) -rd macro=$(macro_$(LEVEL)) \
-	  -rd source=$< -rd target=$@ > $(@D)/8_stream.log 2>&1 || { tail -20 $(@D)/8_stream.log; exit 1; }
+	  -rd source=$(LEVEL_DIR)/8_final.def -rd target=$@ > $(@D)/8_stream.log 2>&1 || { tail -20 $(@D)/8_stream.log; exit 1; }
 	@tail -1 $(@D)/8_stream.log
 
 # Hand-off views, each corner's timing model in a session of its own
@@ -132,14 +135,19 @@ $(VIEW_LIBS): $(VIEWS_DIR)/$(LEVEL)_%.lib: $(STAMPS)/$(LEVEL)_views.md5
 
 $(VIEWS_DIR)/$(LEVEL).lef: $(VIEWS_DIR)/$(LEVEL)_slow.lib ;
 
-$(VIEWS_DIR)/$(LEVEL).spef: $(LEVEL_DIR)/8_final.odb
+# Copy the netlist, parasitics and constraints when their content changes
+$(eval $(call content_stamp,$(LEVEL)_views_spef,$(LEVEL_DIR)/8_final.spef))
+$(eval $(call content_stamp,$(LEVEL)_views_v,$(LEVEL_DIR)/8_final.v))
+$(eval $(call content_stamp,$(LEVEL)_views_sdc,constraints/$(LEVEL).func.sdc))
+
+$(VIEWS_DIR)/$(LEVEL).spef: $(STAMPS)/$(LEVEL)_views_spef.md5
 	cp $(LEVEL_DIR)/8_final.spef $@
 
-$(VIEWS_DIR)/$(LEVEL).v: $(LEVEL_DIR)/8_final.v
-	cp $< $@
+$(VIEWS_DIR)/$(LEVEL).v: $(STAMPS)/$(LEVEL)_views_v.md5
+	cp $(LEVEL_DIR)/8_final.v $@
 
-$(VIEWS_DIR)/$(LEVEL).sdc: constraints/$(LEVEL).func.sdc
-	cp $< $@
+$(VIEWS_DIR)/$(LEVEL).sdc: $(STAMPS)/$(LEVEL)_views_sdc.md5
+	cp constraints/$(LEVEL).func.sdc $@
 
 # Picture of the routed level, with the cells, the macros and the M6 wires
 picture: $(LEVEL_DIR)/8_final.png

@@ -76,9 +76,11 @@ $(ECO_OUTPUTS) &: $(ECO_LEVEL_DIR)/eco_edits.tcl
 	  --platform $(PLATFORM_DIR) > $(@D)/8_verify.log 2>&1 || { tail -5 $(@D)/8_verify.log; exit 1; }
 	@grep -h "proved equal" $(@D)/8_verify.log
 
-$(ECO_LEVEL_DIR)/8_final.gds: $(ECO_LEVEL_DIR)/8_final.def flow/stream.py
+$(eval $(call content_stamp,eco_stream,$(ECO_LEVEL_DIR)/8_final.def flow/stream.py))
+
+$(ECO_LEVEL_DIR)/8_final.gds: $(STAMPS)/eco_stream.md5
 	klayout -zz -r flow/stream.py -rd platform=$(PLATFORM_DIR) -rd macro=$(macro_ring_engine) \
-	  -rd source=$< -rd target=$@ > $(@D)/8_stream.log 2>&1 || { tail -20 $(@D)/8_stream.log; exit 1; }
+	  -rd source=$(ECO_LEVEL_DIR)/8_final.def -rd target=$@ > $(@D)/8_stream.log 2>&1 || { tail -20 $(@D)/8_stream.log; exit 1; }
 	@tail -1 $(@D)/8_stream.log
 
 # Views of the ECO ring engine, each corner's timing model in a session of its own
@@ -97,14 +99,18 @@ $(ECO_VIEW_LIBS): $(ECO_VIEWS_DIR)/ring_engine_%.lib: $(STAMPS)/eco_views.md5
 
 $(ECO_VIEWS_DIR)/ring_engine.lef: $(ECO_VIEWS_DIR)/ring_engine_slow.lib ;
 
-$(ECO_VIEWS_DIR)/ring_engine.spef: $(ECO_LEVEL_DIR)/8_final.odb
+$(eval $(call content_stamp,eco_views_spef,$(ECO_LEVEL_DIR)/8_final.spef))
+$(eval $(call content_stamp,eco_views_v,$(ECO_LEVEL_DIR)/8_final.v))
+$(eval $(call content_stamp,eco_views_sdc,constraints/ring_engine.func.sdc))
+
+$(ECO_VIEWS_DIR)/ring_engine.spef: $(STAMPS)/eco_views_spef.md5
 	@mkdir -p $(@D)
 	cp $(ECO_LEVEL_DIR)/8_final.spef $@
 
-$(ECO_VIEWS_DIR)/ring_engine.v: $(ECO_LEVEL_DIR)/8_final.v
+$(ECO_VIEWS_DIR)/ring_engine.v: $(STAMPS)/eco_views_v.md5
 	@mkdir -p $(@D)
-	cp $< $@
+	cp $(ECO_LEVEL_DIR)/8_final.v $@
 
-$(ECO_VIEWS_DIR)/ring_engine.sdc: constraints/ring_engine.func.sdc
+$(ECO_VIEWS_DIR)/ring_engine.sdc: $(STAMPS)/eco_views_sdc.md5
 	@mkdir -p $(@D)
-	cp $< $@
+	cp constraints/ring_engine.func.sdc $@

@@ -44,5 +44,8 @@ for cell in layout.top_cells():
     if cell.cell_index() != top.cell_index():
         layout.delete_cell_rec(cell.cell_index())
 
-layout.write(target)
+# Write no timestamps, so that an unchanged layout streams to the same file
+options = pya.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+layout.write(target, options)
 print(f"wrote {target}: {top.name} with {layout.cells()} cells, {macro} as a black box")
