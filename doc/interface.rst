@@ -307,6 +307,12 @@ Ring sums leave at once when the output can take them. Otherwise they are writte
 back into their chunk-bank word and sent later. A flit is therefore never held
 because the downstream rank has no credit for it.
 
+Header and data have a defined value only in cycles in which valid is high, and the
+receiver must ignore them in other cycles. Between flits the tile's ``ring_out_hdr``
+and ``ring_out_data`` can change, for example to a ring sum that is written back or
+to a word of the reduced chunk that is read from its bank. After a reset they have
+no defined value until the first flit.
+
 Weight fill and activation
 --------------------------
 

@@ -317,6 +317,11 @@ What is not checked
   reset by it. Their release is skewed later only, by up to 8 cycles.
 * Lockstep is modelled by mirroring the tile's own timing. It does not model eight
   ranks that drift apart.
+* ``ring_out_hdr`` and ``ring_out_data`` are judged only in cycles with
+  ``ring_out_valid`` high, and ``res_data`` only with ``res_valid`` high. The
+  interface gives the ring-out pins no value in other cycles. ``res_data`` holds the
+  last result flit between flits in the RTL, but the interface does not state it and
+  no surviving mutant changes it.
 * The frozen testbench does not cover the even parity of the late change. The ECO
   testbench does (section Lane parity ECO below).
 
@@ -339,15 +344,16 @@ Mutant 90 of ``gemv_tile`` (``partial_load`` of slice 0 without its reset) survi
 until ``core_reset`` gained its one-cycle resets in test mode: a functional core reset
 lasts at least two cycles, and in the second the reset of the beat counter overrides
 the load. Run R26 catches it. The survivors below change nothing that the tile's ports
-can show. They stay as
-weaknesses of the bench and are not counted as covered.
+define. Two of them, ``ring_engine`` 91 and 98, change data pins only in cycles in
+which the Prawn-GEMV interface gives those pins no value. They stay as weaknesses of
+the bench and are not counted as covered.
 
 .. list-table::
    :header-rows: 1
 
    * - level, mutant
      - change
-     - why no input sequence shows it
+     - why no check at the ports catches it
    * - ``gemv_tile`` 23
      - ``ce_in`` of ``u_act_buffer.u_abuf1`` stuck at 1
      - The buffer then reads in every cycle. Its read address moves only with a read
@@ -373,15 +379,21 @@ weaknesses of the bench and are not counted as covered.
        reset, leaves every partial as it was.
    * - ``ring_engine`` 91
      - ``~rst_n`` stuck at 0 in the enable of the delayed upstream data
-     - The register has no reset and is added only to a sum whose bank read loaded it,
-       so its value in and after a reset never reaches a port.
+     - The register has no reset, and out of reset it is added only to a sum whose
+       bank read loaded it. During a reset the sum register loads from it in every
+       cycle, so the mutant changes only the leftover data that ``ring_out_data`` and
+       ``res_data`` show after the reset and before their first flit, which has no
+       defined value.
    * - ``ring_engine`` 98
      - ``sum_result`` stuck at 0 in ``~sum_result``, in the enable of the ring-out
        data register
      - ``ring_out_hdr`` and ``ring_out_data`` then also load the sums bound for the
-       result port, in cycles with ``ring_out_valid`` low. The Prawn-GEMV interface
-       gives no value for them in those cycles, so the testbench does not check them
-       there.
+       result port, in cycles with ``ring_out_valid`` low. The frozen RTL already
+       changes both pins between flits, because a ring sum that is written back passes
+       through the same register, and so does a result word read from its bank in a
+       cycle with a ring sum. The Prawn-GEMV interface (section Ring links) therefore
+       defines them only while ``ring_out_valid`` is high, and no rule at the pins can
+       tell the mutant from the design.
 
 Coverage
 ~~~~~~~~
