@@ -251,6 +251,17 @@ flat_timing:
 	LAYOUT='$(LAYOUT)' PLATFORM_DIR=$(PLATFORM_DIR) python3 scripts/flat_timing.py \
 	  $(if $(FLAT_DEV),--dev $(if $(FLAT_DEV_DB),--dev-db $(FLAT_DEV_DB))) --self-test
 
+# Hold buffers of each routed level by the class of path they serve
+.PHONY: hold_buffers
+hold_buffers:
+	LAYOUT='$(LAYOUT)' PLATFORM_DIR=$(PLATFORM_DIR) python3 scripts/hold_buffers.py --self-test
+
+# Setup slack of each level and the flat tile by path class, at the clock
+# period and at shorter ones
+.PHONY: headroom
+headroom:
+	LAYOUT='$(LAYOUT)' PLATFORM_DIR=$(PLATFORM_DIR) python3 scripts/headroom.py --self-test
+
 # Whole sign-off of every level and the own checks, outside continuous integration
 .PHONY: signoff
 signoff:

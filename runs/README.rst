@@ -347,8 +347,22 @@ rest on the typical-only SRAM and register-file views are estimates.
      - 0
      - 1,082 (top)
      - `release 1.0 <release.rst>`_
+   * - A1
+     - 0fc84c3 (layouts of R28)
+     - all levels, ``ring_engine_eco``, flat
+     - analysis, no layout change: hold buffers by path class, setup by path class at
+       888.9, 850, 825 and 800 ps; the frozen tile holds flat to 826 ps, the ECO tile to
+       850 ps
+     - +44.7, +40.9, +95.5, +36.7, +63.1 (flat)
+     - 0
+     - +10.9, +13.5, +16.4
+     - not run
+     - not run
+     - 1,082 (top)
+     - `closure of the frozen design <closure.rst>`_, `speed headroom <headroom.rst>`_
 
 Cell areas are of the placed standard cells, without macros, taps or partitions.
 From R6 on the timing is with the built clock tree, and hold is the worst of SS and
 FF. Where a row names both partitions, the first figure is ``mac_slice``'s. The
-sign-off rows give sign-off's own figures on the extracted layout.
+sign-off rows give sign-off's own figures on the extracted layout, and A1 gives the
+flow's own timing of the final layouts.

@@ -170,3 +170,170 @@ Not checked
 The top's DRC deck ran on its usual 160 of 800 windows. The insertion experiment was
 run on the ring engine and a slice alone, not through new views. The first attempt's
 58 route violations were not repaired, since the fix changed the buffer set.
+
+Hold buffers by path class
+--------------------------
+
+Analysis run A1 sorted the hold repair's buffers of the routed layouts of R28 (commit
+0fc84c3, the same DEFs as R27) by the class of path that each one serves. The repair
+names every buffer it inserts ``holdN``, and no other step uses that prefix, so the
+count takes every instance of that name. Each buffer goes to the class of the worst
+hold path through it, at SS or FF in the functional mode, by that path's startpoint
+and endpoint. You can repeat the count with ``make hold_buffers``, which writes its
+tables to ``build/analysis/hold_buffers/summary.txt`` in about 8 s.
+
+The ring engine's logs report 4,914 insertions, 3,962 of them in the repair after the
+clock tree, and 4,905 remain in the routed netlist (3,320 BUFx2 and 1,585 BUFx4 of its
+3,927 BUFx2 and 1,692 BUFx4). The counts of the slice (3,166) and of the top (2,111)
+equal the sums of their logs. The shares below are of each level's standard-cell
+area, without fillers, taps and macros.
+
+.. list-table:: Hold buffers by path class in A1: cells, area and share of the level's cell area
+   :header-rows: 1
+
+   * - class
+     - ``ring_engine``
+     - ``mac_slice``
+     - ``gemv_tile``
+   * - scan shift hops (register output to the next register's SI)
+     - 3,228, 264.0 um2, 9.93%
+     - 1,245, 96.4 um2, 3.62%
+     - 579, 34.4 um2, 3.18%
+   * - ring-in ports (``ring_in_*``, ``ring_out_credit``)
+     - 281, 24.0 um2, 0.90%
+     - no such ports
+     - none
+   * - other input ports
+     - 345, 32.3 um2, 1.22%
+     - 906, 78.7 um2, 2.95%
+     - 904, 69.7 um2, 6.44%
+   * - output ports
+     - none
+     - none
+     - 320, 18.7 um2, 1.73%
+   * - register-file inputs
+     - 841, 68.1 um2, 2.56%
+     - no register file
+     - no register file
+   * - SRAM inputs
+     - no SRAM
+     - 845, 69.6 um2, 2.61%
+     - 228, 15.3 um2, 1.42%
+   * - partition outputs to registers
+     - not a class here
+     - not a class here
+     - 3, 0.2 um2, 0.02%
+   * - register to register, at D
+     - 210, 15.5 um2, 0.58%
+     - 170, 12.5 um2, 0.47%
+     - 77, 5.0 um2, 0.46%
+   * - all hold buffers
+     - 4,905, 403.9 um2, 15.20%
+     - 3,166, 257.2 um2, 9.64%
+     - 2,111, 143.2 um2, 13.24%
+   * - standard cells of the level
+     - 16,379, 2,657.6 um2
+     - 17,763, 2,667.3 um2
+     - 9,918, 1,081.5 um2
+
+No buffer serves a path from a register file or an SRAM, nor a clock-gate enable, and
+none is left without a hold path. The input-port rows split by bus as follows: in the
+ring engine ``part_data`` takes 290 and ``rb_addr`` 30, in the slice ``wfill_data``
+takes 774, and at the top ``wfill_data`` takes 686, ``act_data`` 122 and
+``reg_wdata`` 53. The top's output-port buffers stand between ``u_ring``'s pins and
+the tile's ``ring_out_data`` (187) and ``res_data`` (112) ports. Nearly all
+register-file and SRAM buffers sit on write data (``wdata_in`` 818, ``wd_in`` 804 in
+the slice and 201 at the top).
+
+The longest chain of each class, with its hold slack now:
+
+.. code-block:: text
+
+   ring_engine  ring_in_data[92] -> u_receive.in_data_q[92]/D                        4 buffers, +26.2 ps
+   ring_engine  part_data_q[84]/QN -> u_bank3_high.u_macro/wdata_in[20]               5 buffers, +54.8 ps
+   ring_engine  scan_en -> u_receive.initial_left[3]/SE                                3 buffers, +27.5 ps
+   ring_engine  u_receive.gen_entry[3].data_q[61]/QN -> u_receive.gen_entry[7].data_q[33]/SI
+                                                                                       3 buffers, +35.6 ps
+   ring_engine  u_adder.read_upstream[42]/QN -> u_adder.data_upstream[42]/D           2 buffers, +23.8 ps
+   mac_slice    wfill_data[204] -> wfill_odd_q[76]/D                                  4 buffers, +17.0 ps
+   mac_slice    wfill_addr_q[3]/QN -> u_wmem_odd0.u_macro/addr_in[3]                  5 buffers, +48.1 ps
+   mac_slice    gen_column[7].u_column.partial_q[2]/QN -> weight_even1_q[99]/SI        5 buffers, +46.1 ps
+   mac_slice    gen_column[5].u_column.sum_q[4]/QN -> gen_column[5].u_column.product_q[4]/D
+                                                                                       2 buffers, +27.9 ps
+   gemv_tile    wfill_data[105] -> u_fill_path.port_data[105]/D                       4 buffers, +56.4 ps
+   gemv_tile    u_ring/res_data[93] -> res_data[93]                                    3 buffers, +80.7 ps
+   gemv_tile    u_act_buffer.port_data[43]/QN -> u_act_buffer.u_abuf0.u_macro/wd_in[43]
+                                                                                       4 buffers, +36.1 ps
+   gemv_tile    u_fill_path.slice_data[33]/QN -> u_fill_path.port_data[116]/SI         3 buffers, +57.1 ps
+   gemv_tile    u_ring/rb_rdata[4] -> u_reg_core.rdata_hold[4]/D                       2 buffers, +58.0 ps
+
+The register names above drop the synthesis suffix (``$_DFF_P_`` and the like).
+
+Scan shift hops are the largest class at every level, two thirds of the ring engine's
+buffers. They are not caused by skew: the median difference of the capture and launch
+clock arrivals at FF is 0.1 ps in the ring engine and 0.3 ps in the slice. A direct
+hop has about 30 ps of clock-to-QN at FF against the SI hold time (6.7 ps), the 8 ps
+hold uncertainty and the repair margin (13 ps in the ring engine, 10 ps in the slice).
+Where the two registers hang on different clock nets, the derates on both unshared
+branches of the tree take the rest, and the hop needs a buffer:
+
+.. list-table:: Scan hops by the clock nets of their two registers, A1
+   :header-rows: 1
+
+   * - level
+     - hops on one clock net
+     - of them buffered
+     - hops across two clock nets
+     - of them buffered
+   * - ``ring_engine``
+     - 1,104
+     - 0
+     - 2,852
+     - 2,609 (91%)
+   * - ``mac_slice``
+     - 1,159
+     - 0
+     - 1,472
+     - 1,068 (73%)
+   * - ``gemv_tile``
+     - 584
+     - 333 (57%)
+     - 406
+     - 203 (50%)
+
+The chains are stitched after a first global placement, in a serpentine by position,
+and the clock tree forms its clusters later without regard to them, so most hops cross
+from one leaf net to another. The next job can stitch the chains again after the tree,
+leaf net by leaf net, so that a chain leaves each cluster once. In the partitions no hop within a net needed a buffer, so
+this bears on most of the 3,228 buffers (264 um2, 9.9% of the cell area) in the ring
+engine and of the 1,245 in the slice. The top's routed repair works at a 17 ps margin
+and buffers hops within a net too, so ordering helps it less. The few hops left between
+clusters could then take a lockup latch, but the latches are on the partitions'
+dont-use list today. A cheaper cell is a further lever: the partitions' dont-use list
+bars the HB delay cells (``*xp*``), so their repair uses BUFx2 (0.0729 um2) and BUFx4
+(0.1021 um2), while the top's repair uses HB1xp67 (0.0583 um2) for most of its
+buffers.
+
+Input ports cost 2.3 to 3.0 buffers per bit at every level (1.9 on the ring-in ports).
+Every port budget has ``-min 0`` at the mean clock arrival, so hold at a port register
+is met as if the neighbour's register switched at the mean arrival with no
+clock-to-output delay and no wire. These buffers also cost setup: in A1 the worst setup
+path of both partitions is an input-port path carrying three hold buffers (see Speed
+headroom of the release layouts, Slack by path class). On the chains above each buffer adds 10 to 17 ps at
+FF, so a ``-min`` of about 30 ps, taken from the driving register's clock-to-output and
+wire in flat timing, would stand for two of them per bit. The top's 320 output-port
+buffers have the same cause on the ``-min 0`` output delays of the ring and result
+ports.
+
+The register-file and SRAM inputs take 2.2 to 2.7 buffers per pin, because the
+macros' typical-only views ask 50 ps of hold on every data pin. In A1 their write paths
+have +94.1 ps (register file) and +182.6 ps (slice SRAM) of setup slack at SS, and
+their read paths more than +500 ps, so the next job can clock the macros earlier than
+the registers by a latency for the tree builder and trade write setup for hold.
+Register-to-register paths at D cost under 0.6% at every level and need no action.
+
+The class of a buffer is that of the worst hold path through it. A buffer on a net
+that also feeds other endpoints counts once, in its worst path's class, and the count
+does not tell which buffers of the earlier repairs (on estimated wires) no longer
+decide any path. The shift mode was not timed on its own, since its hold checks on the
+scan paths equal the functional ones (same clock uncertainty, the same tree).
