@@ -48,6 +48,10 @@ build/synth/%/netlist.v: $(STAMPS)/synth_%.md5
 	  || { tail -20 $(@D)/synth.log; exit 1; }
 	@grep -h "FLOW-040" $(@D)/synth.log
 
+# Memory macro of each partition, which its stream leaves as a black box
+macro_mac_slice := fakeram_256x128
+macro_ring_engine := fakeregfile_128x64
+
 # Layout stages of one level, each from the database of the stage before
 LEVEL_DIR := build/$(LEVEL)
 STAGE_ENV := LEVEL=$(LEVEL) LEVEL_DIR=$(LEVEL_DIR) NETLIST=build/synth/$(LEVEL)/netlist.v
@@ -107,9 +111,6 @@ $(LEVEL_DIR)/8_final.odb $(LEVEL_DIR)/8_final.def $(LEVEL_DIR)/8_final.v $(LEVEL
 	@grep -h "^final" $(@D)/8_final.log
 
 # Stream the final layout with the cells' own layouts, as instances
-macro_mac_slice := fakeram_256x128
-macro_ring_engine := fakeregfile_128x64
-
 $(eval $(call content_stamp,$(LEVEL)_stream,$(LEVEL_DIR)/8_final.def flow/stream.py))
 
 $(LEVEL_DIR)/8_final.gds: $(STAMPS)/$(LEVEL)_stream.md5

@@ -40,20 +40,22 @@ files equal those of the frozen folder.
        instantiates the partitions as blocks
      - the final stage of each level
    * - ``gemv_tile.spef``, ``mac_slice.spef``, ``ring_engine.spef``
-     - parasitics of each level
-     - one extraction of the final layout, which serves every corner because the kit
-       has one set of RC rules
+     - parasitics of each level, for every corner
+     - OpenROAD's extraction of the level's final DEF with the kit's rules and via
+       resistances, as sign-off extracts (see Parasitics)
    * - ``mac_slice.lef``, ``ring_engine.lef``
      - abstracts of the partitions, with signal pins on M4 and M5 and supply pins on M6
      - the partitions' views
-   * - ``mac_slice_slow.lib``, ``_typical.lib``, ``_fast.lib`` and the same for
+   * - ``mac_slice_ss.lib``, ``_tt.lib``, ``_ff.lib`` and the same for
        ``ring_engine``
      - timing models of the partitions
-     - the partitions' views, each corner in a session of its own
+     - the partitions' views, each corner in a session of its own, with the library
+       renamed after the file
    * - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc`` for every level
-     - constraints of functional and scan shift mode, in ps and fF
-     - copied from the repository, except the ECO ring engine's functional
-       constraints, which are the copy in its views
+     - constraints of functional and scan shift mode for this folder's layouts, in ps
+       and fF, in plain SDC
+     - the repository's constraints resolved for the level's final layout (see
+       Constraints), the ECO ring engine's functional ones from the copy in its views
    * - ``MANIFEST.txt``
      - the SHA-256 checksum and the source of every other file, and the commit it was
        built at
@@ -62,9 +64,8 @@ files equal those of the frozen folder.
 Using the views
 ~~~~~~~~~~~~~~~
 
-The tile's models name their corner after the process (``ss``, ``tt``, ``ff``), while
-the partitions' views name it ``slow``, ``typical`` and ``fast``. Always use files of
-one corner together.
+Every timing model names its corner after the process (``ss``, ``tt``, ``ff``), in its
+file name and in its library name. Always use files of one corner together.
 
 .. list-table:: Corners
    :header-rows: 1
@@ -75,15 +76,15 @@ one corner together.
      - cells
    * - SS, 0.63 V, 100 °C
      - ``gemv_tile_ss.lib``
-     - ``*_slow.lib``
+     - ``mac_slice_ss.lib``, ``ring_engine_ss.lib``
      - ASAP7 SS
    * - TT, 0.70 V, 25 °C
      - ``gemv_tile_tt.lib``
-     - ``*_typical.lib``
+     - ``mac_slice_tt.lib``, ``ring_engine_tt.lib``
      - ASAP7 TT
    * - FF, 0.77 V, 0 °C
      - ``gemv_tile_ff.lib``
-     - ``*_fast.lib``
+     - ``mac_slice_ff.lib``, ``ring_engine_ff.lib``
      - ASAP7 FF
 
 The SRAMs and register files have one typical view, which serves every corner.
@@ -104,9 +105,89 @@ To time scan shift, or to time the tile flat, read the netlists of all three lev
 link ``gemv_tile``, and read ``gemv_tile.spef`` followed by each partition's SPEF with
 ``-path`` (``u_slice0`` to ``u_slice3`` for ``mac_slice.spef``, ``u_ring`` for
 ``ring_engine.spef``). Then read ``gemv_tile.func.sdc`` or ``gemv_tile.shift.sdc`` for
-the mode. Every SDC sources the sign-off command's ``sdc.tcl``, which places the port
-budgets at the mean clock arrival of the registers, so that file must be found at
-``/opt/signoff/sdc.tcl`` or the two lines that use it must be changed.
+the mode. To time the tile as sign-off does, read the partitions' models of the corner
+in place of their netlists and SPEF.
+
+The kit's clock gates (``ICG*`` in its SEQ libraries) give their ``CLK`` to ``GCLK``
+arcs the condition that ``ENA`` or ``SE`` is high. Where case analysis holds ``SE``, as
+in shift mode, OpenSTA then loses the rising clock behind every gate and misses the
+paths that it starts (the slice's shift setup slack at SS reads 9,299.8 ps instead of
+9,154.6 ps). Sign-off and the timing check below read copies of the SEQ libraries
+without that condition on the ``GCLK`` arcs. Do the same, or check that your timer
+keeps both arcs of every clock gate in shift mode.
+
+Constraints
+~~~~~~~~~~~
+
+The repository's constraints count every port budget from the mean clock arrival at
+the level's registers, which a procedure of the sign-off command (``at_mean_arrival``)
+finds when the file is read. The hand-off's SDC files are these constraints resolved for the level's final
+layout, so that any timer can read them. They contain no Tcl beyond SDC and source
+nothing. Each port budget counts from one named register clock pin
+(``-clock clk -reference_pin [get_pins {...}]``), the clocks are propagated, and the
+comments of the source are kept. The header of each file names its source, the layout
+and the parasitics that it was resolved for.
+
+``flow/handoff_constraints.tcl`` loads the level's final database with the SS, TT and
+FF libraries and the hand-off's parasitics, reads the source constraints as sign-off
+does, and takes the register pin that ``at_mean_arrival`` picks with all three corners
+loaded.
+That pin is the one whose clock arrival, midway between early and late, is nearest the
+mean at every corner, by the largest of its three offsets. Sign-off times each mode and
+corner in a session of its own, so it picks the pin nearest the mean at that corner
+alone, which is another register at each corner.
+
+.. list-table:: Reference pins of release run R28, with their offsets from the mean clock arrival at SS, TT and FF
+   :header-rows: 1
+
+   * - level
+     - design
+     - clock
+     - reference pin
+     - offsets (ps)
+   * - ``mac_slice``
+     - frozen and ECO
+     - ``clk``
+     - ``gen_column[4].u_column.acc_q[3]$_DFF_P_/CLK``
+     - +0.01, -0.16, -0.13
+   * - ``ring_engine``
+     - frozen
+     - ``clk``
+     - ``u_receive.gen_entry[6].data_q[41]$_DFF_P_/CLK``
+     - +0.07, -0.03, -0.12
+   * - ``ring_engine``
+     - ECO
+     - ``clk``
+     - ``u_registers.parity_count[12]$_SDFFE_PP0P_/CLK``
+     - +0.04, -0.06, +0.06
+   * - ``gemv_tile``
+     - frozen and ECO
+     - ``clk``
+     - ``u_reg_core.rb_wdata[22]$_DFF_P_/CLK``
+     - +1.01, -0.17, -1.03
+   * - ``gemv_tile``
+     - frozen and ECO
+     - ``reg_clk``
+     - ``u_reg_port.hold_addr[14]$_DFFE_PP_/CLK``
+     - +0.04, -0.00, -0.04
+
+A port budget moves with the early or late clock arrival at its reference pin, and two
+pins near the same mean can differ there by more than their midpoints do. Against
+sign-off's pin of each corner, the pins above differ by at most 1.87 ps (the frozen
+ring engine at SS), and the port-limited slacks differ by as much (see Timing check).
+No single pin avoids this, because sign-off's pin changes with the corner.
+
+Parasitics
+~~~~~~~~~~
+
+The SPEF of each level is extracted again from its final DEF by OpenROAD, with the
+kit's rules and the via resistances of the kit's RC file set on the cut layers, which
+is how sign-off extracts. The kit has one set of RC rules, so one file serves every
+corner, and in this release it equals sign-off's SS, TT and FF parasitics line for line
+below the header. The layout tool's own extraction (``8_final.spef`` of each level)
+sets no via resistance, and it differs from OpenROAD's even with one. Timed with it,
+the slice has 0.6 ps less setup and 1.3 ps less hold slack at SS than with sign-off's
+parasitics.
 
 Checking a folder
 ~~~~~~~~~~~~~~~~~
@@ -118,8 +199,10 @@ file's source. To check the files that you received, run this in the folder::
 
 Before the manifest is written, the build checks that each tile model and the tile's
 abstract have a pin for every port bit of ``gemv_tile.v`` (891 bits), with the same
-direction, and it fails otherwise. With ``HANDOFF_SELF_TEST=1`` it also shows that the
-check fails on a copy of the SS model cut to half its lines.
+direction, and that the library in every Liberty file is named after the file. It
+fails otherwise. With ``HANDOFF_SELF_TEST=1`` it also shows that the check fails on a
+copy of the SS model cut to half its lines and on a copy of the FF model with its
+library renamed.
 
 .. list-table:: Tile models of release run R28, as their sessions print them
    :header-rows: 1
@@ -141,6 +224,201 @@ check fails on a copy of the SS model cut to half its lines.
      - +16.4 ps, +16.4 ps
      - 1,776
 
+Timing check
+~~~~~~~~~~~~
+
+``make handoff_sta`` times every level of both folders in OpenSTA with the folder's
+own files, and compares the worst setup and hold slack of each mode at SS and FF with
+the sign-off figures of the same layouts. The session reads the kit's libraries (the
+SEQ ones without the clock gates' condition, see Using the views), the level's netlist,
+its SPEF and its resolved SDC, and for the top the partitions' models of the corner,
+because sign-off times the top with the partitions as blocks. It uses only
+``read_liberty``, ``read_verilog``, ``link_design``, ``read_spef``, ``read_sdc`` and
+reports. The ECO folder's slice is compared with the frozen slice's sign-off, which
+timed the same layout.
+
+A figure passes when it is within 1 ps of sign-off's, plus the largest difference in
+early or late clock arrival between the file's reference pin and sign-off's pin of that
+corner, which the check measures in the same session. The check fails on any other
+difference, on a missing figure or sign-off report, on a sign-off report whose DEF,
+LEF or Liberty inputs have changed since, and on a line that it can't parse. It writes
+its table to ``build/handoff/work/sta/table.txt``. With ``HANDOFF_SELF_TEST=1`` it also
+times a copy of the frozen slice's functional constraints whose first input budget is
+50 ps higher, and it fails unless that copy fails.
+
+The sign-off figures exist only after a sign-off run, so ``make handoff`` does not run
+the check. ``make signoff`` runs it after the sign-off of all five configurations. It
+takes about 3 minutes.
+
+.. list-table:: Worst slack in ps of release run R28 (commit 0fc84c3), hand-off timing and sign-off
+   :header-rows: 1
+
+   * - level
+     - design
+     - mode
+     - corner
+     - setup, hand-off
+     - setup, sign-off
+     - hold, hand-off
+     - hold, sign-off
+     - pin
+   * - ``mac_slice``
+     - frozen and ECO
+     - func
+     - SS
+     - 43.482
+     - 43.572
+     - 34.965
+     - 34.965
+     - 0.11
+   * - ``mac_slice``
+     - frozen and ECO
+     - func
+     - FF
+     - 115.865
+     - 114.980
+     - 10.634
+     - 9.987
+     - 0.88
+   * - ``mac_slice``
+     - frozen and ECO
+     - shift
+     - SS
+     - 9,154.583
+     - 9,154.673
+     - 34.965
+     - 34.965
+     - 0.11
+   * - ``mac_slice``
+     - frozen and ECO
+     - shift
+     - FF
+     - 9,226.964
+     - 9,226.079
+     - 10.634
+     - 9.987
+     - 0.88
+   * - ``ring_engine``
+     - frozen
+     - func
+     - SS
+     - 47.889
+     - 46.232
+     - 23.267
+     - 21.400
+     - 1.87
+   * - ``ring_engine``
+     - frozen
+     - func
+     - FF
+     - 117.574
+     - 116.434
+     - 13.018
+     - 13.018
+     - 1.14
+   * - ``ring_engine``
+     - frozen
+     - shift
+     - SS
+     - 9,158.989
+     - 9,157.333
+     - 23.267
+     - 21.400
+     - 1.87
+   * - ``ring_engine``
+     - frozen
+     - shift
+     - FF
+     - 9,228.674
+     - 9,227.533
+     - 13.018
+     - 13.018
+     - 1.14
+   * - ``ring_engine``
+     - ECO
+     - func
+     - SS
+     - 39.801
+     - 39.900
+     - 26.875
+     - 26.803
+     - 0.10
+   * - ``ring_engine``
+     - ECO
+     - func
+     - FF
+     - 112.242
+     - 111.965
+     - 11.751
+     - 11.751
+     - 0.34
+   * - ``ring_engine``
+     - ECO
+     - shift
+     - SS
+     - 9,150.900
+     - 9,151.000
+     - 26.875
+     - 26.803
+     - 0.10
+   * - ``ring_engine``
+     - ECO
+     - shift
+     - FF
+     - 9,223.341
+     - 9,223.065
+     - 11.751
+     - 11.751
+     - 0.34
+   * - ``gemv_tile``
+     - frozen and ECO
+     - func
+     - SS
+     - 120.732
+     - 121.929
+     - 31.511
+     - 31.511
+     - 1.22
+   * - ``gemv_tile``
+     - frozen and ECO
+     - func
+     - FF
+     - 264.103
+     - 263.418
+     - 16.377
+     - 16.377
+     - 1.37
+   * - ``gemv_tile``
+     - frozen and ECO
+     - shift
+     - SS
+     - 612.148
+     - 612.148
+     - 31.511
+     - 31.511
+     - 1.22
+   * - ``gemv_tile``
+     - frozen and ECO
+     - shift
+     - FF
+     - 739.954
+     - 739.954
+     - 16.377
+     - 16.377
+     - 1.37
+
+The last column is the reference pins' difference in clock arrival. No figure differs
+from sign-off's by more than that column and 0.01 ps, so the netlists, parasitics,
+models and every constraint but the reference pin agree with sign-off. Seven figures
+of the table differ by more than 1 ps, all through the reference pin. These are the
+frozen ring engine's SS setup (+1.66 ps) and hold (+1.87 ps) and its FF setup
+(+1.14 ps) in both modes, and the top's functional SS setup (-1.20 ps), whose worst
+path starts at ``wfill_valid``.
+
+The tile models' sessions print less setup slack than the table, because the layout
+tool's own timer gives the top 95.7 ps of functional setup slack at SS with the same
+files. The models were not compared with sign-off.
+
 Building the hand-off
 ~~~~~~~~~~~~~~~~~~~~~
 
@@ -149,8 +427,9 @@ Building the hand-off
 engine's layout (``build/ring_engine_eco/8_final.gds``) and its views
 (``build/views_eco``) exist, and ``make handoff-eco`` fails until then. Every file is
 copied or written again when the content of one of its sources changes, and a missing
-source that make cannot build stops the build. Session logs and the constraints that the models were
-written from are kept in ``build/handoff/work/``.
+source that make cannot build stops the build. Session logs, the constraints that the
+models were written from and the timing check's sessions are kept in
+``build/handoff/work/``.
 
 Every file of the hand-off is built by ``make handoff`` from the repository and the
 layouts, and none of them is committed.

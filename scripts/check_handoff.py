@@ -133,6 +133,35 @@ def check(text, label, ports, top, quiet=False):
     return faults
 
 
+def check_library_name(path, quiet=False):
+    """Check that the Liberty file's library group is named after the file, print the result and return 1 if not."""
+    expected = os.path.splitext(os.path.basename(path))[0]
+    with open(path) as handle:
+        head = handle.read(4096)
+    found = re.search(r"^\s*library\s*\(\s*\"?([^\")]+)\"?\s*\)", head, re.M)
+    if found and found.group(1) == expected:
+        if not quiet:
+            print(f"PASS {path}: library {expected}", flush=True)
+        return 0
+    if not quiet:
+        print(f"FAIL {path}: library {found.group(1) if found else 'group not found'}, not {expected}", flush=True)
+    return 1
+
+
+def self_test_library_name(path):
+    """Check a copy of a Liberty file with its library renamed, which must fail."""
+    with open(path) as handle:
+        text = handle.read()
+    with tempfile.TemporaryDirectory() as folder:
+        copy = os.path.join(folder, os.path.basename(path))
+        with open(copy, "w") as handle:
+            handle.write(re.sub(r"^(\s*library\s*\()\s*\"?([^\")]+)", r"\1\2_renamed", text, count=1, flags=re.M))
+        caught = check_library_name(copy, quiet=True) > 0
+    print(f"self-test {'caught' if caught else 'MISSED'}: {os.path.basename(path)} with its library renamed",
+          flush=True)
+    return not caught
+
+
 def self_test(path, ports, top):
     """Check a copy of a view cut to half its lines, which must fail."""
     with open(path) as handle:
@@ -151,9 +180,11 @@ def self_test(path, ports, top):
 
 def main():
     parser = argparse.ArgumentParser(description="Checks that hand-off timing models and abstracts have a pin for "
-                                                 "every top port.")
+                                                 "every top port, and that libraries are named after their files.")
     parser.add_argument("--netlist", required=True, help="the top's netlist, for its ports")
     parser.add_argument("--top", default="gemv_tile")
+    parser.add_argument("--library-name", action="append", default=[], metavar="LIB",
+                        help="a Liberty file whose library must be named after the file; may be repeated")
     parser.add_argument("--self-test", action="store_true", help="also check that a truncated copy of the first fails")
     parser.add_argument("views", nargs="+", help="Liberty (.lib) and LEF (.lef) files")
     args = parser.parse_args()
@@ -166,7 +197,11 @@ def main():
         for path in args.views:
             with open(path) as handle:
                 faults += check(handle.read(), path, ports, args.top) > 0
+        for path in args.library_name:
+            faults += check_library_name(path)
         missed = self_test(args.views[0], ports, args.top) if args.self_test else 0
+        if args.self_test and args.library_name:
+            missed += self_test_library_name(args.library_name[0])
     except (InputError, OSError) as error:
         print(f"FAIL input: {error}")
         return 2

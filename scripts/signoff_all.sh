@@ -39,6 +39,9 @@ for config in mac_slice ring_engine gemv_tile ring_engine_eco gemv_tile_eco; do
   step "signoff_$config" signoff run "signoff/$config.toml" --release
 done
 
+# Time the hand-off with its own files against the sign-off figures
+step handoff_sta make handoff_sta LEVEL=gemv_tile
+
 # Run the own checks on the final layouts
 step fourstate make fourstate
 step ring_loop make ringloop
