@@ -239,7 +239,8 @@ timed the same layout.
 
 A figure passes when it is within 1 ps of sign-off's, plus the largest difference in
 early or late clock arrival between the file's reference pin and sign-off's pin of that
-corner, which the check measures in the same session. The check fails on any other
+corner, which the check measures in the same session and which must stay under 3 ps.
+The check fails on any other
 difference, on a missing figure or sign-off report, on a sign-off report whose DEF,
 LEF or Liberty inputs have changed since, and on a line that it can't parse. It writes
 its table to ``build/handoff/work/sta/table.txt``. With ``HANDOFF_SELF_TEST=1`` it also
