@@ -137,7 +137,7 @@ mean at every corner, by the largest of its three offsets. Sign-off times each m
 corner in a session of its own, so it picks the pin nearest the mean at that corner
 alone, which is another register at each corner.
 
-.. list-table:: Reference pins of release run R28, with their offsets from the mean clock arrival at SS, TT and FF
+.. list-table:: Reference pins of release run R29 (the same as in R28), with their offsets from the mean clock arrival at SS, TT and FF
    :header-rows: 1
 
    * - level
@@ -204,7 +204,7 @@ fails otherwise. With ``HANDOFF_SELF_TEST=1`` it also shows that the check fails
 copy of the SS model cut to half its lines and on a copy of the FF model with its
 library renamed.
 
-.. list-table:: Tile models of release run R28, as their sessions print them
+.. list-table:: Tile models of release run R29 (the same as in R28), as their sessions print them
    :header-rows: 1
 
    * - model
@@ -251,7 +251,7 @@ The sign-off figures exist only after a sign-off run, so ``make handoff`` does n
 the check. ``make signoff`` runs it after the sign-off of all five configurations. It
 takes about 3 minutes.
 
-.. list-table:: Worst slack in ps of release run R28 (commit 0fc84c3), hand-off timing and sign-off
+.. list-table:: Worst slack in ps of release run R29 (commit 0cfdb29), hand-off timing and sign-off, equal to those of R28
    :header-rows: 1
 
    * - level

@@ -348,7 +348,7 @@ rest on the typical-only SRAM and register-file views are estimates.
      - 1,082 (top)
      - `release 1.0 <release.rst>`_
    * - A1
-     - 0fc84c3 (layouts of R28)
+     - df3e267, on the layouts of R28 (0fc84c3)
      - all levels, ``ring_engine_eco``, flat
      - analysis, no layout change: hold buffers by path class, setup by path class at
        888.9, 850, 825 and 800 ps; the frozen tile holds flat to 826 ps, the ECO tile to
@@ -360,6 +360,19 @@ rest on the typical-only SRAM and register-file views are estimates.
      - not run
      - 1,082 (top)
      - `closure of the frozen design <closure.rst>`_, `speed headroom <headroom.rst>`_
+   * - R29
+     - 0cfdb29
+     - all five configurations
+     - release 1.0.1: ``make signoff`` on a clean checkout, both designs rebuilt,
+       ``--release`` on every configuration: all five SIGNOFF PASS; hand-off timing
+       and every own check passed; every DEF equal to R28's
+     - +43.6, +46.2, +121.9, +39.9, +121.9
+     - 0
+     - +10.0, +13.0, +16.4, +11.8, +16.4
+     - 0
+     - 0
+     - 1,082 (top)
+     - `release 1.0.1 <release_1_0_1.rst>`_
 
 Cell areas are of the placed standard cells, without macros, taps or partitions.
 From R6 on the timing is with the built clock tree, and hold is the worst of SS and

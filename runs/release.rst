@@ -134,3 +134,6 @@ summaries of the two steps give, in ps:
    shift  fast        739.1         0.0      12.3         0.0
 
 Not checked: the top's DRC deck ran on its usual 160 of 800 windows in each top run.
+
+Release 1.0.1 removed the ECO tile's ``[frozen]`` table, after which its release run
+passes (record "Release 1.0.1 (R29)").
