@@ -36,6 +36,7 @@ include flow/gemv_tile.mk
 include flow/handoff.mk
 include flow/eco.mk
 include flow/eco_checks.mk
+include flow/grade_1250.mk
 
 synth: $(foreach level,$(LEVELS),build/synth/$(level)/netlist.v)
 
