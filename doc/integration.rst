@@ -33,8 +33,9 @@ files equal those of the frozen folder.
    * - ``gemv_tile_ss.lib``, ``gemv_tile_tt.lib``, ``gemv_tile_ff.lib``
      - timing model of the tile at the SS, TT and FF corners
      - ``write_timing_model``, one session for each corner with only that corner's
-       libraries and partition views loaded, from the functional constraints without
-       their ``set_driving_cell`` line and the top's extracted parasitics
+       libraries loaded, from the folder's netlists linked flat with the folder's SPEF,
+       and the folder's functional constraints without their ``set_driving_cell`` line
+       (see Model check)
    * - ``gemv_tile.v``, ``mac_slice.v``, ``ring_engine.v``
      - netlist of each level after scan, clock tree and repair, in which the top
        instantiates the partitions as blocks
@@ -91,7 +92,12 @@ The SRAMs and register files have one typical view, which serves every corner.
 
 To place the tile as a block, read ``gemv_tile.lef`` and the tile model of each corner.
 The models time functional mode only (``clk`` at 888.9 ps and ``reg_clk`` at 4 ns),
-and they include the tile's own clock insertion delay. Because they were written
+and they include the tile's own clock insertion delay. Their clock-to-output arcs hold
+no on-chip variation, and their setup and hold arcs hold the tile's own (0.95 early,
+1.05 late on cells and wires). Derate the tile's cell delays as your own cells, so that
+your timer takes 5% off the early and adds 5% to the late clock-to-output times. A
+timer that leaves macros underated reads those times up to 5% optimistic, about
+35 ps at SS. Because they were written
 without the driving cell of the tile's constraints, your drivers and loads set the
 port slews. The models also leave out every path exception that has ``-to`` or
 ``-through``, so they can be tighter than the tile's constraints. Note that this
@@ -204,7 +210,7 @@ fails otherwise. With ``HANDOFF_SELF_TEST=1`` it also shows that the check fails
 copy of the SS model cut to half its lines and on a copy of the FF model with its
 library renamed.
 
-.. list-table:: Tile models of release run R29 (the same as in R28), as their sessions print them
+.. list-table:: Tile models of the R29 layouts, written again with the flat sessions, as these print them
    :header-rows: 1
 
    * - model
@@ -212,17 +218,21 @@ library renamed.
      - worst hold slack, frozen and ECO
      - timing arcs
    * - ``gemv_tile_ss.lib``
-     - +97.7 ps, +96.7 ps
-     - +31.8 ps, +31.8 ps
+     - +70.1 ps, +45.8 ps
+     - +31.6 ps, +29.6 ps
      - 1,776
    * - ``gemv_tile_tt.lib``
-     - +203.4 ps, +202.7 ps
-     - +21.9 ps, +21.9 ps
+     - +203.5 ps, +203.0 ps
+     - +19.9 ps, +17.2 ps
      - 1,776
    * - ``gemv_tile_ff.lib``
-     - +264.0 ps, +263.5 ps
-     - +16.4 ps, +16.4 ps
+     - +262.7 ps, +262.2 ps
+     - +13.0 ps, +11.7 ps
      - 1,776
+
+The sessions time the tile flat, so these slacks include the partitions' own paths
+and are not those of the top with the partitions' views. The slacks do not enter the
+arcs.
 
 Timing check
 ~~~~~~~~~~~~
@@ -416,9 +426,304 @@ frozen ring engine's SS setup (+1.66 ps) and hold (+1.87 ps) and its FF setup
 (+1.14 ps) in both modes, and the top's functional SS setup (-1.20 ps), whose worst
 path starts at ``wfill_valid``.
 
-The tile models' sessions print less setup slack than the table, because the layout
-tool's own timer gives the top 95.7 ps of functional setup slack at SS with the same
-files. The models were not compared with sign-off.
+The tile models are not compared with sign-off, which times the top with the
+partitions' views. ``make tile_models`` compares them with flat timing instead.
+
+Model check
+~~~~~~~~~~~
+
+``make tile_models`` compares every port arc of the tile models in both folders with
+flat timing of the same folder. OpenSTA links the folder's three netlists, reads
+``gemv_tile.spef`` and each partition copy's SPEF with ``-path``, and reads
+``gemv_tile.func.sdc`` without its port budgets, driving cell, uncertainty and
+``set_max_delay`` bounds, none of which an arc of the model holds. It then times each
+clock alone with every data port at zero against it. An input's setup arc is the
+period less its setup slack, its hold arc is its hold slack negated, and an output's
+late and early clock-to-output times follow from its two slacks in the same way. The
+model is read at an ideal clock and input slew and at the constraints' 4 fF load, with
+its clock-to-output times derated by the constraints' 0.95 and 1.05 as a chip would
+derate them.
+
+Each arc of each bit, rising and falling, must agree with flat timing within 2 ps,
+which is a quarter of a percent of the 1.25 GHz grade's period. The rewritten R29
+models differ by at most 1.5 ps, on a late clock-to-output time (``res_data[125]`` at
+SS), and by at most 0.3 ps on setup and hold arcs. The cause of the 1.5 ps was not
+traced. The check also fails on a missing model, session or pin and on a session that
+did not end, and its self-test shows that a copy of the SS model with one setup arc 20
+ps higher fails. ``TILE_MODELS_DESIGNS`` names the folders as ``NAME=FOLDER`` pairs
+(both folders of ``build/handoff`` by default), so that another build's hand-off, such
+as the 1.25 GHz grade's, is checked the same way::
+
+   make tile_models TILE_MODELS_DESIGNS="fast=OTHER/build/handoff/frozen" TILE_MODELS_OUT=build/tile_models_fast
+
+The check reads the folders as they are, so run it after ``make handoff``. It takes
+about 4.5 minutes for both folders at three corners, almost all of it in six flat
+sessions of 80 to 95 s, two at a time. Its table is ``build/tile_models/table.txt``.
+
+The models of release 1.0.1 (run R29) were written from the top's database with the
+partitions' views and the router's own extraction (``8_final.spef``). Their arcs differ
+from flat timing of the R29 layouts by up to 20.7 ps.
+
+.. list-table:: Worst difference in ps, model less flat timing, of each port group of the R29 layouts, and the arc it is on
+   :header-rows: 1
+
+   * - port group
+     - frozen SS
+     - frozen TT
+     - frozen FF
+     - ECO SS
+     - ECO TT
+     - ECO FF
+     - rewritten, all
+   * - ``wfill_data``
+     - +20.7 setup
+     - -15.6 hold
+     - -12.8 hold
+     - +20.7 setup
+     - -15.6 hold
+     - -12.8 hold
+     - +0.2
+   * - ``scan_out``
+     - -15.2 late
+     - -14.0 late
+     - -13.8 late
+     - -15.2 late
+     - -14.0 late
+     - -13.8 late
+     - +1.2
+   * - ``scan_in``
+     - -14.1 setup
+     - -12.2 setup
+     - -10.3 setup
+     - -14.1 setup
+     - -12.2 setup
+     - -10.3 setup
+     - +0.2
+   * - ``act_data``
+     - +14.0 setup
+     - +9.4 setup
+     - -6.9 hold
+     - +14.0 setup
+     - +9.4 setup
+     - -6.9 hold
+     - +0.1
+   * - ``res_data``
+     - +10.4 late
+     - +6.4 late
+     - -6.3 early
+     - +11.0 late
+     - +6.9 late
+     - -6.1 early
+     - +1.5
+   * - ``ring_in_data``
+     - +8.4 setup
+     - +6.6 setup
+     - -5.1 hold
+     - +8.2 setup
+     - +6.4 setup
+     - +5.0 setup
+     - -0.3
+   * - ``scan_en``
+     - -6.3 setup
+     - -7.5 setup
+     - -7.5 setup
+     - -6.3 setup
+     - -7.5 setup
+     - -7.5 setup
+     - -0.1
+   * - ``ring_in_hdr``
+     - +7.1 setup
+     - +5.3 setup
+     - -4.4 hold
+     - +6.9 setup
+     - +5.2 setup
+     - -4.3 hold
+     - +0.1
+   * - ``reg_wdata``
+     - +6.7 setup
+     - +4.5 setup
+     - +3.4 setup
+     - +6.7 setup
+     - +4.5 setup
+     - +3.4 setup
+     - -0.1
+   * - ``ring_out_hdr``
+     - +5.6 late
+     - +3.3 late
+     - +1.8 late
+     - +6.3 late
+     - +3.8 late
+     - +2.2 late
+     - +0.7
+   * - ``rst_n``
+     - +6.0 setup
+     - +4.6 setup
+     - +3.6 setup
+     - +6.0 setup
+     - +4.6 setup
+     - +3.6 setup
+     - 0.0
+   * - ``reg_addr``
+     - +5.9 setup
+     - +3.6 setup
+     - +2.6 setup
+     - +5.9 setup
+     - +3.6 setup
+     - +2.6 setup
+     - +0.1
+   * - ``ring_out_data``
+     - +4.9 late
+     - +2.8 late
+     - -1.8 early
+     - +5.4 late
+     - +3.2 late
+     - -1.6 early
+     - +0.9
+   * - ``reg_rdata``
+     - +4.8 late
+     - +2.7 late
+     - -2.3 late
+     - +4.8 late
+     - +2.7 late
+     - -2.3 late
+     - +0.4
+   * - ``res_ready``
+     - -4.5 hold
+     - -3.5 hold
+     - -3.0 hold
+     - +4.4 setup
+     - +3.5 setup
+     - -3.0 hold
+     - +0.1
+   * - ``res_valid``
+     - +3.9 late
+     - +2.0 late
+     - +0.8 late
+     - +4.1 late
+     - +2.2 late
+     - +0.9 late
+     - +0.7
+   * - ``wfill_ready``
+     - -3.9 early
+     - -4.0 early
+     - -3.8 early
+     - -3.9 early
+     - -4.0 early
+     - -3.8 early
+     - +0.6
+   * - ``ring_in_credit``
+     - +3.4 late
+     - +1.7 late
+     - +0.5 late
+     - +3.6 late
+     - +1.8 late
+     - +0.6 late
+     - +0.7
+   * - ``ring_out_credit``
+     - -3.4 hold
+     - -2.8 hold
+     - -2.5 hold
+     - +3.6 setup
+     - -2.8 hold
+     - -2.5 hold
+     - +0.1
+   * - ``reg_req``
+     - +3.1 setup
+     - +2.2 setup
+     - +1.6 setup
+     - +3.1 setup
+     - +2.2 setup
+     - +1.6 setup
+     - 0.0
+   * - ``reg_we``
+     - +2.7 setup
+     - +1.6 setup
+     - +1.1 setup
+     - +2.7 setup
+     - +1.6 setup
+     - +1.1 setup
+     - 0.0
+   * - ``act_ready``
+     - -2.2 early
+     - -2.1 early
+     - -2.1 early
+     - -2.2 early
+     - -2.1 early
+     - -2.1 early
+     - +0.6
+   * - ``ring_out_valid``
+     - +1.7 late
+     - -0.7 early
+     - -1.0 early
+     - +2.1 late
+     - +1.0 late
+     - -0.8 early
+     - +0.7
+   * - ``wfill_valid``
+     - -1.6 hold
+     - -1.1 setup
+     - -1.3 setup
+     - -1.6 hold
+     - -1.1 setup
+     - -1.3 setup
+     - +0.1
+   * - ``reg_rst_n``
+     - +1.3 setup
+     - +0.9 setup
+     - +0.8 setup
+     - +1.3 setup
+     - +0.9 setup
+     - +0.8 setup
+     - 0.0
+   * - ``act_valid``
+     - +1.3 setup
+     - +1.3 setup
+     - +1.1 setup
+     - +0.9 hold
+     - +1.3 setup
+     - +1.1 setup
+     - +0.3
+   * - ``reg_ack``
+     - +0.9 late
+     - +0.3 late
+     - -0.2 early
+     - +0.9 late
+     - +0.3 late
+     - -0.2 early
+     - +0.3
+
+A positive setup or late difference is pessimistic and a negative one optimistic. For
+hold and early times it is the other way round. The R29 models are optimistic by up to
+20.4 ps for hold (``wfill_data`` at SS), 14.1 ps for setup (``scan_in``), 15.2 ps on
+late clock-to-output times (``scan_out``) and 9.6 ps on early ones (``res_data``).
+
+Two things in the R29 sessions caused the differences. The first is the router's
+extraction, which the top's port paths were timed on. On ``wfill_data[115]``, whose
+register is clocked behind a clock gate, OpenSTA reads 9 ps more data delay and 9 ps
+less clock delay with it than with the hand-off's SPEF (931.2 ps of setup slack
+against 949.2 ps). The second is the partitions' views, which the router wrote from
+its own extraction of each partition. Timed with the hand-off's SPEF of the top, the
+views put the partitions' pins up to 8 ps (``res_data``) off their netlists. The timer
+is not the cause, because the router's timer and OpenSTA agree within 0.05 ps on the
+paths compared with the same files, clock paths through the gates included. Nor are the driving cell, the
+corners or the writer, because the rewritten models come from the same writer, one
+corner a session without the driving cell.
+
+The reference pin of the port budgets moves the slack that a session prints, but no
+arc. The R29 session took ``u_fill_path.word[1]$_SDFFE_PP0P_/CLK``, 44 ps earlier than
+the mean clock arrival at the top's registers. Against that pin's output budget its
+worst path, from ``u_ring`` to ``res_data[21]``, printed +97.7 ps of setup slack at
+SS, where sign-off counts the budgets from ``u_reg_core.rb_wdata[22]$_DFF_P_/CLK`` and
+finds +121.9 ps.
+
+The model sessions now link the folder's netlists flat and read the folder's own SPEF
+and resolved functional constraints, and a session of its own writes the abstract,
+which is unchanged. Use models built this way. With the models of release 1.0.1, allow
+the table's differences at the ports that it names.
+
+The reset ports have setup (recovery) arcs only, because their hold is a false path.
+Their arcs are plain checks against the clock, and the tile's bound of one period
+without clock latency must be set at the chip level as the tile's constraints set it.
 
 Building the hand-off
 ~~~~~~~~~~~~~~~~~~~~~

@@ -184,27 +184,39 @@ $(eval $(call handoff_copy,handoff_eco_def,$(HANDOFF_ECO_TILE)/8_final.def,$(GEM
 
 handoff-eco: $(HANDOFF_ECO_TILE)/8_final.def
 
-# Tile abstract and timing models, each corner in a session of its own
+# Tile timing models, each corner in a session of its own
 # Several corners in one session would give every model the slow
-# clock-to-output times. The abstract comes from the slow session.
+# clock-to-output times. Each session links the folder's netlists flat and
+# reads the folder's parasitics and resolved constraints, so that the arcs
+# agree with flat timing (make tile_models).
+handoff_model_inputs = $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_DIR)/$(1)/$(level).v $(HANDOFF_DIR)/$(1)/$(level).spef) \
+  $(HANDOFF_DIR)/$(1)/gemv_tile.func.sdc
+
 define handoff_model
-$(eval $(call content_stamp,handoff_$(1)_$(2),$(GEMV_TILE_DIR)/8_final.odb $(GEMV_TILE_DIR)/8_final.spef \
-  constraints/gemv_tile.func.sdc flow/handoff_views.tcl $(GEMV_TILE_SETUP) \
-  $(foreach partition,$(GEMV_TILE_PARTITIONS),$(handoff_views_$(1))/$(partition)_$(2).lib)))
-$(HANDOFF_DIR)/$(1)/gemv_tile_$(handoff_suffix_$(2)).lib $(if $(filter slow,$(2)),$(HANDOFF_DIR)/$(1)/gemv_tile.lef) &: \
-  $(STAMPS)/handoff_$(1)_$(2).md5
+$(eval $(call content_stamp,handoff_$(1)_$(2),$(handoff_model_inputs) flow/handoff_views.tcl))
+$(HANDOFF_DIR)/$(1)/gemv_tile_$(handoff_suffix_$(2)).lib: $(STAMPS)/handoff_$(1)_$(2).md5
 	@mkdir -p $(HANDOFF_DIR)/$(1) $(HANDOFF_WORK)/$(1)
-	GEMV_TILE_VIEWS=$(handoff_views_$(1)) HANDOFF_CORNER=$(2) HANDOFF_DIR=$(HANDOFF_DIR)/$(1) \
-	  HANDOFF_WORK=$(HANDOFF_WORK)/$(1) $$(LAYOUT) flow/handoff_views.tcl > $(HANDOFF_WORK)/$(1)/gemv_tile_$(2).log 2>&1 \
+	HANDOFF_CORNER=$(2) HANDOFF_DIR=$(HANDOFF_DIR)/$(1) HANDOFF_WORK=$(HANDOFF_WORK)/$(1) \
+	  $$(LAYOUT) flow/handoff_views.tcl > $(HANDOFF_WORK)/$(1)/gemv_tile_$(2).log 2>&1 \
 	  || { tail -30 $(HANDOFF_WORK)/$(1)/gemv_tile_$(2).log; exit 1; }
 	@grep -h "^handoff" $(HANDOFF_WORK)/$(1)/gemv_tile_$(2).log
 handoff_source_$(1)_gemv_tile_$(handoff_suffix_$(2)).lib := flow/handoff_views.tcl at the $(2) corner \
-  from $(GEMV_TILE_DIR)/8_final.odb and 8_final.spef, constraints/gemv_tile.func.sdc without set_driving_cell \
-  and $(handoff_views_$(1))/*_$(2).lib
+  from the folder's netlists and SPEF linked flat and its gemv_tile.func.sdc without set_driving_cell
 endef
 $(foreach variant,$(HANDOFF_VARIANTS),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_model,$(variant),$(corner)))))
-$(foreach variant,$(HANDOFF_VARIANTS),$(eval handoff_source_$(variant)_gemv_tile.lef := \
-  write_abstract_lef of $(GEMV_TILE_DIR)/8_final.odb))
+
+# Tile abstract, from the top's final database
+define handoff_abstract
+$(eval $(call content_stamp,handoff_$(1)_abstract,$(GEMV_TILE_DIR)/8_final.odb flow/handoff_abstract.tcl $(GEMV_TILE_SETUP)))
+$(HANDOFF_DIR)/$(1)/gemv_tile.lef: $(STAMPS)/handoff_$(1)_abstract.md5
+	@mkdir -p $(HANDOFF_DIR)/$(1) $(HANDOFF_WORK)/$(1)
+	GEMV_TILE_VIEWS=$(handoff_views_$(1)) HANDOFF_DIR=$(HANDOFF_DIR)/$(1) \
+	  $$(LAYOUT) flow/handoff_abstract.tcl > $(HANDOFF_WORK)/$(1)/gemv_tile_abstract.log 2>&1 \
+	  || { tail -30 $(HANDOFF_WORK)/$(1)/gemv_tile_abstract.log; exit 1; }
+	@grep -h "^handoff" $(HANDOFF_WORK)/$(1)/gemv_tile_abstract.log
+handoff_source_$(1)_gemv_tile.lef := write_abstract_lef of $(GEMV_TILE_DIR)/8_final.odb
+endef
+$(foreach variant,$(HANDOFF_VARIANTS),$(eval $(call handoff_abstract,$(variant))))
 
 # Check the models and the abstract against the top's ports and every
 # library's name against its file, then list every file
@@ -239,11 +251,27 @@ $(foreach variant,$(HANDOFF_VARIANTS),$(eval $(call handoff_manifest,$(variant))
 # Timing of the hand-off against sign-off
 # The sign-off figures exist only after a sign-off run, so this check is not
 # part of the hand-off build, and make signoff runs it after the sign-off.
-# OpenSTA times the folders, because the layout tool's own timer gives the
-# frozen top 95.7 ps of setup slack at SS where sign-off finds 121.9 ps.
+# OpenSTA times the folders with their resolved constraints. The layout
+# tool's sessions take the reference pin that their own search picks, 26 to
+# 44 ps before the mean clock arrival at the top, and print other slacks.
 # HANDOFF_SELF_TEST=1 also shows that the check fails a raised port budget.
 HANDOFF_STA = sta -no_splash -threads $(THREADS) -exit
 
 handoff_sta: handoff
 	HANDOFF_STA='$(HANDOFF_STA)' PLATFORM_DIR=$(PLATFORM_DIR) python3 scripts/handoff_sta.py \
 	  $(if $(HANDOFF_SELF_TEST),--self-test)
+
+# Tile models against flat timing
+# OpenSTA times each folder's tile flat, port by port at every corner, and
+# every port arc of the folder's models must agree within 2 ps. The check
+# reads the folders as they are and does not build them, so run it after
+# make handoff, or name another build's folders in TILE_MODELS_DESIGNS.
+# Its self-test shows that a model with one setup arc 20 ps higher fails.
+TILE_MODELS_DESIGNS ?= frozen=$(HANDOFF_DIR)/frozen eco=$(HANDOFF_DIR)/eco grade_1250=$(HANDOFF_DIR)/grade_1250
+TILE_MODELS_OUT ?= build/tile_models
+TILE_STA = sta -no_splash -threads $(THREADS) -exit
+
+.PHONY: tile_models
+tile_models:
+	TILE_STA='$(TILE_STA)' PLATFORM_DIR=$(PLATFORM_DIR) python3 scripts/tile_models.py \
+	  $(addprefix --design ,$(TILE_MODELS_DESIGNS)) --out $(TILE_MODELS_OUT) --self-test
