@@ -258,11 +258,28 @@ flat_timing:
 hold_buffers:
 	LAYOUT='$(LAYOUT)' PLATFORM_DIR=$(PLATFORM_DIR) python3 scripts/hold_buffers.py --self-test
 
+# Longest hold-buffer chains of each routed level, timed at SS and FF, and
+# before repair on the clock-tree stage's database
+.PHONY: hold_chains
+hold_chains:
+	LAYOUT='$(LAYOUT)' PLATFORM_DIR=$(PLATFORM_DIR) python3 scripts/hold_chains.py --self-test
+
 # Setup slack of each level and the flat tile by path class, at the clock
 # period and at shorter ones
 .PHONY: headroom
 headroom:
 	LAYOUT='$(LAYOUT)' PLATFORM_DIR=$(PLATFORM_DIR) python3 scripts/headroom.py --self-test
+
+# External delays of every partition port in the flat tile against the port
+# budgets of sign-off, with the frozen and with the ECO ring engine.
+# PORT_BUDGETS_OPTIONS can name other configurations (--mac-slice-config).
+.PHONY: port_budgets port_budgets_eco
+port_budgets:
+	LAYOUT='$(LAYOUT)' PLATFORM_DIR=$(PLATFORM_DIR) python3 scripts/port_budgets.py $(PORT_BUDGETS_OPTIONS) --self-test
+
+port_budgets_eco:
+	LAYOUT='$(LAYOUT)' PLATFORM_DIR=$(PLATFORM_DIR) python3 scripts/port_budgets.py --ring $(ECO_CHECK_RING) \
+	  --ring-views $(ECO_CHECK_RING_VIEWS) --out build/analysis/port_budgets_eco $(PORT_BUDGETS_OPTIONS) --self-test
 
 # Whole sign-off of every level and the own checks, outside continuous integration
 .PHONY: signoff

@@ -337,3 +337,167 @@ that also feeds other endpoints counts once, in its worst path's class, and the 
 does not tell which buffers of the earlier repairs (on estimated wires) no longer
 decide any path. The shift mode was not timed on its own, since its hold checks on the
 scan paths equal the functional ones (same clock uncertainty, the same tree).
+
+Hold buffer chains
+------------------
+
+For the 1.25 GHz grade the hold margins were derived again from the longest chains of
+hold buffers in release 1.0.1 (R29). You can repeat the timing with ``make
+hold_chains``, which writes its tables to ``build/analysis/hold_chains/summary.txt`` in
+about 12 s. For each level it takes the 50 endpoints with the most ``holdN`` buffers on
+their worst hold path and times them on the final parasitics at SS and FF. It then
+times the same endpoints on the clock-tree stage's database, once with that stage's
+buffers and once with every hold buffer removed, on the wires estimated from the
+placement as that stage times them. The bare figures are the slack that the first
+repair started from. With its buffers in place the clock-tree database reads the
+stage's logged WNS exactly (21.9 ps at SS and 10.0 ps at FF in the slice).
+
+.. list-table:: Medians over the 50 longest chains of each level, R29, ps
+   :header-rows: 1
+
+   * - level, class (endpoints)
+     - buffers
+     - hold before repair, SS / FF
+     - FF after the clock-tree repair
+     - hold at SS, final
+     - hold at FF, final
+     - setup at SS, final
+   * - ``mac_slice``, input ports (22)
+     - 4
+     - -45.9 / -29.4
+     - 12.7
+     - 45.8
+     - 16.5
+     - 50.6
+   * - ``mac_slice``, SRAM pins (27)
+     - 4
+     - 56.3 / 16.0
+     - 23.6
+     - 110.7
+     - 41.2
+     - 547.2
+   * - ``ring_engine``, input ports (7)
+     - 3
+     - -21.7 / -16.6
+     - 15.8
+     - 58.1
+     - 24.7
+     - 285.6
+   * - ``ring_engine``, register-file pins (43)
+     - 3
+     - 58.6 / -0.5
+     - 26.6
+     - 129.7
+     - 36.1
+     - 184.1
+   * - ``gemv_tile``, input ports (44)
+     - 4
+     - -40.3 / -41.3
+     - 20.4
+     - 130.3
+     - 59.0
+     - 163.5
+   * - ``gemv_tile``, SRAM pins (6)
+     - 3
+     - 46.9 / -0.9
+     - 22.2
+     - 111.4
+     - 32.0
+     - 582.5
+
+The slice's one scan hop in the set (``weight_even1_q[99]/SI``) carries 5 buffers and
+ends at +46.1 ps at FF from -8.0 ps bare.
+
+FF binds every chain. On all 150 endpoints the final hold slack at SS is higher than
+at FF, by 23.9 ps at the least, and no endpoint is below +36.5 ps at SS. Before repair
+the slice's input ports read worse at SS than at FF (-45.9 against -29.4 ps), because
+the 5% derates act on a clock insertion delay of 200.4 ps at SS against 120.2 ps at FF. A buffer, however,
+adds 1.9 times its FF delay at SS, so the FF check asks for more buffers and SS ends
+20 to 30 ps clear. A repair at FF alone can be expected to give the same chains, but it was
+not run. The 8 ps hold
+uncertainty and the derates set how much delay a chain needs, and the ``-min 0`` port
+budgets set it for the ports (-29 ps bare at FF in the slice, -17 ps in the ring engine
+and -41 ps at the top). None of them puts a chain above its margin.
+
+The slack above the margin comes from four places:
+
+* The step of the repair. At FF a BUFx2 adds 10.0 ps (9.1 ps at the least) and a BUFx4
+  13.4 to 15.0 ps. The top's delay cells add 10.9 ps (HB1xp67), 17.8 ps (HB2xp67),
+  25.8 ps (HB3xp67) and 35.8 ps (HB4xp67). A chain can end up to one step above the
+  margin of the stage that repaired it.
+* Padding by the repair. The repair also pads endpoints that meet the margin narrowly.
+  Repeated on the bare clock-tree database of the slice without that padding, the
+  repair reached the same WNS (10.00 ps at FF) with 146 fewer buffers (1,713 against
+  1,859), and the median FF slack of the 50 endpoints at that stage fell from 22.2 to
+  14.0 ps. In the ring engine it saved 109 of 4,023 buffers.
+* The estimate of the clock-tree stage. On the chains whose buffers all come from the
+  clock-tree repair, the final FF slack is higher than that stage read by +3.0 ps in the
+  slice (-1.9 to +7.1 ps), +8.8 ps in the ring engine (+3.6 to +16.9 ps) and +9.6 ps at
+  the top (+7.6 to +10.2 ps, three chains).
+* Later repairs. Buffers from the global-route or routed repair sit on 27 of the
+  slice's 50 chains and on 47 of the top's. The top's input ports read +20.4 ps at FF
+  after the clock-tree repair and +59.0 ps at the end, with one or two cells added at
+  global route.
+
+The SRAM and register-file write pins need little delay (-0.5 ps bare at FF in the ring
+engine) but leave the clock-tree repair already 7 to 14 ps above its margin. The one
+chain traced, to ``u_bank3_high.u_macro/wdata_in[20]`` (5 buffers, +49.5 ps at that
+stage), runs through a pair of inverters from the setup repair that fans out to four
+pins. Why the repair adds these buffers was not isolated.
+
+Settings for the 1.25 GHz grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - setting
+     - ``mac_slice``
+     - ``ring_engine``
+     - ``gemv_tile``
+     - supporting figure
+   * - corners of the repair
+     - SS and FF, as now
+     - SS and FF, as now
+     - SS and FF, as now
+     - SS binds none of the 150 chains and is at least 23.9 ps above FF
+   * - hold margin at the clock tree and global route
+     - 10 ps, as now
+     - 10 ps (was 13)
+     - 10 ps (was 15)
+     - extracted FF slack is at least +3.6 ps (ring engine) and +7.6 ps (top) above the
+       clock-tree reading, and -1.9 ps in the slice
+   * - hold margin on the routed layout
+     - 10 ps, as now
+     - 13 ps, as now
+     - 17 ps, as now
+     - this repair reads the extracted wires that sign-off reads
+   * - padding of narrowly met endpoints
+     - off
+     - off
+     - not tried
+     - 146 and 109 buffers fewer at the same WNS
+   * - hold cells
+     - BUFx2 and BUFx4, as now
+     - BUFx2 and BUFx4, as now
+     - HB1xp67 to HB4xp67 at the clock tree, HB1xp67 and BUFx2 after it
+     - BUFx2 alone took 2,251 and 5,127 buffers for the same WNS (+21% and +27%); HB1xp67
+       and BUFx2 alone stopped at the buffer cap with -11.0 ps at FF
+   * - cap on hold buffers
+     - 40%, as now
+     - 40%, as now
+     - the default, as now
+     - no repair of R29 reached its cap
+
+The padding is switched off by an option of the router's repair that OpenROAD lacks, so
+it belongs in the tool include beside the tree builder's options. The ``-min 0`` port
+budgets remain the largest single cost, four buffers on each of the slice's and the
+top's longest port chains, and each of these buffers takes about 21 ps (a BUFx2 at SS
+with the late derate) from the path's setup slack, which is +50.6 ps on the slice's port chains
+at 888.9 ps.
+
+These figures were not checked: flat timing of the tile with the changed margins, a
+full layout run with any of the settings above, the shift mode, the ECO ring engine
+(``ring_engine_eco``), and the global-route stage's own reading of the chains, which was
+not timed. The trials repeated only the clock-tree repair, on the bare clock-tree
+database.

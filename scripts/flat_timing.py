@@ -210,6 +210,7 @@ def session_env(inputs, mode, corner, out_dir, netlists=None, copy_spefs=None):
 def read_results(path):
     results = {"copies": {}, "missing": [], "unannotated": {}, "partial": {}, "reported": {},
                "references": {}, "arrivals": {}, "crossing_setup": {}, "crossing_hold": {}, "development": False,
+               "port_setup": {}, "port_hold": {},
                "trees": {}, "tree_pins": {}}
     if not path.is_file():
         raise CheckError(f"{path} not written")
@@ -244,7 +245,7 @@ def read_results(path):
             results[key] = int(words[1])
         elif re.fullmatch(r"(setup|hold)_(wns|tns)", key) and len(words) == 2:
             results[key] = float(words[1])
-        elif key in ("crossing_setup", "crossing_hold") and len(words) == 3:
+        elif key in ("crossing_setup", "crossing_hold", "port_setup", "port_hold") and len(words) == 3:
             results[key][words[1]] = None if words[2] == "none" else float(words[2])
         else:
             raise CheckError(f"cannot read the line '{line}' of {path}")
@@ -258,6 +259,8 @@ def read_results(path):
         raise CheckError(f"{path} lacks the clock tree of a level")
     if set(results["reported"]) != {"unannotated", "partial"}:
         raise CheckError(f"{path} lacks an annotation count")
+    if not results["port_setup"] or set(results["port_setup"]) != set(results["port_hold"]):
+        raise CheckError(f"{path} lacks the tile's port classes")
     return results
 
 
@@ -317,6 +320,11 @@ def judge(results, expected_copies):
                 faults.append(f"no {side} path through the pins of {name}")
             elif slack < 0:
                 faults.append(f"{side} slack {slack:.1f} ps through the pins of {name}")
+        for name, slack in sorted(results[f"port_{side}"].items()):
+            if slack is None:
+                faults.append(f"no {side} path at the tile's {name} ports")
+            elif slack < 0:
+                faults.append(f"{side} slack {slack:.1f} ps at the tile's {name} ports")
     faults += results["log_faults"][:5]
     return faults
 
@@ -341,6 +349,16 @@ def summary_lines(table):
                      f"{results['hold_wns']:9.1f} {results['hold_tns']:11.1f} {cells[0]:>24} {cells[1]:>24} "
                      f"{unannotated:11d}")
     lines.append("All figures in ps. Crossing: the worst path through a partition copy's pins.")
+    classes = list(table[0][1]["port_setup"])
+    lines += ["", f"{'class':15} " + " ".join(f"{mode + ' ' + corner:>17}" for (mode, corner), _ in table)]
+    for name in classes:
+        cells = []
+        for _, results in table:
+            slacks = [results[f"port_{side}"].get(name) for side in ("setup", "hold")]
+            cells.append("/".join("none" if slack is None else f"{slack:.1f}" for slack in slacks))
+        lines.append(f"{name:15} " + " ".join(f"{cell:>17}" for cell in cells))
+    lines.append("Worst setup/hold slack in ps of the paths from each class of the tile's inputs and to each "
+                 "class of its outputs.")
     lines += ["", f"{'mode':6} {'corner':6} {'clk, top':>9} {'clk, all':>9} {'reg_clk, top':>13} {'reg_clk, all':>13}  "
               "port delay reference of clk"]
     for (mode, corner), results in table:

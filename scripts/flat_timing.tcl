@@ -223,6 +223,41 @@ foreach {side label} {max setup min hold} {
   }
 }
 
+# Report the worst path from each class of the tile's inputs and to each class of its outputs
+set port_classes {
+  ring_in       {ring_in_valid ring_in_hdr* ring_in_data* ring_out_credit}
+  ring_out      {ring_in_credit ring_out_valid ring_out_hdr* ring_out_data*}
+  fill_in       {wfill_valid wfill_data*}
+  fill_out      {wfill_ready}
+  activation_in {act_valid act_data*}
+  activation_out {act_ready}
+  result_in     {res_ready}
+  result_out    {res_valid res_data*}
+  register_in   {reg_req reg_we reg_addr* reg_wdata*}
+  register_out  {reg_ack reg_rdata*}
+  scan_in       {scan_in* scan_en}
+  scan_out      {scan_out*}
+}
+foreach {side label} {max setup min hold} {
+  set report $out_dir/ports_$label.rpt
+  close [open $report w]
+  foreach {class patterns} $port_classes {
+    set ports [get_ports $patterns]
+    set direction [expr {[string match *_out $class] ? "-to" : "-from"}]
+    with_output_to_variable text {
+      report_checks -path_delay $side $direction $ports -format full_clock_expanded -fields {fanout cap slew} -digits 2
+    }
+    set file [open $report a]
+    puts $file "Ports of class $class\n$text"
+    close $file
+    if {[regexp {(-?[0-9.]+)\s+slack \((?:MET|VIOLATED)\)} $text -> slack]} {
+      puts $results "port_$label $class $slack"
+    } else {
+      puts $results "port_$label $class none"
+    }
+  }
+}
+
 puts $results "done"
 close $results
 puts "flat: $mode $corner reported in $out_dir"
