@@ -8,24 +8,25 @@
 
 ifndef GRADE_TREE
 
-GRADE_DIR := build/g1250
-GRADE_STAGE := build/g1250_stage
+GRADE_DIR ?= build/g1250
+GRADE_STAGE := $(GRADE_DIR)_stage
 GRADE_COPIED := Makefile tools flow scripts tests constraints designs doc rtl tb eco model
 GRADE_PATCHES := eco/parity_rtl.patch eco/parity_tb.patch $(sort $(wildcard patches/*_1250.patch))
 GRADE_MAKE = $(MAKE) --no-print-directory -C $(GRADE_DIR) GRADE_TREE=1
 
 .PHONY: grade_1250-sources grade_1250-synth grade_1250-layout grade_1250-handoff grade_1250-flat \
-  grade_1250-own grade_1250-equiv grade_1250-signoff grade_1250-bench
+  grade_1250-own grade_1250-equiv grade_1250-signoff grade_1250-bench grade_1250-pins grade_1250-hold \
+  grade_1250-budgets
 
 # Staged sources
 # The stage is rebuilt from scratch and then copied over the tree by
 # content, so that a file whose content is unchanged keeps its date there.
 grade_1250-sources: $(GRADE_DIR)/.staged
 
-$(eval $(call content_stamp,grade_1250_sources,$(sort $(shell find $(GRADE_COPIED) $(wildcard patches) -type f \
+$(eval $(call content_stamp,$(notdir $(GRADE_DIR))_sources,$(sort $(shell find $(GRADE_COPIED) $(wildcard patches) -type f \
   ! -name "*.pyc" ! -path "*/__pycache__/*"))))
 
-$(GRADE_DIR)/.staged: $(STAMPS)/grade_1250_sources.md5
+$(GRADE_DIR)/.staged: $(STAMPS)/$(notdir $(GRADE_DIR))_sources.md5
 	rm -rf $(GRADE_STAGE)
 	@mkdir -p $(GRADE_STAGE) $(GRADE_DIR)
 	cp -r $(GRADE_COPIED) $(GRADE_STAGE)/
@@ -56,12 +57,27 @@ grade_1250-layout: grade_1250-sources
 	$(GRADE_MAKE) gemv_tile-final gemv_tile-picture-routed
 
 # Hand-off of the grade's tile
+# The tree builds it as its only design, and a copy stands beside the
+# released designs' folders, where the hand-off timing check finds it.
+GRADE_HANDOFF := $(HANDOFF_DIR)/grade_1250
+
 grade_1250-handoff: grade_1250-layout
 	$(GRADE_MAKE) handoff-frozen LEVEL=gemv_tile HANDOFF_VARIANTS=frozen
+	@mkdir -p $(GRADE_HANDOFF)
+	rsync -rc --delete --exclude MANIFEST.txt $(GRADE_DIR)/build/handoff/frozen/ $(GRADE_HANDOFF)/
+	sed '1s/, frozen design, /, 1.25 GHz grade, /' $(GRADE_DIR)/build/handoff/frozen/MANIFEST.txt \
+	  > $(GRADE_HANDOFF)/MANIFEST.txt
+
+handoff_sta: grade_1250-handoff
 
 # Flat timing of the grade's tile
 grade_1250-flat: grade_1250-sources
 	$(GRADE_MAKE) flat_timing
+
+# Partition port budgets of the grade against its flat timing
+grade_1250-budgets: grade_1250-sources
+	$(GRADE_MAKE) port_budgets PORT_BUDGETS_OPTIONS="--mac-slice-config $(CURDIR)/signoff/mac_slice_1250.toml \
+	  --ring-engine-config $(CURDIR)/signoff/ring_engine_1250.toml"
 
 # Equivalence of each partition's placed netlist with the grade's RTL
 grade_1250-equiv: grade_1250-sources
@@ -94,5 +110,21 @@ grade_1250-signoff:
 	signoff run signoff/mac_slice_1250.toml --release
 	signoff run signoff/ring_engine_1250.toml --release
 	signoff run signoff/gemv_tile_1250.toml --release
+
+# Top pins of the grade against the released top's
+grade_1250-pins:
+	python3 scripts/check_top_pins.py --reference $(GEMV_TILE_DIR)/8_final.def \
+	  --design $(GRADE_DIR)/build/gemv_tile/8_final.def --out $(OWN_DIR)/top_pins_1250 --self-test
+
+# Hold buffers by path class and the longest chains, on the grade's layouts
+grade_1250-hold: grade_1250-sources
+	$(GRADE_MAKE) hold_buffers hold_chains
+
+else
+
+# The partitions' clock-tree stage in the grade's tree also reads the chain
+# order, which the released stage's stamp does not list. The tree's copy of
+# that script changes its date only when its content changes.
+build/mac_slice/5_cts.odb build/ring_engine/5_cts.odb: flow/scan_order.tcl
 
 endif

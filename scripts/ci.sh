@@ -40,6 +40,16 @@ for level in ring_engine_eco gemv_tile_eco; do
   eval "pid_$level=$!"
 done
 
+# Stage the 1.25 GHz grade's sources, and start the testbench runs of its
+# three configurations at its clock period
+step grade_1250_sources make grade_1250-sources
+for level in mac_slice_1250 ring_engine_1250 gemv_tile_1250; do
+  echo "ci: function checks of $level started"
+  signoff run "signoff/$level.toml" --only lock,design,bench --out "$out/function_$level" \
+    > "$out/function_$level.log" 2>&1 &
+  eval "pid_$level=$!"
+done
+
 # Check the model and the generated files
 step model_selftest python3 -m model.selftest
 step cases_current python3 model/make_cases.py --check
@@ -62,7 +72,8 @@ for level in mac_slice ring_engine gemv_tile; do
 done
 
 # Collect the function checks
-for level in mac_slice ring_engine gemv_tile ring_engine_eco gemv_tile_eco; do
+for level in mac_slice ring_engine gemv_tile ring_engine_eco gemv_tile_eco mac_slice_1250 ring_engine_1250 \
+    gemv_tile_1250; do
   eval "pid=\$pid_$level"
   if wait "$pid"; then
     echo "ci: function checks of $level passed"

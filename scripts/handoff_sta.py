@@ -23,6 +23,9 @@ CONFIGS = [
     ("eco", "mac_slice", "mac_slice"),
     ("eco", "ring_engine", "ring_engine_eco"),
     ("eco", "gemv_tile", "gemv_tile_eco"),
+    ("grade_1250", "mac_slice", "mac_slice_1250"),
+    ("grade_1250", "ring_engine", "ring_engine_1250"),
+    ("grade_1250", "gemv_tile", "gemv_tile_1250"),
 ]
 LIMIT_PS = 1.0
 PIN_GAP_PS = 3.0

@@ -33,14 +33,22 @@ step layout_gemv_tile make gemv_tile-final gemv_tile-picture-routed
 step layout_ring_engine_eco make eco_layout
 step handoff make handoff LEVEL=gemv_tile
 
+# Build the 1.25 GHz grade in its own tree, and its hand-off
+step layout_1250 make grade_1250-layout
+step handoff_1250 make grade_1250-handoff
+
 # Run the release sign-off of each configuration, partitions first, into
 # build/signoff/NAME, where a top's levels check finds its partitions' runs
-for config in mac_slice ring_engine gemv_tile ring_engine_eco gemv_tile_eco; do
+for config in mac_slice ring_engine gemv_tile ring_engine_eco gemv_tile_eco mac_slice_1250 ring_engine_1250 \
+    gemv_tile_1250; do
   step "signoff_$config" signoff run "signoff/$config.toml" --release
 done
 
 # Time the hand-off with its own files against the sign-off figures
 step handoff_sta make handoff_sta LEVEL=gemv_tile
+
+# Compare the tile models with flat timing
+step tile_models make tile_models
 
 # Run the own checks on the final layouts
 step fourstate make fourstate
@@ -56,6 +64,15 @@ step own_checks_eco make own_checks_eco
 step flat_timing_eco make flat_timing_eco
 step ring_room make ring_room
 step ring_room_eco make ring_room ROOM_DB=build/ring_engine_eco/8_final.odb
+
+# Run the own checks on the 1.25 GHz grade, its flat timing and port
+# budgets, and count its hold buffers
+step flat_timing_1250 make grade_1250-flat
+step port_budgets_1250 make grade_1250-budgets
+step own_checks_1250 make grade_1250-own
+step equivalence_1250 make grade_1250-equiv
+step top_pins_1250 make grade_1250-pins
+step hold_1250 make grade_1250-hold
 
 if [ -n "$failed" ]; then
   echo "signoff: FAILED:$failed"

@@ -23,28 +23,40 @@ sdc = ["constraints/ring_engine_1250.shift.sdc"]
 
 # Port budgets in both modes, derived in the specification's section Partition budgets at 1.25 GHz
 [[timing.port]]
-name = ["rst_n", "part_valid*", "part_data*", "part_credit", "rb_*"]
-input_ns = [0.0, 0.594]
-output_ns = [0.0, 0.594]
+name = ["rst_n", "part_valid*", "part_data*", "rb_req", "rb_we", "rb_addr*", "rb_wdata*"]
+input_ns = [0.030, 0.360]
 
 [[timing.port]]
-name = ["ring_in_*", "ring_out_*"]
-input_ns = [0.0, 0.378]
-output_ns = [0.0, 0.378]
+name = ["part_credit", "rb_ack", "rb_rdata*"]
+output_ns = [0.0, 0.360]
 
 [[timing.port]]
-name = "res_*"
-input_ns = [0.0, 0.450]
-output_ns = [0.0, 0.450]
+name = ["ring_in_valid", "ring_in_hdr*", "ring_in_data*", "ring_out_credit"]
+input_ns = [0.0, 0.420]
+
+[[timing.port]]
+name = ["ring_in_credit", "ring_out_valid", "ring_out_hdr*", "ring_out_data*"]
+output_ns = [0.0, 0.510]
+
+[[timing.port]]
+name = "res_ready"
+input_ns = [0.0, 0.490]
+
+[[timing.port]]
+name = ["res_valid", "res_data*"]
+output_ns = [0.0, 0.620]
 
 [[timing.port]]
 name = "scan_en"
-input_ns = [0.0, 0.387]
+input_ns = [0.0, 0.380]
 
 [[timing.port]]
-name = ["scan_in*", "scan_out*"]
-input_ns = [0.0, 0.594]
-output_ns = [0.0, 0.594]
+name = "scan_in*"
+input_ns = [0.0, 0.480]
+
+[[timing.port]]
+name = "scan_out*"
+output_ns = [0.0, 0.520]
 
 # The top's drivers and loads, in every mode
 [[timing.port]]

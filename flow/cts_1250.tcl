@@ -1,0 +1,60 @@
+# Clock tree at 1.25 GHz, with the scan chains ordered by leaf
+
+source [file dirname [info script]]/common.tcl
+read_corner_liberties {slow SS fast FF}
+read_db $out_dir/4_place.odb
+read_constraints
+
+# Buffer every port
+# Sign-off wants a buffer at each port that switches. The clock port keeps
+# its own net, since the tree starts there.
+buffer_ports
+
+# Build the tree
+# Clock wires go on M5, which has under half the resistance per micron that
+# the platform's estimate takes for every clock wire. The macros stay on the
+# tree, which balances their clock pins with the registers.
+set_wire_rc -clock -layer M5
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+  -sink_clustering_size $clock_cluster_size {*}$::env(CTS_OPTIONS)
+report_cts
+
+# Connect and legalize the tree's buffers
+global_connect
+detailed_placement
+
+# Order the scan chains by clock leaf
+# A hop between two leaf nets carries the skew of both branches and needs hold
+# buffers, so the chains are stitched again before any repair sees them.
+source $flow_dir/scan_order.tcl
+
+# Time against the built tree
+# The constraints are read again so that the port budgets count from a
+# register at the mean clock arrival, which needs the tree.
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+puts "after the tree: [report_corners 5_cts_built]"
+
+# Repair slew and load, then setup
+repair_design
+repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
+
+# Repair hold at both corners
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent {*}$::env(HOLD_OPTIONS)
+detailed_placement
+check_placement
+check_constraints
+
+# Report the insertion delay at each corner
+estimate_parasitics -placement
+foreach corner {slow fast} {
+  set latency($corner) [mean_clock_arrival clk $corner]
+}
+report_clock_skew
+puts [format "insertion delay of %s: %.1f ps at SS, %.1f ps at FF" $level $latency(slow) $latency(fast)]
+puts "clock tree $level: [report_corners 5_cts]"
+
+write_db $out_dir/5_cts.odb
