@@ -265,10 +265,11 @@ hold_chains:
 	LAYOUT='$(LAYOUT)' PLATFORM_DIR=$(PLATFORM_DIR) python3 scripts/hold_chains.py --self-test
 
 # Setup slack of each level and the flat tile by path class, at the clock
-# period and at shorter ones
+# period and at shorter ones. HEADROOM_OPTIONS can name the designs and
+# periods (--designs, --periods).
 .PHONY: headroom
 headroom:
-	LAYOUT='$(LAYOUT)' PLATFORM_DIR=$(PLATFORM_DIR) python3 scripts/headroom.py --self-test
+	LAYOUT='$(LAYOUT)' PLATFORM_DIR=$(PLATFORM_DIR) python3 scripts/headroom.py $(HEADROOM_OPTIONS) --self-test
 
 # External delays of every partition port in the flat tile against the port
 # budgets of sign-off, with the frozen and with the ECO ring engine.

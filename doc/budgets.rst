@@ -76,3 +76,58 @@ configuration (``signoff/mac_slice.toml`` and ``signoff/ring_engine.toml``). The
 shift mode keeps the same port delays at its 10 ns period. All delays in this section
 rest on the slow corner's tables and on estimated wires, so they are estimates until
 the partitions' timing views replace them.
+
+1.25 GHz grade
+--------------
+
+At 800 ps the allowance of 201.9 ps per side no longer fits, and the estimates above
+proved far from the tile's real paths. The grade's budgets are therefore the flat
+tile's own delays. ``make grade_1250-budgets`` times the grade's tile flat with every
+level's netlist and extracted parasitics, and takes for every partition pin the
+external delay that the partition really sees, counted from that copy's mean register
+clock arrival:
+
+* For an input, the latest arrival at SS less the mean arrival.
+* For an output, 800 ps less the 27 ps setup uncertainty less the time from the mean
+  arrival to the required time at the pin, at SS. This does not depend on the period.
+* For the minimum of an input, the earliest arrival at FF less the mean arrival at FF.
+
+Each maximum is the worst flat delay of its class plus 20 ps, rounded up to 10 ps, so
+that the next layout can move a little. The ring engine's ring and result outputs are
+the tile's budgets (320 and 400 ps) plus the top's buffers and wire to the tile's pins,
+which flat timing gives as 153 and 171 ps. A minimum rises above 0 only where a
+register of the top or of a slice drives the port, and then to the earliest FF
+arrival rounded down to 10 ps. The ring, result and scan ports come straight from tile
+pins, whose own minimum is 0, and keep 0.
+
+The budgets were taken from the flat delays of grade run G2, and the two classes that
+G3's delays exceeded (the ring engine's register outputs and a slice's ``scan_en``)
+from G3's. The check holds the budgets of the final layout (G6) to its own flat delays
+and fails a budget below its flat delay or a raised minimum above its earliest arrival.
+
+.. table:: Partition port budgets of the 1.25 GHz grade, both modes, in ps
+
+   ===============  ==========================================  ======  =========  =====  ===========
+   partition        ports                                       max     flat, G6   min    flat FF, G6
+   ===============  ==========================================  ======  =========  =====  ===========
+   ``mac_slice``    ``rst_n``, ``cmd_*``, ``wfill_*`` (in)      560     539.9      20     43.0
+   ``mac_slice``    ``part_*`` (out)                            370     268.9      0
+   ``mac_slice``    ``scan_in*`` (in)                           600     527.5      0      8.4
+   ``mac_slice``    ``scan_out*`` (out)                         620     538.5      0
+   ``mac_slice``    ``scan_en`` (in)                            370     366.9      0      39.1
+   ``ring_engine``  ``rst_n``, ``part_*``, ``rb_*`` (in)        360     335.7      30     48.0
+   ``ring_engine``  ``part_credit``, ``rb_*`` (out)             360     266.5      0
+   ``ring_engine``  ``ring_in_*``, ``ring_out_credit`` (in)     420     386.8      0      5.1
+   ``ring_engine``  ``ring_in_credit``, ``ring_out_*`` (out)    510     443.0      0
+   ``ring_engine``  ``res_ready`` (in)                          490     461.2      0      5.8
+   ``ring_engine``  ``res_valid``, ``res_data*`` (out)          620     600.6      0
+   ``ring_engine``  ``scan_in*`` (in)                           480     456.3      0      24.4
+   ``ring_engine``  ``scan_out*`` (out)                         520     467.5      0
+   ``ring_engine``  ``scan_en`` (in)                            380     210.0      0      35.1
+   ===============  ==========================================  ======  =========  =====  ===========
+
+The flat delays are the worst pin of each class over every copy. The grade's budgets
+stand in ``constraints/mac_slice_1250.func.sdc`` and the other grade constraints, and
+in ``signoff/mac_slice_1250.toml`` and ``signoff/ring_engine_1250.toml``. The run
+record "Closure of the 1.25 GHz grade" shows how the released budgets failed at
+800 ps.

@@ -16,7 +16,7 @@ GRADE_MAKE = $(MAKE) --no-print-directory -C $(GRADE_DIR) GRADE_TREE=1
 
 .PHONY: grade_1250-sources grade_1250-synth grade_1250-layout grade_1250-handoff grade_1250-flat \
   grade_1250-own grade_1250-equiv grade_1250-signoff grade_1250-bench grade_1250-pins grade_1250-hold \
-  grade_1250-budgets
+  grade_1250-budgets grade_1250-headroom
 
 # Staged sources
 # The stage is rebuilt from scratch and then copied over the tree by
@@ -74,6 +74,13 @@ handoff_sta: grade_1250-handoff
 grade_1250-flat: grade_1250-sources
 	$(GRADE_MAKE) flat_timing
 
+# Setup headroom of the grade's levels and flat tile below its clock period,
+# and the threshold flavours of their cells
+GRADE_HEADROOM_OPTIONS := --designs mac_slice ring_engine gemv_tile flat --periods 800 780 760
+
+grade_1250-headroom: grade_1250-sources
+	$(GRADE_MAKE) headroom HEADROOM_OPTIONS="$(GRADE_HEADROOM_OPTIONS)"
+
 # Partition port budgets of the grade against its flat timing
 grade_1250-budgets: grade_1250-sources
 	$(GRADE_MAKE) port_budgets PORT_BUDGETS_OPTIONS="--mac-slice-config $(CURDIR)/signoff/mac_slice_1250.toml \
@@ -90,7 +97,7 @@ GRADE_OWN_ENV := SIMULATE="$(SIMULATE)" THREADS=$(THREADS)
 grade_1250-own: grade_1250-sources
 	cd $(GRADE_DIR) && $(GRADE_OWN_ENV) python3 tests/fourstate/run.py --parity-registers --self-test
 	cd $(GRADE_DIR) && $(GRADE_OWN_ENV) python3 tests/ringloop/run.py --self-test
-	cd $(GRADE_DIR) && $(GRADE_OWN_ENV) python3 tests/parity/run.py --rtl-root . --out build/own/parity --self-test
+	$(GRADE_OWN_ENV) python3 tests/parity/run.py --rtl-root $(GRADE_DIR) --out $(GRADE_DIR)/build/own/parity --self-test
 	@for level in $(LEVELS); do \
 	  $(GRADE_MAKE) figures scanshift LEVEL=$$level FIGURES_STAGE=8_final SCANSHIFT_STAGE=8_final || exit 1; \
 	done

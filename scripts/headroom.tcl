@@ -83,7 +83,7 @@ puts $results "design $::env(HEADROOM_NAME)"
 puts $results "period [get_property [get_clocks clk] period]"
 puts $results [format "wns %.2f" [worst_slack -max {*}$corner]]
 
-# Sort the leaf cells into registers and macros by kind
+# Sort the leaf cells into macros by kind and standard cells by flavour
 proc macro_kind {ref} {
   switch -glob $ref {
     fakeregfile* { return register_file }
@@ -92,11 +92,29 @@ proc macro_kind {ref} {
   }
   return none
 }
+proc flavour {ref} {
+  switch -regexp $ref {
+    {_ASAP7_75t_L$} { return LVT }
+    {_ASAP7_75t_SL$} { return SLVT }
+    {_ASAP7_75t_R$} { return RVT }
+  }
+  return macro
+}
 set macros {register_file {} sram {} partition {}}
+set cell_counts {LVT 0 SLVT 0 RVT 0}
 foreach cell [get_cells -hierarchical *] {
   if {[get_property $cell is_hierarchical]} continue
-  set macro [macro_kind [get_property $cell ref_name]]
+  set ref [get_property $cell ref_name]
+  set macro [macro_kind $ref]
   if {$macro ne "none"} { dict lappend macros $macro $cell }
+
+  # Leave out the physical cells, which the databases hold and the flat netlists do not
+  if {[regexp {^(TAPCELL|FILLER|DECAP)} $ref]} continue
+  set vt [flavour $ref]
+  if {$vt ne "macro"} { dict incr cell_counts $vt }
+}
+dict for {vt count} $cell_counts {
+  puts $results "cells $vt $count"
 }
 set macro_names {}
 foreach cell [concat {*}[dict values $macros]] { dict set macro_names [get_full_name $cell] 1 }
@@ -179,12 +197,7 @@ if {$::env(HEADROOM_FLAVOURS) > 0} {
   }
   set counts {LVT 0 SLVT 0 RVT 0 macro 0}
   foreach ref [dict values $cells] {
-    switch -regexp -matchvar match $ref {
-      {_ASAP7_75t_L$} { dict incr counts LVT }
-      {_ASAP7_75t_SL$} { dict incr counts SLVT }
-      {_ASAP7_75t_R$} { dict incr counts RVT }
-      default { dict incr counts macro }
-    }
+    dict incr counts [flavour $ref]
   }
   puts $results [format "flavour_paths %d %.2f" [llength $ends] [get_property [lindex $ends end] slack]]
   dict for {flavour count} $counts {

@@ -73,6 +73,7 @@ step own_checks_1250 make grade_1250-own
 step equivalence_1250 make grade_1250-equiv
 step top_pins_1250 make grade_1250-pins
 step hold_1250 make grade_1250-hold
+step headroom_1250 make grade_1250-headroom
 
 if [ -n "$failed" ]; then
   echo "signoff: FAILED:$failed"
