@@ -42,8 +42,27 @@ puts "after the tree: [report_corners 5_cts_built]"
 repair_design
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
 
+# Find the nets that reach pins of two or more macros
+set shared_macro_nets {}
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] ne "SIGNAL"} continue
+  set macros {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
+      lappend macros [[$iterm getInst] getName]
+    }
+  }
+  if {[llength [lsort -unique $macros]] > 1} { lappend shared_macro_nets [$net getName] }
+}
+puts "hold repair: [llength $shared_macro_nets] nets to two or more macros kept whole"
+
 # Repair hold at both corners
+# The nets to the macros are kept whole, so their hold buffers go in at the
+# driver. A buffer at one macro's pin speeds up the other's, which then needs
+# one at the driver too, and the first chain ends three steps long.
+if {[llength $shared_macro_nets]} { set_dont_touch [get_nets $shared_macro_nets] }
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent {*}$::env(HOLD_OPTIONS)
+if {[llength $shared_macro_nets]} { unset_dont_touch [get_nets $shared_macro_nets] }
 detailed_placement
 check_placement
 check_constraints

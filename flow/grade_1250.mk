@@ -65,7 +65,8 @@ grade_1250-handoff: grade_1250-layout
 	$(GRADE_MAKE) handoff-frozen LEVEL=gemv_tile HANDOFF_VARIANTS=frozen
 	@mkdir -p $(GRADE_HANDOFF)
 	rsync -rc --delete --exclude MANIFEST.txt $(GRADE_DIR)/build/handoff/frozen/ $(GRADE_HANDOFF)/
-	sed '1s/, frozen design, /, 1.25 GHz grade, /' $(GRADE_DIR)/build/handoff/frozen/MANIFEST.txt \
+	@{ echo "# Prawn-GEMV tile hand-off, 1.25 GHz grade, built at $$(git describe --always --dirty 2>/dev/null \
+	    || echo "an unknown commit")"; tail -n +2 $(GRADE_DIR)/build/handoff/frozen/MANIFEST.txt; } \
 	  > $(GRADE_HANDOFF)/MANIFEST.txt
 
 handoff_sta: grade_1250-handoff

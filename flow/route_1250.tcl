@@ -1,0 +1,58 @@
+# Detailed route at 1.25 GHz
+
+source [file dirname [info script]]/common.tcl
+read_corner_liberties {slow SS fast FF}
+read_db $out_dir/6_groute.odb
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+
+# Route on the guides of the global route
+read_guides $out_dir/6_groute.guide
+set_routing_layers -signal $min_layer-$max_layer
+detailed_route -output_drc $out_dir/7_route_drc.rpt -bottom_routing_layer $min_layer \
+  -top_routing_layer $max_layer -verbose 1
+
+# Time the extracted wires
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $out_dir/7_route.spef
+read_spef $out_dir/7_route.spef
+puts "after detailed route: [report_corners 7_route_routed]"
+
+# Repair hold on the extracted wires
+# Hold at FF read up to 7 ps worse on the extracted wires than on the global
+# routes, so it is repaired once more. Each net on a new, moved or resized cell
+# loses its wires and is routed again.
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+global_route -start_incremental
+repair_timing -hold -hold_margin $hold_margin {*}$::env(HOLD_OPTIONS)
+detailed_placement
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] &&
+      [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
+  }
+}
+foreach net [dict values $touched] {
+  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
+global_route -end_incremental
+puts "hold repair on the routed layout: [dict size $touched] nets routed again"
+detailed_route -output_drc $out_dir/7_route_drc.rpt -bottom_routing_layer $min_layer \
+  -top_routing_layer $max_layer -verbose 1
+
+# Count what the router left, and stop on any violation once the database is saved
+set report [open $out_dir/7_route_drc.rpt]
+set violations [regexp -all -line {^\s*violation type} [read $report]]
+close $report
+puts "detailed route $level: $violations violations"
+write_db $out_dir/7_route.odb
+if {$violations} { error "the router left $violations violations, see $out_dir/7_route_drc.rpt" }
