@@ -102,31 +102,36 @@ pins, whose own minimum is 0, and keep 0.
 
 The budgets were taken from the flat delays of grade run G2, and the two classes that
 G3's delays exceeded (the ring engine's register outputs and a slice's ``scan_en``)
-from G3's. The check holds the budgets of the final layout (G6) to its own flat delays
+from G3's. The check holds the budgets of the final layout (G8) to its own flat delays
 and fails a budget below its flat delay or a raised minimum above its earliest arrival.
 
 .. table:: Partition port budgets of the 1.25 GHz grade, both modes, in ps
 
    ===============  ==========================================  ======  =========  =====  ===========
-   partition        ports                                       max     flat, G6   min    flat FF, G6
+   partition        ports                                       max     flat, G8   min    flat FF, G8
    ===============  ==========================================  ======  =========  =====  ===========
-   ``mac_slice``    ``rst_n``, ``cmd_*``, ``wfill_*`` (in)      560     539.9      20     43.0
-   ``mac_slice``    ``part_*`` (out)                            370     268.9      0
-   ``mac_slice``    ``scan_in*`` (in)                           600     527.5      0      8.4
-   ``mac_slice``    ``scan_out*`` (out)                         620     538.5      0
-   ``mac_slice``    ``scan_en`` (in)                            370     366.9      0      39.1
-   ``ring_engine``  ``rst_n``, ``part_*``, ``rb_*`` (in)        360     335.7      30     48.0
-   ``ring_engine``  ``part_credit``, ``rb_*`` (out)             360     266.5      0
-   ``ring_engine``  ``ring_in_*``, ``ring_out_credit`` (in)     420     386.8      0      5.1
-   ``ring_engine``  ``ring_in_credit``, ``ring_out_*`` (out)    510     443.0      0
-   ``ring_engine``  ``res_ready`` (in)                          490     461.2      0      5.8
-   ``ring_engine``  ``res_valid``, ``res_data*`` (out)          620     600.6      0
-   ``ring_engine``  ``scan_in*`` (in)                           480     456.3      0      24.4
-   ``ring_engine``  ``scan_out*`` (out)                         520     467.5      0
-   ``ring_engine``  ``scan_en`` (in)                            380     210.0      0      35.1
+   ``mac_slice``    ``rst_n``, ``cmd_*``, ``wfill_*`` (in)      560     542.2      20     49.0
+   ``mac_slice``    ``part_*`` (out)                            370     243.2      0
+   ``mac_slice``    ``scan_in*`` (in)                           600     514.7      0      -1.6
+   ``mac_slice``    ``scan_out*`` (out)                         620     541.6      0
+   ``mac_slice``    ``scan_en`` (in)                            370     368.7      0      53.3
+   ``ring_engine``  ``rst_n``, ``part_*``, ``rb_*`` (in)        360     320.3      30     47.1
+   ``ring_engine``  ``part_credit``, ``rb_*`` (out)             360     307.8      0
+   ``ring_engine``  ``ring_in_*``, ``ring_out_credit`` (in)     420     374.5      0      0.2
+   ``ring_engine``  ``ring_in_credit``, ``ring_out_*`` (out)    510     413.0      0
+   ``ring_engine``  ``res_ready`` (in)                          490     452.4      0      0.8
+   ``ring_engine``  ``res_valid``, ``res_data*`` (out)          620     617.4      0
+   ``ring_engine``  ``scan_in*`` (in)                           480     464.0      0      13.6
+   ``ring_engine``  ``scan_out*`` (out)                         520     460.2      0
+   ``ring_engine``  ``scan_en`` (in)                            380     249.3      0      55.0
    ===============  ==========================================  ======  =========  =====  ===========
 
-The flat delays are the worst pin of each class over every copy. The grade's budgets
+The flat delays are the worst pin of each class over every copy. Two classes keep
+little: the ring engine's result outputs (2.6 ps) and a slice's ``scan_en`` (1.3 ps).
+A later layout that moves them must take new budgets from its own flat delays. A
+slice's ``scan_in`` arrives as early as -1.6 ps at FF, before the minimum of 0 that the
+slice assumes, so the slice's own hold check there is 1.6 ps kinder than the tile.
+Flat timing times that path as built and keeps +10.1 ps at FF. The grade's budgets
 stand in ``constraints/mac_slice_1250.func.sdc`` and the other grade constraints, and
 in ``signoff/mac_slice_1250.toml`` and ``signoff/ring_engine_1250.toml``. The run
 record "Closure of the 1.25 GHz grade" shows how the released budgets failed at

@@ -234,3 +234,73 @@ the requirements and that section. Its fixes are part of the specification.
      - The room is given in rows and sites of the routed layout.
      - free-site count of the routed frozen ring engine (record "Closure of the frozen
        design")
+
+1.25 GHz grade
+--------------
+
+The plan of the 1.25 GHz grade (the Prawn-GEMV specification, section 1.25 GHz grade)
+and its limits were reviewed against the budgets, the limits and the release records.
+The figures in the failing cases are from the speed headroom of the release layouts. Each
+finding keeps its number, and every fix is part of the specification or of the
+grade's files.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 8 32 20
+
+   * - failing case
+     - severity
+     - fix
+     - covered by
+   * - **DR-15 Outputs miss at 800 ps, and the plan named only inputs.** The top's
+       result path ``u_ring/res_data[21] -> res_data[21]`` has +95.5 ps at 888.9 ps, so
+       +6.6 ps at 800 ps, and the ECO tile's outputs read -7.4 ps flat. Partition
+       outputs miss by 19 to 31 ps under their budgets, and the tile's 320 and 400 ps
+       budgets are fixed in ps.
+     - high
+     - The ring engine's ring and result output budgets are the tile's budget plus the
+       top's buffers and wire measured flat (510 and 620 ps), so that the ring engine
+       drives those pins hard. Every other partition budget is the flat delay plus
+       20 ps.
+     - flat timing of the grade's tile at SS with the tile's ports by class, and
+       ``make grade_1250-budgets`` (run record "Closure of the 1.25 GHz grade", G2
+       against G3)
+   * - **DR-16 Raised minimum delays would be too kind on ports fed from tile pins.**
+       ``ring_in_*``, ``ring_out_credit``, ``res_ready`` and ``scan_in*`` come straight
+       from tile pins at a minimum of 0. A partition minimum of about 30 ps there would
+       strip ``ring_in_data[92] -> u_receive.in_data_q[92]/D`` to its margin and flat
+       hold at FF would read about -20 ps.
+     - high
+     - Minimum input delays rise only on ports that a top or slice register drives
+       (``rst_n``, ``cmd_*``, ``wfill_*``, ``part_*``, ``rb_*``), to the earliest flat
+       FF arrival. Ports fed from tile pins keep 0.
+     - flat hold of the grade's tile at SS and FF, and ``make grade_1250-budgets``,
+       which fails a raised minimum on a pin-fed port or above its earliest arrival
+       (the Prawn-GEMV partition budgets, section 1.25 GHz grade)
+   * - **DR-17 The grade's RTL would break the released build.** The make rules and
+       the bench runner read every ``rtl/*.sv``, and the parity patch edits the file
+       that a retiming would change. A change in ``rtl/`` alters the 1.125 GHz
+       netlists, and a same-named copy beside it defines a module twice.
+     - high
+     - The grade's RTL is the released RTL with the parity patch and a patch of its
+       own, applied to a copy in the grade's tree, with its own constraints, design
+       descriptions and make rules. ``rtl/``, ``eco/`` and the released constraints
+       stay as they are.
+     - the release run, which rebuilds the five 1.125 GHz configurations with DEFs
+       equal to release 1.0.1's, and the equivalence of the grade's placed partition
+       netlists with the grade's RTL (``make grade_1250-equiv``)
+   * - **DR-18 The loop reserve was stated as two cycles.** The plan said three cycles
+       with two in reserve, and the design has four with one in reserve. Retiming the
+       receive count by a stage would take the last one.
+     - medium
+     - The plan says four with one in reserve, and the grade may take the fifth only
+       where a report shows that nothing else closes the path. None did, and the loop
+       stays at 4.
+     - the ring-loop check on the grade's RTL (at most 5 cycles for every flit of a
+       chunk), and the grade's flat timing, in which the paths into the adder's
+       registers keep +67.7 ps
+   * - **DR-19 Scaled macro powers were rounded down.** 4 x 1.25/1.125 is 4.444 mW and
+       2 x 1.25/1.125 is 2.222 mW, but the limits gave 4.44 and 2.22 mW.
+     - low
+     - The limits give 4.45, 2.78 and 2.23 mW.
+     - the IR check of each level of the grade in its sign-off

@@ -9,9 +9,10 @@ Hand-off views
 --------------
 
 The tile reaches chip integration as one folder for each version of the design.
-``build/handoff/frozen/`` holds the signed-off tile, and ``build/handoff/eco/`` holds
+``build/handoff/frozen/`` holds the signed-off tile, ``build/handoff/eco/`` holds
 the ECO version, whose ring engine checks lane parity while the top's layout stays as
-it was. Both folders contain the same file names. In the ECO folder the tile's GDS and
+it was, and ``build/handoff/grade_1250/`` holds the 1.25 GHz grade (see 1.25 GHz grade
+below). All three folders contain the same file names. In the ECO folder the tile's GDS and
 timing models and every ring engine file come from the ECO ring engine, and the other
 files equal those of the frozen folder.
 
@@ -822,4 +823,35 @@ The ECO's timing models come from the ECO ring engine's views. Its ring engine h
 +39.9 ps of setup at SS and +11.8 ps of hold at FF by its own sign-off, and the tile
 times flat at +39.1 ps of setup and +12.3 ps of hold (run E1). The static drop of the
 ring engine stays at 0.99%, and the chip's grid feeds it as for the frozen tile.
+
+1.25 GHz grade
+--------------
+
+The grade is the lane parity tile for a core clock of 1.25 GHz (800 ps), for chips
+whose link controller moves a flit each way per 800 ps cycle, 160 Gb/s per direction.
+It is a drop-in for the same tile site. Its outline, abstract pins, pin order, layers,
+power straps and register map equal the ECO tile's, and ``make grade_1250-pins`` holds
+every top pin to the released top's name, layer, shape and position. Its function per
+cycle is the ECO tile's, so the link controller's parity, credit and timing rules above
+stand as they are, counted in the faster cycles.
+
+What changes for chip integration:
+
+* ``clk`` runs at 800 ps. ``reg_clk`` stays at 4.0 ns, asynchronous, and the shift mode
+  stays at 10 ns on both clocks.
+* The port budgets stay in ps (ring 320 ps, fill and result 400 ps, activation
+  360 ps, register port 2.0 ns). The chip's neighbours keep the same external delay
+  at each port, and the tile's own side of each port path takes the 89 ps by which
+  the period shrinks.
+* The hand-off folder is ``build/handoff/grade_1250/``, with the grade's own netlists,
+  parasitics, timing models and constraints. The models of one release do not serve
+  the other, because every cell of the grade was placed and repaired again.
+* The static drop of each level rises with the macro powers scaled by the clock ratio
+  (4.45, 2.78 and 2.23 mW a macro). Each level's sign-off gives its drop against the
+  same limits of 1.25% a partition and 1.75% at the top.
+
+The grade is built in a tree of its own (``build/g1250``) by ``make grade_1250-layout``
+and its hand-off by ``make grade_1250-handoff``, which copies the tree's folder to
+``build/handoff/grade_1250/``. ``make handoff_sta`` and ``make tile_models`` cover the
+grade's folder with the other two.
 

@@ -214,6 +214,9 @@ both corners, each in a folder of its own under ``build/flat/run``, and prints t
 summary table. The run fails on any of these:
 
 * a negative setup or hold slack anywhere, in a mode at a corner
+* a class of the tile's ports without a timed path, or with a negative slack (the
+  classes are the ring, fill, activation, result, register and scan inputs and
+  outputs, and the summary gives each one's worst setup and hold slack)
 * a net with a load whose driver has no parasitics or only part of them
 * a partition copy without parasitics, or other copies than the five above
 * a register clock pin that no clock reaches
@@ -447,3 +450,85 @@ meeting at t + 1, and once with the count wrapping instead of saturating. Both
 failed as they must, and the run stops when the text that a fault replaces is no
 longer in the source. On the frozen RTL the check fails, because there is no parity
 checker to test.
+
+1.25 GHz grade
+--------------
+
+The grade's checks run in its own tree (``build/g1250``), on its patched RTL and its
+routed layouts, with the limits and self-tests of the released checks. Each target
+reads the tree as it is and never rebuilds a layout.
+
+.. table:: Own checks of the 1.25 GHz grade
+
+   ===========================  ===========================================================
+   target                       what it runs
+   ===========================  ===========================================================
+   ``grade_1250-own``           four-state reset with ``--parity-registers``, the ring
+                                loop, the parity rules at the ring engine's ports, and the
+                                layout figures and scan shift of every level on its final
+                                layout
+   ``grade_1250-flat``          flat timing of the grade's tile, both modes at SS and FF,
+                                with the tile's ports by class
+   ``grade_1250-budgets``       every partition pin's flat external delay against the
+                                budgets of ``mac_slice_1250`` and ``ring_engine_1250``
+   ``grade_1250-equiv``         equivalence of each partition's placed netlist with the
+                                grade's RTL
+   ``grade_1250-pins``          the grade's top pins against the released top's
+   ``grade_1250-hold``          hold buffers by path class, and the longest chains
+   ``grade_1250-headroom``      setup by path class at 800, 780 and 760 ps, and the
+                                threshold flavours
+   ===========================  ===========================================================
+
+Port budgets
+~~~~~~~~~~~~
+
+``make port_budgets`` (``scripts/port_budgets.py``) times the tile flat as the flat
+timing check does, at SS and at FF, and once more at SS with another period. For every
+partition pin it takes the external delay that the partition sees, counted from that
+copy's mean register clock arrival, and compares it with the first ``[[timing.port]]``
+entry of the partition's sign-off configuration that names the port. It fails on any
+of these:
+
+* a maximum budget below the flat external delay
+* a raised minimum above the earliest FF arrival, or any minimum above 0 on a port
+  fed from a tile pin
+* a configuration and constraints that disagree on a port, or a port without a budget
+* an output whose flat delay changes with the period by more than 0.5 ps
+* a port without a timed path that no ``[[allow]]`` entry lists
+* a session that fails, or a missing file
+
+It also gives the top's share of the ring engine's ring and result ports, the delay
+between the tile pin and the partition pin. Its self-test lowers one maximum below its
+flat delay, raises ``scan_en``'s minimum to 5 ps and a register input's minimum above
+its earliest arrival, and points the ring engine at an empty folder, and each must
+fail. The run takes about 25 s.
+
+Top pins
+~~~~~~~~
+
+``scripts/check_top_pins.py`` reads the ``PINS`` sections and the die areas of two
+DEFs and fails on a missing or new pin, or on any difference in a pin's direction,
+use, layer, shape or position. ``make grade_1250-pins`` holds the grade's top to the
+released top of the same run (``build/gemv_tile/8_final.def``), whose DEF equals
+release 1.0.1's. Its self-test moves one signal pin by 0.192 um in a copy and must see
+it fail.
+
+Latest figures
+~~~~~~~~~~~~~~
+
+.. table:: Own checks of the grade on run G8
+
+   ====================================  ===============================================
+   figure                                grade
+   ====================================  ===============================================
+   four-state run                        passed, with the parity registers
+   ring loop                             4 cycles for every flit of a chunk
+   parity rules at the ring engine       passed, self-test caught
+   scan shift                            every chain of every level passed
+   flat setup at SS                      +39.7 ps (func), +502.3 ps (shift)
+   flat hold at FF                       +10.1 ps (func and shift)
+   partition budgets                     every pin covered, least margin 1.3 ps
+                                         (a slice's ``scan_en``)
+   top pins                              893 equal to the released top's
+   equivalence                           both partitions proved
+   ====================================  ===============================================

@@ -798,6 +798,72 @@ ring engine's abstract equal the frozen top's DEF and the frozen ring engine's
 abstract byte for byte. It runs in ``make own_checks_eco`` and must fail on a copy
 with one changed byte.
 
+1.25 GHz grade
+--------------
+
+The grade is the lane parity design at a core clock of 1.25 GHz (800 ps), for chips
+whose link controller moves 160 Gb/s each way. It drops into the same tile site: the
+function per cycle, the register map, the ring protocol, the outline and every top
+pin stand as in release 1.0.1. Only the core clock changes. The port budgets stay in
+ps, and the uncertainty, corners, OCV, SLVT share, layers, IR limits (with the macro
+powers scaled by the clock ratio) and throughput targets stay as in section Targets.
+
+.. table:: Configurations of the grade
+
+   =====================  ===============  ==================================================
+   configuration          module           limits
+   =====================  ===============  ==================================================
+   ``mac_slice_1250``     ``mac_slice``    ``clk`` 0.800 ns, SRAM 4.45 mW, IR 1.25%
+   ``ring_engine_1250``   ``ring_engine``  ``clk`` 0.800 ns, register file 2.78 mW, IR 1.25%
+   ``gemv_tile_1250``     ``gemv_tile``    ``clk`` 0.800 ns, ``reg_clk`` 4.0 ns, SRAM 2.23 mW,
+                                           IR 1.75%
+   =====================  ===============  ==================================================
+
+Sources
+~~~~~~~
+
+The grade's RTL is the released RTL with the lane parity patch (``eco/``) applied to a
+copy, so the parity checker is synthesized and placed with the rest of the ring
+engine, not added by the ECO stage. A patch of the grade's own, ``patches/*_1250.patch``,
+would follow it for timing changes, and none was needed: every path of the grade met
+800 ps without one. The testbench is the release's, with the parity patch, and runs at
+``+period_ns=0.8``.
+
+``make grade_1250-sources`` builds the grade's tree in ``build/g1250``: a copy of the
+sources with the patches applied, in which each file named ``NAME_1250.EXT`` under
+``constraints/``, ``flow/``, ``scripts/`` and ``tests/`` takes the place of
+``NAME.EXT``. The released make rules then run in that tree as they are. The grade's
+own files are its constraints (``constraints/*_1250.*.sdc``), its clock-tree stage
+(``flow/cts_1250.tcl`` with ``flow/scan_order.tcl``), its routing stages and the top's
+session set-up (``flow/groute_1250.tcl``, ``flow/route_1250.tcl``,
+``flow/gemv_tile_setup_1250.tcl``), the ring engine's settings
+(``flow/ring_engine_1250.tcl``), its design descriptions (``designs/*_1250.json``),
+its sign-off configurations and its make rules (``flow/grade_1250.mk``). Nothing in
+``rtl/``, ``eco/`` or the released constraints and rules changes, so the released
+designs rebuild as before.
+
+Implementation
+~~~~~~~~~~~~~~
+
+The grade differs from the released flow in four places:
+
+* The partition port budgets come from the flat tile's own delays (the Prawn-GEMV
+  partition budgets, section 1.25 GHz grade). The ring engine's ring and result
+  outputs get the tile's budget plus the top's buffers and wire, and the
+  register-driven inputs get their earliest flat arrival as minimum delay.
+* After the clock tree each scan chain is stitched again leaf by leaf, so that a shift
+  hop crosses between clock leaf nets once per leaf instead of at random.
+* No hold repair pads ends that already meet its margin, and the repair after the
+  clock tree holds the nets to two or more macros whole, so that their buffers go in
+  at the driver.
+* The ring engine keeps its rows 1.5 um off the register files' pin edges and has no
+  room for a late change.
+
+The hold margins stay at 10 ps in a slice, 13 ps in the ring engine and 15 ps (17 ps
+on the routed layout) at the top, because flat timing with them keeps more than the
+10 ps at FF that section Clock plan asks for. The ring loop stays at 4 cycles, which
+leaves one in reserve, and each 32-bit lane add still finishes in one cycle.
+
 References
 ----------
 

@@ -373,9 +373,99 @@ rest on the typical-only SRAM and register-file views are estimates.
      - 0
      - 1,082 (top)
      - `release 1.0.1 <release_1_0_1.rst>`_
+   * - G1
+     - e873a00
+     - grade: all levels, flat
+     - route and final, flat timing; release flow at 800 ps with budgets scaled by 800/888.9
+     - +29.9, +10.5, +20.4, +27.9 (flat)
+     - 0
+     - +10.0, +13.1, +17.0, +12.2 (flat)
+     - 0
+     - 0
+     - 2,685 (``mac_slice``)
+     - `closure of the 1.25 GHz grade <grade_1250.rst>`_
+   * - G2
+     - working tree on e873a00
+     - grade: all levels, flat
+     - final; scan chains ordered by leaf, no padding at the clock tree; the top misses at its result outputs
+     - +31.1, +28.3, -17.5, -10.7 (flat)
+     - -65.9 (top)
+     - +9.5, +13.5, +16.2, +12.4 (flat)
+     - 0
+     - 0
+     - not taken
+     - `closure of the 1.25 GHz grade <grade_1250.rst>`_
+   * - G3
+     - working tree on e873a00
+     - grade: all levels, flat
+     - final; partition budgets from G2's flat delays; one budget short (``rb_ack``)
+     - +24.2, +23.2, +63.4, +56.2 (flat)
+     - 0
+     - +12.9, +14.7, +16.9, +12.9 (flat)
+     - 0
+     - 0
+     - not taken
+     - `closure of the 1.25 GHz grade <grade_1250.rst>`_
+   * - G4
+     - working tree on e873a00
+     - grade: partitions
+     - detailed route of the ring engine failed with 56 faults at the register files' pin edges
+     - +29.7 (``mac_slice``)
+     - 0
+     - +10.0 (``mac_slice``)
+     - 0
+     - 56 (``ring_engine``)
+     - not taken
+     - `closure of the 1.25 GHz grade <grade_1250.rst>`_
+   * - G5
+     - working tree on e873a00
+     - grade: all levels, flat
+     - final; halo 1.5 um at the register files, no late-change room; every budget covers its flat delay
+     - +29.7, +31.7, +61.9, +48.8 (flat)
+     - 0
+     - +10.0, +13.4, +16.9, +13.3 (flat)
+     - 0
+     - 0
+     - 2,589, 2,469, 1,026
+     - `closure of the 1.25 GHz grade <grade_1250.rst>`_
+   * - G6
+     - 2e4fd80
+     - grade: all levels, flat
+     - G5 rebuilt from an empty tree, DEFs equal to G5's
+     - +29.7, +31.7, +61.9, +48.8 (flat)
+     - 0
+     - +10.0, +13.4, +16.9, +13.3 (flat)
+     - 0
+     - 0
+     - 2,589, 2,469, 1,026
+     - `closure of the 1.25 GHz grade <grade_1250.rst>`_
+   * - G7
+     - working tree on 32a601d
+     - grade: all levels, flat
+     - final; nets to two SRAMs held whole in the clock-tree repair, no padding in the partitions' later repairs
+     - +31.5, +33.7, +47.2, +44.3 (flat)
+     - 0
+     - +10.1, +13.3, +15.2, +10.1 (flat)
+     - 0
+     - 0
+     - not taken
+     - `closure of the 1.25 GHz grade <grade_1250.rst>`_
+   * - G8
+     - ba92ab3
+     - grade: all levels, flat
+     - final; no padding in the top's repairs either; every budget covers its flat delay; hold buffers 792, 1,516 and 1,417
+     - +31.5, +33.7, +45.3, +39.7 (flat)
+     - 0
+     - +10.1, +13.3, +16.7, +10.1 (flat)
+     - 0
+     - 0
+     - 2,497, 2,416, 983
+     - `closure of the 1.25 GHz grade <grade_1250.rst>`_
 
 Cell areas are of the placed standard cells, without macros, taps or partitions.
 From R6 on the timing is with the built clock tree, and hold is the worst of SS and
 FF. Where a row names both partitions, the first figure is ``mac_slice``'s. The
 sign-off rows give sign-off's own figures on the extracted layout, and A1 gives the
-flow's own timing of the final layouts.
+flow's own timing of the final layouts. The grade's rows (G1 to G8) give the flow's
+own timing of ``mac_slice``, ``ring_engine`` and ``gemv_tile`` at 800 ps in that order,
+then flat timing, with hold at FF.

@@ -1,9 +1,9 @@
-Closure of the 1.25 GHz grade (G1 to G6)
+Closure of the 1.25 GHz grade (G1 to G8)
 ========================================
 
 The grade is the lane parity design at a core clock of 800 ps, built from the released
 RTL with the lane parity patch in its own tree (``make grade_1250-layout``, the
-Prawn-GEMV specification, section 1.25 GHz grade). Six runs took it from the release's
+Prawn-GEMV specification, section 1.25 GHz grade). Eight runs took it from the release's
 settings to a layout that meets every level's timing and flat timing, and whose
 partition budgets cover the flat delays. Every run synthesized the grade's RTL at
 800 ps and laid out every level from it. No RTL change was needed, so the grade has no
@@ -65,8 +65,25 @@ grade_1250-budgets``, all in ps.
      - +61.9 / +16.9
      - +48.8 / +13.3
      - every port covered
+   * - G7
+     - nets to two or more macros held whole in the clock-tree hold repair, no
+       padding in the partitions' later hold repairs
+     - +31.5 / +10.1
+     - +33.7 / +13.3
+     - +47.2 / +15.2
+     - +44.3 / +10.1
+     - not run
+   * - G8
+     - no padding in the top's hold repairs either (ba92ab3)
+     - +31.5 / +10.1
+     - +33.7 / +13.3
+     - +45.3 / +16.7
+     - +39.7 / +10.1
+     - every port covered
 
-G6's DEFs equal G5's byte for byte at every level.
+G6's DEFs equal G5's byte for byte at every level, and G8's, built once in a
+development tree and once in the grade's own tree, equal each other. G8 is the
+layout that the release signs off.
 
 Setup at 800 ps
 ---------------
@@ -136,18 +153,26 @@ the rest. G5 and G6 routed with no fault.
 Hold
 ----
 
-The hold margins stay as in the release, because flat hold at FF kept more than 10 ps
-with them in every run (+12.2 to +13.3 ps). What changed is how the buffers are spent:
+The hold margins stay as in the release (10 ps in a slice, 13 ps in the ring engine,
+15 and 17 ps at the top), because flat hold at FF kept at least 10 ps with them in
+every run (+10.1 to +13.3 ps). What changed is how the buffers are spent:
 
 * The scan chains are stitched again after the clock tree, leaf by leaf
   (``flow/scan_order.tcl``). Each chain keeps its flops and its ends, and crosses
-  from one clock leaf net to the next only once per leaf.
-* The hold repair at the clock tree leaves ends that already meet the margin alone
-  (``HOLD_OPTIONS`` in ``tools/tools.mk``).
+  from one clock leaf net to the next only once per leaf (G2 on).
 * The register-driven partition inputs have their flat earliest arrival as minimum
-  delay.
+  delay (G3 on).
+* No hold repair pads ends that already meet its margin (``HOLD_OPTIONS`` in
+  ``tools/tools.mk``): at the clock tree from G2, in the partitions' later repairs
+  from G7 and at the top from G8.
+* The clock-tree repair holds the nets to two or more macros whole (G7 on). A slice's
+  SRAM write chains reached it 3.2 ps bare at FF and left it at +42.4 ps with three
+  buffers. The repair had put two buffers at one SRAM's pin, which took that pin's
+  load off the shared wire, so the other SRAM's pin sped up and then needed a buffer
+  at the driver. Held whole, the net gets its buffers at the driver, and the chain
+  needs two.
 
-.. list-table:: Hold buffers by path class, release (A1, R28 layouts) and grade (G5)
+.. list-table:: Hold buffers by path class, release (A1, R28 layouts) and grade (G8)
    :header-rows: 1
 
    * - class
@@ -159,46 +184,46 @@ with them in every run (+12.2 to +13.3 ps). What changed is how the buffers are 
      - ``gemv_tile`` grade
    * - scan shift hops
      - 3,228
-     - 580
+     - 435
      - 1,245
-     - 174
+     - 84
      - 579
-     - 640
+     - 480
    * - ring-in ports
      - 281
-     - 530
+     - 400
      - none
      - none
      - none
      - none
    * - other input ports
      - 345
-     - 145
+     - 51
      - 906
-     - 572
+     - 302
      - 904
-     - 656
+     - 611
    * - output ports
      - none
      - none
      - none
      - none
      - 320
-     - 417
+     - 187
    * - register-file or SRAM inputs
      - 841
-     - 738
+     - 545
      - 845
-     - 795
+     - 395
      - 228
-     - 220
+     - 107
    * - register to register, at D
      - 210
-     - 163
+     - 85
      - 170
-     - 304
+     - 11
      - 77
-     - 167
+     - 32
    * - partition outputs to registers
      - none
      - none
@@ -208,44 +233,70 @@ with them in every run (+12.2 to +13.3 ps). What changed is how the buffers are 
      - none
    * - all
      - 4,905
-     - 2,156
+     - 1,516
      - 3,166
-     - 1,845
+     - 792
      - 2,111
-     - 2,100
+     - 1,417
    * - share of the level's cell area
      - 15.2%
-     - 7.1%
+     - 5.1%
      - 9.6%
-     - 5.9%
+     - 2.6%
      - 13.2%
-     - 13.7%
+     - 10.3%
 
-In the grade's ring engine 3,645 scan hops join two registers on one clock net (151 of
-them buffered) and 332 cross nets (292 buffered); in the release 2,852 hops crossed
+In the grade's ring engine 3,645 scan hops join two registers on one clock net (131 of
+them buffered) and 332 cross nets (267 buffered); in the release 2,852 hops crossed
 nets. The ring-in ports, fed from tile pins at a minimum of 0, take more buffers than
-in the release (530 against 281). Their port paths read -20.8 ps bare at FF (median
-of the 34 in the longest chains), and why they need more than in the release was not
-traced. The top's chains were not ordered again, and at
-the top the buffered scan hops are as common on one clock net as across two (387 of
-590 and 227 of 400), so a new order would remove few of them.
+in the release (400 against 281). Their port paths read -20.8 ps bare at FF (median of
+the 29 among the longest chains), and why they need more than in the release was not
+traced. The top's chains were not ordered again. At the top the buffered scan hops
+are as common on one clock net as across two (241 of 588 and 226 of 402), so a new
+order would remove few of them.
 
-``make hold_chains`` on G5 gives the FF slack above the final margin of the 50 longest
-chains of each level as a median of 28.6 ps in the slice, 15.8 ps in the ring engine
-and 20.6 ps at the top (28.0, 21.1 and 41.7 ps in R29). FF binds every chain, as in
-the release. In the slice the longest chains end at the SRAM write pins: they reach
-the clock-tree repair 3.2 to 10 ps bare at FF, leave it at about +42 ps with 2 or 3
-buffers, and 49 of the 50 get more at global route, whose estimate reads hold worse
-(8.5 ps at FF before its repair).
+.. list-table:: The 50 longest hold chains of each level: FF slack above the final
+   margin, in ps (``make grade_1250-hold``)
+   :header-rows: 1
+
+   * - level
+     - release R29, median
+     - release R29, most
+     - G5, median
+     - G8, median
+     - G8, most
+   * - ``mac_slice``
+     - 28.0
+     - 41.6
+     - 28.6
+     - 8.2
+     - 24.8
+   * - ``ring_engine``
+     - 21.1
+     - 45.5
+     - 15.8
+     - 5.9
+     - 54.7
+   * - ``gemv_tile``
+     - 41.7
+     - 54.4
+     - 20.6
+     - 20.5
+     - 35.7
+
+FF binds every chain, as in the release. The chains that still end well above their
+margin are the ring engine's register-file write pins (21 of its 50, median +48.3 ps
+at FF against a margin of 13 ps, each net reaching one register file) and the top's
+input ports, where the delay cells add 12 to 37 ps a step at FF.
 
 Threshold flavours
 ------------------
 
-``make grade_1250-headroom`` on G5's layouts (equal to G6's) counts the threshold
-flavours of every standard cell (taps, fillers and macros left out) and of the cells
-on the worst 100 setup paths at SS, one path per endpoint. No RVT cell is used.
+``make grade_1250-headroom`` on G8's layouts counts the threshold flavours of every
+standard cell (taps, fillers and macros left out) and of the cells on the worst 100
+setup paths at SS, one path per endpoint. No RVT cell is used.
 
-.. list-table:: SLVT in the grade, G5
+.. list-table:: SLVT in the grade, G8
    :header-rows: 1
 
    * - design
@@ -254,42 +305,44 @@ on the worst 100 setup paths at SS, one path per endpoint. No RVT cell is used.
      - worst 100 paths: cells, SLVT
      - slack of the 100th path
    * - ``mac_slice``
-     - 16,479
-     - 702 (4.3%)
-     - 862, 13.1%
-     - +78.3 ps
+     - 15,415
+     - 718 (4.7%)
+     - 965, 16.1%
+     - +81.0 ps
    * - ``ring_engine``
-     - 14,024
-     - 679 (4.8%)
-     - 300, 81.3%
-     - +37.8 ps
+     - 13,384
+     - 730 (5.5%)
+     - 300, 97.7%
+     - +38.8 ps
    * - ``gemv_tile`` (the top's own cells)
-     - 9,549
-     - 966 (10.1%)
-     - 474, 25.3%
-     - +117.0 ps
+     - 8,818
+     - 667 (7.6%)
+     - 464, 10.3%
+     - +126.4 ps
    * - flat (four slices, the ring engine and the top)
-     - 89,489
-     - 4,453 (5.0%)
-     - 1,342, 20.2%
-     - +69.4 ps
+     - 83,862
+     - 4,269 (5.1%)
+     - 1,287, 16.6%
+     - +69.7 ps
 
 The target is SLVT on at most 25% of the cells of each level and of the tile, which
 every level meets with room. The swaps sit on the critical cones: the ring engine's
-worst 100 paths are 81% SLVT against 4.8% of its cells. In the release the worst 100
+worst 100 paths are 98% SLVT against 5.5% of its cells. In the release the worst 100
 paths were all LVT in both partitions (the record "Speed headroom of the release
 layouts").
 
 Below 800 ps, with the port budgets fixed in ps, the grade's classes reach zero at
-770 ps (a slice's input ports), 768 ps (the ring engine's outputs), 738 ps (the top's
-outputs) and 751 ps flat (register to register).
+769 ps (a slice's input ports), 766 ps (the ring engine's outputs), 755 ps (the top's
+outputs) and 760 ps flat (the tile's outputs).
 
 What failed or went unchecked
 -----------------------------
 
 * G2 failed the top's result outputs, and G4 failed detailed routing of the ring
   engine. Both are described above.
-* The slice's SRAM write chains still end 40 to 50 ps above their margin at FF.
+* The ring engine's register-file write chains still end up to 54.7 ps above their
+  margin at FF.
+* Flat hold at FF keeps +10.1 ps, at the 10 ps that the specification asks for.
 * The top's scan chains are not ordered by leaf.
 * The shift mode was timed only by sign-off and flat timing, not by the flow's
   reports.
