@@ -455,3 +455,42 @@ clock-gate terms described above. The only survivor of ``gemv_tile_eco``, mutant
 makes the change of the frozen top's mutant 23 (``ce_in`` of ``u_act_buffer.u_abuf1``
 stuck at 1).
 
+
+1.25 GHz grade
+--------------
+
+The grade's testbench is the ECO's: ``tb/gemv_tile_tb.sv`` with ``eco/parity_tb.patch``
+applied, in the grade's tree, on the grade's RTL (the released RTL with the lane parity
+patch). Every run passes ``+period_ns=0.8``, so the core clock of the bench runs at
+800 ps and the register clock stays at 4.0 ns. The runs are the nine of the ECO design
+(``workload``, ``regs``, ``ring_errors``, ``backpressure``, ``lockstep``,
+``core_reset``, ``reg_reset``, ``params`` and ``parity``), and every configuration of
+the grade (``mac_slice_1250``, ``ring_engine_1250`` and ``gemv_tile_1250``) runs all
+nine with its own coverage and mutants. CI runs the nine on the grade's RTL through the
+lock, design and bench checks of the three configurations. ``make grade_1250-bench``
+runs them with the bench's own runner.
+
+The testbench is locked as it stood at release 1.0.1, so the grade brings no new test.
+The grade has no RTL of its own beyond the parity patch, so every mutant of the grade
+is a mutant of the ECO design, and its survivors are the ECO's.
+
+.. list-table:: Function checks of the grade's configurations (run G8)
+   :header-rows: 1
+
+   * - configuration
+     - bench at 0.8 ns
+     - coverage
+     - mutants caught
+   * - ``mac_slice_1250``
+     - 9 of 9 runs passed
+     - lines 107 of 107, branches 20 of 20
+     - 30 of 30, control 15 of 20
+   * - ``ring_engine_1250``
+     - 9 of 9 runs passed
+     - lines 391 of 391, branches 162 of 162
+     - 30 of 30, control 18 of 20
+
+The workload keeps 128 MACs per cycle at batch 4 and one ring flit per cycle each way
+at 800 ps, as at 888.9 ps, since the design's throughput is counted in cycles. The
+survivors of ``mac_slice_1250`` are the released slice's 94, 96, 100, 106 and 107, and
+those of ``ring_engine_1250`` the ECO ring engine's 91 and 98, all described above.

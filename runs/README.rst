@@ -461,6 +461,18 @@ rest on the typical-only SRAM and register-file views are estimates.
      - 0
      - 2,497, 2,416, 983
      - `closure of the 1.25 GHz grade <grade_1250.rst>`_
+   * - G9
+     - working tree on 86e54bf
+     - grade: all levels, flat
+     - final; a slice's hold margin 13 ps; three budget classes short after the top
+       moved, not kept
+     - +21.9, +33.7, +26.1, +29.8 (flat)
+     - 0
+     - +13.0, +13.3, +17.0, +13.1 (flat)
+     - 0
+     - 0
+     - not taken
+     - `closure of the 1.25 GHz grade <grade_1250.rst>`_
 
 Cell areas are of the placed standard cells, without macros, taps or partitions.
 From R6 on the timing is with the built clock tree, and hold is the worst of SS and

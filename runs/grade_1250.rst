@@ -1,11 +1,11 @@
-Closure of the 1.25 GHz grade (G1 to G8)
+Closure of the 1.25 GHz grade (G1 to G9)
 ========================================
 
 The grade is the lane parity design at a core clock of 800 ps, built from the released
 RTL with the lane parity patch in its own tree (``make grade_1250-layout``, the
 Prawn-GEMV specification, section 1.25 GHz grade). Eight runs took it from the release's
 settings to a layout that meets every level's timing and flat timing, and whose
-partition budgets cover the flat delays. Every run synthesized the grade's RTL at
+partition budgets cover the flat delays, and a ninth tried a larger hold margin. Every run synthesized the grade's RTL at
 800 ps and laid out every level from it. No RTL change was needed, so the grade has no
 RTL patch of its own, and the ring loop stays at 4 cycles.
 
@@ -81,9 +81,36 @@ grade_1250-budgets``, all in ps.
      - +39.7 / +10.1
      - every port covered
 
+   * - G9
+     - a slice's hold margin 13 ps instead of 10 ps (not kept)
+     - +21.9 / +13.0
+     - +33.7 / +13.3
+     - +26.1 / +17.0
+     - +29.8 / +13.1
+     - 3 classes short
+
 G6's DEFs equal G5's byte for byte at every level, and G8's, built once in a
 development tree and once in the grade's own tree, equal each other. G8 is the
-layout that the release signs off.
+layout that the release signs off. Sign-off of G8 (``--record``, 3 configurations)
+ended SIGNOFF PASS at every level and wrote the grade's rows of ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   SIGNOFF PASS mac_slice_1250: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+   SIGNOFF PASS ring_engine_1250: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+   SIGNOFF PASS gemv_tile_1250: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   mac_slice_1250    setup/func/SS 0.031038 ns   hold/func/FF 0.007698 ns   drop/VDD 1.0721 %
+   ring_engine_1250  setup/func/SS 0.054334 ns   hold/func/FF 0.012394 ns   drop/VDD 0.90114 %
+   gemv_tile_1250    setup/func/SS 0.069006 ns   output_setup/func/SS 0.079078 ns   drop/VDD 1.2704 %
+
+G9 answered sign-off's reading of G8's slice: sign-off's own extraction gives the
+slice +7.7 ps of hold at FF (``weight_odd0_q[3]``), where the flow's extraction and
+flat timing give +10.1 ps. With a margin of 13 ps the slice held +13.0 ps and flat
+timing +13.1 ps, but the top placed its cells again around the new slice views, and
+three partition classes then exceeded their budgets: a slice's ``scan_en`` (417.9
+against 370 ps), the ring engine's ``scan_in`` (506.2 against 480 ps) and its result
+outputs (620.0 against 620 ps). G9 was not kept, since new budgets would have needed
+another round, and the open item stands in the section at the end.
 
 Setup at 800 ps
 ---------------
@@ -342,7 +369,13 @@ What failed or went unchecked
   engine. Both are described above.
 * The ring engine's register-file write chains still end up to 54.7 ps above their
   margin at FF.
-* Flat hold at FF keeps +10.1 ps, at the 10 ps that the specification asks for.
+* Flat hold at FF keeps +10.1 ps with the flow's parasitics, at the 10 ps that the
+  specification asks for. Sign-off's own extraction reads the slice's worst hold path
+  at FF 2.4 ps worse (+7.7 ps), and flat timing with sign-off's parasitics was not run,
+  so the 10 ps may not hold there. G9's remedy broke three budgets (above).
+* Three budget classes keep under 3 ps: the ring engine's result outputs (2.6 ps), a
+  slice's ``scan_en`` (1.3 ps) and the slice's fill inputs (17.8 ps is the next).
+  A layout change at the top moves them, as G9 showed.
 * The top's scan chains are not ordered by leaf.
 * The shift mode was timed only by sign-off and flat timing, not by the flow's
   reports.
