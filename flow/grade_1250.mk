@@ -16,7 +16,7 @@ GRADE_MAKE = $(MAKE) --no-print-directory -C $(GRADE_DIR) GRADE_TREE=1
 
 .PHONY: grade_1250-sources grade_1250-synth grade_1250-layout grade_1250-handoff grade_1250-flat \
   grade_1250-own grade_1250-equiv grade_1250-signoff grade_1250-bench grade_1250-pins grade_1250-hold \
-  grade_1250-budgets grade_1250-headroom
+  grade_1250-budgets grade_1250-headroom grade_1250-flat-handoff
 
 # Staged sources
 # The stage is rebuilt from scratch and then copied over the tree by
@@ -74,6 +74,12 @@ handoff_sta: grade_1250-handoff
 # Flat timing of the grade's tile
 grade_1250-flat: grade_1250-sources
 	$(GRADE_MAKE) flat_timing
+
+# Flat timing of the grade's hand-off folder, whose parasitics are extracted
+# as sign-off extracts them
+grade_1250-flat-handoff: grade_1250-handoff
+	cd $(GRADE_DIR) && LAYOUT='$(LAYOUT)' PLATFORM_DIR=$(PLATFORM_DIR) python3 scripts/flat_timing.py \
+	  --handoff build/handoff/frozen --out build/flat/handoff --self-test
 
 # Setup headroom of the grade's levels and flat tile below its clock period,
 # and the threshold flavours of their cells

@@ -29,7 +29,8 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 global_route -start_incremental
-repair_timing -hold -hold_margin $hold_margin {*}$::env(HOLD_OPTIONS)
+if {![info exists routed_hold_margin]} { set routed_hold_margin $hold_margin }
+repair_timing -hold -hold_margin $routed_hold_margin {*}$::env(HOLD_OPTIONS)
 detailed_placement
 set touched {}
 foreach inst [$block getInsts] {

@@ -118,7 +118,8 @@ def gather_inputs(args, out_dir):
     sources = {}
     level_dirs = {"mac_slice": ROOT / "build/mac_slice", "ring_engine": ROOT / args.ring}
     view_dirs = {"mac_slice": ROOT / "build/views", "ring_engine": ROOT / args.ring_views}
-    for level in PARTITIONS:
+    handoff = getattr(args, "handoff", None)
+    for level in PARTITIONS if not handoff else []:
         netlist = level_dirs[level] / "8_final.v"
         spef = level_dirs[level] / "8_final.spef"
         for flow_file, view in [(netlist, view_dirs[level] / f"{level}.v"),
@@ -129,7 +130,17 @@ def gather_inputs(args, out_dir):
                 raise CheckError(f"{view} is not a copy of {flow_file}, so the top was built on other views")
         sources[level] = (netlist, spef)
 
-    if args.dev:
+    if handoff:
+        # Take every level's netlist and parasitics from a hand-off folder, whose
+        # SPEF is extracted as sign-off extracts
+        folder = ROOT / handoff
+        for level in PARTITIONS + [TOP]:
+            sources[level] = (folder / f"{level}.v", folder / f"{level}.spef")
+            for path in sources[level]:
+                if not path.is_file():
+                    raise CheckError(f"{path} not found")
+        inputs.named = f"hand-off folder {folder}"
+    elif args.dev:
         database = Path(args.dev_db)
         top_source = input_dir / "gemv_tile_dev.v"
         write_dev_netlist(database, top_source, out_dir)
@@ -141,7 +152,7 @@ def gather_inputs(args, out_dir):
             if not path.is_file():
                 raise CheckError(f"{path} not found: the routed top is needed, or a --dev run")
         inputs.named = f"routed top {args.top_netlist}"
-    if level_dirs["ring_engine"] != ROOT / "build/ring_engine":
+    if not handoff and level_dirs["ring_engine"] != ROOT / "build/ring_engine":
         inputs.named += f", ring engine from {level_dirs['ring_engine']}"
 
     cells = set()
@@ -516,6 +527,8 @@ def main():
                         help="folder of the routed ring engine that u_ring takes, such as build/ring_engine_eco")
     parser.add_argument("--ring-views", default="build/views",
                         help="folder of the ring engine's hand-off views, such as build/views_eco")
+    parser.add_argument("--handoff", help="hand-off folder whose netlists and parasitics are timed instead of "
+                                          "the levels' own")
     parser.add_argument("--out", help="output folder, build/flat/run or build/flat/dev by default")
     parser.add_argument("--self-test", action="store_true", help="also run on three planted faults")
     args = parser.parse_args()

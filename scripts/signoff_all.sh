@@ -68,6 +68,7 @@ step ring_room_eco make ring_room ROOM_DB=build/ring_engine_eco/8_final.odb
 # Run the own checks on the 1.25 GHz grade, its flat timing and port
 # budgets, and count its hold buffers
 step flat_timing_1250 make grade_1250-flat
+step flat_timing_handoff_1250 make grade_1250-flat-handoff
 step port_budgets_1250 make grade_1250-budgets
 step own_checks_1250 make grade_1250-own
 step equivalence_1250 make grade_1250-equiv
