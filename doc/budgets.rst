@@ -102,36 +102,34 @@ pins, whose own minimum is 0, and keep 0.
 
 The budgets were taken from the flat delays of grade run G2, and the two classes that
 G3's delays exceeded (the ring engine's register outputs and a slice's ``scan_en``)
-from G3's. The check holds the budgets of the final layout (G8) to its own flat delays
+from G3's. The check holds the budgets of the final layout (G10) to its own flat delays
 and fails a budget below its flat delay or a raised minimum above its earliest arrival.
 
 .. table:: Partition port budgets of the 1.25 GHz grade, both modes, in ps
 
-   ===============  ==========================================  ======  =========  =====  ===========
-   partition        ports                                       max     flat, G8   min    flat FF, G8
-   ===============  ==========================================  ======  =========  =====  ===========
-   ``mac_slice``    ``rst_n``, ``cmd_*``, ``wfill_*`` (in)      560     542.2      20     49.0
-   ``mac_slice``    ``part_*`` (out)                            370     243.2      0
-   ``mac_slice``    ``scan_in*`` (in)                           600     514.7      0      -1.6
-   ``mac_slice``    ``scan_out*`` (out)                         620     541.6      0
-   ``mac_slice``    ``scan_en`` (in)                            370     368.7      0      53.3
-   ``ring_engine``  ``rst_n``, ``part_*``, ``rb_*`` (in)        360     320.3      30     47.1
-   ``ring_engine``  ``part_credit``, ``rb_*`` (out)             360     307.8      0
-   ``ring_engine``  ``ring_in_*``, ``ring_out_credit`` (in)     420     374.5      0      0.2
-   ``ring_engine``  ``ring_in_credit``, ``ring_out_*`` (out)    510     413.0      0
-   ``ring_engine``  ``res_ready`` (in)                          490     452.4      0      0.8
-   ``ring_engine``  ``res_valid``, ``res_data*`` (out)          620     617.4      0
-   ``ring_engine``  ``scan_in*`` (in)                           480     464.0      0      13.6
-   ``ring_engine``  ``scan_out*`` (out)                         520     460.2      0
-   ``ring_engine``  ``scan_en`` (in)                            380     249.3      0      55.0
-   ===============  ==========================================  ======  =========  =====  ===========
+   ===============  ==========================================  ======  =========  =====  ============
+   partition        ports                                       max     flat, G10  min    flat FF, G10
+   ===============  ==========================================  ======  =========  =====  ============
+   ``mac_slice``    ``rst_n``, ``cmd_*``, ``wfill_*`` (in)      560     535.4      20     43.5
+   ``mac_slice``    ``part_*`` (out)                            370     259.4      0
+   ``mac_slice``    ``scan_in*`` (in)                           600     490.1      0      0.9
+   ``mac_slice``    ``scan_out*`` (out)                         620     538.8      0
+   ``mac_slice``    ``scan_en`` (in)                            370     338.9      0      58.8
+   ``ring_engine``  ``rst_n``, ``part_*``, ``rb_*`` (in)        360     335.7      30     43.2
+   ``ring_engine``  ``part_credit``, ``rb_*`` (out)             360     306.7      0
+   ``ring_engine``  ``ring_in_*``, ``ring_out_credit`` (in)     420     388.5      0      1.2
+   ``ring_engine``  ``ring_in_credit``, ``ring_out_*`` (out)    510     411.1      0
+   ``ring_engine``  ``res_ready`` (in)                          490     468.5      0      10.9
+   ``ring_engine``  ``res_valid``, ``res_data*`` (out)          620     603.1      0
+   ``ring_engine``  ``scan_in*`` (in)                           480     466.1      0      26.5
+   ``ring_engine``  ``scan_out*`` (out)                         520     481.0      0
+   ``ring_engine``  ``scan_en`` (in)                            380     305.5      0      86.6
+   ===============  ==========================================  ======  =========  =====  ============
 
-The flat delays are the worst pin of each class over every copy. Two classes keep
-little: the ring engine's result outputs (2.6 ps) and a slice's ``scan_en`` (1.3 ps).
-A later layout that moves them must take new budgets from its own flat delays. A
-slice's ``scan_in`` arrives as early as -1.6 ps at FF, before the minimum of 0 that the
-slice assumes, so the slice's own hold check there is 1.6 ps kinder than the tile.
-Flat timing times that path as built and keeps +10.1 ps at FF. The grade's budgets
+The flat delays are the worst pin of each class over every copy. The closest class
+keeps 13.9 ps (the ring engine's ``scan_in``). A later layout that moves the top must
+take new budgets from its own flat delays, as grade run G9 showed (the run record
+"Closure of the 1.25 GHz grade"). The grade's budgets
 stand in ``constraints/mac_slice_1250.func.sdc`` and the other grade constraints, and
 in ``signoff/mac_slice_1250.toml`` and ``signoff/ring_engine_1250.toml``. The run
 record "Closure of the 1.25 GHz grade" shows how the released budgets failed at

@@ -469,6 +469,8 @@ reads the tree as it is and never rebuilds a layout.
                                 layout
    ``grade_1250-flat``          flat timing of the grade's tile, both modes at SS and FF,
                                 with the tile's ports by class
+   ``grade_1250-flat-handoff``  the same on the grade's hand-off folder, whose parasitics
+                                are extracted as sign-off extracts them
    ``grade_1250-budgets``       every partition pin's flat external delay against the
                                 budgets of ``mac_slice_1250`` and ``ring_engine_1250``
    ``grade_1250-equiv``         equivalence of each partition's placed netlist with the
@@ -516,7 +518,7 @@ it fail.
 Latest figures
 ~~~~~~~~~~~~~~
 
-.. table:: Own checks of the grade on run G8
+.. table:: Own checks of the grade on run G10
 
    ====================================  ===============================================
    figure                                grade
@@ -525,10 +527,13 @@ Latest figures
    ring loop                             4 cycles for every flit of a chunk
    parity rules at the ring engine       passed, self-test caught
    scan shift                            every chain of every level passed
-   flat setup at SS                      +39.7 ps (func), +502.3 ps (shift)
-   flat hold at FF                       +10.1 ps (func and shift)
-   partition budgets                     every pin covered, least margin 1.3 ps
-                                         (a slice's ``scan_en``)
+   flat setup at SS                      +48.1 ps (func), +432.8 ps (shift)
+   flat hold at FF                       +13.1 ps (func and shift)
+   flat, hand-off folder                 setup +43.6 ps at SS, hold +10.3 ps at FF
+   partition budgets                     every pin covered, least margin 13.9 ps
+                                         (the ring engine's ``scan_in``)
    top pins                              893 equal to the released top's
    equivalence                           both partitions proved
+   SLVT share                            4.6%, 5.5% and 11.8% of the levels' cells,
+                                         5.5% flat
    ====================================  ===============================================

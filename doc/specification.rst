@@ -860,8 +860,10 @@ The grade differs from the released flow in four places:
   room for a late change.
 
 The hold margins stay at 10 ps in a slice, 13 ps in the ring engine and 15 ps (17 ps
-on the routed layout) at the top, because flat timing with them keeps more than the
-10 ps at FF that section Clock plan asks for. The ring loop stays at 4 cycles, which
+on the routed layout) at the top, but a slice's repair on the routed layout aims at
+13 ps. Sign-off's extraction reads the slice's hold paths up to 2.4 ps worse than the
+flow's, and with the higher routed margin flat timing keeps the 10 ps at FF that
+section Clock plan asks for with either extraction. The ring loop stays at 4 cycles, which
 leaves one in reserve, and each 32-bit lane add still finishes in one cycle.
 
 References

@@ -473,11 +473,24 @@ rest on the typical-only SRAM and register-file views are estimates.
      - 0
      - not taken
      - `closure of the 1.25 GHz grade <grade_1250.rst>`_
+   * - G10
+     - 46a1be5
+     - grade: all levels, flat
+     - final; a slice's routed hold margin 13 ps; flat hold at FF +10.3 ps with
+       sign-off's parasitics; every budget covers its flat delay; signed off with
+       ``--record``
+     - +23.5, +33.7, +44.5, +48.1 (flat)
+     - 0
+     - +12.8, +13.3, +16.9, +13.1 (flat)
+     - 0
+     - 0
+     - 2,507, 2,416, 1,011
+     - `closure of the 1.25 GHz grade <grade_1250.rst>`_
 
 Cell areas are of the placed standard cells, without macros, taps or partitions.
 From R6 on the timing is with the built clock tree, and hold is the worst of SS and
 FF. Where a row names both partitions, the first figure is ``mac_slice``'s. The
 sign-off rows give sign-off's own figures on the extracted layout, and A1 gives the
-flow's own timing of the final layouts. The grade's rows (G1 to G8) give the flow's
+flow's own timing of the final layouts. The grade's rows (G1 to G10) give the flow's
 own timing of ``mac_slice``, ``ring_engine`` and ``gemv_tile`` at 800 ps in that order,
 then flat timing, with hold at FF.

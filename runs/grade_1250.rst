@@ -1,11 +1,11 @@
-Closure of the 1.25 GHz grade (G1 to G9)
-========================================
+Closure of the 1.25 GHz grade (G1 to G10)
+=========================================
 
 The grade is the lane parity design at a core clock of 800 ps, built from the released
 RTL with the lane parity patch in its own tree (``make grade_1250-layout``, the
-Prawn-GEMV specification, section 1.25 GHz grade). Eight runs took it from the release's
-settings to a layout that meets every level's timing and flat timing, and whose
-partition budgets cover the flat delays, and a ninth tried a larger hold margin. Every run synthesized the grade's RTL at
+Prawn-GEMV specification, section 1.25 GHz grade). Ten runs took it from the release's
+settings to a layout that meets every level's timing and flat timing with either
+extraction, and whose partition budgets cover the flat delays. G9 was not kept. Every run synthesized the grade's RTL at
 800 ps and laid out every level from it. No RTL change was needed, so the grade has no
 RTL patch of its own, and the ring loop stays at 4 cycles.
 
@@ -88,20 +88,29 @@ grade_1250-budgets``, all in ps.
      - +26.1 / +17.0
      - +29.8 / +13.1
      - 3 classes short
+   * - G10
+     - G8 with a slice's routed hold margin 13 ps (46a1be5)
+     - +23.5 / +12.8
+     - +33.7 / +13.3
+     - +44.5 / +16.9
+     - +48.1 / +13.1
+     - every port covered
 
 G6's DEFs equal G5's byte for byte at every level, and G8's, built once in a
-development tree and once in the grade's own tree, equal each other. G8 is the
-layout that the release signs off. Sign-off of G8 (``--record``, 3 configurations)
-ended SIGNOFF PASS at every level and wrote the grade's rows of ``runs/signoff.csv``:
+development tree and once in the grade's own tree, equal each other. G8 was signed off
+(``--record``, SIGNOFF PASS at all three levels). G10, which the release signs off,
+was copied from the development tree into the grade's own tree for its sign-off
+record, with equal DEFs, and its three runs (``--record``) wrote the grade's rows of
+``runs/signoff.csv``:
 
 .. code-block:: text
 
    SIGNOFF PASS mac_slice_1250: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
    SIGNOFF PASS ring_engine_1250: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
    SIGNOFF PASS gemv_tile_1250: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
-   mac_slice_1250    setup/func/SS 0.031038 ns   hold/func/FF 0.007698 ns   drop/VDD 1.0721 %
+   mac_slice_1250    setup/func/SS 0.024323 ns   hold/func/FF 0.01029 ns    drop/VDD 1.0681 %
    ring_engine_1250  setup/func/SS 0.054334 ns   hold/func/FF 0.012394 ns   drop/VDD 0.90114 %
-   gemv_tile_1250    setup/func/SS 0.069006 ns   output_setup/func/SS 0.079078 ns   drop/VDD 1.2704 %
+   gemv_tile_1250    setup/func/SS 0.054834 ns   hold/func/FF 0.015784 ns   drop/VDD 1.5064 %
 
 G9 answered sign-off's reading of G8's slice: sign-off's own extraction gives the
 slice +7.7 ps of hold at FF (``weight_odd0_q[3]``), where the flow's extraction and
@@ -110,7 +119,13 @@ timing +13.1 ps, but the top placed its cells again around the new slice views, 
 three partition classes then exceeded their budgets: a slice's ``scan_en`` (417.9
 against 370 ps), the ring engine's ``scan_in`` (506.2 against 480 ps) and its result
 outputs (620.0 against 620 ps). G9 was not kept, since new budgets would have needed
-another round, and the open item stands in the section at the end.
+another round.
+
+G10 raised the slice's margin at the routed repair alone, which changes only the
+buffers that the last repair adds, so the slice's views and the top moved little. The
+slice holds +12.8 ps at FF, flat timing +13.1 ps with the flow's parasitics and
++10.3 ps with sign-off's (``make grade_1250-flat-handoff``, which times the hand-off
+folder), and every budget keeps 13.9 ps or more.
 
 Setup at 800 ps
 ---------------
@@ -181,8 +196,11 @@ Hold
 ----
 
 The hold margins stay as in the release (10 ps in a slice, 13 ps in the ring engine,
-15 and 17 ps at the top), because flat hold at FF kept at least 10 ps with them in
-every run (+10.1 to +13.3 ps). What changed is how the buffers are spent:
+15 and 17 ps at the top), but for the slice's repair on the routed layout, which aims
+at 13 ps from G10 on. With the flow's parasitics flat hold at FF kept at least 10 ps in
+every run (+10.1 to +13.3 ps), but sign-off's extraction reads the slice's hold paths
+up to 2.4 ps worse, and only G10 keeps 10 ps flat with both. What changed besides is
+how the buffers are spent:
 
 * The scan chains are stitched again after the clock tree, leaf by leaf
   (``flow/scan_order.tcl``). Each chain keeps its flops and its ends, and crosses
@@ -199,7 +217,7 @@ every run (+10.1 to +13.3 ps). What changed is how the buffers are spent:
   at the driver. Held whole, the net gets its buffers at the driver, and the chain
   needs two.
 
-.. list-table:: Hold buffers by path class, release (A1, R28 layouts) and grade (G8)
+.. list-table:: Hold buffers by path class, release (A1, R28 layouts) and grade (G10)
    :header-rows: 1
 
    * - class
@@ -213,9 +231,9 @@ every run (+10.1 to +13.3 ps). What changed is how the buffers are spent:
      - 3,228
      - 435
      - 1,245
-     - 84
+     - 115
      - 579
-     - 480
+     - 408
    * - ring-in ports
      - 281
      - 400
@@ -227,30 +245,30 @@ every run (+10.1 to +13.3 ps). What changed is how the buffers are spent:
      - 345
      - 51
      - 906
-     - 302
+     - 303
      - 904
-     - 611
+     - 648
    * - output ports
      - none
      - none
      - none
      - none
      - 320
-     - 187
+     - 164
    * - register-file or SRAM inputs
      - 841
      - 545
      - 845
-     - 395
+     - 447
      - 228
-     - 107
+     - 98
    * - register to register, at D
      - 210
      - 85
      - 170
-     - 11
+     - 44
      - 77
-     - 32
+     - 39
    * - partition outputs to registers
      - none
      - none
@@ -262,16 +280,16 @@ every run (+10.1 to +13.3 ps). What changed is how the buffers are spent:
      - 4,905
      - 1,516
      - 3,166
-     - 792
+     - 909
      - 2,111
-     - 1,417
+     - 1,357
    * - share of the level's cell area
      - 15.2%
      - 5.1%
      - 9.6%
-     - 2.6%
+     - 3.0%
      - 13.2%
-     - 10.3%
+     - 9.5%
 
 In the grade's ring engine 3,645 scan hops join two registers on one clock net (131 of
 them buffered) and 332 cross nets (267 buffered); in the release 2,852 hops crossed
@@ -279,7 +297,7 @@ nets. The ring-in ports, fed from tile pins at a minimum of 0, take more buffers
 in the release (400 against 281). Their port paths read -20.8 ps bare at FF (median of
 the 29 among the longest chains), and why they need more than in the release was not
 traced. The top's chains were not ordered again. At the top the buffered scan hops
-are as common on one clock net as across two (241 of 588 and 226 of 402), so a new
+are as common on one clock net as across two (247 of 584 and 152 of 406), so a new
 order would remove few of them.
 
 .. list-table:: The 50 longest hold chains of each level: FF slack above the final
@@ -291,17 +309,20 @@ order would remove few of them.
      - release R29, most
      - G5, median
      - G8, median
-     - G8, most
+     - G10, median
+     - G10, most
    * - ``mac_slice``
      - 28.0
      - 41.6
      - 28.6
      - 8.2
-     - 24.8
+     - 8.0
+     - 21.8
    * - ``ring_engine``
      - 21.1
      - 45.5
      - 15.8
+     - 5.9
      - 5.9
      - 54.7
    * - ``gemv_tile``
@@ -309,8 +330,10 @@ order would remove few of them.
      - 54.4
      - 20.6
      - 20.5
-     - 35.7
+     - 26.4
+     - 34.6
 
+The margins are those of each level's last repair (13 ps in the slice from G10 on).
 FF binds every chain, as in the release. The chains that still end well above their
 margin are the ring engine's register-file write pins (21 of its 50, median +48.3 ps
 at FF against a margin of 13 ps, each net reaching one register file) and the top's
@@ -319,11 +342,11 @@ input ports, where the delay cells add 12 to 37 ps a step at FF.
 Threshold flavours
 ------------------
 
-``make grade_1250-headroom`` on G8's layouts counts the threshold flavours of every
+``make grade_1250-headroom`` on G10's layouts counts the threshold flavours of every
 standard cell (taps, fillers and macros left out) and of the cells on the worst 100
 setup paths at SS, one path per endpoint. No RVT cell is used.
 
-.. list-table:: SLVT in the grade, G8
+.. list-table:: SLVT in the grade, G10
    :header-rows: 1
 
    * - design
@@ -332,9 +355,9 @@ setup paths at SS, one path per endpoint. No RVT cell is used.
      - worst 100 paths: cells, SLVT
      - slack of the 100th path
    * - ``mac_slice``
-     - 15,415
-     - 718 (4.7%)
-     - 965, 16.1%
+     - 15,532
+     - 715 (4.6%)
+     - 965, 15.8%
      - +81.0 ps
    * - ``ring_engine``
      - 13,384
@@ -342,15 +365,15 @@ setup paths at SS, one path per endpoint. No RVT cell is used.
      - 300, 97.7%
      - +38.8 ps
    * - ``gemv_tile`` (the top's own cells)
-     - 8,818
-     - 667 (7.6%)
-     - 464, 10.3%
-     - +126.4 ps
+     - 9,210
+     - 1,085 (11.8%)
+     - 472, 19.7%
+     - +118.5 ps
    * - flat (four slices, the ring engine and the top)
-     - 83,862
-     - 4,269 (5.1%)
-     - 1,287, 16.6%
-     - +69.7 ps
+     - 84,722
+     - 4,675 (5.5%)
+     - 1,249, 19.9%
+     - +69.0 ps
 
 The target is SLVT on at most 25% of the cells of each level and of the tile, which
 every level meets with room. The swaps sit on the critical cones: the ring engine's
@@ -359,23 +382,15 @@ paths were all LVT in both partitions (the record "Speed headroom of the release
 layouts").
 
 Below 800 ps, with the port budgets fixed in ps, the grade's classes reach zero at
-769 ps (a slice's input ports), 766 ps (the ring engine's outputs), 755 ps (the top's
-outputs) and 760 ps flat (the tile's outputs).
+776 ps (a slice's input ports), 766 ps (the ring engine's outputs), 756 ps (the top's
+outputs) and 752 ps flat (register to register).
 
 What failed or went unchecked
 -----------------------------
 
-* G2 failed the top's result outputs, and G4 failed detailed routing of the ring
-  engine. Both are described above.
+* G2 failed the top's result outputs, G4 failed detailed routing of the ring engine,
+  and G9 moved three partition budgets out of reach. Each is described above.
 * The ring engine's register-file write chains still end up to 54.7 ps above their
-  margin at FF.
-* Flat hold at FF keeps +10.1 ps with the flow's parasitics, at the 10 ps that the
-  specification asks for. Sign-off's own extraction reads the slice's worst hold path
-  at FF 2.4 ps worse (+7.7 ps), and flat timing with sign-off's parasitics was not run,
-  so the 10 ps may not hold there. G9's remedy broke three budgets (above).
-* Three budget classes keep under 3 ps: the ring engine's result outputs (2.6 ps), a
-  slice's ``scan_en`` (1.3 ps) and the slice's fill inputs (17.8 ps is the next).
-  A layout change at the top moves them, as G9 showed.
+  margin at FF, and the top's input chains a median of 26.4 ps above it.
 * The top's scan chains are not ordered by leaf.
-* The shift mode was timed only by sign-off and flat timing, not by the flow's
-  reports.
+* The flow's reports time the shift mode only through sign-off and flat timing.

@@ -23,20 +23,20 @@ gemv_tile_1250,bench_mac_columns,16
 gemv_tile_1250,bench_macs_per_cycle,128
 gemv_tile_1250,bench_ring_in_flits_per_cycle,1
 gemv_tile_1250,bench_ring_out_flits_per_cycle,1
-gemv_tile_1250,cell_area_um2,982.605
+gemv_tile_1250,cell_area_um2,1010.64
 gemv_tile_1250,core_area_um2,24663.2
 gemv_tile_1250,die_area_um2,78979.3
 gemv_tile_1250,excepted_endpoints,650
 gemv_tile_1250,exceptions,23
-gemv_tile_1250,hold_slack_ns,0.014914
+gemv_tile_1250,hold_slack_ns,0.015784
 gemv_tile_1250,macs_per_column_cycle,8
 gemv_tile_1250,max_delays_ns,4.8
 gemv_tile_1250,period_ns,0.8
-gemv_tile_1250,power_mw,286.997
-gemv_tile_1250,setup_slack_ns,0.069006
+gemv_tile_1250,power_mw,287.787
+gemv_tile_1250,setup_slack_ns,0.054834
 gemv_tile_1250,synth_cells,2683
 gemv_tile_1250,timed_endpoints,8965
-gemv_tile_1250,wire_length_um,205021
+gemv_tile_1250,wire_length_um,220600
 gemv_tile_eco,bench_batch_tokens,4
 gemv_tile_eco,bench_mac_columns,16
 gemv_tile_eco,bench_macs_per_cycle,128
@@ -78,18 +78,18 @@ mac_slice_1250,bench_mac_columns,16
 mac_slice_1250,bench_macs_per_cycle,128
 mac_slice_1250,bench_ring_in_flits_per_cycle,1
 mac_slice_1250,bench_ring_out_flits_per_cycle,1
-mac_slice_1250,cell_area_um2,2496.94
+mac_slice_1250,cell_area_um2,2506.77
 mac_slice_1250,core_area_um2,12270.1
 mac_slice_1250,die_area_um2,12377.6
 mac_slice_1250,excepted_endpoints,0
 mac_slice_1250,exceptions,1
-mac_slice_1250,hold_slack_ns,0.007698
+mac_slice_1250,hold_slack_ns,0.01029
 mac_slice_1250,period_ns,0.8
-mac_slice_1250,power_mw,46.7141
-mac_slice_1250,setup_slack_ns,0.031038
+mac_slice_1250,power_mw,46.7747
+mac_slice_1250,setup_slack_ns,0.024323
 mac_slice_1250,synth_cells,13526
 mac_slice_1250,timed_endpoints,14566
-mac_slice_1250,wire_length_um,147277
+mac_slice_1250,wire_length_um,147431
 ring_engine,bench_batch_tokens,4
 ring_engine,bench_mac_columns,16
 ring_engine,bench_macs_per_cycle,128

@@ -134,6 +134,11 @@ def margins(level):
         if not match:
             raise CheckError(f"no hold margin for {level} at {stage} in its settings")
         values[stage] = float(match.group(1))
+
+    # A partition may give its routed repair a margin of its own
+    routed = re.search(r"set routed_hold_margin (\S+)", text)
+    if routed and level != "gemv_tile":
+        values["route"] = float(routed.group(1))
     return values
 
 
