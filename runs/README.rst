@@ -486,6 +486,19 @@ rest on the typical-only SRAM and register-file views are estimates.
      - 0
      - 2,507, 2,416, 1,011
      - `closure of the 1.25 GHz grade <grade_1250.rst>`_
+   * - R30
+     - e46405b
+     - all eight configurations
+     - ``make signoff`` on a clean checkout with the grade's G8 layout, stopped during
+       the hand-off once G10 had closed the grade's flat hold with sign-off's
+       parasitics; no sign-off ran
+     - not reached
+     - not reached
+     - not reached
+     - 0
+     - 0
+     - not taken
+     - `release 1.1 <release_1_1.rst>`_
 
 Cell areas are of the placed standard cells, without macros, taps or partitions.
 From R6 on the timing is with the built clock tree, and hold is the worst of SS and

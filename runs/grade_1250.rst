@@ -127,6 +127,17 @@ slice holds +12.8 ps at FF, flat timing +13.1 ps with the flow's parasitics and
 +10.3 ps with sign-off's (``make grade_1250-flat-handoff``, which times the hand-off
 folder), and every budget keeps 13.9 ps or more.
 
+.. image:: ../doc/images/gemv_tile_1250_floorplan.png
+   :width: 640
+   :alt: The grade's routed top: the four slices along the south, the ring engine and
+         the two activation SRAMs in the north band, the top's cells in the strip, and
+         the pin groups on the north and west edges
+
+The picture shows the grade's routed top of run G10, drawn by
+``scripts/floorplan_picture.py`` (``make gemv_tile-picture-floorplan`` in the grade's
+tree). The outline, the partitions' places and the pins are the release's. A picture
+of M7 of the same top is ``doc/images/gemv_tile_1250_routed.png``.
+
 Setup at 800 ps
 ---------------
 
