@@ -474,7 +474,7 @@ The testbench is locked as it stood at release 1.0.1, so the grade brings no new
 The grade has no RTL of its own beyond the parity patch, so every mutant of the grade
 is a mutant of the ECO design, and its survivors are the ECO's.
 
-.. list-table:: Function checks of the grade's configurations (run G8)
+.. list-table:: Function checks of the grade's configurations (run G10)
    :header-rows: 1
 
    * - configuration
@@ -489,8 +489,16 @@ is a mutant of the ECO design, and its survivors are the ECO's.
      - 9 of 9 runs passed
      - lines 391 of 391, branches 162 of 162
      - 30 of 30, control 18 of 20
+   * - ``gemv_tile_1250``
+     - 9 of 9 runs passed
+     - lines 804 of 808, branches 340 of 343; not covered: lines 147 and 148 of
+       ``top_reg_core`` and 125 and 126 of ``top_reg_port``, and the branches at
+       ``top_reg_core`` 147 and ``top_reg_port`` 101 and 125
+     - 29 of 30, control 20 of 20
 
 The workload keeps 128 MACs per cycle at batch 4 and one ring flit per cycle each way
 at 800 ps, as at 888.9 ps, since the design's throughput is counted in cycles. The
 survivors of ``mac_slice_1250`` are the released slice's 94, 96, 100, 106 and 107, and
-those of ``ring_engine_1250`` the ECO ring engine's 91 and 98, all described above.
+those of ``ring_engine_1250`` the ECO ring engine's 91 and 98, and the one of
+``gemv_tile_1250`` is mutant 24, the ECO tile's (``ce_in`` of ``u_act_buffer.u_abuf1``
+stuck at 1), all described above.
