@@ -433,7 +433,7 @@ partitions' views. ``make tile_models`` compares them with flat timing instead.
 Model check
 ~~~~~~~~~~~
 
-``make tile_models`` compares every port arc of the tile models in both folders with
+``make tile_models`` compares every port arc of the tile models in every folder with
 flat timing of the same folder. OpenSTA links the folder's three netlists, reads
 ``gemv_tile.spef`` and each partition copy's SPEF with ``-path``, and reads
 ``gemv_tile.func.sdc`` without its port budgets, driving cell, uncertainty and
@@ -446,20 +446,22 @@ its clock-to-output times derated by the constraints' 0.95 and 1.05 as a chip wo
 derate them.
 
 Each arc of each bit, rising and falling, must agree with flat timing within 2 ps,
-which is a quarter of a percent of the 1.25 GHz grade's period. The rewritten R29
-models differ by at most 1.5 ps, on a late clock-to-output time (``res_data[125]`` at
-SS), and by at most 0.3 ps on setup and hold arcs. The cause of the 1.5 ps was not
-traced. The check also fails on a missing model, session or pin and on a session that
+which is a quarter of a percent of the 1.25 GHz grade's period. In the release run R32
+the models of the frozen and the ECO tile differ by at most 1.5 ps, on a late
+clock-to-output time (``res_data[125]`` at SS), and by at most 0.3 ps on setup and
+hold arcs. The cause of the 1.5 ps was not traced. The grade's models differ by at most
+1.5 ps on clock-to-output times and 0.6 ps on setup arcs, except one arc, which fails
+the check (see Hold arc of wfill_valid in the 1.25 GHz grade's model). The check also fails on a missing model, session or pin and on a session that
 did not end, and its self-test shows that a copy of the SS model with one setup arc 20
 ps higher fails. ``TILE_MODELS_DESIGNS`` names the folders as ``NAME=FOLDER`` pairs
-(both folders of ``build/handoff`` by default), so that another build's hand-off, such
-as the 1.25 GHz grade's, is checked the same way::
+(the three folders of ``build/handoff`` by default, the 1.25 GHz grade's included), so
+that another build's hand-off is checked the same way::
 
-   make tile_models TILE_MODELS_DESIGNS="fast=OTHER/build/handoff/frozen" TILE_MODELS_OUT=build/tile_models_fast
+   make tile_models TILE_MODELS_DESIGNS="other=OTHER/build/handoff/frozen" TILE_MODELS_OUT=build/tile_models_other
 
-The check reads the folders as they are, so run it after ``make handoff``. It takes
-about 4.5 minutes for both folders at three corners, almost all of it in six flat
-sessions of 80 to 95 s, two at a time. Its table is ``build/tile_models/table.txt``.
+The check reads the folders as they are, so run it after ``make handoff``. In R32 it
+took 7.6 minutes for the three folders at three corners, almost all of it in nine flat
+sessions of 80 to 101 s, two at a time. Its table is ``build/tile_models/table.txt``.
 
 The models of release 1.0.1 (run R29) were written from the top's database with the
 partitions' views and the router's own extraction (``8_final.spef``). Their arcs differ
@@ -854,4 +856,39 @@ The grade is built in a tree of its own (``build/g1250``) by ``make grade_1250-l
 and its hand-off by ``make grade_1250-handoff``, which copies the tree's folder to
 ``build/handoff/grade_1250/``. ``make handoff_sta`` and ``make tile_models`` cover the
 grade's folder with the other two.
+
+In the grade's folder the reference pins differ from sign-off's pin of each corner by
+up to 2.35 ps (the ring engine at SS), and in R32 the port-limited slacks of the
+hand-off differ from sign-off's by up to 1.98 ps (the ring engine's hold at SS). Every
+other figure of the grade's hand-off agrees with sign-off within 1 ps plus that gap.
+
+Hold arc of wfill_valid in the 1.25 GHz grade's model
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+One arc of the grade's tile models fails the model check in R32: the hold arc of a
+falling ``wfill_valid`` against ``clk`` is 191.9 ps in ``gemv_tile_ss.lib`` and
+185.5 ps in flat timing, and 4.7 and 3.8 ps above flat timing at TT and FF. Every
+other arc of the grade's models agrees within 2 ps. The model asks the chip for more
+hold at that pin than flat timing and sign-off's timer need, so it errs on the safe
+side, but it does not meet the check's 2 ps.
+
+The cause is a difference between two timers. The models are written by the layout
+tool's timer, and flat timing and sign-off use OpenSTA. In the grade's netlist the
+next-state logic of ``u_fill_path.word[0]`` has an AO32 cell (``_4349_``) whose inputs
+A2 and A3 are on one net, driven from ``wfill_valid``. The layout tool's timer treats
+inputs that switch together as faster and gives the cell's early falling delay as
+16.9 ps at SS, where OpenSTA gives 27.7 ps. With the same netlist, parasitics and
+constraints, that makes ``u_fill_path.word[0]`` the layout tool's worst hold end from
+``wfill_valid`` at a slack of -191.86 ps (with the port at zero). OpenSTA's worst is
+``u_fill_path.port_valid`` at -185.46 ps, and it gives ``word[0]`` -181.02 ps. This
+was found by timing the grade's folder flat at SS with the model check's script in
+both timers. In the released designs' folders the models agree with flat timing within
+the check's 2 ps on every arc.
+
+A model written by OpenSTA would not carry this difference. OpenSTA's model writer was
+run once on the grade's folder and on the frozen one. Its Liberty differs in form from
+the layout tool's, for a start in having no ``timing_model_type`` line, after which the
+hand-off's step puts the supply pins, so that step stopped. Moving the models to
+OpenSTA needs that step and the model check's reader made to follow its form, and a
+release run; release 1.1 does not do it.
 

@@ -499,6 +499,33 @@ rest on the typical-only SRAM and register-file views are estimates.
      - 0
      - not taken
      - `release 1.1 <release_1_1.rst>`_
+   * - R31
+     - f25a021
+     - all eight configurations
+     - ``make signoff`` on a clean checkout, cut off by a restart of the machine during
+       the grade's sign-off; every step that had ended passed, the five released
+       configurations SIGNOFF PASS
+     - +43.6, +46.2, +121.9, +39.9, +121.9
+     - 0
+     - +10.0, +13.0, +16.4, +11.8, +16.4
+     - 0
+     - 0
+     - not taken
+     - `release 1.1 <release_1_1.rst>`_
+   * - R32
+     - f25a021
+     - all eight configurations
+     - release 1.1: ``make signoff`` on a clean checkout, the three designs rebuilt,
+       ``--release`` on every configuration: all eight SIGNOFF PASS; hand-off timing
+       and every own check passed but the model check, on one hold arc of the grade's
+       tile models (6.4 ps against 2); released DEFs equal to a rebuild of 0cfdb29's
+     - +43.6, +46.2, +121.9, +39.9, +121.9; grade at 800 ps +24.3, +54.3, +54.8
+     - 0
+     - +10.0, +13.0, +16.4, +11.8, +16.4; grade +10.3, +12.4, +15.8
+     - 0
+     - 0
+     - 1,082 (top); grade 1,011 (top)
+     - `release 1.1 <release_1_1.rst>`_
 
 Cell areas are of the placed standard cells, without macros, taps or partitions.
 From R6 on the timing is with the built clock tree, and hold is the worst of SS and
