@@ -885,10 +885,12 @@ was found by timing the grade's folder flat at SS with the model check's script 
 both timers. In the released designs' folders the models agree with flat timing within
 the check's 2 ps on every arc.
 
-A model written by OpenSTA would not carry this difference. OpenSTA's model writer was
-run once on the grade's folder and on the frozen one. Its Liberty differs in form from
-the layout tool's, for a start in having no ``timing_model_type`` line, after which the
-hand-off's step puts the supply pins, so that step stopped. Moving the models to
-OpenSTA needs that step and the model check's reader made to follow its form, and a
-release run; release 1.1 does not do it.
+A model written by OpenSTA would not carry this difference, but it is no drop-in.
+OpenSTA's model writer was run once on the grade's folder and on the frozen one, after
+the release run. Its Liberty has no ``timing_model_type`` line, after which the
+hand-off's step puts the supply pins, so that step stopped; and it gives each output
+one clock-to-output group per clock edge, the late one, where the layout tool's model
+also gives the early times (in the groups with an ``sdf_cond``) that a chip's hold
+check at the tile's outputs needs. Release 1.1 keeps the layout tool's models and
+this one arc's difference.
 
