@@ -537,3 +537,23 @@ Latest figures
    SLVT share                            4.6%, 5.5% and 11.8% of the levels' cells,
                                          5.5% flat
    ====================================  ===============================================
+
+Layout digests
+--------------
+
+``scripts/layout_digests.py`` holds a build folder to the SHA-256 digests of a
+release's final layouts. The release run writes the record with
+``make digests_record DIGESTS=runs/NAME.sha256``, in ``sha256sum`` format, for the
+final DEF and GDS of every folder in ``DIGESTS_FOLDERS`` (``flow/digests.mk``). A record
+that exists is not overwritten. ``make digests_check DIGESTS=runs/NAME.sha256``
+recomputes every file that the record lists and fails on a different digest, a
+missing file or a line it cannot read, and names each one. ``DIGESTS_BUILD`` points
+the check at another build folder, and ``DIGESTS_ONLY`` keeps only the paths that
+begin with a given prefix (``build/g1250/``, for example). Without ``DIGESTS``, the
+check compares the released designs with ``runs/release_1_1.sha256`` and leaves out
+the grade's lines, because the grade's layouts change after release 1.1.
+
+Its self-test copies the smallest checked file and its line of the record to a
+temporary folder, where the copy must pass. It then flips one byte of the copy, adds
+a line for a missing file and cuts a line short, and each of these must fail. On run
+R32's build of f25a021 all 16 files equal release 1.1's record, in about 5 s.

@@ -187,6 +187,55 @@ Every figure equals R29's for the released tiles and G10's for the grade. The sh
 mode passes at both corners in all four sessions. Clock skew over the grade's tile is
 38.0 ps at SS.
 
+Layout digests
+--------------
+
+``runs/release_1_1.sha256`` holds the SHA-256 digests of the final DEF and GDS of all
+eight configurations. They were computed from run R32's build of f25a021, and every
+one matches an independent rebuild of the same commit on another machine. The ECO
+tile's DEF has the frozen tile's digest, because its top is the frozen top's layout.
+Its GDS differs, because it holds the ECO ring engine. You can compare a build folder
+with them with ``make digests_check DIGESTS=runs/release_1_1.sha256`` (the
+Prawn-GEMV own checks, section Layout digests).
+
+.. list-table:: Digests of the final layouts of release 1.1
+   :header-rows: 1
+
+   * - file
+     - SHA-256
+   * - ``build/mac_slice/8_final.def``
+     - ``902f780f30affe2103363bbd9f50998a1c892e9939b460c8992a6af1441305f3``
+   * - ``build/ring_engine/8_final.def``
+     - ``21024658d977ca232e28ea521deccdf9456cc1f766a6053741575d1589319131``
+   * - ``build/gemv_tile/8_final.def``
+     - ``aea1b2d1bbe08965a3ff110608a9334551abda6c4a63bb3462d10840a9bd5255``
+   * - ``build/ring_engine_eco/8_final.def``
+     - ``f2e979e1440becfab11aa7033705224daf3eaae0f983989165ff40e67dc4c334``
+   * - ``build/gemv_tile_eco/8_final.def``
+     - ``aea1b2d1bbe08965a3ff110608a9334551abda6c4a63bb3462d10840a9bd5255``
+   * - ``build/g1250/build/mac_slice/8_final.def``
+     - ``b897106950e102fd0929aacd94dcbd4138f8a2d9b068276f022d9cfb49346fb2``
+   * - ``build/g1250/build/ring_engine/8_final.def``
+     - ``8fe2cd3e3a5892c676b4df608b907079f5252124735e998ff3a46abe43ff3474``
+   * - ``build/g1250/build/gemv_tile/8_final.def``
+     - ``789c55e43a81ca54e16762968d6e2bb9ecc2bce47d7bb0a6e468d2913c6e30d6``
+   * - ``build/mac_slice/8_final.gds``
+     - ``789783b8efb4f0d4d65d9598f2bbd9c6d81cedc8cb0ade5d4c0a01c50236bf96``
+   * - ``build/ring_engine/8_final.gds``
+     - ``f6e15b378eaea32355d1574f43f44b08a1aa6f6a753c0a132dcf11a99a32cd8a``
+   * - ``build/gemv_tile/8_final.gds``
+     - ``2236c67e68e574063a1c494a584462b4c96e3bebfbb257897cdca4bc6d68c5fc``
+   * - ``build/ring_engine_eco/8_final.gds``
+     - ``ef3311c394de7ae4549b9bc8027515ed1725036f300ab7af6780249cc8b6fa12``
+   * - ``build/gemv_tile_eco/8_final.gds``
+     - ``73baaf43e5b82eac5dddc3100e78d0efcadaad6ddb2a40765ac67b65fb12ca2b``
+   * - ``build/g1250/build/mac_slice/8_final.gds``
+     - ``438b1723dda6bebbddea2e16d1bd3676b1f909bd52977c1448bdbbce84a37858``
+   * - ``build/g1250/build/ring_engine/8_final.gds``
+     - ``6607bce6809001db2410b6e65145c4f0c41dfc351b8a04dcb6443105f49df6dd``
+   * - ``build/g1250/build/gemv_tile/8_final.gds``
+     - ``13bedc57285d1d893121153aeb1b05b83b86b91bcfc99290e981a4204c799ae4``
+
 Hand-off timing
 ---------------
 
