@@ -717,6 +717,16 @@ and the count takes the event after the clear. The ring-in port register's valid
 held low while the core is in reset, as in the frozen design, so no flit is checked
 then.
 
+The metal change of the 1.25 GHz grade (``ring_engine_1250_metal``) adds a sticky bit
+for each lane in bits 4:1 of ``RING_PARITY``. The four bits (``lane_flags``) are set
+from the checker's lane-error register at the edge at which the sticky error bit is
+set from its OR, and they follow the sticky bit's rule. To let a write clear them,
+the register block's captured write data (``wdata_q``) widens from bits 2:0 to 4:0.
+The change therefore adds six flip-flops, and bits 4:1 of the read-data register
+gain one term each. Every other register and its logic stay as they are, because the change
+is built from the base's spare cells with wires and vias alone. The RTL of the change
+is ``metal/lane_errors_rtl.patch``, applied after the lane parity patch.
+
 Scan
 ~~~~
 

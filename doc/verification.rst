@@ -502,3 +502,170 @@ survivors of ``mac_slice_1250`` are the released slice's 94, 96, 100, 106 and 10
 those of ``ring_engine_1250`` the ECO ring engine's 91 and 98, and the one of
 ``gemv_tile_1250`` is mutant 24, the ECO tile's (``ce_in`` of ``u_act_buffer.u_abuf1``
 stuck at 1), all described above.
+
+Lane error bits of the metal change
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The metal change's testbench is ``tb/gemv_tile_tb.sv`` with ``eco/parity_tb.patch``
+and then ``metal/lane_errors_tb.patch`` applied, each with ``patch -p1 --fuzz=0``. It
+runs on the grade's RTL with ``metal/lane_errors_rtl.patch``. The locked parity bench
+compares all 32 bits of ``RING_PARITY`` with the error bit alone, so on the change a
+lane-0 error reads 0x3 where it expects 0x1, and 0x2 after a write of 1 where it
+expects 0 (design review finding DR-20). The locked bench and its parity patch stay
+as they are and keep running on the grade.
+
+The patch rewrites the parity checks of the locked bench:
+
+* Each state of the parity scoreboard also holds the four lane bits. A flit in error
+  sets the bits of its lanes at the edge at which it sets bit 0. A write to
+  ``RING_PARITY`` clears each of bits 4:0 that it writes as 1, with the error winning
+  where the two meet, and a core reset clears the lane bits. Every read of
+  ``RING_PARITY`` is judged on all 32 bits against the scoreboard, as before.
+* ``expect_parity`` and the parity run's other reads of ``RING_PARITY`` (at 0x10F2,
+  after the register resets and during the flood) compare bit 0 with the value that
+  the run gives and bits 4:1 with the scoreboard's lane bits.
+* Each clear trial starts with a write of 0x1F instead of 1, so that the lane bits
+  start clear as well, and the lane bits of the trial's flit must follow bit 0.
+
+The scoreboard follows the rules of the register model ``ParityRegisters`` in
+``model/gemv.py``. The model is stepped once for each core edge with the lanes in
+error of the flit on the ring-in pins, the register access and the resets, and
+``python3 -m model.selftest`` checks it against hand-computed cases of every rule.
+
+The run ``+test=lane_errors +seed=10`` adds the directed cases. Its expected values are
+written out by hand, and the scoreboard judges every read as well.
+
+.. list-table::
+   :header-rows: 1
+
+   * - phase
+     - what the run does and checks
+   * - one lane at a time
+     - A bad data bit and then a bad parity bit in each lane alone. ``RING_PARITY``
+       must read 0x03, 0x05, 0x09 or 0x11, and 0 after a write of 0x1F.
+   * - several lanes in one flit
+     - Flits with lanes 0011, 0101, 1010, 1100, 0111 and 1111 in error, and one with
+       data and parity errors in lanes 0, 1 and 3 (0x17). Flits in lane 0 and then
+       lane 2 accumulate to 0x0B, and a second lane-0 error leaves it.
+   * - clears of single bits
+     - From 0x1F, writes of 0x4, 0x1, 0, 0x10, 0xFFFFFFE0, 0x2 at 0x10F1, 0x2 again,
+       any write to ``RING_PARITY_ERRORS`` and 0x8 at 0x10F3 must leave 0x1B, 0x1A,
+       0x1A, 0x0A, 0x0A, 0x08, 0x08, 0x08 and 0.
+   * - clears of all four
+     - A write of 0x1E leaves bit 0 alone (0x01), a write of 0xFFFFFFE1 clears bit 0
+       alone (0x13 to 0x12), and a write of 0xFFFFFFFF clears every bit.
+   * - clears meeting an error
+     - The clear trials of the parity run, with writes of 0x1F, 0x1E, 0x08 and 0x13
+       against flits in lanes 1000, 1001, 0110 and 0101. Before the write window the
+       written bits must be cleared, after it the flit must be recorded, and inside it
+       the register must show one of the two outcomes whole. A fifth trial clears
+       lane 3 (write of 0x10, lane 3 set beforehand) against a flit in lane 0 alone,
+       and must read 0x03 wherever the write lands.
+   * - core reset
+     - Lane bits 1010 set, then a core reset with six flits in lanes 0101 driven while
+       the core is held in reset. The first read after the release must return 0,
+       every register must show its reset value, and the next flit (lane 1) must read
+       0x05.
+   * - register resets
+     - A register reset alone keeps 0x0D, read in the first access after it. A lane-3
+       error during a second register reset must read 0x1D in the first access after
+       it.
+
+The change's bench runs these ten runs, each with ``+period_ns=0.8``:
+
+.. code-block:: text
+
+   +test=workload
+   +test=regs +seed=2
+   +test=ring_errors +seed=3
+   +test=backpressure +seed=4
+   +test=lockstep +seed=5
+   +test=core_reset +seed=6
+   +test=reg_reset +seed=7
+   +test=params +seed=8
+   +test=parity +seed=9
+   +test=lane_errors +seed=10
+
+You run them in a copy of the grade's tree. From the repository's root:
+
+.. code-block:: sh
+
+   repo=$PWD
+   rsync -a --exclude=/build build/g1250/ /var/cache/lane-bench/
+   cd /var/cache/lane-bench
+   patch -p1 --fuzz=0 < "$repo/metal/lane_errors_rtl.patch"
+   patch -p1 --fuzz=0 < "$repo/metal/lane_errors_tb.patch"
+   BENCH_OUT=$PWD/out tb/run_bench.sh "+test=lane_errors +seed=10 +period_ns=0.8"
+
+Results
+^^^^^^^
+
+All ten runs pass on the change, in 21.7 s of simulation together. The workload keeps
+128.00 MACs per cycle and 1.000 flits per cycle each way. A register write can reach
+the ring engine from 11 to 34 edges after ``reg_req`` rises. In the parity run's
+trials the flit was cleared up to 18 edges after ``reg_req`` and recorded from 19 on,
+and each trial set of ``lane_errors`` found 5 places before the window and 6 after it.
+
+.. list-table:: Runs of the patched bench (``+period_ns=0.8``)
+   :header-rows: 1
+
+   * - RTL
+     - runs
+     - result
+   * - grade with ``metal/lane_errors_rtl.patch``
+     - all ten
+     - 10 passed
+   * - grade, lane bits absent
+     - ``lane_errors``, ``parity``, ``ring_errors``
+     - 3 failed (256, 215 and 1 errors), as expected
+
+Faults were planted in a separate implementation of the lane bits, written from the
+Prawn-GEMV interface on a scratch copy of the grade's RTL, and selected at run time.
+Without a fault it passes ``lane_errors`` and ``parity``. Every fault fails
+``lane_errors``.
+
+.. list-table:: Planted faults
+   :header-rows: 1
+
+   * - fault
+     - ``lane_errors``
+     - ``parity``
+   * - a clear of a lane bit wins over the error it meets
+     - fails (4 errors)
+     - passes
+   * - lane 1 and lane 2 swapped at the lane bits
+     - fails (94)
+     - fails (150)
+   * - lane bits not cleared by a core reset
+     - fails (10)
+     - fails (6)
+   * - a write of 1 to bit 0 clears every lane bit
+     - fails (44)
+     - fails (65)
+   * - lane bits take effect one edge after bit 0
+     - fails (4)
+     - passes
+   * - a write to ``RING_PARITY_ERRORS`` clears the lane bits
+     - fails (2)
+     - fails (49)
+   * - any lane error sets all four lane bits
+     - fails (332)
+     - fails (174)
+   * - lane bits read in reverse order
+     - fails (260)
+     - fails (174)
+   * - an error in any lane holds off every lane clear at that edge
+     - fails (2)
+     - passes
+
+What is not checked
+^^^^^^^^^^^^^^^^^^^
+
+* The edge at which a write reaches the ring engine is known only within its window,
+  so the same-edge rule of each lane bit is checked through the outcome of the
+  trials, not at an aimed edge. A clear of a lane bit that wins over its error shows
+  only because the trials sweep every place of the flit across the window.
+* The faults were planted in the separate implementation, not in
+  ``metal/lane_errors_rtl.patch``, which the bench was written without.
+* ``RING_PARITY_ERRORS`` saturation with the lane bits set is checked only by the
+  parity run's flood, in which all four lane bits are already set.

@@ -158,3 +158,76 @@ def data_hex(lanes):
     for lane in reversed(range(SLICES)):
         value = value << 32 | (int(lanes[lane]) & MASK32)
     return f"{value:032x}"
+
+
+# Lane parity registers
+
+RING_PARITY = 0x10F0
+RING_PARITY_ERRORS = 0x10F4
+COUNT_LIMIT = 0xFFFF
+
+
+def lane_errors(head, lanes):
+    """Lanes in error of a ring-in flit, as a 4-bit mask, with parity bit l in header bit 16 + l."""
+    mask = 0
+    for lane in range(SLICES):
+        ones = bin(int(lanes[lane]) & MASK32).count("1") + (head >> (16 + lane) & 1)
+        mask |= (ones & 1) << lane
+    return mask
+
+
+class ParityRegisters:
+    """RING_PARITY and RING_PARITY_ERRORS of the ring engine, stepped once for each clk edge.
+
+    The inputs of step() are those sampled at that edge: the lanes in error of the flit on the
+    ring-in pins, the register-bus access, and the two resets. A write takes effect at the next
+    edge and a flit's errors two edges later. When both land on one edge the clear goes first,
+    so an error wins over a clear of its own bit and is counted after a clear of the count.
+    """
+
+    def __init__(self):
+        self.clear()
+
+    def clear(self):
+        self.error = 0
+        self.lanes = 0
+        self.count = 0
+        self.flits = [0, 0]
+        self.write = None
+
+    def value(self, address):
+        if address & ~3 == RING_PARITY:
+            return self.error | self.lanes << 1
+        if address & ~3 == RING_PARITY_ERRORS:
+            return self.count
+        raise ValueError(f"{address:#x} is not a parity register")
+
+    def step(self, flit_lanes=0, write=None, read=None, core_reset=False, register_reset=False):
+        """Advance one edge and return the value of a read sampled at it, or None.
+
+        write is (address, data) and read an address. A register reset reaches neither
+        register, so it changes nothing here.
+        """
+        if core_reset:
+            self.clear()
+            return None if read is None else self.value(read)
+
+        # Apply the write sampled at the edge before
+        if self.write is not None:
+            address, data = self.write
+            if address & ~3 == RING_PARITY:
+                self.error &= ~data & 1
+                self.lanes &= ~(data >> 1) & 0xF
+            elif address & ~3 == RING_PARITY_ERRORS:
+                self.count = 0
+
+        # Record the errors of the flit sampled two edges before
+        landed = self.flits.pop(0)
+        if landed:
+            self.error = 1
+            self.lanes |= landed
+            self.count = min(self.count + 1, COUNT_LIMIT)
+
+        self.flits.append(flit_lanes & 0xF)
+        self.write = write
+        return None if read is None else self.value(read)

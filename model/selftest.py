@@ -79,5 +79,91 @@ for rank in range(8):
           [sent[rank][hop][0][0] >> 7 & 7 for hop in range(7)],
           [gemv.local_chunk_number((rank + 1) % 8, hop + 1) for hop in range(7)])
 
+# Lane parity registers
+
+def parity_run(events, edges):
+    """Reads of a ParityRegisters stepped over edges 0 to edges - 1, with events[edge] as inputs."""
+    registers = gemv.ParityRegisters()
+    reads = {}
+    for edge in range(edges):
+        value = registers.step(**events.get(edge, {}))
+        if value is not None:
+            reads[edge] = value
+    return reads, registers
+
+
+check("lane errors of a flit with even parity", gemv.lane_errors(0x30000, [7, 1, 0, 0]), 0b0000)
+check("lane errors of data bits in lanes 1 and 3", gemv.lane_errors(0, [0, 4, 0, 1 << 31]), 0b1010)
+check("lane error of a parity bit alone", gemv.lane_errors(1 << 18, [0, 0, 0, 0]), 0b0100)
+
+reads, _ = parity_run({0: {"flit_lanes": 0b0100}, 1: {"read": gemv.RING_PARITY}, 2: {"read": gemv.RING_PARITY},
+                       3: {"read": gemv.RING_PARITY_ERRORS}}, 4)
+check("lane 2 error shows two edges after the flit", reads, {1: 0, 2: 0x9, 3: 1})
+
+reads, _ = parity_run({0: {"flit_lanes": 0b0001}, 3: {"read": gemv.RING_PARITY},
+                       4: {"write": (gemv.RING_PARITY, 1)}, 5: {"read": gemv.RING_PARITY}}, 6)
+check("lane 0 error reads 3, and 2 after a write of 1", reads, {3: 0x3, 5: 0x2})
+
+for lane in range(4):
+    reads, _ = parity_run({0: {"flit_lanes": 1 << lane}, 3: {"read": gemv.RING_PARITY}}, 4)
+    check(f"lane {lane} alone sets bit 0 and bit {lane + 1}", reads[3], 1 | 2 << lane)
+
+reads, _ = parity_run({0: {"flit_lanes": 0b1011}, 3: {"read": gemv.RING_PARITY}, 4: {"read": gemv.RING_PARITY_ERRORS}}, 5)
+check("lanes 0, 1 and 3 in one flit count once", reads, {3: 0x17, 4: 1})
+
+reads, _ = parity_run({0: {"flit_lanes": 0b0001}, 1: {"flit_lanes": 0b0100}, 4: {"read": gemv.RING_PARITY},
+                       5: {"read": gemv.RING_PARITY_ERRORS}}, 6)
+check("lanes of two flits accumulate", reads, {4: 0xB, 5: 2})
+
+events = {0: {"flit_lanes": 0b1111}}
+expected = {}
+for step, (data, left) in enumerate([(0x4, 0x1B), (0x1, 0x1A), (0x10, 0x0A), (0xFFFF_FFE0, 0x0A), (0x2, 0x08), (0x8, 0)]):
+    events[4 + 3 * step] = {"write": (gemv.RING_PARITY + 3, data)}
+    events[6 + 3 * step] = {"read": gemv.RING_PARITY}
+    expected[6 + 3 * step] = left
+reads, _ = parity_run(events, 30)
+check("single bits cleared one at a time, byte address 10F3", reads, expected)
+
+reads, _ = parity_run({0: {"flit_lanes": 0b1111}, 4: {"write": (gemv.RING_PARITY, 0x1E)}, 6: {"read": gemv.RING_PARITY},
+                       7: {"write": (gemv.RING_PARITY_ERRORS, 0)}, 9: {"read": gemv.RING_PARITY},
+                       10: {"read": gemv.RING_PARITY_ERRORS}, 11: {"write": (gemv.RING_PARITY, 0x1F)},
+                       13: {"read": gemv.RING_PARITY}}, 14)
+check("all four lanes cleared, then the count, then bit 0", reads, {6: 0x1, 9: 0x1, 10: 0, 13: 0})
+
+# A flit sampled at edge 10 against a write of 1Fh sampled at edge 10 + offset
+outcomes = {}
+for offset in range(-1, 4):
+    events = {10: {"flit_lanes": 0b1000}, 16: {"read": gemv.RING_PARITY}, 17: {"read": gemv.RING_PARITY_ERRORS}}
+    events.setdefault(10 + offset, {})["write"] = (gemv.RING_PARITY, 0x1F)
+    reads, _ = parity_run(events, 18)
+    outcomes[offset] = (reads[16], reads[17])
+check("clear of every bit against a lane 3 error", outcomes,
+      {-1: (0x11, 1), 0: (0x11, 1), 1: (0x11, 1), 2: (0, 1), 3: (0, 1)})
+
+# The error of lane 0 keeps bits 0 and 1, and the clear of lane 2 it meets still takes bit 3
+reads, _ = parity_run({0: {"flit_lanes": 0b0100}, 5: {"flit_lanes": 0b0001}, 6: {"write": (gemv.RING_PARITY, 0xB)},
+                       9: {"read": gemv.RING_PARITY}}, 10)
+check("an error wins over a clear of its own lane only", reads[9], 0x3)
+
+reads, _ = parity_run({5: {"flit_lanes": 0b0011}, 6: {"write": (gemv.RING_PARITY_ERRORS, 0xFFFF_FFFF)},
+                       9: {"read": gemv.RING_PARITY_ERRORS}, 10: {"read": gemv.RING_PARITY}}, 11)
+check("a count clear that meets an error leaves 1", reads, {9: 1, 10: 0x7})
+
+reads, registers = parity_run({0: {"flit_lanes": 0b0110}, 1: {"flit_lanes": 0b1001}, 3: {"core_reset": True},
+                               4: {"core_reset": True, "flit_lanes": 0b0101}, 5: {"read": gemv.RING_PARITY},
+                               6: {"read": gemv.RING_PARITY_ERRORS}}, 8)
+check("a core reset clears both and drops the flit in flight", reads, {5: 0, 6: 0})
+check("nothing is left in the pipeline after a core reset", registers.value(gemv.RING_PARITY), 0)
+
+reads, _ = parity_run({0: {"flit_lanes": 0b0110}, 3: {"register_reset": True}, 4: {"register_reset": True, "flit_lanes": 0b1000},
+                       7: {"read": gemv.RING_PARITY}, 8: {"read": gemv.RING_PARITY_ERRORS}}, 9)
+check("a register reset keeps both and errors during it are recorded", reads, {7: 0x1D, 8: 2})
+
+registers = gemv.ParityRegisters()
+registers.count = 0xFFFE
+for edge in range(6):
+    registers.step(flit_lanes=0b0001 if edge < 3 else 0)
+check("the count saturates at FFFF", registers.value(gemv.RING_PARITY_ERRORS), 0xFFFF)
+
 print("SELFTEST PASS" if failures == 0 else f"SELFTEST FAIL: {failures} checks failed", flush=True)
 sys.exit(1 if failures else 0)
