@@ -29,15 +29,15 @@ set outside [at_mean_arrival clk]
 
 # Reset, command and weight fill from the top's registers
 set top_inputs [get_ports {rst_n cmd_* wfill_*}]
-set_input_delay {*}$outside -max 560 $top_inputs
-set_input_delay {*}$outside -min 20 $top_inputs
+set_input_delay {*}$outside -max 600 $top_inputs
+set_input_delay {*}$outside -min 30 $top_inputs
 
 # Partials to the ring engine
-set_output_delay {*}$outside -max 370 [get_ports part_*]
+set_output_delay {*}$outside -max 290 [get_ports part_*]
 set_output_delay {*}$outside -min 0 [get_ports part_*]
 
 # Scan
-set_input_delay {*}$outside -max 600 [get_ports scan_in*]
+set_input_delay {*}$outside -max 560 [get_ports scan_in*]
 set_input_delay {*}$outside -min 0 [get_ports scan_in*]
-set_output_delay {*}$outside -max 620 [get_ports scan_out*]
+set_output_delay {*}$outside -max 640 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]

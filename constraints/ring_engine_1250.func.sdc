@@ -25,30 +25,30 @@ set outside [at_mean_arrival clk]
 
 # Reset, partials and register bus from the top's and the slices' registers
 set register_inputs [get_ports {rst_n part_valid* part_data* rb_req rb_we rb_addr* rb_wdata*}]
-set_input_delay {*}$outside -max 360 $register_inputs
+set_input_delay {*}$outside -max 380 $register_inputs
 set_input_delay {*}$outside -min 30 $register_inputs
 set register_outputs [get_ports {part_credit rb_ack rb_rdata*}]
-set_output_delay {*}$outside -max 360 $register_outputs
+set_output_delay {*}$outside -max 320 $register_outputs
 set_output_delay {*}$outside -min 0 $register_outputs
 
 # Ring links, straight from the top's pins
 set ring_inputs [get_ports {ring_in_valid ring_in_hdr* ring_in_data* ring_out_credit}]
-set_input_delay {*}$outside -max 420 $ring_inputs
+set_input_delay {*}$outside -max 410 $ring_inputs
 set_input_delay {*}$outside -min 0 $ring_inputs
 set ring_outputs [get_ports {ring_in_credit ring_out_valid ring_out_hdr* ring_out_data*}]
-set_output_delay {*}$outside -max 510 $ring_outputs
+set_output_delay {*}$outside -max 480 $ring_outputs
 set_output_delay {*}$outside -min 0 $ring_outputs
 
 # Result, straight from the top's pins
-set_input_delay {*}$outside -max 490 [get_ports res_ready]
+set_input_delay {*}$outside -max 480 [get_ports res_ready]
 set_input_delay {*}$outside -min 0 [get_ports res_ready]
-set_output_delay {*}$outside -max 620 [get_ports {res_valid res_data*}]
+set_output_delay {*}$outside -max 560 [get_ports {res_valid res_data*}]
 set_output_delay {*}$outside -min 0 [get_ports {res_valid res_data*}]
 
 # Scan
-set_input_delay {*}$outside -max 380 [get_ports scan_en]
+set_input_delay {*}$outside -max 360 [get_ports scan_en]
 set_input_delay {*}$outside -min 0 [get_ports scan_en]
-set_input_delay {*}$outside -max 480 [get_ports scan_in*]
+set_input_delay {*}$outside -max 500 [get_ports scan_in*]
 set_input_delay {*}$outside -min 0 [get_ports scan_in*]
-set_output_delay {*}$outside -max 520 [get_ports scan_out*]
+set_output_delay {*}$outside -max 510 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]

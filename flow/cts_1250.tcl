@@ -23,6 +23,43 @@ report_cts
 global_connect
 detailed_placement
 
+# Keep the strong clock buffers off the inner row ends
+# A row that ends at a macro's halo is fed from the supply straps on one side
+# only. In grade base run B6 three BUFx12f at the east end of a slice's SRAM
+# channel read 1.28% of drop against the 1.25% limit, so a level may ask for
+# its strong clock buffers to stand some way in from such ends.
+if {[info exists clock_buffer_row_end_keepout]} {
+  set block [ord::get_db_block]
+  set keepout [expr {round($clock_buffer_row_end_keepout * [$block getDbUnitsPerMicron])}]
+  set core [$block getCoreArea]
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {![regexp {^BUFx(12|16)} [[$inst getMaster] getName]] || ![string match clkbuf* [$inst getName]]} continue
+    set box [$inst getBBox]
+    foreach row [$block getRows] {
+      set row_box [$row getBBox]
+      if {[$row_box yMin] != [$box yMin] || [$box xMin] < [$row_box xMin] || [$box xMax] > [$row_box xMax]} continue
+      set x [$box xMin]
+      if {[$row_box xMax] < [$core xMax] && [$row_box xMax] - [$box xMax] < $keepout} {
+        set x [expr {[$row_box xMax] - $keepout - [$box dx]}]
+      }
+      if {[$row_box xMin] > [$core xMin] && [$box xMin] - [$row_box xMin] < $keepout} {
+        set x [expr {[$row_box xMin] + $keepout}]
+      }
+      if {$x != [$box xMin]} {
+        $inst setLocation $x [$box yMin]
+        incr moved
+      }
+      break
+    }
+  }
+  detailed_placement
+  puts "clock buffers: $moved strong clock buffers moved in from inner row ends"
+}
+
+# Keep the spare flops on leaves that clock flops only
+source $flow_dir/spare_leaves.tcl
+
 # Order the scan chains by clock leaf
 # A hop between two leaf nets carries the skew of both branches and needs hold
 # buffers, so the chains are stitched again before any repair sees them.

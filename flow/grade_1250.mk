@@ -10,11 +10,12 @@ ifndef GRADE_TREE
 
 GRADE_DIR ?= build/g1250
 GRADE_STAGE := $(GRADE_DIR)_stage
-GRADE_COPIED := Makefile tools flow scripts tests constraints designs doc rtl tb eco model
+GRADE_COPIED := Makefile tools flow scripts tests constraints designs doc rtl tb eco model metal
 GRADE_PATCHES := eco/parity_rtl.patch eco/parity_tb.patch $(sort $(wildcard patches/*_1250.patch))
 GRADE_MAKE = $(MAKE) --no-print-directory -C $(GRADE_DIR) GRADE_TREE=1
 
 .PHONY: grade_1250-sources grade_1250-synth grade_1250-layout grade_1250-handoff grade_1250-flat \
+  grade_1250-metal-sources grade_1250-metal grade_1250-metal-handoff \
   grade_1250-own grade_1250-equiv grade_1250-signoff grade_1250-bench grade_1250-pins grade_1250-hold \
   grade_1250-budgets grade_1250-headroom grade_1250-flat-handoff
 
@@ -106,8 +107,10 @@ grade_1250-own: grade_1250-sources
 	cd $(GRADE_DIR) && $(GRADE_OWN_ENV) python3 tests/ringloop/run.py --self-test
 	$(GRADE_OWN_ENV) python3 tests/parity/run.py --rtl-root $(GRADE_DIR) --out $(GRADE_DIR)/build/own/parity --self-test
 	@for level in $(LEVELS); do \
-	  $(GRADE_MAKE) figures scanshift LEVEL=$$level FIGURES_STAGE=8_final SCANSHIFT_STAGE=8_final || exit 1; \
+	  $(GRADE_MAKE) figures scanshift spare_clocks LEVEL=$$level FIGURES_STAGE=8_final SCANSHIFT_STAGE=8_final || exit 1; \
 	done
+	python3 scripts/tied_inputs.py --self-test
+	python3 scripts/tied_inputs.py --fail $(foreach level,$(LEVELS),$(GRADE_DIR)/build/$(level)/8_final.v)
 
 # Testbench runs on the grade's RTL at its clock period
 GRADE_BENCH_RUNS := "+test=workload +period_ns=0.8" "+test=regs +seed=2 +period_ns=0.8" \
@@ -125,6 +128,55 @@ grade_1250-signoff:
 	signoff run signoff/ring_engine_1250.toml --release
 	signoff run signoff/gemv_tile_1250.toml --release
 
+# Metal-only change of the base's ring engine, its tile and hand-off
+# The tree's hand-off rules for a changed ring engine build the change's
+# folder, which stands beside the base's as grade_1250_metal.
+GRADE_METAL_HANDOFF := $(HANDOFF_DIR)/grade_1250_metal
+GRADE_METAL_VARIABLES := HANDOFF_ECO_RING=build/ring_engine_metal HANDOFF_ECO_RING_VIEWS=build/views_metal \
+  HANDOFF_ECO_TILE=build/gemv_tile_metal
+
+grade_1250-metal-sources: grade_1250-sources
+	$(GRADE_MAKE) metal_sources
+
+grade_1250-metal: grade_1250-layout
+	$(GRADE_MAKE) metal metal_masks
+
+grade_1250-metal-handoff: grade_1250-metal grade_1250-handoff
+	$(GRADE_MAKE) handoff-eco LEVEL=gemv_tile HANDOFF_VARIANTS=eco $(GRADE_METAL_VARIABLES)
+	cp $(GRADE_DIR)/build/ring_engine_metal/mask_list.txt $(GRADE_DIR)/build/handoff/eco/ring_engine.masks.txt
+	cp $(GRADE_DIR)/build/gemv_tile_metal/mask_list.txt $(GRADE_DIR)/build/handoff/eco/gemv_tile.masks.txt
+	@mkdir -p $(GRADE_METAL_HANDOFF)
+	rsync -rc --delete --exclude MANIFEST.txt $(GRADE_DIR)/build/handoff/eco/ $(GRADE_METAL_HANDOFF)/
+	@{ echo "# Prawn-GEMV tile hand-off, 1.25 GHz grade with the lane error bits, built at $$(git describe --always \
+	    --dirty 2>/dev/null || echo "an unknown commit")"; tail -n +2 $(GRADE_DIR)/build/handoff/eco/MANIFEST.txt; \
+	  echo "gemv_tile.masks.txt and ring_engine.masks.txt: the layers that the change touches"; } \
+	  > $(GRADE_METAL_HANDOFF)/MANIFEST.txt
+
+handoff_sta: grade_1250-metal-handoff
+
+# Own checks, flat timing and port budgets of the changed tile, by the
+# released ECO's rules with the change's inputs. The same-cycle parity check
+# reads all of RING_PARITY as bit 0, so it runs on the base alone.
+GRADE_METAL_CHECKS := ECO_CHECK_SOURCES=build/metal/src ECO_CHECK_RING=build/ring_engine_metal \
+  ECO_CHECK_RING_VIEWS=build/views_metal ECO_CHECK_RING_LOG= ECO_CHECK_FOURSTATE=--parity-registers \
+  ECO_CHECK_PARITY= OWN_ECO_DIR=build/own_metal FLAT_ECO_DIR=build/flat_metal $(GRADE_METAL_VARIABLES)
+
+.PHONY: grade_1250-metal-own grade_1250-metal-flat grade_1250-metal-flat-handoff grade_1250-metal-budgets
+
+grade_1250-metal-own: grade_1250-metal
+	$(GRADE_MAKE) own_checks_eco $(GRADE_METAL_CHECKS)
+
+grade_1250-metal-flat: grade_1250-metal
+	$(GRADE_MAKE) flat_timing_eco $(GRADE_METAL_CHECKS)
+
+grade_1250-metal-flat-handoff: grade_1250-metal-handoff
+	cd $(GRADE_DIR) && LAYOUT='$(LAYOUT)' PLATFORM_DIR=$(PLATFORM_DIR) python3 scripts/flat_timing.py \
+	  --handoff build/handoff/eco --out build/flat/handoff_metal --self-test
+
+grade_1250-metal-budgets: grade_1250-metal
+	$(GRADE_MAKE) port_budgets_eco $(GRADE_METAL_CHECKS) PORT_BUDGETS_OPTIONS="--mac-slice-config \
+	  $(CURDIR)/signoff/mac_slice_1250.toml --ring-engine-config $(CURDIR)/signoff/ring_engine_1250_metal.toml"
+
 # Top pins of the grade against the released top's
 grade_1250-pins:
 	python3 scripts/check_top_pins.py --reference $(GEMV_TILE_DIR)/8_final.def \
@@ -136,9 +188,32 @@ grade_1250-hold: grade_1250-sources
 
 else
 
-# The partitions' clock-tree stage in the grade's tree also reads the chain
-# order, which the released stage's stamp does not list. The tree's copy of
-# that script changes its date only when its content changes.
-build/mac_slice/5_cts.odb build/ring_engine/5_cts.odb: flow/scan_order.tcl
+include flow/metal.mk
+
+# Spare flop arrivals against the port-register window
+# The self-test narrows the window to 0.01 ps first, and the check must fail
+# there, before the real run writes the report.
+.PHONY: spare_clocks
+SPARE_CLOCKS_RUN = GEMV_TILE_VIEWS=build/views LEVEL=$(LEVEL) LEVEL_DIR=build/$(LEVEL) $(LAYOUT) flow/spare_clocks.tcl
+
+spare_clocks:
+	@if SPARE_WINDOW_PS=0.01 $(SPARE_CLOCKS_RUN) > build/$(LEVEL)/spare_clocks_self_test.log 2>&1; then \
+	  echo "spare clocks $(LEVEL): the self-test passed a 0.01 ps window"; exit 1; fi
+	@grep -q "^spare clocks $(LEVEL): FAILED" build/$(LEVEL)/spare_clocks_self_test.log \
+	  || { tail -20 build/$(LEVEL)/spare_clocks_self_test.log; echo "spare clocks $(LEVEL): the self-test did not run"; exit 1; }
+	@echo "spare clocks $(LEVEL): the self-test fails on a 0.01 ps window, as it must"
+	$(SPARE_CLOCKS_RUN) > build/$(LEVEL)/spare_clocks.log 2>&1 || { tail -30 build/$(LEVEL)/spare_clocks.log; exit 1; }
+	@grep -h "^spare clocks" build/$(LEVEL)/spare_clocks.log
+
+# The grade's placement and clock-tree stages also read the spare cells'
+# scripts and the chain order, which the released stages' stamps do not list.
+# The tree's copies of those scripts change their dates only when their
+# content changes.
+build/mac_slice/4_place.odb build/ring_engine/4_place.odb build/gemv_tile/4_place.odb: flow/spares.tcl
+build/ring_engine/2_floorplan.odb: flow/pins/ring_result.txt
+build/mac_slice/2_floorplan.odb build/ring_engine/2_floorplan.odb build/gemv_tile/2_floorplan.odb: \
+  flow/tied_inputs.tcl scripts/tied_inputs.py
+build/mac_slice/5_cts.odb build/ring_engine/5_cts.odb build/gemv_tile/5_cts.odb: flow/scan_order.tcl \
+  flow/spare_leaves.tcl
 
 endif

@@ -72,7 +72,19 @@ set max_layer M6
 set place_density 0.70
 set scan_chains 4
 
+# Spare cells
+# The command and fill control are where a later change is most likely.
+set spare_places {
+  command {cmd_* beat* read_valid* weight_valid*} 3 clk
+  fill {wfill_addr_q* wfill_valid_q* wfill_pair_q*} 3 clk
+  spread {} 5 clk
+}
+set spare_port_place {}
+
 # Clock tree
+# The strong clock buffers stand at least 3 um in from a row end at a macro,
+# so that the straps on the row's other side are near.
+set clock_buffer_row_end_keepout 3.0
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_cluster_size 24

@@ -83,13 +83,24 @@ set pin_edges [list \
   east [list $east_lanes]]
 set pin_pitch 0.192
 
+# Result pins stand under the tile's result pins, as far as the north edge
+# reaches, so that the top's result nets are short vertical hops. The clock
+# and the pins east of it keep their places.
+set pin_targets {}
+set target_file [open $flow_dir/pins/ring_result.txt]
+foreach line [split [read $target_file] \n] {
+  if {$line eq "" || [string match "#*" $line]} continue
+  dict set pin_targets {*}$line
+}
+close $target_file
+
 # Power grid
 # M6 straps are the supply pins, and the top reaches them through its own M7
 # straps. They stand 3.6 um apart, three times as close as in the slices,
 # because the eight register files draw over 8 mW each by their Liberty and
 # the power that sign-off adds. At 10.8 um the thin M5 straps and the vias
-# onto the macros' M4 pins dropped 2.1% of the supply there, against the 1%
-# limit of a partition.
+# onto the macros' M4 pins dropped 2.1% of the supply there, against a
+# partition's limit of 1.25%.
 set grid_m5 {width 0.12 spacing 0.072 pitch 5.4 offset 2.7}
 set grid_m6 {width 0.288 spacing 0.096 pitch 3.6 offset 1.8}
 
@@ -102,6 +113,19 @@ set max_layer M6
 set place_density 0.70
 set scan_chains 4
 
+# Spare cells
+# The register block, the parity check and the receive buffer are where a
+# later change is most likely, and the group at the register-bus pins holds
+# port buffers for newly read bits.
+set spare_places {
+  registers {u_registers.*} 3 clk
+  parity {u_parity.*} 2 clk
+  receive {u_receive.*} 1 clk
+  rb {pins rb_*} 1 clk
+  spread {} 2 clk
+}
+set spare_port_place rb
+
 # Clock tree
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
@@ -110,9 +134,9 @@ set clock_cluster_size 24
 # Repair after the tree
 # The hold margin is the 10 ps that flat timing of the tile must keep at FF,
 # and 3 ps more, because the paths from the ring-in ports read up to 2.9 ps
-# worse flat than alone. The scan and ring-in paths then need some 4,000
-# hold buffers, more than the repair's default cap of a fifth of the cells,
-# which stopped it at 4.5 ps.
+# worse flat than alone. The cap on hold buffers is raised above the repair's
+# default of a fifth of the cells, which stopped the release 1.0 layout at
+# 4.5 ps when its unordered scan chains needed about 4,000.
 set setup_margin 20
 set hold_margin 13
 set hold_buffer_percent 40

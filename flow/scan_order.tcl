@@ -135,7 +135,11 @@ proc remove_unloaded {net_name} {
 set order_report {}
 set rewired 0
 set removed 0
-for {set chain 0} {$chain < $scan_chains} {incr chain} {
+if {![info exists scan_chain_ids]} {
+  set scan_chain_ids {}
+  for {set chain 0} {$chain < $scan_chains} {incr chain} { lappend scan_chain_ids $chain }
+}
+foreach chain $scan_chain_ids {
   set flops [trace_chain $chain]
   set first [lindex $flops 0]
   set last [lindex $flops end]

@@ -24,23 +24,23 @@ sdc = ["constraints/mac_slice_1250.shift.sdc"]
 # Port budgets in both modes, derived in the specification's section Partition budgets at 1.25 GHz
 [[timing.port]]
 name = ["rst_n", "cmd_*", "wfill_*"]
-input_ns = [0.020, 0.560]
+input_ns = [0.030, 0.600]
 
 [[timing.port]]
 name = "part_*"
-output_ns = [0.0, 0.370]
+output_ns = [0.0, 0.290]
 
 [[timing.port]]
 name = "scan_en"
-input_ns = [0.0, 0.370]
+input_ns = [0.0, 0.420]
 
 [[timing.port]]
 name = "scan_in*"
-input_ns = [0.0, 0.600]
+input_ns = [0.0, 0.560]
 
 [[timing.port]]
 name = "scan_out*"
-output_ns = [0.0, 0.620]
+output_ns = [0.0, 0.640]
 
 # The top's drivers and loads, in every mode
 [[timing.port]]

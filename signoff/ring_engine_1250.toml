@@ -24,39 +24,39 @@ sdc = ["constraints/ring_engine_1250.shift.sdc"]
 # Port budgets in both modes, derived in the specification's section Partition budgets at 1.25 GHz
 [[timing.port]]
 name = ["rst_n", "part_valid*", "part_data*", "rb_req", "rb_we", "rb_addr*", "rb_wdata*"]
-input_ns = [0.030, 0.360]
+input_ns = [0.030, 0.380]
 
 [[timing.port]]
 name = ["part_credit", "rb_ack", "rb_rdata*"]
-output_ns = [0.0, 0.360]
+output_ns = [0.0, 0.320]
 
 [[timing.port]]
 name = ["ring_in_valid", "ring_in_hdr*", "ring_in_data*", "ring_out_credit"]
-input_ns = [0.0, 0.420]
+input_ns = [0.0, 0.410]
 
 [[timing.port]]
 name = ["ring_in_credit", "ring_out_valid", "ring_out_hdr*", "ring_out_data*"]
-output_ns = [0.0, 0.510]
+output_ns = [0.0, 0.480]
 
 [[timing.port]]
 name = "res_ready"
-input_ns = [0.0, 0.490]
-
-[[timing.port]]
-name = ["res_valid", "res_data*"]
-output_ns = [0.0, 0.620]
-
-[[timing.port]]
-name = "scan_en"
-input_ns = [0.0, 0.380]
-
-[[timing.port]]
-name = "scan_in*"
 input_ns = [0.0, 0.480]
 
 [[timing.port]]
+name = ["res_valid", "res_data*"]
+output_ns = [0.0, 0.560]
+
+[[timing.port]]
+name = "scan_en"
+input_ns = [0.0, 0.360]
+
+[[timing.port]]
+name = "scan_in*"
+input_ns = [0.0, 0.500]
+
+[[timing.port]]
 name = "scan_out*"
-output_ns = [0.0, 0.520]
+output_ns = [0.0, 0.510]
 
 # The top's drivers and loads, in every mode
 [[timing.port]]
