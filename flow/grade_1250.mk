@@ -56,6 +56,7 @@ grade_1250-layout: grade_1250-sources
 	$(GRADE_MAKE) final views picture LEVEL=mac_slice
 	$(GRADE_MAKE) final views picture LEVEL=ring_engine
 	$(GRADE_MAKE) gemv_tile-final gemv_tile-picture-routed
+	$(GRADE_MAKE) $(foreach level,$(LEVELS),build/$(level)/spares.png)
 
 # Hand-off of the grade's tile
 # The tree builds it as its only design, and a copy stands beside the
@@ -165,6 +166,7 @@ GRADE_METAL_CHECKS := ECO_CHECK_SOURCES=build/metal/src ECO_CHECK_RING=build/rin
 
 grade_1250-metal-own: grade_1250-metal
 	$(GRADE_MAKE) own_checks_eco $(GRADE_METAL_CHECKS)
+	python3 scripts/tied_inputs.py --fail $(GRADE_DIR)/build/ring_engine_metal/8_final.v
 
 grade_1250-metal-flat: grade_1250-metal
 	$(GRADE_MAKE) flat_timing_eco $(GRADE_METAL_CHECKS)
@@ -189,6 +191,17 @@ grade_1250-hold: grade_1250-sources
 else
 
 include flow/metal.mk
+
+# Picture of a level's final layout with its spare groups
+spares_picture_views_gemv_tile = -rd views=build/views -rd macro="fakeram_256x64"
+spares_picture_views_mac_slice = -rd macro=$(macro_mac_slice)
+spares_picture_views_ring_engine = -rd macro=$(macro_ring_engine)
+
+build/%/spares.png: build/%/8_final.def scripts/spares_picture.py
+	klayout -zz -r scripts/spares_picture.py -rd platform=$(PLATFORM_DIR) $(spares_picture_views_$*) \
+	  -rd source=$< -rd target=$@ -rd title="$*_1250: spare cells" > $(@D)/spares_picture.log 2>&1 \
+	  || { tail -20 $(@D)/spares_picture.log; exit 1; }
+	@grep -h "^spares picture" $(@D)/spares_picture.log
 
 # Spare flop arrivals against the port-register window
 # The self-test narrows the window to 0.01 ps first, and the check must fail

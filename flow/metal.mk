@@ -17,7 +17,7 @@ METAL_EDIT_NETLIST := metal/lane_errors_eco.v
 
 .PHONY: metal_sources metal_synth metal_layout metal_views metal_tile metal_masks metal
 
-metal: metal_layout metal_views metal_tile
+metal: metal_layout metal_views metal_tile $(METAL_LEVEL_DIR)/spares.png
 
 # Patched sources
 metal_sources: $(METAL_SRC)/.patched
@@ -57,7 +57,7 @@ $(eval $(call content_stamp,metal_edits,$(METAL_START_DIR)/8_final.v $(METAL_STA
 
 $(METAL_LEVEL_DIR)/metal_edits.tcl: $(STAMPS)/metal_edits.md5
 	@mkdir -p $(@D)
-	python3 scripts/metal_patch.py --base $(METAL_START_DIR)/8_final.v --def $(METAL_START_DIR)/8_final.def \
+	python3 scripts/metal_patch.py --self-test --base $(METAL_START_DIR)/8_final.v --def $(METAL_START_DIR)/8_final.def \
 	  --patch $(METAL_EDIT_NETLIST) --out $@ > $(@D)/metal_patch.log 2>&1 || { tail -20 $(@D)/metal_patch.log; exit 1; }
 	@grep -h "^metal patch" $(@D)/metal_patch.log
 
@@ -76,10 +76,14 @@ $(METAL_OUTPUTS) &: $(STAMPS)/metal_layout.md5
 	$(METAL_ENV) $(LAYOUT) flow/ring_engine_metal.tcl > $(@D)/8_metal.log 2>&1 || { tail -30 $(@D)/8_metal.log; exit 1; }
 	@grep -h "^metal" $(@D)/8_metal.log
 
+# The registers whose cones the RTL patch alters, listed here rather than
+# taken from the edit file, so that a patch netlist that reaches too far fails
+METAL_CHANGED_REGISTERS := 'u_registers.lane_flags[3:0]' 'u_registers.rdata_q[4:1]' 'u_registers.wdata_q[4:3]'
+
 $(METAL_LEVEL_DIR)/cones.log: $(METAL_OUTPUTS) $(METAL_SYNTH_DIR)/netlist.v scripts/metal_cones.py
-	python3 scripts/metal_cones.py --base $(METAL_START_DIR)/8_final.v --changed $(METAL_LEVEL_DIR)/8_final.v \
+	python3 scripts/metal_cones.py --self-test --base $(METAL_START_DIR)/8_final.v --changed $(METAL_LEVEL_DIR)/8_final.v \
 	  --synth $(METAL_SYNTH_DIR)/netlist.v --edits $(METAL_LEVEL_DIR)/metal_edits.tcl --platform $(PLATFORM_DIR) \
-	  > $@.new 2>&1 || { tail -20 $@.new; exit 1; }
+	  --expect $(METAL_CHANGED_REGISTERS) > $@.new 2>&1 || { tail -20 $@.new; exit 1; }
 	@mv $@.new $@
 	@grep -h "^metal cones" $@
 
@@ -141,3 +145,11 @@ metal_masks: metal_tile
 	  --out $(METAL_LEVEL_DIR)/mask_list.txt
 	python3 scripts/mask_list.py --base $(GEMV_TILE_DIR)/8_final.gds --changed $(METAL_TILE_DIR)/8_final.gds \
 	  --out $(METAL_TILE_DIR)/mask_list.txt
+
+# Picture of the changed ring engine with the spares that the change uses
+$(METAL_LEVEL_DIR)/spares.png: $(METAL_LEVEL_DIR)/8_final.def $(METAL_LEVEL_DIR)/metal_edits.tcl scripts/spares_picture.py
+	klayout -zz -r scripts/spares_picture.py -rd platform=$(PLATFORM_DIR) -rd macro=$(macro_ring_engine) \
+	  -rd source=$(METAL_LEVEL_DIR)/8_final.def -rd edits=$(METAL_LEVEL_DIR)/metal_edits.tcl -rd target=$@ \
+	  -rd title="ring_engine_1250_metal: spare cells, used ones in red" > $(@D)/spares_picture.log 2>&1 \
+	  || { tail -20 $(@D)/spares_picture.log; exit 1; }
+	@grep -h "^spares picture" $(@D)/spares_picture.log

@@ -50,6 +50,16 @@ for level in mac_slice_1250 ring_engine_1250 gemv_tile_1250; do
   eval "pid_$level=$!"
 done
 
+# Patch a copy of the grade's sources for the lane error bits, and start the
+# testbench runs of the change's two configurations
+step grade_1250_metal_sources make grade_1250-metal-sources
+for level in ring_engine_1250_metal gemv_tile_1250_metal; do
+  echo "ci: function checks of $level started"
+  signoff run "signoff/$level.toml" --only lock,design,bench --out "$out/function_$level" \
+    > "$out/function_$level.log" 2>&1 &
+  eval "pid_$level=$!"
+done
+
 # Check the model and the generated files
 step model_selftest python3 -m model.selftest
 step cases_current python3 model/make_cases.py --check
@@ -73,7 +83,7 @@ done
 
 # Collect the function checks
 for level in mac_slice ring_engine gemv_tile ring_engine_eco gemv_tile_eco mac_slice_1250 ring_engine_1250 \
-    gemv_tile_1250; do
+    gemv_tile_1250 ring_engine_1250_metal gemv_tile_1250_metal; do
   eval "pid=\$pid_$level"
   if wait "$pid"; then
     echo "ci: function checks of $level passed"

@@ -5,7 +5,8 @@ set -u
 cd "$(dirname "$0")/.." || exit 1
 out=build/signoff_all
 mkdir -p "$out"
-failed=""
+failures="$out/failures.txt"
+: > "$failures"
 
 # Run one step, keep its log, note a failure and go on
 step() {
@@ -17,7 +18,7 @@ step() {
     echo "signoff: $name passed in $(( $(date +%s) - start )) s"
   else
     echo "signoff: $name FAILED in $(( $(date +%s) - start )) s, see $out/$name.log"
-    failed="$failed $name"
+    echo "$name" >> "$failures"
   fi
   grep -E "^(PASS|FAIL|ERROR|OPEN|SIGNOFF)" "$out/$name.log" | sed 's/^/signoff:   /'
 }
@@ -33,51 +34,79 @@ step layout_gemv_tile make gemv_tile-final gemv_tile-picture-routed
 step layout_ring_engine_eco make eco_layout
 step handoff make handoff LEVEL=gemv_tile
 
-# Build the 1.25 GHz grade in its own tree, and its hand-off
+# Build the 1.25 GHz grade's base with its spare cells in its own tree, the
+# metal-only change of its ring engine, and the hand-off of both
 step layout_1250 make grade_1250-layout
 step handoff_1250 make grade_1250-handoff
+step layout_1250_metal make grade_1250-metal
+step handoff_1250_metal make grade_1250-metal-handoff
 
-# Run the release sign-off of each configuration, partitions first, into
-# build/signoff/NAME, where a top's levels check finds its partitions' runs
-for config in mac_slice ring_engine gemv_tile ring_engine_eco gemv_tile_eco mac_slice_1250 ring_engine_1250 \
-    gemv_tile_1250; do
-  step "signoff_$config" signoff run "signoff/$config.toml" --release
-done
-
-# Time the hand-off with its own files against the sign-off figures
-step handoff_sta make handoff_sta LEVEL=gemv_tile
-
-# Compare the tile models with flat timing
-step tile_models make tile_models
+# Run the release sign-off of each configuration into build/signoff/NAME, the
+# released designs in one lane and the grade's in another, partitions first
+# in each, so that a top's levels check finds its partitions' runs. The own
+# checks run in a third lane, since none of them reads a sign-off run.
+signoff_lane() {
+  for config in "$@"; do
+    step "signoff_$config" signoff run "signoff/$config.toml" --release
+  done
+}
+signoff_lane mac_slice ring_engine gemv_tile ring_engine_eco gemv_tile_eco > "$out/lane_released.txt" 2>&1 &
+released=$!
+signoff_lane mac_slice_1250 ring_engine_1250 gemv_tile_1250 ring_engine_1250_metal gemv_tile_1250_metal \
+  > "$out/lane_1250.txt" 2>&1 &
+grade=$!
 
 # Run the own checks on the final layouts
-step fourstate make fourstate
-step ring_loop make ringloop
-step flat_timing make flat_timing
-for level in mac_slice ring_engine gemv_tile; do
-  step "figures_$level" make figures LEVEL=$level FIGURES_STAGE=8_final
-  step "scan_shift_$level" make scanshift LEVEL=$level SCANSHIFT_STAGE=8_final
-done
+{
+  step fourstate make fourstate
+  step ring_loop make ringloop
+  step flat_timing make flat_timing
+  for level in mac_slice ring_engine gemv_tile; do
+    step "figures_$level" make figures LEVEL=$level FIGURES_STAGE=8_final
+    step "scan_shift_$level" make scanshift LEVEL=$level SCANSHIFT_STAGE=8_final
+  done
 
-# Run the own checks on the ECO design, its flat timing, and the room count
-step own_checks_eco make own_checks_eco
-step flat_timing_eco make flat_timing_eco
-step ring_room make ring_room
-step ring_room_eco make ring_room ROOM_DB=build/ring_engine_eco/8_final.odb
+  # Compare the released designs' final layouts with release 1.1's digests
+  step digests make digests_check DIGESTS=runs/release_1_1.sha256 \
+    DIGESTS_ONLY="build/mac_slice/ build/ring_engine/ build/gemv_tile/ build/ring_engine_eco/ build/gemv_tile_eco/"
 
-# Run the own checks on the 1.25 GHz grade, its flat timing and port
-# budgets, and count its hold buffers
-step flat_timing_1250 make grade_1250-flat
-step flat_timing_handoff_1250 make grade_1250-flat-handoff
-step port_budgets_1250 make grade_1250-budgets
-step own_checks_1250 make grade_1250-own
-step equivalence_1250 make grade_1250-equiv
-step top_pins_1250 make grade_1250-pins
-step hold_1250 make grade_1250-hold
-step headroom_1250 make grade_1250-headroom
+  # Run the own checks on the ECO design, its flat timing, and the room count
+  step own_checks_eco make own_checks_eco
+  step flat_timing_eco make flat_timing_eco
+  step ring_room make ring_room
+  step ring_room_eco make ring_room ROOM_DB=build/ring_engine_eco/8_final.odb
 
-if [ -n "$failed" ]; then
-  echo "signoff: FAILED:$failed"
+  # Run the own checks on the 1.25 GHz grade's base, its flat timing and
+  # port budgets, and count its hold buffers
+  step flat_timing_1250 make grade_1250-flat
+  step flat_timing_handoff_1250 make grade_1250-flat-handoff
+  step port_budgets_1250 make grade_1250-budgets
+  step own_checks_1250 make grade_1250-own
+  step equivalence_1250 make grade_1250-equiv
+  step top_pins_1250 make grade_1250-pins
+  step hold_1250 make grade_1250-hold
+  step headroom_1250 make grade_1250-headroom
+
+  # Run the own checks on the metal-only change, its flat timing with both
+  # extractions, and its port budgets against the base's
+  step own_checks_1250_metal make grade_1250-metal-own
+  step flat_timing_1250_metal make grade_1250-metal-flat
+  step flat_timing_handoff_1250_metal make grade_1250-metal-flat-handoff
+  step port_budgets_1250_metal make grade_1250-metal-budgets
+} > "$out/lane_own.txt" 2>&1
+cat "$out/lane_own.txt"
+wait $released
+cat "$out/lane_released.txt"
+wait $grade
+cat "$out/lane_1250.txt"
+
+# Time the hand-off with its own files against the sign-off figures, and
+# compare the tile models with flat timing
+step handoff_sta make handoff_sta LEVEL=gemv_tile
+step tile_models make tile_models
+
+if [ -s "$failures" ]; then
+  echo "signoff: FAILED: $(tr '\n' ' ' < "$failures")"
   exit 1
 fi
 echo "signoff: every level and every own check passed"
