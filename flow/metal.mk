@@ -141,6 +141,7 @@ metal_tile: metal_layout metal_views
 
 # Mask list of the change, for the ring engine and the merged tile
 metal_masks: metal_tile
+	python3 scripts/mask_list.py --self-test
 	python3 scripts/mask_list.py --base $(METAL_START_DIR)/8_final.gds --changed $(METAL_LEVEL_DIR)/8_final.gds \
 	  --out $(METAL_LEVEL_DIR)/mask_list.txt
 	python3 scripts/mask_list.py --base $(GEMV_TILE_DIR)/8_final.gds --changed $(METAL_TILE_DIR)/8_final.gds \

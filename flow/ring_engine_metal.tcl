@@ -250,6 +250,9 @@ write_verilog $out_dir/8_final.v
 
 # Compare the DEF with the base's
 # Only the changed nets may differ, and no wire or via above the top layer.
+# The comparison must first catch faults planted in a copy of the base.
+puts [exec python3 $flow_dir/../scripts/metal_def_compare.py --self-test --base $base_dir/8_final.def \
+  --lef $platform/lef/asap7_tech_1x_201209.lef --held-layers {*}$held_layers 2>@1]
 puts [exec python3 $flow_dir/../scripts/metal_def_compare.py \
   --base $base_dir/8_final.def --change $out_dir/8_final.def --nets $out_dir/8_metal_nets.txt \
   --lef $platform/lef/asap7_tech_1x_201209.lef --held-layers {*}$held_layers 2>@1]

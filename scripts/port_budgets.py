@@ -181,7 +181,7 @@ def read_results(path):
     lines = path.read_text().splitlines()
     if not lines or lines[-1] != "done":
         raise CheckError(f"{path} ends before its last line")
-    results = {"copies": {}, "means": {}, "pins": {}, "tile_pins": {}}
+    results = {"copies": {}, "means": {}, "pins": {}, "tile_pins": {}, "driven": {}}
 
     def number(word):
         return None if word in ("none", "other", "unread") else float(word)
@@ -204,6 +204,8 @@ def read_results(path):
                 "direction": direction, "state": state,
                 "early": number(words[4]), "late": number(words[5]),
                 "required": number(words[9]) if direction == "output" else None}
+        elif key == "driven" and len(words) == 4:
+            results["driven"][(words[1], words[2])] = words[3]
         elif key == "tile_pin" and len(words) == 6:
             results["tile_pins"][words[1]] = {"direction": words[2], "late": number(words[4])}
         else:
@@ -531,6 +533,22 @@ def session_args(args):
                      ring=args.ring, ring_views=args.ring_views)
 
 
+# Inputs that no cell of the partition reads, timed at the top's driver
+def driven_lines(ports, driven, budgets):
+    rows = []
+    for row in ports:
+        driver = driven.get((row["copy"], row["port"]))
+        if driver is None:
+            continue
+        bounds = budgets.get((row["partition"], row["port"], row["direction"]), (None, None))
+        rows.append([row["copy"], row["port"], driver, text(row["external"]), text(row["earliest"]),
+                     text(bounds[1], 0), text(bounds[0], 0)])
+    if not rows:
+        return []
+    return rst_table("Partition inputs that no cell reads, timed at the top's driver of their net, in ps",
+                     ["copy", "port", "driver", "flat max", "flat min FF", "max", "min"], rows) + [""]
+
+
 def main():
     parser = argparse.ArgumentParser(description="Measures the partitions' port delays in the flat tile and "
                                                  "holds the port budgets of sign-off to them.")
@@ -609,6 +627,7 @@ def main():
               f"Sessions {slow['seconds']:.0f} s, {short['seconds']:.0f} s and {fast['seconds']:.0f} s, "
               f"{elapsed:.0f} s in all", ""]
     lines += summary_lines(ports, budgets, tile_budgets)
+    lines += driven_lines(ports, slow["driven"], budgets)
     lines += proposal_lines(ports)
 
     # List the first faults of each port class; faults.txt holds them all

@@ -115,6 +115,22 @@ foreach name $copies {
     set arrival [clk_times report_arrival $pin]
     if {$direction eq "input"} {
       set required {}
+
+      # Time an input that no cell reads at the top's driver of its net
+      # A later change may read it, so its arrival is held to its class's
+      # budget like any other.
+      if {$arrival eq "unread"} {
+        set drivers {}
+        foreach net [get_nets -quiet -of_objects $pin] {
+          foreach candidate [get_pins -quiet -of_objects $net -filter "direction == output"] {
+            if {![string match $name/* [get_full_name $candidate]]} { lappend drivers $candidate }
+          }
+        }
+        if {[llength $drivers] == 1} {
+          set arrival [clk_times report_arrival [lindex $drivers 0]]
+          puts $results "driven $name $port [get_full_name [lindex $drivers 0]]"
+        }
+      }
     } elseif {$direction eq "output"} {
       set required [clk_times report_required $pin]
     } else {
