@@ -85,14 +85,19 @@ set pin_pitch 0.192
 
 # Result pins stand under the tile's result pins, as far as the north edge
 # reaches, so that the top's result nets are short vertical hops. The clock
-# and the pins east of it keep their places.
-set pin_targets {}
-set target_file [open $flow_dir/pins/ring_result.txt]
-foreach line [split [read $target_file] \n] {
-  if {$line eq "" || [string match "#*" $line]} continue
-  dict set pin_targets {*}$line
-}
-close $target_file
+# and the pins east of it keep their places. The list is read inside a
+# lambda, because the scripts that source these settings keep names of their
+# own at the global level.
+set pin_targets [apply {{path} {
+  set channel [open $path]
+  set targets {}
+  foreach line [split [read $channel] \n] {
+    if {$line eq "" || [string match "#*" $line]} continue
+    dict set targets {*}$line
+  }
+  close $channel
+  return $targets
+}} $flow_dir/pins/ring_result.txt]
 
 # Power grid
 # M6 straps are the supply pins, and the top reaches them through its own M7
