@@ -23,20 +23,39 @@ gemv_tile_1250,bench_mac_columns,16
 gemv_tile_1250,bench_macs_per_cycle,128
 gemv_tile_1250,bench_ring_in_flits_per_cycle,1
 gemv_tile_1250,bench_ring_out_flits_per_cycle,1
-gemv_tile_1250,cell_area_um2,1010.64
+gemv_tile_1250,cell_area_um2,1005.66
 gemv_tile_1250,core_area_um2,24663.2
 gemv_tile_1250,die_area_um2,78979.3
 gemv_tile_1250,excepted_endpoints,650
 gemv_tile_1250,exceptions,23
-gemv_tile_1250,hold_slack_ns,0.015784
+gemv_tile_1250,hold_slack_ns,0.014743
 gemv_tile_1250,macs_per_column_cycle,8
 gemv_tile_1250,max_delays_ns,4.8
 gemv_tile_1250,period_ns,0.8
-gemv_tile_1250,power_mw,287.787
-gemv_tile_1250,setup_slack_ns,0.054834
+gemv_tile_1250,power_mw,288.486
+gemv_tile_1250,setup_slack_ns,0.076481
 gemv_tile_1250,synth_cells,2683
-gemv_tile_1250,timed_endpoints,8965
-gemv_tile_1250,wire_length_um,220600
+gemv_tile_1250,timed_endpoints,8999
+gemv_tile_1250,wire_length_um,206084
+gemv_tile_1250_metal,bench_batch_tokens,4
+gemv_tile_1250_metal,bench_mac_columns,16
+gemv_tile_1250_metal,bench_macs_per_cycle,128
+gemv_tile_1250_metal,bench_ring_in_flits_per_cycle,1
+gemv_tile_1250_metal,bench_ring_out_flits_per_cycle,1
+gemv_tile_1250_metal,cell_area_um2,1005.66
+gemv_tile_1250_metal,core_area_um2,24663.2
+gemv_tile_1250_metal,die_area_um2,78979.3
+gemv_tile_1250_metal,excepted_endpoints,650
+gemv_tile_1250_metal,exceptions,23
+gemv_tile_1250_metal,hold_slack_ns,0.014743
+gemv_tile_1250_metal,macs_per_column_cycle,8
+gemv_tile_1250_metal,max_delays_ns,4.8
+gemv_tile_1250_metal,period_ns,0.8
+gemv_tile_1250_metal,power_mw,288.487
+gemv_tile_1250_metal,setup_slack_ns,0.076481
+gemv_tile_1250_metal,synth_cells,2683
+gemv_tile_1250_metal,timed_endpoints,9003
+gemv_tile_1250_metal,wire_length_um,206084
 gemv_tile_eco,bench_batch_tokens,4
 gemv_tile_eco,bench_mac_columns,16
 gemv_tile_eco,bench_macs_per_cycle,128
@@ -78,18 +97,18 @@ mac_slice_1250,bench_mac_columns,16
 mac_slice_1250,bench_macs_per_cycle,128
 mac_slice_1250,bench_ring_in_flits_per_cycle,1
 mac_slice_1250,bench_ring_out_flits_per_cycle,1
-mac_slice_1250,cell_area_um2,2506.77
+mac_slice_1250,cell_area_um2,2551.75
 mac_slice_1250,core_area_um2,12270.1
 mac_slice_1250,die_area_um2,12377.6
 mac_slice_1250,excepted_endpoints,0
 mac_slice_1250,exceptions,1
-mac_slice_1250,hold_slack_ns,0.01029
+mac_slice_1250,hold_slack_ns,0.011359
 mac_slice_1250,period_ns,0.8
-mac_slice_1250,power_mw,46.7747
-mac_slice_1250,setup_slack_ns,0.024323
-mac_slice_1250,synth_cells,13526
-mac_slice_1250,timed_endpoints,14566
-mac_slice_1250,wire_length_um,147431
+mac_slice_1250,power_mw,46.9943
+mac_slice_1250,setup_slack_ns,0.040188
+mac_slice_1250,synth_cells,13483
+mac_slice_1250,timed_endpoints,14632
+mac_slice_1250,wire_length_um,146789
 ring_engine,bench_batch_tokens,4
 ring_engine,bench_mac_columns,16
 ring_engine,bench_macs_per_cycle,128
@@ -112,18 +131,35 @@ ring_engine_1250,bench_mac_columns,16
 ring_engine_1250,bench_macs_per_cycle,128
 ring_engine_1250,bench_ring_in_flits_per_cycle,1
 ring_engine_1250,bench_ring_out_flits_per_cycle,1
-ring_engine_1250,cell_area_um2,2415.99
+ring_engine_1250,cell_area_um2,2470.2
 ring_engine_1250,core_area_um2,7108.04
 ring_engine_1250,die_area_um2,7209.58
 ring_engine_1250,excepted_endpoints,0
 ring_engine_1250,exceptions,1
-ring_engine_1250,hold_slack_ns,0.012394
+ring_engine_1250,hold_slack_ns,0.012074
 ring_engine_1250,period_ns,0.8
-ring_engine_1250,power_mw,79.8751
-ring_engine_1250,setup_slack_ns,0.054334
-ring_engine_1250,synth_cells,9916
-ring_engine_1250,timed_endpoints,21874
-ring_engine_1250,wire_length_um,123625
+ring_engine_1250,power_mw,79.8934
+ring_engine_1250,setup_slack_ns,0.051874
+ring_engine_1250,synth_cells,9906
+ring_engine_1250,timed_endpoints,21928
+ring_engine_1250,wire_length_um,118333
+ring_engine_1250_metal,bench_batch_tokens,4
+ring_engine_1250_metal,bench_mac_columns,16
+ring_engine_1250_metal,bench_macs_per_cycle,128
+ring_engine_1250_metal,bench_ring_in_flits_per_cycle,1
+ring_engine_1250_metal,bench_ring_out_flits_per_cycle,1
+ring_engine_1250_metal,cell_area_um2,2470.2
+ring_engine_1250_metal,core_area_um2,7108.04
+ring_engine_1250_metal,die_area_um2,7209.58
+ring_engine_1250_metal,excepted_endpoints,0
+ring_engine_1250_metal,exceptions,1
+ring_engine_1250_metal,hold_slack_ns,0.013004
+ring_engine_1250_metal,period_ns,0.8
+ring_engine_1250_metal,power_mw,79.8947
+ring_engine_1250_metal,setup_slack_ns,0.051867
+ring_engine_1250_metal,synth_cells,9961
+ring_engine_1250_metal,timed_endpoints,21946
+ring_engine_1250_metal,wire_length_um,119350
 ring_engine_eco,bench_batch_tokens,4
 ring_engine_eco,bench_mac_columns,16
 ring_engine_eco,bench_macs_per_cycle,128
