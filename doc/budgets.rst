@@ -134,3 +134,48 @@ stand in ``constraints/mac_slice_1250.func.sdc`` and the other grade constraints
 in ``signoff/mac_slice_1250.toml`` and ``signoff/ring_engine_1250.toml``. The run
 record "Closure of the 1.25 GHz grade" shows how the released budgets failed at
 800 ps.
+
+Base with spare cells
+~~~~~~~~~~~~~~~~~~~~~
+
+The grade's base (release 1.2) takes its budgets from its own flat delays by the same
+method, with one difference. Budgets taken from one layout's flat delays broke on the
+next layout each time, because the top's share of a class moved by up to 62 ps between
+layouts: in one, the result outputs crossed an output buffer and a hold buffer at the
+tile pin, 134.8 ps, where the layout before took 72.8 ps. Each maximum is therefore the
+largest flat delay of its class over the base's runs B3 to B5 plus 20 ps, rounded up
+to 10 ps, and each raised minimum the lowest earliest FF arrival over those runs,
+rounded down to 10 ps. The ring engine's ``scan_en`` took 360 ps after run B6 read
+335.4 ps. The ring engine's result pins stand under the tile's, so ``res_*`` no longer
+crosses the strip sideways.
+
+.. table:: Partition port budgets of the base, both modes, in ps
+
+   ===============  ==========================================  ======  =========  =====  ============
+   partition        ports                                       max     flat, B8   min    flat FF, B8
+   ===============  ==========================================  ======  =========  =====  ============
+   ``mac_slice``    ``rst_n``, ``cmd_*``, ``wfill_*`` (in)      600     512.2      30     42.7
+   ``mac_slice``    ``part_*`` (out)                            290     233.8      0
+   ``mac_slice``    ``scan_in*`` (in)                           560     460.5      0      0.9
+   ``mac_slice``    ``scan_out*`` (out)                         640     599.2      0
+   ``mac_slice``    ``scan_en`` (in)                            420     336.0      0      82.8
+   ``ring_engine``  ``rst_n``, ``part_*``, ``rb_*`` (in)        380     330.3      30     40.5
+   ``ring_engine``  ``part_credit``, ``rb_*`` (out)             320     286.6      0
+   ``ring_engine``  ``ring_in_*``, ``ring_out_credit`` (in)     410     398.5      0      -1.5
+   ``ring_engine``  ``ring_in_credit``, ``ring_out_*`` (out)    480     392.5      0
+   ``ring_engine``  ``res_ready`` (in)                          480     451.0      0      -1.5
+   ``ring_engine``  ``res_valid``, ``res_data*`` (out)          560     471.9      0
+   ``ring_engine``  ``scan_in*`` (in)                           500     457.2      0      18.0
+   ``ring_engine``  ``scan_out*`` (out)                         510     445.0      0
+   ``ring_engine``  ``scan_en`` (in)                            360     313.6      0      82.0
+   ===============  ==========================================  ======  =========  =====  ============
+
+The closest class keeps 11.5 ps (the ring engine's ``ring_in_*``). The ring and result
+inputs come straight from tile pins and keep a minimum of 0, although their earliest
+flat arrival at FF is 1.5 ps before the mean clock arrival, and flat timing holds their
+hold paths (10 ps kept at FF). The inputs that no cell of the base reads, the write-data
+bits 31:3 and address bits 1:0 of the register bus, are timed at the top's driver of
+their net and held to their class like the others: ``rb_wdata[3]`` and ``rb_wdata[4]``,
+which the change reads, arrive at 204.9 and 190.6 ps at the latest and 66.2 and 58.6 ps
+at the earliest. The change keeps the base's budgets, and ``make
+grade_1250-metal-budgets`` holds them to the changed tile's flat delays.

@@ -304,3 +304,80 @@ grade's files.
      - low
      - The limits give 4.45, 2.78 and 2.23 mW.
      - the IR check of each level of the grade in its sign-off
+
+Spare cells and the metal change
+--------------------------------
+
+The plan of the grade's spare cells and of the lane error bits as a change by wires
+and vias alone (the Prawn-GEMV specification, section Spare cells and the metal
+change) was reviewed against the locked checks, sign-off's limits and the record of
+the lane parity ECO. The findings continue the grade's numbering, and every fix is
+part of the specification or of the change's files.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 8 32 20
+
+   * - failing case
+     - severity
+     - fix
+     - covered by
+   * - **DR-20 The locked parity checks fail on the change.** The locked bench's
+       parity patch compares the whole of ``RING_PARITY`` with the error bit, in
+       ``expect_parity`` and in the read scoreboard's choice for the parity
+       registers. With the lane bits, an error in lane 0 reads 0x3 where the bench
+       expects 0x1, and a write of 1 leaves 0x2 where it expects 0.
+     - high
+     - The locked bench and its parity patch stay as they are and run on the base.
+       The change's bench patch (``metal/lane_errors_tb.patch``), applied after the
+       parity patch, rewrites both checks to compare bit 0 as before and bits 4:1
+       with the expected lane bits, and adds the run ``lane_errors``.
+     - the bench of ``ring_engine_1250_metal`` and ``gemv_tile_1250_metal``
+       (``+test=lane_errors +seed=10`` among its runs), and the locked bench on
+       the base's three configurations
+   * - **DR-21 The new write-data bits have no port buffer and no measured
+       budget.** The ring engine captures ``rb_wdata[2:0]`` only. Bits 3 and 4 end
+       at their pins without a port buffer, while ``rb_wdata[2]`` reaches its flop
+       about 50 um from the west pins through a port buffer and a hold buffer. The
+       change must add the buffer and the capture flop from spares, and no flat run
+       of the base timed those two pins.
+     - medium
+     - The ring engine's spare group beside its ``rb_`` pins holds four ``BUFx4``
+       port buffers. The change's RTL widens the write-data capture to bit 4, the
+       base's flat timing gives the arrivals at ``u_ring/rb_wdata[4:3]``, and the
+       two pins leave the unread-input list of ``ring_engine_1250_metal``.
+     - electrical and sdc checks of ``ring_engine_1250_metal``, and the port
+       budgets of the changed tile (``make grade_1250-metal-budgets``)
+   * - **DR-22 A spare flop taken as a port register can fall outside the port
+       window.** The lane parity ECO first clocked its new flops from a leaf that
+       also fed clock gates, 84 ps early against a window of 44.4 ps, and was mended
+       by a new leaf buffer. A change by wires alone cannot add one, and at 800 ps
+       the window is 40 ps.
+     - medium
+     - Spare flops hang only on leaves that clock scan flops and nothing else
+       (``flow/spare_leaves.tcl``), and each spare flop's clock arrival at SS and FF
+       is reported against the window.
+     - clocks check of ``ring_engine_1250_metal``, and ``make spare_clocks`` in
+       ``make grade_1250-own``
+   * - **DR-23 A GDS check of the project's own would repeat sign-off, while the
+       held layers were held by nothing.** Sign-off's frozen table already compares
+       a layout with its start (base layers, placement, clock tree, pins, outline,
+       and the wires and vias of the layers it names), and its decks hold the GDS to
+       the database. The planned GDS comparison with its planted faults repeated
+       that, and no check held M5 and M6 as they were.
+     - medium
+     - The frozen table of ``ring_engine_1250_metal`` keeps ``base_layers``,
+       ``placement``, ``clock_tree``, ``pins``, ``pin_order`` and ``outline``, and
+       lists V4 and every layer above it under ``layers``. The project's only GDS
+       comparison is the mask list of the hand-off, which is a report.
+     - frozen check of ``ring_engine_1250_metal``, and the mask list in the
+       change's hand-off
+   * - **DR-24 The top's spare flops at the register port would be on the wrong
+       clock.** ``u_reg_port`` runs on ``reg_clk`` alone. A ``clk`` spare flop taken
+       into a change there would capture ``reg_clk`` signals through a crossing that
+       the constraints do not list, and would sit in a chain of the other clock.
+     - medium
+     - The top's group at the register port holds ``reg_clk`` flops on the
+       ``reg_clk`` tree and in chain 23. Every other spare flop is on ``clk``.
+     - crossings check of ``gemv_tile_1250`` with the spares placed, and the scan
+       shift of the top's chains 20 to 23

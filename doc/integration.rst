@@ -894,3 +894,161 @@ also gives the early times (in the groups with an ``sdf_cond``) that a chip's ho
 check at the tile's outputs needs. Release 1.1 keeps the layout tool's models and
 this one arc's difference.
 
+
+Release 1.2: the base with spares and the lane error bits
+---------------------------------------------------------
+
+From release 1.2 the 1.25 GHz grade carries spare cells at every level and serves as
+the base for changes made with wires and vias alone. The first such change adds the
+lane error bits to ``RING_PARITY``. The base and the change keep the grade's pins,
+pin order, outline, abstract, power straps and register addresses, and their timing
+views have the grade's ports. A chip floorplan and timing set-up made for the grade
+therefore take either of them, and the link controller's rules above stand as they
+are.
+
+.. list-table:: Hand-off folders of release 1.2
+   :header-rows: 1
+
+   * - folder
+     - design
+     - built by
+   * - ``build/handoff/grade_1250/``
+     - the base (configurations ``mac_slice_1250``, ``ring_engine_1250``,
+       ``gemv_tile_1250``)
+     - ``make grade_1250-handoff``
+   * - ``build/handoff/grade_1250_metal/``
+     - the base with the lane error bits (``ring_engine_1250_metal``,
+       ``gemv_tile_1250_metal``)
+     - ``make grade_1250-metal-handoff``
+
+The change's folder holds the same file names as the base's, and two more,
+``ring_engine.masks.txt`` and ``gemv_tile.masks.txt``. Its tile GDS, its tile timing
+models and every ring engine file come from the changed ring engine. The other files
+are made from the base's layouts, because the change leaves the slices and the top's
+layout as they are. The change's tile DEF is the base's file, so the tile's sign-off
+has no frozen table, and the ring engine's sign-off holds the change to the base's
+ring engine.
+
+Views of the change
+~~~~~~~~~~~~~~~~~~~
+
+``ring_engine.lef`` of the change has the base's pins, pin shapes and outline, which
+sign-off's frozen check holds. The change has its own timing models, written as the
+base's are, from its ring engine's layout (``ring_engine_ss.lib`` and the other
+corners) and from its netlists linked flat (``gemv_tile_ss.lib`` and the other
+corners). Always use the models of one folder together. Note that in the change's
+ring engine models ``rb_wdata[4:3]`` have setup and hold arcs, because the change reads
+those bits, while the base leaves them unread.
+
+.. list-table:: Timing of the base and the change
+   :header-rows: 1
+
+   * - figure
+     - base
+     - change
+   * - ring engine sign-off, setup at SS and hold at FF
+     - +51.9 ps and +12.1 ps
+     - +51.9 ps and +13.0 ps
+   * - flat timing of the tile, setup at SS and hold at FF
+     - +47.4 ps and +13.0 ps with the flow's parasitics, +51.6 ps and +11.8 ps with the hand-off's
+     - +47.4 ps and +13.0 ps, +51.6 ps and +11.8 ps
+   * - largest difference of the tile models from flat timing
+     - 0.9 ps, the late arc of ``ring_out_data[66]`` at SS
+     - 0.9 ps, the same arc
+
+No cell of the base has two inputs on one net. Such a cell caused the one arc of
+release 1.1's grade models that failed the model check (see Hold arc of wfill_valid in
+the 1.25 GHz grade's model), and the base's floorplan stage rewires every one.
+
+Masks of the change
+~~~~~~~~~~~~~~~~~~~
+
+The change is drawn on M2 to M4 and on the vias V1 to V3. M1 differs only where a pin
+connection is added or removed with its V1 via, whose lower enclosure lies inside the
+cell pin's own M1 shape. The base layers and every layer from V4 up are the base's. The
+mapping of the change onto spares refuses any touched net with wiring on V4 or above,
+and the frozen table of ``ring_engine_1250_metal`` holds V4 to V9 and M5 to M9 to the
+base.
+
+``ring_engine.masks.txt`` and ``gemv_tile.masks.txt`` list every layer whose shapes
+differ, with the XOR area and the number of shapes, for the ring engine and for the
+merged tile. Use the tile's list to order masks.
+
+In run M1 the tile's list reads:
+
+.. code-block:: text
+
+   mask list: base build/gemv_tile/8_final.gds, change build/gemv_tile_metal/8_final.gds
+   mask list: 7 of 45 layers differ
+   layer              number  XOR area (um2)   shapes
+   M1 drawing           19/0          0.0000      184
+   M2 drawing           20/0          2.6092      937
+   V1 drawing           21/0          0.0596      184
+   V2 drawing           25/0          0.1128      348
+   M3 drawing           30/0          9.2965     1013
+   V3 drawing           35/0          0.1197      277
+   M4 drawing           40/0         11.5799      421
+   mask list: masks with a drawn change: M2 drawing, V1 drawing, V2 drawing, M3 drawing, V3 drawing, M4 drawing
+   mask list: shapes differ with no change of area on: M1 drawing
+
+Register bits
+~~~~~~~~~~~~~
+
+In the change, bits 4:1 of ``RING_PARITY`` (0x10F0) are ``lane_error[3:0]``. A flit
+with a parity error in lane i sets bit 1 + i, and writing 1 to the bit clears it, by
+the rules of bit 0. Bit 0 and ``RING_PARITY_ERRORS`` behave as in the grade. In the
+base bits 4:1 read 0 and writes to them are ignored, so a driver that clears the
+register by writing 0x1F serves both. The exact rules are in the Prawn-GEMV
+interface, section Lane parity.
+
+Spare cells
+~~~~~~~~~~~
+
+The base's spare cells are fixed cells in every partition and at the top, and none of
+them is used. A tie cell in each group ties low every input of the combinational
+spares and the data input of each spare flop, and the combinational spares' outputs
+are open.
+
+.. list-table:: Spare cells of the base, besides one tie cell in each group
+   :header-rows: 1
+
+   * - level
+     - groups
+     - cells
+     - of them scan flops
+   * - ``mac_slice`` (each of four)
+     - 11
+     - 154
+     - 22 on ``clk``
+   * - ``ring_engine``
+     - 9
+     - 130, with four ``BUFx4`` port buffers
+     - 18 on ``clk``
+   * - ``gemv_tile``
+     - 6
+     - 84
+     - 10 on ``clk``, 2 on ``reg_clk`` in chain 23
+
+Apart from the scan paths through the spare flops, no timed path starts or ends at a
+spare cell, so the spares take no part in the tile's functional timing. The spare
+flops are clocked from leaves that clock only scan flops and load ``scan_en``, and
+they sit in the scan chains, which are longer than the grade's by the spare flops
+that they hold. The change takes 41 of the ring
+engine's spares, and its flops stay where they are in their chains, so the change's
+chains have the base's lengths.
+
+.. list-table:: Scan chains of the base (run B8), in flops
+   :header-rows: 1
+
+   * - level
+     - chains
+     - flops
+   * - ``mac_slice`` (each of four)
+     - 0 to 3
+     - 665, 665, 665, 662
+   * - ``ring_engine``
+     - 0 to 3
+     - 1,000, 1,000, 1,000, 999
+   * - ``gemv_tile`` (the top's own)
+     - 20 to 22 on ``clk``, 23 on ``reg_clk``
+     - 288, 288, 287, 143

@@ -464,9 +464,10 @@ reads the tree as it is and never rebuilds a layout.
    target                       what it runs
    ===========================  ===========================================================
    ``grade_1250-own``           four-state reset with ``--parity-registers``, the ring
-                                loop, the parity rules at the ring engine's ports, and the
-                                layout figures and scan shift of every level on its final
-                                layout
+                                loop, the parity rules at the ring engine's ports, the
+                                layout figures, scan shift and spare flop clock arrivals
+                                of every level on its final layout, and the tied inputs of
+                                every final netlist (see Spare cells and the metal change)
    ``grade_1250-flat``          flat timing of the grade's tile, both modes at SS and FF,
                                 with the tile's ports by class
    ``grade_1250-flat-handoff``  the same on the grade's hand-off folder, whose parasitics
@@ -557,3 +558,251 @@ Its self-test copies the smallest checked file and its line of the record to a
 temporary folder, where the copy must pass. It then flips one byte of the copy, adds
 a line for a missing file and cuts a line short, and each of these must fail. On run
 R32's build of f25a021 all 16 files equal release 1.1's record, in about 5 s.
+
+Spare cells and the metal change
+--------------------------------
+
+From release 1.2 the grade is the base for metal-only changes (the Prawn-GEMV
+specification, section Spare cells and the metal change). Two checks of the base
+run in ``make grade_1250-own``: the clock arrivals of the spare flops and the count
+of cells with tied inputs. ``make grade_1250-metal`` builds the change and stops at
+the first of its checks that fails: the mapping of the patch onto spares, the cell and
+DEF checks of the metal stage, and the cone proofs. The mask list and the spares
+picture are written with it.
+
+.. table:: Checks of the base and the change
+
+   ==============================  ==================================  ==========================
+   check                           script                              run by
+   ==============================  ==================================  ==========================
+   spare flop clock arrivals       ``flow/spare_clocks.tcl``           ``grade_1250-own``
+   tied inputs                     ``scripts/tied_inputs.py``          ``grade_1250-own``,
+                                                                       ``grade_1250-metal-own``
+   patch mapping and its layers    ``scripts/metal_patch.py``          ``grade_1250-metal``
+   cells, rules and DEF of the     ``flow/ring_engine_metal.tcl``,     ``grade_1250-metal``
+   metal stage                     ``scripts/metal_def_compare.py``
+   cone proofs                     ``scripts/metal_cones.py``          ``grade_1250-metal``
+   mask list (a report)            ``scripts/mask_list.py``            ``grade_1250-metal``
+   spares picture                  ``scripts/spares_picture.py``       ``grade_1250-layout``,
+                                                                       ``grade_1250-metal``
+   ==============================  ==================================  ==========================
+
+Spare flop clock arrivals
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make spare_clocks LEVEL=...`` runs ``flow/spare_clocks.tcl`` in the grade's tree
+on the level's routed database and parasitics, with the SS and FF libraries and the
+level's functional constraints, clocks propagated. For each clock and corner it
+compares the clock arrival of every spare flop with the mean arrival at that clock's
+registers, which is the mean that the port budgets count from. A spare flop fails when
+it lies further from the mean than sign-off's window for registers on port paths,
+5% of the period or 30 ps, whichever is wider (40 ps on ``clk`` and 200 ps on
+``reg_clk``). The run also fails when a clock has no register arrivals or no spare
+flop is found. ``build/LEVEL/spare_clocks.rpt`` lists every spare flop at both corners
+with its arrival, the mean, its offset and the window.
+
+The check exists because a spare flop taken into a change as a port register must
+already sit inside the window. A change by wires alone cannot add a clock buffer or
+move the flop to another leaf.
+
+The target runs its self-test first, with ``SPARE_WINDOW_PS=0.01``, and stops unless
+that run fails. On the routed ring engine of a trial build of the base, the self-test
+gave ``spare clocks ring_engine: FAILED, 36 of 36 arrivals outside the window``.
+The run with the real window then gave ``spare clocks ring_engine: 36 arrivals, all
+within the port-register window``, the furthest 5.1 ps from the mean at SS and 3.7 ps
+at FF.
+
+Tied inputs
+~~~~~~~~~~~
+
+``scripts/tied_inputs.py`` reads Verilog netlists with the kit's SS Liberty files of
+every threshold and lists each cell that has two or more input pins on one net,
+following ``assign`` aliases. Groups on a constant net (a tie cell's output or a
+literal) are counted apart from groups on a signal net, so the spare cells, whose
+inputs all sit on their group's tie-low net, never count as faults. Each group is
+called redundant when one of its pins can be held at a constant without changing the
+cell's function, as A3 of an AO32 whose A2 and A3 are tied, and shared otherwise.
+With ``--fail`` the script exits with an error when any netlist has a cell with tied
+inputs on a signal net. It also fails on a netlist that it cannot read, on a kit
+master that the Liberty files lack, and on a netlist without a single library cell.
+
+The layout tool's timer treats tied inputs as switching together, which caused the
+``wfill_valid`` difference of release 1.1's tile model (the Prawn-GEMV integration
+notes, section Hold arc of wfill_valid in the 1.25 GHz grade's model). The grade's floorplan stage therefore rewires every such cell
+(``flow/tied_inputs.tcl`` with ``--edits``), and the check shows that no final netlist
+has one left. ``make grade_1250-own`` runs it on the three final netlists of the base,
+and ``make grade_1250-metal-own`` on the changed ring engine's.
+
+``--self-test`` builds two small netlists, one with an AO32 on five separate nets
+and one with A1 and A2 on a single net, each beside a spare AO32 on a tie net. The
+first must give no cell and the second exactly one. It then checks that the tied
+AO32 is rewired to an AO22, that A2 with A3 is redundant and A1 with B1 shared, that
+an AOI221 with A1 and B1 tied splits into two cells with the same function on all 16
+inputs, and that the new net is not named like a cell. All six lines read
+``self-test passed``, in 24 s. Given ``--fail`` and the 1.125 GHz top of release 1.1
+(``build/gemv_tile/8_final.v``), which was never rewired, it reports 252 cells (183
+of them AO32) and ends with ``TIED INPUTS CHECK FAILED``.
+
+Patch mapping
+~~~~~~~~~~~~~
+
+``scripts/metal_patch.py`` maps the change's gate-level patch
+(``metal/lane_errors_eco.v``) onto the base's spares and writes the layout tool's
+edits. It reads the base's routed netlist and DEF, and the patch with its tables of
+ports, registers and places. A spare is free when its data inputs are all on a tie-low
+net. A spare flop must also be clocked from a port through buffers and pairs of
+inverters alone, so flops behind a clock gate are left out. Each port of the patch is
+resolved to a base net, given as a pin, as a port, or as a function of a few base
+registers that the script proves on every combination of their values. The cells are
+then assigned to the nearest free spares of their masters, first greedily and then by
+swaps that shorten the wire. The edit file lists the spares taken, the register that
+each spare flop holds and the registers whose cones the change alters, for the checks
+that follow.
+
+The mapping fails on any of these:
+
+* a patch cell whose master is no spare master, a patch flop that names ``CLK``,
+  ``SE`` or ``SI``, or an input left open
+* fewer free spares of a master than the patch needs, or a spare that the DEF does not
+  place
+* a port row that names a missing cell, or a function that no base net meets on every
+  combination
+* a base with fewer than twice as many spares as the patch has cells
+* a base net that the change touches while it has wiring above M4, unless
+  ``--allow-upper`` names it, and an allowance for a net that has no such wiring
+
+The layer check is the reason the change stays below V4. Each touched net is routed
+again, which would remove its wires and vias from V4 up, on masks that the change
+must leave as they are. The script prints the layers of every touched net's wiring.
+
+``--self-test`` needs the base's files, and ``flow/metal.mk`` passes it on every mapping.
+Five bad inputs must each stop the script: a base with a single free spare of the
+master that the patch uses most, a port row naming a missing cell, a base net held to
+its function with one register inverted, a touched net with wiring above M4, and an
+allowance for a net without it. A touched net above M4 that is allowed must pass. On
+the trial build of the base all five stopped the script and it printed
+``metal patch: self-test: passed``, in 12 s.
+
+Metal stage
+~~~~~~~~~~~
+
+``flow/ring_engine_metal.tcl`` applies the edits to the base's routed database. It
+records the master, place, orientation and status of every cell beforehand, and after
+the edits and again after routing it fails on any cell that was added, removed,
+moved, flipped or given another master (``metal cells``). It also fails when the edits
+remove a base net or change no connection, and when a changed net has base wiring on
+V4 or above. The changed nets are routed on M2 to M4, and the stage fails on a changed
+net with two or more pins that has no wire afterwards. The rule check of the whole
+layout must then find no violation, and a failing layout is kept as
+``8_metal_failed.odb``. The paths through the changed nets, the slack of the spare
+flops that the change takes, and the counts of slew, capacitance and fanout
+violations before and after the change are reported and not judged, because sign-off
+judges them.
+
+``scripts/metal_def_compare.py`` then compares the change's DEF with the base's. The
+header, die area, rows, tracks and every section except ``NETS`` must be equal, pins
+being compared without their net names, and no via definition of the base may be lost.
+No net may be removed, every net that differs must be in the stage's list of changed
+nets (``8_metal_nets.txt``), and no wire or via on a held layer (V4 and above) may
+change in any net. It prints each layer with the number of nets whose wiring changed
+on it, and fails with ``metal def: FAIL`` and the reason otherwise.
+
+The stage runs the comparison without its self-test, so you run the self-test on the
+base's DEF whenever the script changes::
+
+   python3 scripts/metal_def_compare.py --self-test --base build/g1250/build/ring_engine/8_final.def \
+     --lef $PLATFORM_DIR/lef/asap7_tech_1x_201209.lef --held-layers V4 M5 V5 M6 V6 M7 V7 M8 V8 M9 V9
+
+The base against itself must pass, and a copy with a cell moved by one site, an
+unlisted net with a wire moved, a listed net with a new wire on the first held layer,
+and a removed net must each fail. On the trial build's ring engine it printed
+``self-test: 5 passed, 0 failed`` in 28 s.
+
+Cone proofs
+~~~~~~~~~~~
+
+``scripts/metal_cones.py`` runs after the stage, on the netlists of the base, the
+change, and the change's RTL synthesized with the base's settings
+(``build/metal/synth/ring_engine/netlist.v``). It gives two proofs:
+
+(a) The change equals its synthesized netlist. Each spare flop that holds a register
+    takes the register's name, with an inverter on each side where it holds the
+    complement. A copy of a base register is replaced by a buffer or inverter from the
+    register's output, once its D is proved equal to the register's.
+    Every endpoint is then proved equal. The proof fails on an endpoint that differs,
+    that the solver leaves open or that one netlist lacks (scan outputs aside), and on
+    other ports.
+(b) Only the expected cones differ from the base. Both netlists must hold the same
+    cells with the same names and masters. Every input of a register, clock gate or
+    macro, scan pins included, and every output port is compared, and the ones that
+    differ must belong to exactly the expected registers (``lane_flags[3:0]``,
+    ``rdata_q[4:1]`` and ``wdata_q[4:3]`` of ``u_registers``) and the three copies
+    (of ``u_registers.wdata_q[1]`` and ``wdata_q[2]``, and of
+    ``u_parity.lane_error_q[0]``). An extra cone, an
+    expected one that did not change, or a copy left on its tie net fails it.
+
+The expected registers are set in ``flow/metal.mk`` rather than taken from the edit
+file, so that a patch that reaches too far fails.
+
+``--self-test`` plants three faults, and each must fail its proof. It swaps the D of two
+spare flops that hold registers in the same polarity, which (a) must refuse. It
+puts a copy's D on another register's D net, which (a) must refuse. It swaps the D of
+two base registers outside the expected set, which (b) must refuse. It needs the
+change's layout, so ``flow/metal.mk`` runs it with every proof.
+
+In run M1 the proofs gave:
+
+.. code-block:: text
+
+   metal cones: self-test: planting three faults
+   metal cones: self-test: D of spare_registers1_flop0 and spare_registers2_flop1 swapped (u_registers.lane_flags[0] and u_registers.lane_flags[1]) fails agains...
+   metal cones: self-test: D of spare_parity0_flop1 (copy of u_parity.lane_error_q[0]) on the D net of gen_read[0].gen_half[0].data_q[0]$_DFF_P_ fails against s...
+   metal cones: self-test: D of gen_read[0].gen_half[0].data_q[0]$_DFF_P_ and gen_read[0].gen_half[0].data_q[10]$_DFF_P_ swapped fails against the base: cones c...
+   metal cones: self-test: passed
+   metal cones: (a) 3 copies proved equal to their registers by their D nets
+   metal cones: (a) 9513 endpoints of build/ring_engine_metal/8_final.v proved equal to build/metal/synth/ring_engine/netlist.v; 9 unused spare flops left out
+   metal cones: (b) 13445 cells in both netlists with the same names and masters; 17568 endpoints compared, scan pins included
+   metal cones: (b) the changed cones are exactly the 10 expected registers, besides 3 copies of base registers
+
+Mask list
+~~~~~~~~~
+
+``scripts/mask_list.py`` compares the GDS of the base and the change, for the ring
+engine and for the merged tile. It walks both hierarchies, skips every pair of cells
+with equal contents, counts the shapes that differ on each layer and measures the
+XOR area of that layer around them. Layers are named from the kit's KLayout layer
+properties. The list gives every layer that differs with its XOR area and shape
+count, then the masks with a drawn change, and apart from them the layers whose
+shapes differ with no change of area, such as a V1 via's enclosure on M1 inside a
+cell's pin.
+
+The mask list is a report, not a check. It fails only on a file, top cell or layer
+map that it cannot read, or on different database units, and never on a difference.
+The layers that must not change are held by the ``[frozen]`` table of
+``ring_engine_1250_metal`` and the GDS by sign-off's decks, and a second comparison of
+the project's own would only repeat them (DR-23 in the Prawn-GEMV design review).
+The hand-off carries the two lists as ``ring_engine.masks.txt`` and
+``gemv_tile.masks.txt`` for ordering masks.
+
+``--self-test`` draws a base of one cell placed twice under an M2 wire, and a change
+that adds an M2 wire, an M2 shape inside the old wire and a via cell. It must find
+0.1 um² of M2 XOR from 3 shapes, 0.0004 um² of V1 from 1 shape, no M1 area from 1
+shape, no row for the base against itself, and a failure on a missing GDS and on a
+layer map without layers. It printed ``self-test: 6 passed, 0 failed`` in under a
+second. The make rule does not run it.
+
+Spares picture
+~~~~~~~~~~~~~~
+
+``scripts/spares_picture.py`` draws a level's final DEF with its spare groups and
+marks the used spares in red. It finds each group by its tie cell and counts a spare as
+used when an input has left the group's tie-low net (a flop's ``CLK``, ``SE`` and
+``SI`` aside), or when a combinational spare's output drives a net. Given the edit
+file, as for the changed ring engine, it also fails when the file names a spare that
+the DEF lacks or names none, and when the spares that it names differ from the spares
+used in the DEF in either direction. It fails as well on a DEF without spares or
+without ``END DESIGN``, and on a master that no LEF gives.
+
+It has no self-test. By hand on the trial build's ring engine, it drew ``130 spare
+cells in 9 groups, 0 used``, and with a list that named ``spare_rb0_portbuf0`` it
+failed with ``the edits and the DEF disagree on 1 spare cell``.

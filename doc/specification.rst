@@ -876,6 +876,201 @@ flow's, and with the higher routed margin flat timing keeps the 10 ps at FF that
 section Clock plan asks for with either extraction. The ring loop stays at 4 cycles, which
 leaves one in reserve, and each 32-bit lane add still finishes in one cycle.
 
+Spare cells and the metal change
+--------------------------------
+
+From release 1.2 the grade is the base for changes that leave its base layers alone.
+Every level carries groups of spare cells, and the first change made with them, the
+lane error bits of ``RING_PARITY``, is built from wires and vias only. The base keeps
+the grade's configurations and limits. The change is ``ring_engine_1250_metal`` with
+``gemv_tile_1250_metal``, whose sign-off includes the grade's locked limits.
+
+Spare groups
+~~~~~~~~~~~~
+
+A group holds the cells that a small change most often needs. All are LVT.
+
+.. table:: Cells of one spare group
+
+   ==============================  =====  ===============================================
+   cell                            count  connection in the base
+   ==============================  =====  ===============================================
+   ``SDFHx1`` scan flip-flop       2      D on the group's tie-low net, CLK on an
+                                          ungated clock leaf, SE on ``scan_en``, SI and
+                                          QN in that clock's scan chain
+   ``NAND2x1``, ``NOR2x1``         2, 2   every input on the tie-low net, output open
+   ``AOI21x1``, ``OAI21x1``        1, 1
+   ``AO22x1``, ``XOR2x1``          1, 1
+   ``INVx2``, ``BUFx2``            2, 2
+   ``TIELOx1``                     1      drives the group's tie-low net
+   ==============================  =====  ===============================================
+
+The group beside the ring engine's ``rb_`` pins also holds four ``BUFx4``, the size
+of the ring engine's port buffers, so that a newly read register-bus bit gets a port
+buffer without a new cell. The combinational spares, the tie cell and the tie net are
+``dont_touch``, so no repair resizes, buffers or removes them. The spare flip-flops
+are not, because the clock-tree builder stops on a ``dont_touch`` sink. They are
+balanced like any register, and a flip-flop taken into use is clocked, balanced and
+scanned as it stands.
+
+``flow/spares.tcl`` places the groups after the first global placement and before
+the scan chains are stitched. Each place of a level is a query: the registers whose
+names match a pattern, or the ports that the group stands beside. The script splits
+the query's registers into as many clusters as the place has groups and puts each
+group on the free sites nearest a cluster's centre, fixed there for the rest of the
+flow. An empty query spreads groups over all the level's registers.
+
+.. table:: Spare groups of each level
+
+   ===============  ===============================  ======  =======================================
+   level            place (query)                    groups  why
+   ===============  ===============================  ======  =======================================
+   ``mac_slice``    command (``cmd_*``, ``beat*``,   3       command decode and the weight pairs'
+                    ``read_valid*``,                         handshake
+                    ``weight_valid*``)
+   ``mac_slice``    fill (``wfill_addr_q*``,         3       fill addressing and pairing
+                    ``wfill_valid_q*``,
+                    ``wfill_pair_q*``)
+   ``mac_slice``    spread                           5       the MAC columns
+   ``ring_engine``  registers (``u_registers.*``)    3       new register fields
+   ``ring_engine``  parity (``u_parity.*``)          2       the lane parity check
+   ``ring_engine``  receive (``u_receive.*``)        1       the receive buffer
+   ``ring_engine``  rb (the ``rb_*`` pins)           1       newly read register-bus bits, with
+                                                             four port buffers
+   ``ring_engine``  spread                           2       the adder and the sender
+   ``gemv_tile``    register port                    1       ``reg_clk`` flip-flops for the
+                    (``u_reg_port.*``)                       register port
+   ``gemv_tile``    sequencer (``u_sequencer.*``)    1       command sequencing
+   ``gemv_tile``    fill (``u_fill_path.*``)         2       the fill path
+   ``gemv_tile``    spread                           2       the rest of the top
+   ===============  ===============================  ======  =======================================
+
+The top's group at the register port holds ``reg_clk`` flip-flops on the ``reg_clk``
+tree and in chain 23, because ``u_reg_port`` runs on ``reg_clk`` alone. Every other
+spare flip-flop is on ``clk``.
+
+After the clock tree, ``flow/spare_leaves.tcl`` checks that each spare flip-flop sits
+on a leaf net that clocks scan flip-flops only, with no clock gate, macro or partition
+on it, and moves one that does not to the nearest such leaf of the same clock. A leaf
+that also feeds clock gates is balanced for them, and a flip-flop taken from it as a
+port register can fall outside sign-off's port-register window, which no change by
+wires alone can mend. The scan chains are then ordered by leaf at every level, the
+top's chains 20 to 23 included, so that the spares sit in their clock's chain next to
+registers of the same leaf. ``make grade_1250-own`` reports each spare flip-flop's
+clock arrival at SS and FF against that window (5% of the period, 40 ps for ``clk``)
+and fails when one lies outside.
+
+The base holds 154 spare cells in 11 groups in each slice, 130 in 9 groups in the
+ring engine and 84 in 6 groups at the top, besides one tie cell a group. That is
+about 1% of each level's final cells (16,074, 13,437 and 8,843 in run B8). The lane
+error bits take 41 of the ring engine's 130 spares, so another change of that size
+still fits, although it would find no ``BUFx4`` port buffer left.
+
+.. table:: Utilization of the base, run B8 (section Utilization gives the method)
+
+   ===============  ===========  ========================  =============
+   level            cells        utilization with spares   G10, no spares
+   ===============  ===========  ========================  =============
+   ``mac_slice``    16,074       67.0%                     66.7%
+   ``ring_engine``  13,437       67.2%                     66.4%
+   ``gemv_tile``    8,843        77.0%                     77.0%
+   flat             86,576       52.3%                     52.0%
+   ===============  ===========  ========================  =============
+
+.. table:: SLVT cells of the base (B8) beside G10's
+
+   ===============  ======================  ======================
+   level            base                    G10
+   ===============  ======================  ======================
+   ``mac_slice``    1,922 of 16,074, 12.0%  715 of 15,532, 4.6%
+   ``ring_engine``  71 of 13,437, 0.5%      730 of 13,384, 5.5%
+   ``gemv_tile``    1,257 of 8,843, 14.2%   1,085 of 9,210, 11.8%
+   flat             9,016 of 86,576, 10.4%  4,675 of 84,722, 5.5%
+   ===============  ======================  ======================
+
+Every level stays under the 25% limit. The slice's input budget grew from 560 to
+600 ps, which leaves its input cones 40 ps less, and the ring engine's output budgets
+shrank by 30 to 60 ps, which leaves its output cones more. Whether those budgets
+account for the whole change in SLVT share was not traced.
+
+Base layout
+~~~~~~~~~~~
+
+The base is laid out by the grade's flow (section 1.25 GHz grade) with these
+additions, each taken for a cause that a run of the base showed:
+
+* Synthesis maps some small functions onto wider AO and OA cells with two inputs on
+  one net, as an AO32 with A2 and A3 tied stands for an AO22. There are 407 in a slice,
+  2,030 in the ring engine and 257 at the top. The layout tool's timer times two such
+  inputs as switching together, which made release 1.1's tile model of ``wfill_valid``
+  disagree with flat timing. The floorplan stage rewires each one
+  (``flow/tied_inputs.tcl`` with ``scripts/tied_inputs.py``) to a smaller cell of the
+  same function, holds a redundant pin at a constant through its own tie cell, or
+  splits the cell in two. No final netlist of the base has one, and
+  ``make grade_1250-own`` fails on any.
+* The ring engine's result pins stand under the tile's result pins
+  (``flow/pins/ring_result.txt``, written by ``scripts/ring_pin_targets.py`` from the
+  tile's pins). The tile's first 23 result pins lie west of the ring engine, so those
+  ring engine pins stand at its north-west corner, one pin pitch apart. The clock and
+  the pins east of it keep their places.
+* The partition budgets are taken again from the base's own flat delays by the
+  grade's method (the Prawn-GEMV partition budgets, section 1.25 GHz grade), as the
+  largest flat delay of a class over three layouts of the base plus 20 ps, because
+  the top's share of a class moved by up to 60 ps between them.
+* In a slice the strong clock buffers stand at least 3 um in from a row end at a
+  macro. A row in an SRAM channel is fed by the straps on one side only, and three
+  BUFx12f at such an end read 1.28% of drop, against the 1.25% limit.
+* After the detailed route, the nets of any router violation lose their wires and are
+  routed again, at most three times. A ring engine layout of the base stalled at 41
+  violations on one register file's pin edge without it.
+
+Lane error bits by wires and vias
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The change adds the lane error bits of ``RING_PARITY`` (section Lane parity,
+Registers) without a new cell. ``metal/lane_errors_eco.v`` holds its gates as a
+netlist of spare cells whose ports are nets of the base, named by the register pin or
+port they sit on. ``scripts/metal_patch.py`` maps each of its 41 cells onto the
+nearest free spare of the same master and writes the edits, which only connect and
+disconnect pins and create nets. It refuses a base net that the change would touch
+when that net has wiring on V4 or above, because the router would route the net
+again and remove those shapes. Three values of the base are only on such nets, so
+the change takes them again: bits 1 and 2 of the write data through two of the rb
+group's port buffers into spare flops, and lane 0's error through a spare flop on the
+D net of its register. Lanes 1 to 3 are tapped beside their registers through spare
+buffers, so that the long wires to the register block hang on the spares.
+
+``flow/ring_engine_metal.tcl`` applies the edits to the base's routed database, checks
+that no cell was added, removed, moved, flipped or given another master, and routes
+the changed nets on M2 to M4 while every other net is held as special wiring, which
+the router leaves alone. It checks the whole layout for rule violations, and
+``scripts/metal_def_compare.py`` proves that the DEF differs from the base's only in
+the changed nets and in nothing on V4 and above. ``scripts/metal_cones.py`` proves the
+change's netlist equal to the synthesized netlist of its RTL, endpoint by endpoint,
+and shows that only the cones of the ten registers that the RTL patch alters differ
+from the base's, besides the three copies, each proved equal to its register.
+
+.. table:: Configurations of the change
+
+   ===========================  ===============  =========================================
+   configuration                module           held to
+   ===========================  ===============  =========================================
+   ``ring_engine_1250_metal``   ``ring_engine``  the base's ring engine, by its
+                                                 ``[frozen]`` table: base layers,
+                                                 placement, clock tree, pins, pin order,
+                                                 outline, and the wires and vias from V4
+                                                 up
+   ``gemv_tile_1250_metal``     ``gemv_tile``    the base's top and slices, the changed
+                                                 ring engine's views
+   ===========================  ===============  =========================================
+
+M1 is not held, because each new or removed pin connection adds or removes a V1 via,
+whose lower enclosure is drawn on M1 inside the cell's pin. ``scripts/mask_list.py``
+compares the GDS of base and change layer by layer, for the ring engine and for the
+merged tile, and the hand-off carries its list of the layers that differ. It is a
+report, because sign-off's frozen table already holds the layers that must not
+change.
+
 References
 ----------
 

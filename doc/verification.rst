@@ -586,15 +586,15 @@ The change's bench runs these ten runs, each with ``+period_ns=0.8``:
    +test=parity +seed=9
    +test=lane_errors +seed=10
 
-You run them in a copy of the grade's tree. From the repository's root:
+``make grade_1250-metal-sources`` applies both patches to a copy of the grade's
+sources in ``build/g1250/build/metal/src``, and the sign-off command runs the ten runs
+there for ``ring_engine_1250_metal`` and ``gemv_tile_1250_metal`` (their design
+descriptions list them, and continuous integration runs them). To run one by hand:
 
 .. code-block:: sh
 
-   repo=$PWD
-   rsync -a --exclude=/build build/g1250/ /var/cache/lane-bench/
-   cd /var/cache/lane-bench
-   patch -p1 --fuzz=0 < "$repo/metal/lane_errors_rtl.patch"
-   patch -p1 --fuzz=0 < "$repo/metal/lane_errors_tb.patch"
+   make grade_1250-metal-sources
+   cd build/g1250/build/metal/src
    BENCH_OUT=$PWD/out tb/run_bench.sh "+test=lane_errors +seed=10 +period_ns=0.8"
 
 Results
@@ -657,6 +657,14 @@ Without a fault it passes ``lane_errors`` and ``parity``. Every fault fails
    * - an error in any lane holds off every lane clear at that edge
      - fails (2)
      - passes
+
+Coverage and mutants
+^^^^^^^^^^^^^^^^^^^^
+
+Sign-off ran coverage and mutants on both configurations of the change (runs S3 and
+R33). Coverage passed at both levels. The surviving mutants are those of the base and
+of the ECO design, with the causes given above: ring engine mutants 91 and 98, and top
+mutant 24. No survivor lies in the lane bits' logic.
 
 What is not checked
 ^^^^^^^^^^^^^^^^^^^

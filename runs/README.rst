@@ -526,6 +526,135 @@ rest on the typical-only SRAM and register-file views are estimates.
      - 0
      - 1,082 (top); grade 1,011 (top)
      - `release 1.1 <release_1_1.rst>`_
+   * - B1
+     - working tree on 27d1c72
+     - base: all levels
+     - final; spare groups at every level, the ring engine's result pins under the
+       tile's, the top's chains ordered by leaf
+     - +21.6, +30.2, +58.1
+     - 0
+     - +12.4, +12.8, +17.0
+     - 0
+     - 0
+     - not taken
+     - `spare cells in the grade's base <base_1250.rst>`_
+   * - B2
+     - working tree on 27d1c72
+     - base: partitions
+     - partition budgets from B1's flat delays; detailed route of the ring engine left
+       41 faults at a register file's pin edge
+     - +36.8 (``mac_slice``)
+     - 0
+     - +13.1 (``mac_slice``)
+     - 0
+     - 41 (``ring_engine``)
+     - not taken
+     - `spare cells in the grade's base <base_1250.rst>`_
+   * - B3
+     - working tree on 27d1c72
+     - base: all levels, flat
+     - final; router faults routed again, cells with tied inputs rewired
+     - +33.6, +80.8, +77.9, +36.9 (flat)
+     - 0
+     - +13.1, +13.2, +16.6, +13.1 (flat)
+     - 0
+     - 0
+     - not taken
+     - `spare cells in the grade's base <base_1250.rst>`_
+   * - S1
+     - working tree on 27d1c72
+     - sign-off of B3's partitions
+     - stopped: parasitics failed and the netlist readers refused a new net named like
+       its cell
+     - not reached
+     - not reached
+     - not reached
+     - 0
+     - 0
+     - not taken
+     - `spare cells in the grade's base <base_1250.rst>`_
+   * - B4
+     - working tree on 27d1c72
+     - base: all levels, flat
+     - final; 6 spare groups at the top, new nets named apart from cells; 3 budget
+       classes short
+     - +33.6, +80.8, +70.6, +48.8 (flat)
+     - 0
+     - +13.1, +13.2, +17.0, +13.1 (flat)
+     - 0
+     - 0
+     - not taken
+     - `spare cells in the grade's base <base_1250.rst>`_
+   * - B5
+     - working tree on 27d1c72
+     - base: all levels, flat
+     - final; budgets from B4's flat delays; 4 budget classes short
+     - +42.6, +100.0, +63.2, +42.6 (flat)
+     - 0
+     - +13.1, +13.1, +16.3, +13.1 (flat)
+     - 0
+     - 0
+     - not taken
+     - `spare cells in the grade's base <base_1250.rst>`_
+   * - B6
+     - working tree on 27d1c72
+     - base: all levels, flat
+     - final; budgets from the largest flat delay over B3 to B5; the ring engine's
+       ``scan_en`` short
+     - +36.1, +61.3, +37.2, +38.3 (flat)
+     - 0
+     - +13.0, +13.0, +16.9, +13.0 (flat)
+     - 0
+     - 0
+     - not taken
+     - `spare cells in the grade's base <base_1250.rst>`_
+   * - B7
+     - working tree on 27d1c72
+     - base: all levels, flat
+     - final; the ring engine's ``scan_en`` budget 360 ps; every budget covers its
+       flat delay; the slice's sign-off (S2) failed drop, 1.2773% against 1.25%
+     - +36.1, +48.1, +53.8, +48.0 (flat)
+     - 0
+     - +13.0, +13.0, +16.8, +13.0 (flat)
+     - 0
+     - 0
+     - not taken
+     - `spare cells in the grade's base <base_1250.rst>`_
+   * - B8
+     - 0cc1316
+     - base: all levels, flat
+     - final; a slice's strong clock buffers 3 um in from inner row ends; every budget
+       covers its flat delay
+     - +34.5, +48.1, +82.3, +47.4 (flat)
+     - 0
+     - +13.0, +13.0, +16.6, +13.0 (flat)
+     - 0
+     - 0
+     - 2,552, 2,470, 1,006
+     - `spare cells in the grade's base <base_1250.rst>`_
+   * - M1
+     - 139df40
+     - change: ring engine
+     - the lane error bits on B8's ring engine by wires and vias, 66 nets on M2 to M4
+     - +48.0
+     - 0
+     - +13.1
+     - 0
+     - 0
+     - 2,470
+     - `spare cells in the grade's base <base_1250.rst>`_
+   * - S3
+     - 43828fa
+     - sign-off of B8 and M1
+     - ``--record`` of the base's three configurations and the change's two, all
+       SIGNOFF PASS
+     - +40.2, +51.9, +76.5; change +51.9, +76.5
+     - 0
+     - +11.4, +12.1, +14.7; change +13.0, +14.7
+     - 0
+     - 0
+     - 2,552, 2,470, 1,006
+     - `spare cells in the grade's base <base_1250.rst>`_
 
 Cell areas are of the placed standard cells, without macros, taps or partitions.
 From R6 on the timing is with the built clock tree, and hold is the worst of SS and
@@ -533,4 +662,6 @@ FF. Where a row names both partitions, the first figure is ``mac_slice``'s. The
 sign-off rows give sign-off's own figures on the extracted layout, and A1 gives the
 flow's own timing of the final layouts. The grade's rows (G1 to G10) give the flow's
 own timing of ``mac_slice``, ``ring_engine`` and ``gemv_tile`` at 800 ps in that order,
-then flat timing, with hold at FF.
+then flat timing, with hold at FF. The base's rows (B1 to B8) and M1 give the same, for
+the grade with spare cells and for the metal-only change of its ring engine; S1 to S3
+are sign-off runs of those layouts.
