@@ -993,6 +993,27 @@ Every level stays under the 25% limit. The slice's input budget grew from 560 to
 shrank by 30 to 60 ps, which leaves its output cones more. Whether those budgets
 account for the whole change in SLVT share was not traced.
 
+.. table:: Hold buffers of the base (B8) beside G10's, by path class
+   (``make grade_1250-hold``)
+
+   ==============================  ===============  ===============  ===============
+   class                           ``ring_engine``  ``mac_slice``    ``gemv_tile``
+   ==============================  ===============  ===============  ===============
+   scan shift hops                 230 (435)        142 (115)        368 (408)
+   ring-in ports                   434 (400)        none             none
+   other input ports               125 (51)         277 (303)        668 (648)
+   output ports                    none             none             127 (164)
+   register-file or SRAM inputs    395 (545)        379 (447)        123 (98)
+   register to register, at D      21 (85)          204 (44)         268 (39)
+   all                             1,205 (1,516)    1,002 (909)      1,554 (1,357)
+   ==============================  ===============  ===============  ===============
+
+G10's figures are in parentheses. Ordering the top's chains by leaf cut its scan hops
+across two clock nets from 406 to 59, but most of the top's buffered hops join
+registers on one net (331 of 943), so its hop buffers fell only from 408 to 368. The
+ring engine's register-file write chains still end up to 49.9 ps above their margin at
+FF (54.7 ps in G10), and a slice's SRAM write chains up to 35.4 ps.
+
 Base layout
 ~~~~~~~~~~~
 
