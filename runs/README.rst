@@ -608,6 +608,19 @@ rest on the typical-only SRAM and register-file views are estimates.
      - 0
      - not taken
      - `spare cells in the grade's base <base_1250.rst>`_
+   * - S2
+     - working tree on 27d1c72
+     - sign-off of B4's and B6's partitions
+     - B4's runs stopped when the budgets changed; B6's slice FAILED on drop, 1.2773%
+       against 1.25% at three clock buffers at an SRAM channel's row end; B6's ring
+       engine stopped when its ``scan_en`` budget changed
+     - not reached
+     - 0
+     - not reached
+     - 0
+     - 0
+     - not taken
+     - `spare cells in the grade's base <base_1250.rst>`_
    * - B7
      - working tree on 27d1c72
      - base: all levels, flat
@@ -654,6 +667,20 @@ rest on the typical-only SRAM and register-file views are estimates.
      - 0
      - 0
      - 2,552, 2,470, 1,006
+     - `spare cells in the grade's base <base_1250.rst>`_
+   * - R33
+     - 43828fa
+     - all ten configurations
+     - ``make signoff`` on a clean clone outside the workspace (lock check not
+       applicable there): every layout byte-equal to S3's, every layout, hand-off and
+       own-check step passed, the first four sign-off runs SIGNOFF PASS with
+       ``--release``; stopped with the session during the tops' runs
+     - +43.6, +46.2; +40.2, +51.9 (the four runs that ended)
+     - 0
+     - +10.0, +13.0; +11.4, +12.1
+     - 0
+     - 0
+     - not taken
      - `spare cells in the grade's base <base_1250.rst>`_
 
 Cell areas are of the placed standard cells, without macros, taps or partitions.

@@ -232,3 +232,33 @@ What failed or went unchecked
   5 ps early.
 * The spares picture's check that the edits and the DEF agree on the used spares was
   seen to fail by hand, and has no self-test of its own.
+
+Release run R33
+---------------
+
+``make signoff`` ran on a clean clone of 43828fa, with an empty build folder and the
+released and the grade's sign-off in two lanes beside the own checks. Every DEF of
+the base and of the change equals S3's byte for byte, and the released designs' final
+DEF and GDS files equal release 1.1's digests. Every layout, hand-off and own-check
+step passed, the change's flat timing with both extractions (+47.4 / +13.0 ps and
++51.6 / +11.8 ps) and port budgets among them. The first four sign-off runs ended
+SIGNOFF PASS with ``--release``:
+
+.. code-block:: text
+
+   signoff: signoff_mac_slice passed in 1093 s
+   signoff:   SIGNOFF PASS mac_slice: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults
+   signoff: signoff_ring_engine passed in 1070 s
+   signoff:   SIGNOFF PASS ring_engine: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults
+   signoff: signoff_mac_slice_1250 passed in 1300 s
+   signoff:   SIGNOFF PASS mac_slice_1250: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults
+   signoff: signoff_ring_engine_1250 passed in 1410 s
+   signoff:   SIGNOFF PASS ring_engine_1250: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults
+
+Side by side, each run took about twice as long as the same run alone in R32 (543 and
+610 s for the two slices). The clone stood outside the project's workspace, so
+sign-off's lock check found no lock folder and read not applicable, and the run could
+not have recorded the release. It was stopped with the session while the two tops'
+runs went on. The hand-off timing check, run on the development build of the same
+layouts, passed all 96 figures, and the model check passed every arc of the base's and
+the change's models.
