@@ -803,6 +803,20 @@ the DEF lacks or names none, and when the spares that it names differ from the s
 used in the DEF in either direction. It fails as well on a DEF without spares or
 without ``END DESIGN``, and on a master that no LEF gives.
 
-It has no self-test. By hand on the trial build's ring engine, it drew ``130 spare
-cells in 9 groups, 0 used``, and with a list that named ``spare_rb0_portbuf0`` it
-failed with ``the edits and the DEF disagree on 1 spare cell``.
+With ``-rd self_test=1``, which the change's make rule passes, it first compares
+two planted edit lists with the DEF: the edit file's names less one used spare, and
+with one unused spare added. Each must disagree, or the script fails. On the change's
+ring engine of the development build it printed, ahead of the picture:
+
+.. code-block:: text
+
+   spares picture: self-test: the edits with spare_parity0_flop1 left out disagree with the DEF, as they must
+   spares picture: self-test: the edits with spare_parity0_ao22 added disagree with the DEF, as they must
+
+and drew the same picture as without the self-test. Given a list of the edit file's
+spares with ``spare_parity0_flop1`` and ``spare_spread0_nand2_1`` left out, it failed
+with ``the edits and the DEF disagree on 2 spare cells``. Before the self-test, by hand
+on the trial build's ring engine, it drew ``130 spare cells in 9 groups, 0 used``, and
+with a list that named ``spare_rb0_portbuf0`` it failed with ``the edits and the DEF
+disagree on 1 spare cell``. The base's pictures are drawn without an edit file, so
+only the change's picture runs the self-test.

@@ -150,7 +150,7 @@ metal_masks: metal_tile
 # Picture of the changed ring engine with the spares that the change uses
 $(METAL_LEVEL_DIR)/spares.png: $(METAL_LEVEL_DIR)/8_final.def $(METAL_LEVEL_DIR)/metal_edits.tcl scripts/spares_picture.py
 	klayout -zz -r scripts/spares_picture.py -rd platform=$(PLATFORM_DIR) -rd macro=$(macro_ring_engine) \
-	  -rd source=$(METAL_LEVEL_DIR)/8_final.def -rd edits=$(METAL_LEVEL_DIR)/metal_edits.tcl -rd target=$@ \
+	  -rd source=$(METAL_LEVEL_DIR)/8_final.def -rd edits=$(METAL_LEVEL_DIR)/metal_edits.tcl -rd self_test=1 -rd target=$@ \
 	  -rd title="ring_engine_1250_metal: spare cells, used ones in red" > $(@D)/spares_picture.log 2>&1 \
 	  || { tail -20 $(@D)/spares_picture.log; exit 1; }
 	@grep -h "^spares picture" $(@D)/spares_picture.log

@@ -231,7 +231,9 @@ What failed or went unchecked
   registers are clocked at the mean arrival, where release 1.0.1 clocked them about
   5 ps early.
 * The spares picture's check that the edits and the DEF agree on the used spares was
-  seen to fail by hand, and has no self-test of its own.
+  seen to fail by hand, and had no self-test of its own in these runs. A self-test
+  with two planted edit lists was added after R33 (the Prawn-GEMV own checks, section
+  Spares picture).
 
 Release run R33
 ---------------

@@ -9,7 +9,8 @@ import pya
 # Inputs
 # platform, source (final DEF) and target (PNG) come from the command line.
 # Optional: macro (macro LEF names in the platform), views (partition LEF
-# folder), edits (the change's edit file), title and width (pixels).
+# folder), edits (the change's edit file), title, width (pixels) and
+# self_test (1 to plant a left-out and an added spare in the edits first).
 for name in ("platform", "source", "target"):
     if name not in globals():
         raise RuntimeError(f"spares picture: give -rd {name}=...")
@@ -215,10 +216,8 @@ for group in sorted(groups):
 # Compare with the spare cells that the edit file names
 # The file is read for words, so an edit script, its list of spares taken or
 # a plain list of names all serve. Tie cells and tie nets are skipped.
-named = set()
-if edits_path:
-    with open(edits_path) as handle:
-        words = set(re.findall(r"\bspare_\w+", handle.read()))
+def disagreements(words):
+    """The named spares unused in the DEF and the used spares not named."""
     tie_nets = {group + "_tie_lo" for group in groups}
     unknown = sorted(words - set(spares) - ties - tie_nets)
     if unknown:
@@ -226,9 +225,31 @@ if edits_path:
     named = words & set(spares)
     if not named:
         raise RuntimeError(f"spares picture: {edits_path} names no spare cell")
+    return named, sorted(named - used), sorted(used - named)
+
+
+named = set()
+if edits_path:
+    with open(edits_path) as handle:
+        words = set(re.findall(r"\bspare_\w+", handle.read()))
+
+    # Self-test: the comparison must find a used spare left out of the
+    # edits, and an unused spare added to them
+    if globals().get("self_test") == "1":
+        if not words & used:
+            raise RuntimeError("spares picture: self-test: the edits name no used spare, so none can be left out")
+        dropped = min(words & used)
+        unused = sorted(set(spares) - used)
+        if not unused:
+            raise RuntimeError("spares picture: self-test: every spare is used, so none can be added")
+        for fault, faulty in ((f"{dropped} left out", words - {dropped}), (f"{unused[0]} added", words | {unused[0]})):
+            _, unused_named, unnamed_used = disagreements(faulty)
+            if not unused_named and not unnamed_used:
+                raise RuntimeError(f"spares picture: self-test: the edits with {fault} were not caught")
+            print(f"spares picture: self-test: the edits with {fault} disagree with the DEF, as they must")
+
+    named, unused_named, unnamed_used = disagreements(words)
     print(f"{edits_path} names {cells(len(named))}")
-    unused_named = sorted(named - used)
-    unnamed_used = sorted(used - named)
     if unused_named or unnamed_used:
         for name in unused_named:
             print(f"named in the edits but unused in the DEF: {name}")
