@@ -451,6 +451,77 @@ failed as they must, and the run stops when the text that a fault replaces is no
 longer in the source. On the frozen RTL the check fails, because there is no parity
 checker to test.
 
+The metal change of the 1.25 GHz grade adds the lane error bits 4:1 to
+``RING_PARITY`` (the Prawn-GEMV interface, section Lane parity). Given
+``--lane-bits``, ``run.py`` passes ``+lane_bits`` to the testbench, whose model then
+keeps ``lane_error[3:0]`` by the rules of bit 0, and every read of ``RING_PARITY`` is
+judged on bits 4:0 with bits 31:5 at 0. Before the released cases the testbench sets
+each lane alone by a data bit and by its parity bit and clears it alone, sets eight
+combinations of lanes in one flit, clears one lane and then all four from 0x1F, and
+writes 0x1, 0, 0xFFFFFFE0, both byte addresses of ``RING_PARITY_ERRORS`` and the
+unused 0x10F8, none of which may change a lane bit. It reads one and two edges after
+an error in each lane, and sweeps a clear of each lane against a flit in error in
+that lane at t - 2 to t + 2, once writing the lane's bit alone and once 0x1F.
+Without the option the testbench and its log are as before.
+``make grade_1250-metal-own`` runs the check with ``--lane-bits --self-test`` on the
+change's sources (``build/g1250/build/metal/src``) and writes into
+``build/g1250/build/own_metal/parity``. The tree's ``parity_check`` stays out of that
+target, because it runs without the option.
+
+With ``--lane-bits`` the self-test plants six more faults in the change's
+``ring_registers.sv``, after the two above. Each must fail the run on an error line
+that contains the text given.
+
+.. list-table:: Planted faults in the lane error bits
+   :header-rows: 1
+
+   * - fault
+     - text of the error line
+   * - a lane clear that beats an error in the same cycle
+     - ``meeting an error in lane 0 at offset 1``
+   * - lane bits that a core reset leaves set
+     - ``in the first cycle after a core reset``
+   * - lane bits read one lane up
+     - ``after an error in lane 0 alone``
+   * - lane bits that take effect one edge after bit 0
+     - ``read 2 edges after an error in lane 0``
+   * - lane bits that a write of 1 to bit 0 clears
+     - ``after a write of 00000001 to RING_PARITY``
+   * - lane bits that a write to ``RING_PARITY_ERRORS`` clears
+     - ``after a write of ffffffff to RING_PARITY_ERRORS``
+
+The ring engine has no register reset (its only reset is the core's ``rst_n``), so
+the rule that a register reset leaves the lane bits cannot be tested or planted here.
+The change's tile testbench checks it (the Prawn-GEMV verification, section Lane
+error bits of the metal change).
+
+.. list-table:: Runs of the parity check (``THREADS=2``)
+   :header-rows: 1
+
+   * - RTL
+     - options
+     - result
+   * - released ECO (``build/eco/src``)
+     - ``--self-test``
+     - passed, with 66,209 flits taken, 66,165 of them in error, 167 accesses and 232
+       reads judged. Both faults caught (2 and 12 errors).
+   * - grade's base (``build/g1250``)
+     - ``--self-test``
+     - passed with the same figures. Both faults caught (2 and 12 errors).
+   * - the change (``build/g1250/build/metal/src``)
+     - ``--lane-bits --self-test``
+     - passed, with 66,325 flits taken, 66,280 of them in error, 347 accesses and 422
+       reads judged. All eight faults caught, the first two with 10 and 12
+       errors and the six of the table with 16, 18, 242, 24, 118 and 18.
+   * - grade's base (``build/g1250``)
+     - ``--lane-bits``
+     - failed with 242 errors, the first ``RING_PARITY read at edge 73 returns
+       00000001, expected 00000003``
+
+Given ``--lane-bits --self-test`` on the base, the check stops with ``FAIL: the code
+for a lane bit whose clear beats an error in the same cycle is no longer in
+ring_registers.sv``, as every fault whose text is missing must.
+
 1.25 GHz grade
 --------------
 
@@ -578,6 +649,8 @@ picture are written with it.
    spare flop clock arrivals       ``flow/spare_clocks.tcl``           ``grade_1250-own``
    tied inputs                     ``scripts/tied_inputs.py``          ``grade_1250-own``,
                                                                        ``grade_1250-metal-own``
+   parity rules, lane bits         ``tests/parity/run.py``             ``grade_1250-metal-own``
+                                   ``--lane-bits``
    patch mapping and its layers    ``scripts/metal_patch.py``          ``grade_1250-metal``
    cells, rules and DEF of the     ``flow/ring_engine_metal.tcl``,     ``grade_1250-metal``
    metal stage                     ``scripts/metal_def_compare.py``

@@ -442,7 +442,8 @@ a flit from one well after it, and checks that the two registers agree inside th
 window, but it cannot check the same-cycle rule. With the clear winning over an error
 the tile testbench still passes. ``make parity_check`` (the Prawn-GEMV own checks,
 section Parity rules at the ring engine's ports) checks that rule exactly on the ring
-engine alone, and its self-test fails on that fault.
+engine alone, and its self-test fails on that fault. With ``--lane-bits`` it checks
+the lane error bits of the metal change in the same way.
 
 Two faults planted by hand in a copy of the patched register block fail the
 ``parity`` run: a count that wraps instead of saturating (``RING_PARITY_ERRORS ...
@@ -670,9 +671,12 @@ What is not checked
 ^^^^^^^^^^^^^^^^^^^
 
 * The edge at which a write reaches the ring engine is known only within its window,
-  so the same-edge rule of each lane bit is checked through the outcome of the
-  trials, not at an aimed edge. A clear of a lane bit that wins over its error shows
-  only because the trials sweep every place of the flit across the window.
+  so this testbench checks the same-edge rule of each lane bit through the outcome of
+  the trials, not at an aimed edge. A clear of a lane bit that wins over its error shows
+  only because the trials sweep every place of the flit across the window. The parity
+  check with ``--lane-bits``, which ``make grade_1250-metal-own`` runs, checks the rule
+  at aimed edges on the change's ring engine alone (the Prawn-GEMV own checks, section
+  Parity rules at the ring engine's ports).
 * The faults were planted in the separate implementation, not in
   ``metal/lane_errors_rtl.patch``, which the bench was written without.
 * ``RING_PARITY_ERRORS`` saturation with the lane bits set is checked only by the

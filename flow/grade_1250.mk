@@ -156,8 +156,9 @@ grade_1250-metal-handoff: grade_1250-metal grade_1250-handoff
 handoff_sta: grade_1250-metal-handoff
 
 # Own checks, flat timing and port budgets of the changed tile, by the
-# released ECO's rules with the change's inputs. The same-cycle parity check
-# reads all of RING_PARITY as bit 0, so it runs on the base alone.
+# released ECO's rules with the change's inputs. The tree's parity_check would
+# judge RING_PARITY without the lane bits, so it is left out here and
+# grade_1250-metal-own runs the same-cycle parity check with --lane-bits.
 GRADE_METAL_CHECKS := ECO_CHECK_SOURCES=build/metal/src ECO_CHECK_RING=build/ring_engine_metal \
   ECO_CHECK_RING_VIEWS=build/views_metal ECO_CHECK_RING_LOG= ECO_CHECK_FOURSTATE=--parity-registers \
   ECO_CHECK_PARITY= OWN_ECO_DIR=build/own_metal FLAT_ECO_DIR=build/flat_metal $(GRADE_METAL_VARIABLES)
@@ -166,6 +167,8 @@ GRADE_METAL_CHECKS := ECO_CHECK_SOURCES=build/metal/src ECO_CHECK_RING=build/rin
 
 grade_1250-metal-own: grade_1250-metal
 	$(GRADE_MAKE) own_checks_eco $(GRADE_METAL_CHECKS)
+	$(GRADE_OWN_ENV) python3 tests/parity/run.py --lane-bits --rtl-root $(GRADE_DIR)/build/metal/src \
+	  --out $(GRADE_DIR)/build/own_metal/parity --self-test
 	python3 scripts/tied_inputs.py --fail $(GRADE_DIR)/build/ring_engine_metal/8_final.v
 
 grade_1250-metal-flat: grade_1250-metal

@@ -10,6 +10,7 @@ module parity_tb;
   localparam realtime DRIVE = 0.2ns;
   localparam logic [11:0] PARITY = 12'h0F0;
   localparam logic [11:0] PARITY_ERRORS = 12'h0F4;
+  localparam logic [11:0] UNUSED = 12'h0F8;
   localparam int LINK_CREDITS = 8;
   localparam int ACK_EDGES = 2;
   localparam int COUNT_LIMIT = 16'hFFFF;
@@ -72,12 +73,16 @@ module parity_tb;
   always @(posedge clk) edge_count++;
 
   // Reference model, from the rules of the parity registers
+  // With +lane_bits the model also keeps lane_error[3:0] of RING_PARITY, which
+  // the metal change adds in bits 4:1. Without it those bits must read 0.
+  bit          lane_bits = 1'b0;
   bit          model_ready = 1'b0;
   bit          port_reset_q = 1'b0;
   bit          model_error = 1'b0;
+  bit [3:0]    model_lanes = 4'b0;
   int          model_count = 0;
-  bit          bad_at [8];
-  bit          clear_error_at [8];
+  bit [3:0]    bad_at [8];
+  bit [4:0]    clear_parity_at [8];
   bit          clear_count_at [8];
   bit          ack_at [8];
   int          ack_register [8];
@@ -91,14 +96,15 @@ module parity_tb;
   int          last_access_edge = -1;
   int          last_reset_edge = -1;
   logic [31:0] ack_rdata;
+  logic [31:0] ack_state;
   int          acks = 0;
   int          credits = 0;
   int          initial_credits = 0;
 
-  function automatic bit lanes_in_error(input logic [HDR_BITS-1:0] hdr, input logic [FLIT_BITS-1:0] data);
+  function automatic logic [3:0] lanes_in_error(input logic [HDR_BITS-1:0] hdr, input logic [FLIT_BITS-1:0] data);
     logic [3:0] lanes;
     for (int lane = 0; lane < 4; lane++) lanes[lane] = ^{hdr[16 + lane], data[32*lane +: 32]};
-    return lanes != 4'b0;
+    return lanes;
   endfunction
 
   function automatic int register_of(input logic [11:0] addr);
@@ -107,14 +113,18 @@ module parity_tb;
     return OTHER;
   endfunction
 
+  function automatic logic [31:0] parity_value(input bit error);
+    return lane_bits ? {27'd0, model_lanes, error} : 32'(error);
+  endfunction
+
   function automatic logic [31:0] register_value(input int register);
-    return register == ERROR_BIT ? 32'(model_error) : 32'(model_count);
+    return register == ERROR_BIT ? parity_value(model_error) : 32'(model_count);
   endfunction
 
   task automatic forget_pending();
     for (int slot = 0; slot < 8; slot++) begin
-      bad_at[slot] = 1'b0;
-      clear_error_at[slot] = 1'b0;
+      bad_at[slot] = '0;
+      clear_parity_at[slot] = '0;
       clear_count_at[slot] = 1'b0;
       ack_at[slot] = 1'b0;
     end
@@ -132,6 +142,7 @@ module parity_tb;
     port_reset_q = rst_n;
     if (in_reset) begin
       model_error = 1'b0;
+      model_lanes = '0;
       model_count = 0;
       forget_pending();
       reset_edges++;
@@ -139,21 +150,23 @@ module parity_tb;
       if (reset_edges >= 4) model_ready = 1'b1;
     end else begin
       // Apply a clear sampled one edge ago, then a flit in error sampled two ago
-      if (clear_error_at[slot]) model_error = 1'b0;
+      if (clear_parity_at[slot][0]) model_error = 1'b0;
+      model_lanes &= ~clear_parity_at[slot][4:1];
       if (clear_count_at[slot]) model_count = 0;
-      if (bad_at[slot]) begin
+      if (bad_at[slot] != '0) begin
         model_error = 1'b1;
+        model_lanes |= bad_at[slot];
         if (model_count < COUNT_LIMIT) model_count++;
       end
-      clear_error_at[slot] = 1'b0;
+      clear_parity_at[slot] = '0;
       clear_count_at[slot] = 1'b0;
-      bad_at[slot] = 1'b0;
+      bad_at[slot] = '0;
 
       // Take the flit on the ring-in pins
       if (ring_in_valid === 1'b1) begin
         flits_taken++;
-        if (lanes_in_error(ring_in_hdr, ring_in_data)) begin
-          bad_at[(now + 2) & 7] = 1'b1;
+        if (lanes_in_error(ring_in_hdr, ring_in_data) != '0) begin
+          bad_at[(now + 2) & 7] = lanes_in_error(ring_in_hdr, ring_in_data);
           bad_taken++;
           last_bad_edge = now;
         end
@@ -168,7 +181,7 @@ module parity_tb;
         ack_expected[(now + ACK_EDGES) & 7] = register_value(register_of(rb_addr));
         if (rb_we === 1'b1) begin
           last_write_edge = now;
-          if (register_of(rb_addr) == ERROR_BIT && rb_wdata[0]) clear_error_at[(now + 1) & 7] = 1'b1;
+          if (register_of(rb_addr) == ERROR_BIT) clear_parity_at[(now + 1) & 7] = rb_wdata[4:0];
           if (register_of(rb_addr) == ERROR_COUNT) clear_count_at[(now + 1) & 7] = 1'b1;
         end
       end
@@ -183,6 +196,7 @@ module parity_tb;
       end
       if (ack_at[slot] && rb_ack === 1'b1) begin
         ack_rdata = rb_rdata;
+        ack_state = ack_expected[slot];
         acks++;
         if (ack_register[slot] != OTHER) begin
           checks++;
@@ -277,7 +291,9 @@ module parity_tb;
     logic [31:0] value;
     read(PARITY, value);
     checks++;
-    if (value !== 32'(error)) fail($sformatf("RING_PARITY reads %08h %s, expected %08h", value, when, 32'(error)));
+    if (value !== parity_value(error)) begin
+      fail($sformatf("RING_PARITY reads %08h %s, expected %08h", value, when, parity_value(error)));
+    end
     read(PARITY_ERRORS, value);
     checks++;
     if (value !== 32'(count)) fail($sformatf("RING_PARITY_ERRORS reads %08h %s, expected %08h", value, when, 32'(count)));
@@ -471,22 +487,31 @@ module parity_tb;
 
   // A read returns the state after the edge that samples it
 
-  task automatic read_after(input logic [11:0] addr, input int flit_before, input logic [31:0] expected);
-    logic [31:0] value;
+  task automatic read_at(input logic [11:0] addr, input int flit_before, input logic [3:0] flit_lanes,
+                         output logic [31:0] value, output logic [31:0] state);
     int start;
     start = edge_count;
     for (int step = 1; step <= 3; step++) begin
-      if (step == 3 - flit_before) send_flit(4'b0001, '0);
+      if (step == 3 - flit_before) send_flit(flit_lanes, '0);
       if (step == 3) start_access(1'b0, addr, 32'h0);
       tick();
     end
     ticks(ACK_EDGES);
     value = ack_rdata;
+    state = ack_state;
     tick();
     checks++;
     if (last_access_edge != start + 3 || last_bad_edge != start + 3 - flit_before) begin
       fail($sformatf("read at edge %0d and flit at edge %0d, not %0d apart", last_access_edge, last_bad_edge, flit_before));
     end
+  endtask
+
+  // Take bits 4:1 from the model, because these reads can start with lane bits set
+  task automatic read_after(input logic [11:0] addr, input int flit_before, input logic [31:0] expected);
+    logic [31:0] value;
+    logic [31:0] state;
+    read_at(addr, flit_before, 4'b0001, value, state);
+    if (lane_bits && addr == PARITY) expected[4:1] = state[4:1];
     if (value !== expected) begin
       fail($sformatf("%03h read %0d edges after a flit in error returns %08h, expected %08h", addr, flit_before,
                      value, expected));
@@ -597,7 +622,151 @@ module parity_tb;
     reset_with_errors(PARITY_ERRORS);
   endtask
 
+  // Lane error bits
+
+  task automatic expect_parity(input logic [4:0] bits, input string when);
+    logic [31:0] value;
+    read(PARITY, value);
+    checks++;
+    if (value !== 32'(bits)) fail($sformatf("RING_PARITY reads %08h %s, expected %08h", value, when, 32'(bits)));
+  endtask
+
+  task automatic write_parity(input logic [11:0] addr, input logic [31:0] wdata, input logic [4:0] bits);
+    string name;
+    name = addr == PARITY ? "RING_PARITY" : addr == PARITY_ERRORS ? "RING_PARITY_ERRORS" : $sformatf("%03h", addr);
+    write(addr, wdata);
+    expect_parity(bits, $sformatf("after a write of %08h to %s", wdata, name));
+  endtask
+
+  // A clear of a lane meets a flit in error in that lane alone, from every bit set
+  task automatic meet_lane(input int lane, input logic [4:0] written, input int offset, output logic [4:0] bits);
+    logic [31:0] value;
+    logic [4:0] expected;
+    int start;
+
+    send_flits(1, 4'b1111, '0);
+
+    start = edge_count;
+    for (int step = 1; step <= 5; step++) begin
+      if (step == 3) send_flit(4'b1 << lane, '0);
+      if (step == 3 + offset) start_access(1'b1, PARITY, 32'(written));
+      tick();
+    end
+    ticks(ACK_EDGES + 1);
+    if (last_bad_edge != start + 3 || last_write_edge - last_bad_edge != offset) begin
+      fail($sformatf("lane %0d meeting: flit at edge %0d and write at edge %0d, not %0d apart", lane, last_bad_edge,
+                     last_write_edge, offset));
+    end
+    wait_credits(LINK_CREDITS);
+
+    // Written bits end cleared unless the error takes effect at or after the clear
+    expected = 5'h1F & ~written;
+    if (offset <= 1) expected |= 5'h01 | 5'(2 << lane);
+    read(PARITY, value);
+    checks++;
+    bits = value[4:0];
+    if (value !== 32'(expected)) begin
+      fail($sformatf("RING_PARITY reads %08h after a write of %08h meeting an error in lane %0d at offset %0d, expected %08h",
+                     value, 32'(written), lane, offset, 32'(expected)));
+    end
+  endtask
+
+  task automatic test_lane_bits();
+    logic [31:0] value;
+    logic [31:0] state;
+    logic [3:0] flips [8];
+    logic [4:0] results [5];
+    logic [4:0] expected;
+
+    say("lane bits: each lane alone, set by a data bit and by its parity bit, cleared alone");
+    write(PARITY_ERRORS, 32'h0);
+    write_parity(PARITY, 32'h1F, 5'h00);
+    for (int lane = 0; lane < 4; lane++) begin
+      expected = 5'h01 | 5'(2 << lane);
+      send_flits(1, 4'b0, one_bit(32*lane + $urandom_range(31)));
+      expect_parity(expected, $sformatf("after an error in lane %0d alone", lane));
+      write(PARITY, 32'(2 << lane));
+      expect_parity(5'h01, $sformatf("after a clear of lane %0d alone", lane));
+      send_flits(1, 4'b1 << lane, '0);
+      expect_parity(expected, $sformatf("after a parity error in lane %0d alone", lane));
+      write_parity(PARITY, 32'h1F, 5'h00);
+    end
+
+    say("lane bits: several lanes in one flit");
+    flips = '{4'b0011, 4'b0101, 4'b1010, 4'b1100, 4'b0111, 4'b1110, 4'b1001, 4'b1111};
+    foreach (flips[trial]) begin
+      send_flits(1, flips[trial], '0);
+      expect_parity({flips[trial], 1'b1}, $sformatf("after a flit with lanes %04b in error", flips[trial]));
+      write(PARITY, 32'h1F);
+    end
+    send_flits(1, 4'b0001, one_bit(32 + 7) | one_bit(96 + 30));
+    expect_parity(5'h17, "after a flit with parity in lane 0 and data in lanes 1 and 3 in error");
+    write(PARITY, 32'h1F);
+    send_flits(1, 4'b0010, one_bit(32 + 2) | one_bit(64 + 5) | one_bit(64 + 6));
+    expect_parity(5'h00, "after a flit with even flips in lanes 1 and 2");
+    send_flits(1, 4'b0001, '0);
+    send_flits(1, 4'b0100, '0);
+    expect_parity(5'h0B, "after flits in lane 0 and then lane 2");
+    send_flits(1, 4'b0001, '0);
+    expect_parity(5'h0B, "after a second flit in lane 0");
+
+    say("lane bits: clears of one lane and of all four");
+    for (int lane = 0; lane < 4; lane++) begin
+      send_flits(1, 4'b1111, '0);
+      write(PARITY, 32'(2 << lane));
+      expect_parity(5'h1F & ~5'(2 << lane), $sformatf("after a clear of lane %0d from 0000001f", lane));
+    end
+    send_flits(1, 4'b1111, '0);
+    write_parity(PARITY, 32'h1E, 5'h01);
+    send_flits(1, 4'b1111, '0);
+    write_parity(PARITY, 32'hFFFF_FFE1, 5'h1E);
+    write_parity(PARITY, 32'hFFFF_FFFF, 5'h00);
+
+    say("lane bits: writes that leave them");
+    send_flits(1, 4'b1111, '0);
+    write_parity(PARITY, 32'h1, 5'h1E);
+    write_parity(PARITY, 32'h0, 5'h1E);
+    write_parity(PARITY, 32'hFFFF_FFE0, 5'h1E);
+    write_parity(PARITY_ERRORS, 32'hFFFF_FFFF, 5'h1E);
+    write_parity(PARITY_ERRORS | 12'h2, 32'h1E, 5'h1E);
+    write_parity(UNUSED, 32'hFFFF_FFFF, 5'h1E);
+    write_parity(PARITY | 12'h1, 32'h4, 5'h1A);
+    write_parity(PARITY | 12'h3, 32'h10, 5'h0A);
+    write_parity(PARITY, 32'hFFFF_FFFF, 5'h00);
+
+    // The read at edge t + 1 must see neither bit of a flit taken at edge t
+    say("lane bits: reads sampled one and two edges after an error in each lane");
+    for (int lane = 0; lane < 4; lane++) begin
+      for (int flit_before = 2; flit_before >= 1; flit_before--) begin
+        expected = flit_before == 2 ? 5'h01 | 5'(2 << lane) : 5'h00;
+        read_at(PARITY, flit_before, 4'b1 << lane, value, state);
+        if (value !== 32'(expected)) begin
+          fail($sformatf("RING_PARITY read %0d edges after an error in lane %0d returns %08h, expected %08h",
+                         flit_before, lane, value, 32'(expected)));
+        end
+        wait_credits(LINK_CREDITS);
+        write(PARITY, 32'h1F);
+      end
+    end
+
+    say("lane bits: a clear of each lane meeting an error in that lane at offsets of -2 to 2 edges");
+    for (int lane = 0; lane < 4; lane++) begin
+      foreach (results[index]) meet_lane(lane, 5'(2 << lane), index - 2, results[index]);
+      say($sformatf("lane %0d, write of %08h from 0000001f at offsets -2 to 2: %02h %02h %02h %02h %02h", lane,
+                    2 << lane, results[0], results[1], results[2], results[3], results[4]));
+      foreach (results[index]) meet_lane(lane, 5'h1F, index - 2, results[index]);
+      say($sformatf("lane %0d, write of 0000001f from 0000001f at offsets -2 to 2: %02h %02h %02h %02h %02h", lane,
+                    results[0], results[1], results[2], results[3], results[4]));
+    end
+
+    // Leave the registers as after power-up
+    write(PARITY_ERRORS, 32'h0);
+    write(PARITY, 32'h1F);
+    expect_state(1'b0, 0, "after the lane bits' tests");
+  endtask
+
   initial begin
+    lane_bits = $test$plusargs("lane_bits");
     say("power-up reset");
     ticks(8);
     rst_n = 1'b1;
@@ -606,6 +775,10 @@ module parity_tb;
     if (initial_credits != LINK_CREDITS) fail($sformatf("%0d initial ring-in credits after power-up", initial_credits));
     expect_state(1'b0, 0, "after power-up");
 
+    if (lane_bits) begin
+      say("lane error bits of RING_PARITY in the model");
+      test_lane_bits();
+    end
     test_lanes();
     test_write_data();
     test_meeting();

@@ -47,6 +47,75 @@ FAULTS = [
     },
 ]
 
+# Planted faults in the lane error bits of the metal change, which --lane-bits
+# adds to FAULTS
+LANE_FAULTS = [
+    {
+        "name": "lane_clear_wins",
+        "what": "a lane bit whose clear beats an error in the same cycle",
+        "from": """        if (lane_error[lane]) begin
+          lane_flags[lane] <= 1'b1;
+        end else if (write & (addr_q == PARITY_ADDR) & wdata_q[lane + 1]) begin
+          lane_flags[lane] <= 1'b0;
+        end""",
+        "to": """        if (write & (addr_q == PARITY_ADDR) & wdata_q[lane + 1]) begin
+          lane_flags[lane] <= 1'b0;
+        end else if (lane_error[lane]) begin
+          lane_flags[lane] <= 1'b1;
+        end""",
+        "caught_by": "meeting an error in lane 0 at offset 1",
+    },
+    {
+        "name": "lane_reset_kept",
+        "what": "lane bits that a core reset leaves as they are",
+        "from": """    if (!rst_n) begin
+      lane_flags <= '0;""",
+        "to": """    if (!rst_n) begin
+      lane_flags <= lane_flags;""",
+        "caught_by": "in the first cycle after a core reset",
+    },
+    {
+        "name": "lane_shifted",
+        "what": "lane bits read one lane up",
+        "from": "PARITY_ADDR: read_value = {27'd0, lane_flags, parity_error};",
+        "to": "PARITY_ADDR: read_value = {27'd0, lane_flags[2:0], 1'b0, parity_error};",
+        "caught_by": "after an error in lane 0 alone",
+    },
+    {
+        "name": "lane_late",
+        "what": "lane bits that take effect one edge after bit 0",
+        "from": """  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lane_flags <= '0;
+    end else begin
+      for (int lane = 0; lane < 4; lane++) begin
+        if (lane_error[lane]) begin""",
+        "to": """  logic [3:0] late_lanes;
+  always_ff @(posedge clk) late_lanes <= lane_error;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lane_flags <= '0;
+    end else begin
+      for (int lane = 0; lane < 4; lane++) begin
+        if (late_lanes[lane]) begin""",
+        "caught_by": "read 2 edges after an error in lane 0",
+    },
+    {
+        "name": "lane_error_bit_clears",
+        "what": "lane bits that a write of 1 to bit 0 clears",
+        "from": "(addr_q == PARITY_ADDR) & wdata_q[lane + 1])",
+        "to": "(addr_q == PARITY_ADDR) & wdata_q[0])",
+        "caught_by": "after a write of 00000001 to RING_PARITY",
+    },
+    {
+        "name": "lane_count_write_clears",
+        "what": "lane bits that a write to RING_PARITY_ERRORS clears",
+        "from": "(addr_q == PARITY_ADDR) & wdata_q[lane + 1])",
+        "to": "(addr_q[11:3] == PARITY_ADDR[11:3]) & wdata_q[lane + 1])",
+        "caught_by": "after a write of ffffffff to RING_PARITY_ERRORS",
+    },
+]
+
 
 class CheckError(Exception):
     pass
@@ -104,7 +173,7 @@ def cell_models(sources, out_dir):
 
 
 # Run the testbench on one copy of the RTL and return its verdict and error lines
-def simulate(rtl_dir, out_dir):
+def simulate(rtl_dir, out_dir, plusargs):
     out_dir.mkdir(parents=True, exist_ok=True)
     sources = design_files(rtl_dir)
     sources += cell_models(sources, out_dir) + [HERE / "parity_tb.sv"]
@@ -113,7 +182,7 @@ def simulate(rtl_dir, out_dir):
 
     say(f"simulating the ring engine of {rtl_dir} in {out_dir}")
     try:
-        result = subprocess.run([str(ROOT / "tools/simulate.sh"), "parity_tb", str(listing)],
+        result = subprocess.run([str(ROOT / "tools/simulate.sh"), "parity_tb", str(listing), *plusargs],
                                 cwd=ROOT, capture_output=True, text=True, timeout=TIMEOUT_S)
     except subprocess.TimeoutExpired:
         raise CheckError(f"the simulation ran past {TIMEOUT_S} s")
@@ -147,14 +216,20 @@ def main():
     parser.add_argument("--out", default="build/own_eco/parity", help="output folder")
     parser.add_argument("--self-test", action="store_true",
                         help="also run copies with a planted fault in the parity registers, which must fail")
+    parser.add_argument("--lane-bits", action="store_true",
+                        help="also check the lane error bits 4:1 of RING_PARITY, which the metal change adds")
     args = parser.parse_args()
     out_dir = (ROOT / args.out).resolve()
     rtl_dir = (ROOT / args.rtl_root / "rtl").resolve()
+    plusargs = ["+lane_bits"] if args.lane_bits else []
+    faults = FAULTS + LANE_FAULTS if args.lane_bits else FAULTS
 
     try:
         if not rtl_dir.is_dir():
             raise CheckError(f"no RTL folder {rtl_dir}")
-        passed, code, lines, errors = simulate(rtl_dir, out_dir / "design")
+        if args.lane_bits:
+            say("with the lane error bits of RING_PARITY")
+        passed, code, lines, errors = simulate(rtl_dir, out_dir / "design", plusargs)
         for line in lines:
             if line.startswith("parity:") or line.startswith("ERROR"):
                 print(f"  {line}", flush=True)
@@ -166,11 +241,11 @@ def main():
         # Every planted fault must fail the run on the check that covers it
         caught = True
         if args.self_test:
-            for fault in FAULTS:
+            for fault in faults:
                 fault_dir = out_dir / fault["name"]
                 fault_rtl = plant_fault(rtl_dir, fault_dir, fault)
                 say(f"self-test: {FAULT_FILE} with {fault['what']}, in {fault_rtl}")
-                fault_passed, fault_code, _, fault_errors = simulate(fault_rtl, fault_dir)
+                fault_passed, fault_code, _, fault_errors = simulate(fault_rtl, fault_dir, plusargs)
                 named = [line for line in fault_errors if fault["caught_by"] in line]
                 for line in (named or fault_errors)[:2]:
                     print(f"  {line}", flush=True)
