@@ -622,13 +622,18 @@ recomputes every file that the record lists and fails on a different digest, a
 missing file or a line it cannot read, and names each one. ``DIGESTS_BUILD`` points
 the check at another build folder, and ``DIGESTS_ONLY`` keeps only the paths that
 begin with a given prefix (``build/g1250/``, for example). Without ``DIGESTS``, the
-check compares the released designs with ``runs/release_1_1.sha256`` and leaves out
-the grade's lines, because the grade's layouts change after release 1.1.
+check compares all 20 files with release 1.2's record, ``runs/release_1_2.sha256``,
+and ``make signoff`` does the same. ``digests_record`` without ``DIGESTS`` fails
+rather than write over that record. The grade's lines of release 1.1's record no
+longer match the head's build, because the grade gained spare cells in release 1.2.
 
 Its self-test copies the smallest checked file and its line of the record to a
 temporary folder, where the copy must pass. It then flips one byte of the copy, adds
 a line for a missing file and cuts a line short, and each of these must fail. On run
-R32's build of f25a021 all 16 files equal release 1.1's record, in about 5 s.
+R32's build of f25a021 all 16 files equal release 1.1's record, in about 5 s. Release
+1.2's record was written from run R34's build of 9376fdd. The development build from
+which run S3 signed off the base and the change, made separately, equals all 20 of
+its lines.
 
 Spare cells and the metal change
 --------------------------------

@@ -663,7 +663,7 @@ Coverage and mutants
 ^^^^^^^^^^^^^^^^^^^^
 
 Sign-off ran coverage and mutants on both configurations of the change (runs S3 and
-R33). Coverage passed at both levels. The surviving mutants are those of the base and
+R34). Coverage passed at both levels. The surviving mutants are those of the base and
 of the ECO design, with the causes given above: ring engine mutants 91 and 98, and top
 mutant 24. No survivor lies in the lane bits' logic.
 

@@ -7,13 +7,8 @@ DIGESTS_FOLDERS := $(DIGESTS_RELEASED) build/g1250/build/mac_slice build/g1250/b
 DIGESTS_FILES = $(foreach view,def gds,$(addsuffix /8_final.$(view),$(DIGESTS_FOLDERS)))
 DIGESTS_BUILD ?= build
 
-# Without a named record, compare the released designs with release 1.1's
-# record and leave the grade's lines out, because the grade's layouts change
-# after that release.
-ifeq ($(origin DIGESTS),undefined)
-DIGESTS := runs/release_1_1.sha256
-DIGESTS_ONLY ?= $(addsuffix /,$(DIGESTS_RELEASED))
-endif
+# Without a named record, compare every final layout with release 1.2's
+DIGESTS ?= runs/release_1_2.sha256
 
 .PHONY: digests_check digests_record
 
@@ -21,5 +16,9 @@ digests_check:
 	python3 scripts/layout_digests.py --check $(DIGESTS) --build $(DIGESTS_BUILD) \
 	  $(addprefix --only ,$(DIGESTS_ONLY)) --self-test
 
+# Refuse to write over the default record
 digests_record:
+ifeq ($(origin DIGESTS),file)
+	@echo "digests_record: name the new record, for example DIGESTS=runs/release_1_3.sha256"; exit 1
+endif
 	python3 scripts/layout_digests.py --write $(DIGESTS) --build $(DIGESTS_BUILD) $(DIGESTS_FILES)

@@ -682,6 +682,23 @@ rest on the typical-only SRAM and register-file views are estimates.
      - 0
      - not taken
      - `spare cells in the grade's base <base_1250.rst>`_
+   * - R34
+     - 9376fdd
+     - all ten configurations
+     - release 1.2: ``make signoff`` on a clean checkout in the workspace, the four
+       designs rebuilt byte-equal to S3's and release 1.1's layouts, ``--release`` on
+       every configuration: all ten SIGNOFF PASS with the lock check; the change's
+       frozen check 17 of 17; hand-off timing, the model check and every own check
+       passed; 181 minutes
+     - +43.6, +46.2, +121.9, +39.9, +121.9; base +40.2, +51.9, +76.5; change +51.9,
+       +76.5
+     - 0
+     - +10.0, +13.0, +16.4, +11.8, +16.4; base +11.4, +12.1, +14.7; change +13.0,
+       +14.7
+     - 0
+     - 0
+     - 1,082 (top); base and change 1,006 (top)
+     - `release 1.2 <release_1_2.rst>`_
 
 Cell areas are of the placed standard cells, without macros, taps or partitions.
 From R6 on the timing is with the built clock tree, and hold is the worst of SS and

@@ -264,3 +264,6 @@ not have recorded the release. It was stopped with the session while the two top
 runs went on. The hand-off timing check, run on the development build of the same
 layouts, passed all 96 figures, and the model check passed every arc of the base's and
 the change's models.
+
+Run R34 then ran the same target on a clean clone of 9376fdd in the workspace, from
+start to end, and recorded release 1.2 (record "Release 1.2 (R34)").

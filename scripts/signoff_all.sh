@@ -66,9 +66,8 @@ grade=$!
     step "scan_shift_$level" make scanshift LEVEL=$level SCANSHIFT_STAGE=8_final
   done
 
-  # Compare the released designs' final layouts with release 1.1's digests
-  step digests make digests_check DIGESTS=runs/release_1_1.sha256 \
-    DIGESTS_ONLY="build/mac_slice/ build/ring_engine/ build/gemv_tile/ build/ring_engine_eco/ build/gemv_tile_eco/"
+  # Compare every final layout with release 1.2's digests
+  step digests make digests_check DIGESTS=runs/release_1_2.sha256
 
   # Run the own checks on the ECO design, its flat timing, and the room count
   step own_checks_eco make own_checks_eco
