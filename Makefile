@@ -37,6 +37,7 @@ include flow/handoff.mk
 include flow/eco.mk
 include flow/eco_checks.mk
 include flow/grade_1250.mk
+include flow/compact.mk
 include flow/digests.mk
 
 synth: $(foreach level,$(LEVELS),build/synth/$(level)/netlist.v)

@@ -1,0 +1,133 @@
+# Compact derivative
+#
+# The derivative builds in a tree of its own, as the 1.25 GHz grade does: a
+# copy of the sources with the lane parity patches and the lane error patches
+# applied, in which every file named NAME_compact.EXT under constraints/,
+# flow/, scripts/ or tests/ takes the place of NAME.EXT. The grade's tree
+# rules (spare cells, their clocks and pictures) run there too, so the tree
+# is made with GRADE_TREE set. rtl/, eco/ and metal/ stay as they are, and
+# the released designs and their build folders are never touched.
+
+ifndef GRADE_TREE
+
+COMPACT_DIR ?= build/compact
+COMPACT_STAGE := $(COMPACT_DIR)_stage
+COMPACT_COPIED := Makefile tools flow scripts tests constraints designs doc rtl tb eco model metal
+COMPACT_PATCHES := eco/parity_rtl.patch eco/parity_tb.patch metal/lane_errors_rtl.patch metal/lane_errors_tb.patch
+COMPACT_MAKE = $(MAKE) --no-print-directory -C $(COMPACT_DIR) GRADE_TREE=1 COMPACT_TREE=1
+
+.PHONY: compact-sources compact-synth compact-layout compact-handoff compact-flat compact-flat-handoff \
+  compact-own compact-equiv compact-signoff compact-bench compact-pins compact-hold compact-budgets
+
+# Staged sources
+# The stage is rebuilt from scratch and then copied over the tree by
+# content, so that a file whose content is unchanged keeps its date there.
+compact-sources: $(COMPACT_DIR)/.staged
+
+$(eval $(call content_stamp,$(notdir $(COMPACT_DIR))_sources,$(sort $(shell find $(COMPACT_COPIED) -type f \
+  ! -name "*.pyc" ! -path "*/__pycache__/*"))))
+
+$(COMPACT_DIR)/.staged: $(STAMPS)/$(notdir $(COMPACT_DIR))_sources.md5
+	rm -rf $(COMPACT_STAGE)
+	@mkdir -p $(COMPACT_STAGE) $(COMPACT_DIR)
+	cp -r $(COMPACT_COPIED) $(COMPACT_STAGE)/
+	@for patch in $(COMPACT_PATCHES); do \
+	  echo "applying $$patch"; \
+	  patch -p1 -d $(COMPACT_STAGE) --batch --forward --fuzz=0 --no-backup-if-mismatch < $$patch \
+	    || { echo "$$patch does not apply cleanly"; exit 1; }; \
+	done
+	@if find $(COMPACT_STAGE) -name "*.rej" -o -name "*.orig" | grep -q .; then \
+	  echo "rejected hunks in $(COMPACT_STAGE)"; exit 1; fi
+	@for file in $$(find $(COMPACT_STAGE)/constraints $(COMPACT_STAGE)/flow $(COMPACT_STAGE)/scripts \
+	    $(COMPACT_STAGE)/tests -type f -name "*_compact.*" ! -name "*.mk"); do \
+	  name=$$(basename $$file); target=$$(dirname $$file)/$${name%%_compact.*}.$${name#*_compact.}; \
+	  echo "compact: $${file#$(COMPACT_STAGE)/} takes the place of $${target#$(COMPACT_STAGE)/}"; \
+	  mv $$file $$target; \
+	done
+	rsync -rc --delete --exclude /build --exclude /.staged $(COMPACT_STAGE)/ $(COMPACT_DIR)/
+	rm -rf $(COMPACT_STAGE)
+	cd $(COMPACT_DIR) && md5sum rtl/*.sv constraints/*.sdc > .staged
+
+# Synthesis and layout of every level, and the partitions' views
+compact-synth: compact-sources
+	$(COMPACT_MAKE) synth
+
+compact-layout: compact-sources
+	$(COMPACT_MAKE) final views picture LEVEL=mac_slice
+	$(COMPACT_MAKE) final views picture LEVEL=ring_engine
+	$(COMPACT_MAKE) gemv_tile-final gemv_tile-picture-routed
+	$(COMPACT_MAKE) $(foreach level,$(LEVELS),build/$(level)/spares.png)
+
+# Hand-off of the derivative's tile
+# The tree builds it as its only design, and a copy stands beside the
+# released designs' folders, where the hand-off timing check finds it.
+COMPACT_HANDOFF := $(HANDOFF_DIR)/compact
+
+compact-handoff: compact-layout
+	$(COMPACT_MAKE) handoff-frozen LEVEL=gemv_tile HANDOFF_VARIANTS=frozen
+	@mkdir -p $(COMPACT_HANDOFF)
+	rsync -rc --delete --exclude MANIFEST.txt $(COMPACT_DIR)/build/handoff/frozen/ $(COMPACT_HANDOFF)/
+	@{ echo "# Prawn-GEMV tile hand-off, compact derivative, built at $$(git describe --always --dirty 2>/dev/null \
+	    || echo "an unknown commit")"; tail -n +2 $(COMPACT_DIR)/build/handoff/frozen/MANIFEST.txt; } \
+	  > $(COMPACT_HANDOFF)/MANIFEST.txt
+
+handoff_sta: compact-handoff
+
+# Flat timing of the derivative's tile, with the flow's parasitics and with
+# the hand-off folder's, which are extracted as sign-off extracts them
+compact-flat: compact-sources
+	$(COMPACT_MAKE) flat_timing
+
+compact-flat-handoff: compact-handoff
+	cd $(COMPACT_DIR) && LAYOUT='$(LAYOUT)' PLATFORM_DIR=$(PLATFORM_DIR) python3 scripts/flat_timing.py \
+	  --handoff build/handoff/frozen --out build/flat/handoff --self-test
+
+# Partition port budgets of the derivative against its flat timing
+compact-budgets: compact-sources
+	$(COMPACT_MAKE) port_budgets PORT_BUDGETS_OPTIONS="--mac-slice-config $(CURDIR)/signoff/mac_slice_compact.toml \
+	  --ring-engine-config $(CURDIR)/signoff/ring_engine_compact.toml"
+
+# Equivalence of each partition's placed netlist with the derivative's RTL
+compact-equiv: compact-sources
+	$(COMPACT_MAKE) equiv LEVEL=mac_slice
+	$(COMPACT_MAKE) equiv LEVEL=ring_engine
+
+# Own checks on the derivative's RTL and routed layouts. The RTL holds the
+# lane error bits, so the same-cycle parity check runs with --lane-bits.
+COMPACT_OWN_ENV := SIMULATE="$(SIMULATE)" THREADS=$(THREADS)
+
+compact-own: compact-sources
+	cd $(COMPACT_DIR) && $(COMPACT_OWN_ENV) python3 tests/fourstate/run.py --parity-registers --self-test
+	cd $(COMPACT_DIR) && $(COMPACT_OWN_ENV) python3 tests/ringloop/run.py --self-test
+	$(COMPACT_OWN_ENV) python3 tests/parity/run.py --lane-bits --rtl-root $(COMPACT_DIR) \
+	  --out $(COMPACT_DIR)/build/own/parity --self-test
+	@for level in $(LEVELS); do \
+	  $(COMPACT_MAKE) figures scanshift spare_clocks LEVEL=$$level FIGURES_STAGE=8_final SCANSHIFT_STAGE=8_final || exit 1; \
+	done
+	python3 scripts/tied_inputs.py --fail $(foreach level,$(LEVELS),$(COMPACT_DIR)/build/$(level)/8_final.v)
+
+# Testbench runs on the derivative's RTL, the lane error run included
+COMPACT_BENCH_RUNS := "+test=workload" "+test=regs +seed=2" "+test=ring_errors +seed=3" \
+  "+test=backpressure +seed=4" "+test=lockstep +seed=5" "+test=core_reset +seed=6" "+test=reg_reset +seed=7" \
+  "+test=params +seed=8" "+test=parity +seed=9" "+test=lane_errors +seed=10"
+
+compact-bench: compact-sources
+	cd $(COMPACT_DIR) && BENCH_OUT=$(CURDIR)/$(COMPACT_DIR)/build/bench tb/run_bench.sh $(COMPACT_BENCH_RUNS)
+
+# Sign-off of the derivative's three configurations, partitions first
+compact-signoff:
+	signoff run signoff/mac_slice_compact.toml --release
+	signoff run signoff/ring_engine_compact.toml --release
+	signoff run signoff/gemv_tile_compact.toml --release
+
+# Top pins of the derivative against the released top's: edges, orders, and
+# every north pin's offset from clk
+compact-pins:
+	python3 scripts/check_pin_offsets.py --reference $(GEMV_TILE_DIR)/8_final.def \
+	  --design $(COMPACT_DIR)/build/gemv_tile/8_final.def --out $(OWN_DIR)/pin_offsets_compact --self-test
+
+# Hold buffers by path class and the longest chains, on the derivative's layouts
+compact-hold: compact-sources
+	$(COMPACT_MAKE) hold_buffers hold_chains
+
+endif

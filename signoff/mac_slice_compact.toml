@@ -1,0 +1,62 @@
+# MAC slice partition of the compact derivative: sign-off
+
+include = "signoff/mac_slice.limits.toml"
+design = "designs/mac_slice_compact.json"
+
+[files]
+synth = "build/compact/build/synth/mac_slice/netlist.v"
+def = "build/compact/build/mac_slice/8_final.def"
+gds = "build/compact/build/mac_slice/8_final.gds"
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["rtl/macros/fakeram_256x128.sv"]
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/mac_slice.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mac_slice.shift.sdc"]
+
+# Port budgets in both modes, derived in the specification's section Partition budgets
+[[timing.port]]
+name = ["rst_n", "cmd_*", "wfill_*"]
+input_ns = [0.0, 0.660]
+
+[[timing.port]]
+name = "part_*"
+output_ns = [0.0, 0.660]
+
+[[timing.port]]
+name = "scan_en"
+input_ns = [0.0, 0.430]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+input_ns = [0.0, 0.660]
+output_ns = [0.0, 0.660]
+
+# The top's drivers and loads, in every mode
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4.0
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the layout swaps every flop for a scan flop and stitches four chains"
+
+# Macros of the rest of the tile, for the testbench
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/macros/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/macros/fakeram_256x64.sv"]
