@@ -75,7 +75,7 @@
   "flow": {
     "config": "Makefile",
     "sdc": [
-      "constraints/mac_slice.func.sdc"
+      "constraints/mac_slice_compact.func.sdc"
     ]
   },
   "goal": {

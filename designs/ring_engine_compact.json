@@ -75,7 +75,7 @@
   "flow": {
     "config": "Makefile",
     "sdc": [
-      "constraints/ring_engine.func.sdc"
+      "constraints/ring_engine_compact.func.sdc"
     ]
   },
   "goal": {

@@ -53,10 +53,12 @@ compact-synth: compact-sources
 	$(COMPACT_MAKE) synth
 
 compact-layout: compact-sources
+	$(COMPACT_MAKE) slice_maps LEVEL=mac_slice
 	$(COMPACT_MAKE) final views picture LEVEL=mac_slice
 	$(COMPACT_MAKE) final views picture LEVEL=ring_engine
 	$(COMPACT_MAKE) gemv_tile-final gemv_tile-picture-routed
 	$(COMPACT_MAKE) $(foreach level,$(LEVELS),build/$(level)/spares.png)
+	$(COMPACT_BUDGETS)
 
 # Hand-off of the derivative's tile
 # The tree builds it as its only design, and a copy stands beside the
@@ -82,10 +84,13 @@ compact-flat-handoff: compact-handoff
 	cd $(COMPACT_DIR) && LAYOUT='$(LAYOUT)' PLATFORM_DIR=$(PLATFORM_DIR) python3 scripts/flat_timing.py \
 	  --handoff build/handoff/frozen --out build/flat/handoff --self-test
 
-# Partition port budgets of the derivative against its flat timing
+# Partition port budgets of the derivative against its flat timing, which
+# the layout runs after every top layout
+COMPACT_BUDGETS = $(COMPACT_MAKE) port_budgets PORT_BUDGETS_OPTIONS="--target-ps 888.9 \
+  --mac-slice-config $(CURDIR)/signoff/mac_slice_compact.toml --ring-engine-config $(CURDIR)/signoff/ring_engine_compact.toml"
+
 compact-budgets: compact-sources
-	$(COMPACT_MAKE) port_budgets PORT_BUDGETS_OPTIONS="--mac-slice-config $(CURDIR)/signoff/mac_slice_compact.toml \
-	  --ring-engine-config $(CURDIR)/signoff/ring_engine_compact.toml"
+	$(COMPACT_BUDGETS)
 
 # Equivalence of each partition's placed netlist with the derivative's RTL
 compact-equiv: compact-sources
@@ -130,4 +135,32 @@ compact-pins:
 compact-hold: compact-sources
 	$(COMPACT_MAKE) hold_buffers hold_chains
 
+else
+ifdef COMPACT_TREE
+
+# Density map of the placed slice, held to 70% in the MAC area and in each
+# SRAM channel, and the congestion map of its global route
+.PHONY: slice_maps
+slice_maps: build/mac_slice/4_place_density.png build/mac_slice/6_partition_congestion.png
+
+build/mac_slice/4_place_density.rpt build/mac_slice/4_place_density.map &: build/mac_slice/4_place.def \
+  scripts/density_map.py
+	PLATFORM_DIR=$(PLATFORM_DIR) python3 scripts/density_map.py $< --slice-regions --budget 0.70 --self-test \
+	  --report build/mac_slice/4_place_density.rpt --map build/mac_slice/4_place_density.map
+
+build/mac_slice/4_place_density.png: build/mac_slice/4_place_density.map scripts/partition_map_picture.py
+	klayout -zz -r scripts/partition_map_picture.py -rd source=$< -rd target=$@ > $(@D)/picture_density.log 2>&1 \
+	  || { tail -20 $(@D)/picture_density.log; exit 1; }
+
+build/mac_slice/6_partition_congestion.map: build/mac_slice/6_groute.odb flow/partition_congestion.tcl
+	LEVEL=mac_slice LEVEL_DIR=build/mac_slice $(LAYOUT) flow/partition_congestion.tcl \
+	  > $(@D)/6_partition_congestion.log 2>&1 || { tail -20 $(@D)/6_partition_congestion.log; exit 1; }
+	@cat $(@D)/6_partition_congestion.rpt
+
+build/mac_slice/6_partition_congestion.png: build/mac_slice/6_partition_congestion.map \
+  build/mac_slice/4_place_density.map scripts/partition_map_picture.py
+	klayout -zz -r scripts/partition_map_picture.py -rd source=$< -rd regions=build/mac_slice/4_place_density.map \
+	  -rd target=$@ > $(@D)/picture_congestion.log 2>&1 || { tail -20 $(@D)/picture_congestion.log; exit 1; }
+
+endif
 endif

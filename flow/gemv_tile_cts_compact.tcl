@@ -40,6 +40,7 @@ read_constraints
 set_propagated_clock [all_clocks]
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
+hold_partition_budgets
 puts "after the tree: [report_corners 5_cts_built]"
 
 # Repair slew and load, then setup
@@ -56,6 +57,7 @@ check_setup -verbose
 
 # Report the clocks of the partitions and of the top
 estimate_parasitics -placement
+hold_partition_budgets
 foreach corner {slow fast} {
   set latency($corner) [mean_clock_arrival clk $corner]
 }

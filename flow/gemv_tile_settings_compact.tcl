@@ -179,6 +179,34 @@ set place_density 0.60
 # Every port that switches gets an LVT buffer, which repair sizes later.
 set port_buffer BUFx2_ASAP7_75t_L
 
+# Partition budgets
+# The port budgets of the partitions' own constraints, in ps from the mean
+# clock arrival at the partition's registers: ports, direction, latest,
+# earliest. The top's layout holds every pin listed here to them once the
+# tree is built. An output's latest time is its external delay, which
+# includes the setup uncertainty of the constraints. Inputs that come
+# straight from tile pins (ring and result links, scan) are left on their
+# views: their earliest arrival counts from the tile's port reference,
+# which the top picks among its own registers and macros and flat timing
+# among all registers, and held to the budget's earliest time the top's
+# repair padded them by up to 120 ps at SS (run C3). The flat check after
+# each top layout holds them.
+set partition_budgets {
+  mac_slice {
+    {rst_n cmd_* wfill_*} input 570 30
+    {part_*} output 450 -
+    {scan_out*} output 610 -
+  }
+  ring_engine {
+    {rst_n part_valid* part_data* rb_req rb_we rb_addr* rb_wdata*} input 470 30
+    {part_credit rb_ack rb_rdata*} output 320 -
+    {ring_in_credit ring_out_valid ring_out_hdr* ring_out_data*} output 440 -
+    {res_valid res_data*} output 520 -
+    {scan_out*} output 470 -
+  }
+}
+set budget_uncertainty 27
+
 # Clock tree
 # The tree drives each partition's clock pin early by the latency of its
 # view, so the registers on both sides of a partition port meet. The cells

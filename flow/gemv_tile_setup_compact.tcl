@@ -73,6 +73,96 @@ proc read_constraints {} {
   set_dont_use [get_lib_cells $dont_use_cells]
 }
 
+# Return the latest time at SS at which the rising clk edge changes a pin,
+# or nothing for a pin that no clk edge changes
+proc latest_change {pin} {
+  with_output_to_variable text { report_arrival $pin -scene slow }
+  set times [regexp -all -inline {\(clk \^\) r [-0-9.]+:([-0-9.]+) f [-0-9.]+:([-0-9.]+)} $text]
+  set late [lmap value [lrange $times 1 end] { if {![string is double -strict $value]} continue; set value }]
+  if {$late eq ""} { return "" }
+  return [tcl::mathfunc::max {*}$late]
+}
+
+# Hold every partition pin to its budget
+# A budget counts from the partition's mean register clock arrival: the
+# top's arrival at its clock pin plus the latency that its view gives at
+# that pin's slew, at SS for the latest time and at FF for the earliest.
+# An input pin gets its latest and earliest arrival as a maximum and a
+# minimum delay, and its view's own checks at the pin are switched off, so
+# that the repairs work to the budget and a top run cannot spend the
+# partition's slack. An output pin that reaches the top's registers or pins
+# keeps its view's arcs, and the paths through it get a maximum delay that
+# leaves the top the external delay of its budget from the partition's
+# latest change there. Outputs into another partition are held at that
+# partition's input, and outputs without a clocked change (tied header
+# bits) have nothing to hold. Run it after every change of the parasitics,
+# since the references move with the clock's wires.
+# The hold repair pads to its margin above a minimum delay, so the margin
+# comes off the earliest input time here, since padding above the budget
+# would only add hold buffers. The setup repair keeps its margin inside the
+# latest time, which covers the flow's estimate of the reference.
+proc hold_partition_budgets {} {
+  global partition_budgets hold_margin budget_uncertainty disabled_inputs
+  set masters [dict keys $partition_budgets]
+  set first [expr {![info exists disabled_inputs]}]
+  set disabled_inputs 1
+
+  # A maximum delay to a port counts without the clock latency of the port
+  # budgets' reference register, which the constraints name in core
+  if {![info exists ::core] || [lsearch -exact $::core -reference_pin] < 0} {
+    error "the constraints give the port budgets no reference pin"
+  }
+  set reference_pin [lindex $::core [expr {[lsearch -exact $::core -reference_pin] + 1}]]
+  with_output_to_variable text { report_arrival $reference_pin -scene slow }
+  if {![regexp {\(clk \^\) r ([-0-9.]+):} $text -> port_reference]} {
+    error "cannot read the clock arrival at the port budgets' reference [get_full_name $reference_pin]"
+  }
+  set inputs 0
+  set outputs 0
+  dict for {master classes} $partition_budgets {
+    foreach inst [instances_of $master] {
+      set name [$inst getName]
+      set clock_pin [get_pins $name/clk]
+      set slew [get_property $clock_pin slew_max_rise]
+      set reference {}
+      foreach corner {slow fast} {
+        lassign [view_latency [partition_liberty $master $corner] $slew] early late
+        dict set reference $corner [expr {[clock_arrival $clock_pin $corner] + ($early + $late) / 2}]
+      }
+      foreach {patterns direction latest earliest} $classes {
+        set pins [get_pins [lmap pattern $patterns { string cat $name / $pattern }]]
+        if {[llength $pins] == 0} { error "no pin of $name matches $patterns" }
+        foreach pin $pins {
+          if {$direction eq "input"} {
+            set port [lindex [split [get_full_name $pin] /] end]
+            if {$first} { set_disable_timing -from clk -to $port [get_cells $name] }
+            set_max_delay [format %.1f [expr {[dict get $reference slow] + $latest}]] -to $pin
+            set_min_delay [format %.1f [expr {[dict get $reference fast] + $earliest - $hold_margin}]] -to $pin
+            incr inputs
+            continue
+          }
+          set change [latest_change $pin]
+          if {$change eq ""} continue
+          set ends [get_fanout -from $pin -endpoints_only]
+          if {[lsearch -exact [lmap end $ends {
+            expr {[get_property [get_property $end instance] ref_name] in $masters}
+          }] 1] >= 0} continue
+          set limit [expr {$change + $latest - [dict get $reference slow] + $budget_uncertainty}]
+          set registers [lmap end $ends { if {[get_property $end is_port]} continue; set end }]
+          set ports [lmap end $ends { if {![get_property $end is_port]} continue; set end }]
+          if {[llength $registers]} { set_max_delay [format %.1f $limit] -through $pin -to $registers }
+          if {[llength $ports]} {
+            set_max_delay [format %.1f [expr {$limit + $port_reference}]] -through $pin -to $ports
+          }
+          incr outputs
+        }
+      }
+    }
+  }
+  puts "partition budgets: $inputs input and $outputs output pins held to their budgets"
+}
+
+
 # Repair hold at both corners, with the delay cells that only this repair uses
 proc repair_hold {} {
   global hold_cells hold_margin

@@ -202,7 +202,7 @@ spares_picture_views_ring_engine = -rd macro=$(macro_ring_engine)
 
 build/%/spares.png: build/%/8_final.def scripts/spares_picture.py
 	klayout -zz -r scripts/spares_picture.py -rd platform=$(PLATFORM_DIR) $(spares_picture_views_$*) \
-	  -rd source=$< -rd target=$@ -rd title="$*_1250: spare cells" > $(@D)/spares_picture.log 2>&1 \
+	  -rd source=$< -rd target=$@ -rd title="$*$(if $(COMPACT_TREE),_compact,_1250): spare cells" > $(@D)/spares_picture.log 2>&1 \
 	  || { tail -20 $(@D)/spares_picture.log; exit 1; }
 	@grep -h "^spares picture" $(@D)/spares_picture.log
 

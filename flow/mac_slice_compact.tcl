@@ -60,9 +60,12 @@ set pin_pitch 0.192
 
 # Power grid
 # M6 straps are the supply pins, 10.8 um apart, and the top reaches them
-# through its own M7 straps.
+# through its own M7 straps. The first pair stands 1.35 um above the core's
+# floor, so that the last one is 1.3 um below its top: at the released
+# 5.4 um the top 9 um of the MAC area hung on one pair, and sign-off read
+# 1.30% of drop on VDD and 1.43% on VSS there (run C1), against 1.25%.
 set grid_m5 {width 0.12 spacing 0.072 pitch 5.4 offset 2.7}
-set grid_m6 {width 0.288 spacing 0.096 pitch 10.8 offset 5.4}
+set grid_m6 {width 0.288 spacing 0.096 pitch 10.8 offset 1.35}
 
 # Routing
 set pin_layers {north M5 south M5 west M4 east M4}

@@ -21,7 +21,8 @@ import headroom  # noqa: E402
 
 TCL = ROOT / "scripts" / "port_budgets.tcl"
 TILE_SDC = ROOT / "constraints" / "gemv_tile.func.sdc"
-TARGET_PS = 800.0
+DEFAULT_TARGET_PS = 800.0
+TARGET_PS = DEFAULT_TARGET_PS
 CHECK_STEP_PS = 40.0
 NOMINAL_PS = None
 SHORT_PS = None
@@ -566,9 +567,13 @@ def main():
                         help="slice constraints whose port delays must equal the configuration's")
     parser.add_argument("--ring-engine-sdc", default="constraints/ring_engine.func.sdc",
                         help="ring engine constraints whose port delays must equal the configuration's")
+    parser.add_argument("--target-ps", type=float, default=DEFAULT_TARGET_PS,
+                        help="clk period in ps that the proposed budgets are for")
     parser.add_argument("--out", default="build/analysis/port_budgets", help="output folder")
     parser.add_argument("--self-test", action="store_true", help="also judge budgets with planted faults")
     args = parser.parse_args()
+    global TARGET_PS
+    TARGET_PS = args.target_ps
     out_dir = ROOT / args.out
     if out_dir.exists():
         shutil.rmtree(out_dir)

@@ -15,29 +15,32 @@ model = ["rtl/macros/fakeram_256x128.sv"]
 # Modes
 [[mode]]
 name = "func"
-sdc = ["constraints/mac_slice.func.sdc"]
+sdc = ["constraints/mac_slice_compact.func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/mac_slice.shift.sdc"]
+sdc = ["constraints/mac_slice_compact.shift.sdc"]
 
-# Port budgets in both modes, derived in the specification's section Partition budgets
+# Port budgets in both modes, derived in the specification's section Compact derivative budgets
 [[timing.port]]
 name = ["rst_n", "cmd_*", "wfill_*"]
-input_ns = [0.0, 0.660]
+input_ns = [0.030, 0.570]
 
 [[timing.port]]
 name = "part_*"
-output_ns = [0.0, 0.660]
+output_ns = [0.0, 0.450]
 
 [[timing.port]]
 name = "scan_en"
-input_ns = [0.0, 0.430]
+input_ns = [0.0, 0.410]
 
 [[timing.port]]
-name = ["scan_in*", "scan_out*"]
-input_ns = [0.0, 0.660]
-output_ns = [0.0, 0.660]
+name = "scan_in*"
+input_ns = [0.0, 0.570]
+
+[[timing.port]]
+name = "scan_out*"
+output_ns = [0.0, 0.610]
 
 # The top's drivers and loads, in every mode
 [[timing.port]]

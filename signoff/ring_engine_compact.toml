@@ -15,36 +15,48 @@ model = ["rtl/macros/fakeregfile_128x64.sv"]
 # Modes
 [[mode]]
 name = "func"
-sdc = ["constraints/ring_engine.func.sdc"]
+sdc = ["constraints/ring_engine_compact.func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/ring_engine.shift.sdc"]
+sdc = ["constraints/ring_engine_compact.shift.sdc"]
 
-# Port budgets in both modes, derived in the specification's section Partition budgets
+# Port budgets in both modes, derived in the specification's section Compact derivative budgets
 [[timing.port]]
-name = ["rst_n", "part_valid*", "part_data*", "part_credit", "rb_*"]
-input_ns = [0.0, 0.660]
-output_ns = [0.0, 0.660]
-
-[[timing.port]]
-name = ["ring_in_*", "ring_out_*"]
-input_ns = [0.0, 0.420]
-output_ns = [0.0, 0.420]
+name = ["rst_n", "part_valid*", "part_data*", "rb_req", "rb_we", "rb_addr*", "rb_wdata*"]
+input_ns = [0.030, 0.470]
 
 [[timing.port]]
-name = "res_*"
-input_ns = [0.0, 0.500]
-output_ns = [0.0, 0.500]
+name = ["part_credit", "rb_ack", "rb_rdata*"]
+output_ns = [0.0, 0.320]
+
+[[timing.port]]
+name = ["ring_in_valid", "ring_in_hdr*", "ring_in_data*", "ring_out_credit"]
+input_ns = [0.0, 0.460]
+
+[[timing.port]]
+name = ["ring_in_credit", "ring_out_valid", "ring_out_hdr*", "ring_out_data*"]
+output_ns = [0.0, 0.440]
+
+[[timing.port]]
+name = "res_ready"
+input_ns = [0.0, 0.520]
+
+[[timing.port]]
+name = ["res_valid", "res_data*"]
+output_ns = [0.0, 0.520]
 
 [[timing.port]]
 name = "scan_en"
-input_ns = [0.0, 0.430]
+input_ns = [0.0, 0.370]
 
 [[timing.port]]
-name = ["scan_in*", "scan_out*"]
-input_ns = [0.0, 0.660]
-output_ns = [0.0, 0.660]
+name = "scan_in*"
+input_ns = [0.0, 0.460]
+
+[[timing.port]]
+name = "scan_out*"
+output_ns = [0.0, 0.470]
 
 # The top's drivers and loads, in every mode
 [[timing.port]]
