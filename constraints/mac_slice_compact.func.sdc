@@ -33,9 +33,9 @@ set_output_delay {*}$outside -max 450 [get_ports part_*]
 set_output_delay {*}$outside -min 0 [get_ports part_*]
 
 # Scan
-set_input_delay {*}$outside -max 410 [get_ports scan_en]
+set_input_delay {*}$outside -max 480 [get_ports scan_en]
 set_input_delay {*}$outside -min 0 [get_ports scan_en]
-set_input_delay {*}$outside -max 570 [get_ports scan_in*]
+set_input_delay {*}$outside -max 650 [get_ports scan_in*]
 set_input_delay {*}$outside -min 0 [get_ports scan_in*]
-set_output_delay {*}$outside -max 610 [get_ports scan_out*]
+set_output_delay {*}$outside -max 650 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]

@@ -138,6 +138,10 @@ compact-hold: compact-sources
 else
 ifdef COMPACT_TREE
 
+# The partitions' detailed route also moves macro inputs up their hold
+# chains, which the released stage's stamp does not list
+build/mac_slice/7_route.odb build/ring_engine/7_route.odb: flow/hold_taps.tcl
+
 # Density map of the placed slice, held to 70% in the MAC area and in each
 # SRAM channel, and the congestion map of its global route
 .PHONY: slice_maps

@@ -182,23 +182,28 @@ set port_buffer BUFx2_ASAP7_75t_L
 # Partition budgets
 # The port budgets of the partitions' own constraints, in ps from the mean
 # clock arrival at the partition's registers: ports, direction, latest,
-# earliest. The top's layout holds every pin listed here to them once the
+# earliest. The top's layout holds every partition pin to them once the
 # tree is built. An output's latest time is its external delay, which
-# includes the setup uncertainty of the constraints. Inputs that come
-# straight from tile pins (ring and result links, scan) are left on their
-# views: their earliest arrival counts from the tile's port reference,
-# which the top picks among its own registers and macros and flat timing
-# among all registers, and held to the budget's earliest time the top's
-# repair padded them by up to 120 ps at SS (run C3). The flat check after
-# each top layout holds them.
+# includes the setup uncertainty of the constraints. Inputs straight from
+# tile pins (ring and result links, scan) have no earliest time here: their
+# earliest arrival counts from the tile's port reference, which the top
+# picks among its own registers and macros and flat timing among all
+# registers, and held to an earliest time the top's repair padded them by
+# up to 120 ps at SS (run C3). Their views keep the hold checks.
 set partition_budgets {
   mac_slice {
     {rst_n cmd_* wfill_*} input 570 30
+    {scan_en} input 480 view
+    {scan_in*} input 650 view
     {part_*} output 450 -
-    {scan_out*} output 610 -
+    {scan_out*} output 650 -
   }
   ring_engine {
     {rst_n part_valid* part_data* rb_req rb_we rb_addr* rb_wdata*} input 470 30
+    {ring_in_valid ring_in_hdr* ring_in_data* ring_out_credit} input 460 view
+    {res_ready} input 520 view
+    {scan_en} input 370 view
+    {scan_in*} input 520 view
     {part_credit rb_ack rb_rdata*} output 320 -
     {ring_in_credit ring_out_valid ring_out_hdr* ring_out_data*} output 440 -
     {res_valid res_data*} output 520 -

@@ -83,6 +83,13 @@ proc latest_change {pin} {
   return [tcl::mathfunc::max {*}$late]
 }
 
+# Return the setup required time at a pin at SS, in ps, or nothing
+proc setup_required {pin} {
+  with_output_to_variable text { report_checks -to $pin -path_delay max -scene slow -format end -digits 3 }
+  if {![regexp {\)\s+(-?[0-9.]+)\s+-?[0-9.]+\s+-?[0-9.]+ \((?:MET|VIOLATED)\)} $text -> required]} { return "" }
+  return $required
+}
+
 # Hold every partition pin to its budget
 # A budget counts from the partition's mean register clock arrival: the
 # top's arrival at its clock pin plus the latency that its view gives at
@@ -90,7 +97,10 @@ proc latest_change {pin} {
 # An input pin gets its latest and earliest arrival as a maximum and a
 # minimum delay, and its view's own checks at the pin are switched off, so
 # that the repairs work to the budget and a top run cannot spend the
-# partition's slack. An output pin that reaches the top's registers or pins
+# partition's slack. An input that keeps its view's hold check gets only the
+# maximum, less what the view's setup check adds to a maximum delay there
+# (the capture clock, the uncertainty and the setup time), which is read from
+# its required time. An output pin that reaches the top's registers or pins
 # keeps its view's arcs, and the paths through it get a maximum delay that
 # leaves the top the external delay of its budget from the partition's
 # latest change there. Outputs into another partition are held at that
@@ -102,10 +112,12 @@ proc latest_change {pin} {
 # would only add hold buffers. The setup repair keeps its margin inside the
 # latest time, which covers the flow's estimate of the reference.
 proc hold_partition_budgets {} {
-  global partition_budgets hold_margin budget_uncertainty disabled_inputs
+  global partition_budgets hold_margin budget_uncertainty disabled_inputs view_limits
   set masters [dict keys $partition_budgets]
+  set period [get_property [get_clocks clk] period]
   set first [expr {![info exists disabled_inputs]}]
   set disabled_inputs 1
+  if {$first} { set view_limits {} }
 
   # A maximum delay to a port counts without the clock latency of the port
   # budgets' reference register, which the constraints name in core
@@ -133,6 +145,19 @@ proc hold_partition_budgets {} {
         set pins [get_pins [lmap pattern $patterns { string cat $name / $pattern }]]
         if {[llength $pins] == 0} { error "no pin of $name matches $patterns" }
         foreach pin $pins {
+          if {$direction eq "input" && $earliest eq "view"} {
+            set limit [expr {[dict get $reference slow] + $latest}]
+            set required [setup_required $pin]
+            if {$required eq ""} { error "no setup check at [get_full_name $pin]" }
+            set pin_name [get_full_name $pin]
+            set offset [expr {$required - ([dict exists $view_limits $pin_name] ?
+              [dict get $view_limits $pin_name] : $period)}]
+            set value [format %.1f [expr {$limit - $offset}]]
+            set_max_delay $value -to $pin
+            dict set view_limits $pin_name $value
+            incr inputs
+            continue
+          }
           if {$direction eq "input"} {
             set port [lindex [split [get_full_name $pin] /] end]
             if {$first} { set_disable_timing -from clk -to $port [get_cells $name] }

@@ -59,6 +59,9 @@ write_spef $out_dir/7_route.spef
 read_spef $out_dir/7_route.spef
 puts "after detailed route: [report_corners 7_route_routed]"
 
+# Move the macro inputs that end far above their margin up their hold chains
+source $flow_dir/hold_taps.tcl
+
 # Repair hold on the extracted wires
 # Hold at FF read up to 7 ps worse on the extracted wires than on the global
 # routes, so it is repaired once more. Each net on a new, moved or resized cell
@@ -90,6 +93,9 @@ detailed_route -output_drc $out_dir/7_route_drc.rpt -bottom_routing_layer $min_l
   -top_routing_layer $max_layer -verbose 1
 
 route_again
+
+# Move the inputs up once more, past what the routed repair added
+source $flow_dir/hold_taps.tcl
 
 # Count what the router left, and stop on any violation once the database is saved
 lassign [drc_nets $out_dir/7_route_drc.rpt] violations names

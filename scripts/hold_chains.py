@@ -230,11 +230,17 @@ def summarize(level, final, cts, groute, margin):
     drift = [row["chain"]["hold_fast"] - row["repaired"][2] for row in ctsonly]
     excess = [row["chain"]["hold_fast"] - margin["route"] for row in buffered]
     need = []
+    undelayed = 0
     for row in buffered:
         if row["bare"][0] is None:
             continue
-        mean_slow = statistics.mean(b["slow"] for b in row["chain"]["buffers"] if b["slow"] is not None)
-        mean_fast = statistics.mean(b["fast"] for b in row["chain"]["buffers"])
+        slow_delays = [b["slow"] for b in row["chain"]["buffers"] if b["slow"] is not None]
+        fast_delays = [b["fast"] for b in row["chain"]["buffers"] if b["fast"] is not None]
+        if not slow_delays or not fast_delays:
+            undelayed += 1
+            continue
+        mean_slow = statistics.mean(slow_delays)
+        mean_fast = statistics.mean(fast_delays)
         need.append((max(0.0, (margin["cts"] - row["bare"][0]) / mean_slow),
                      max(0.0, (margin["cts"] - row["bare"][1]) / mean_fast)))
     lines += ["", "  Summary of these endpoints:",
@@ -243,7 +249,8 @@ def summarize(level, final, cts, groute, margin):
               f"    lower hold slack at SS than at FF on {len(ss_binding)} of {len(buffered)}",
               f"    buffers needed before repair at the clock-tree margin, by corner (median): "
               f"SS {median([n[0] for n in need]):.2f}, FF {median([n[1] for n in need]):.2f}; "
-              f"SS needs more on {sum(n[0] > n[1] for n in need)} of {len(need)}",
+              f"SS needs more on {sum(n[0] > n[1] for n in need)} of {len(need)}"
+              f"{f'; {undelayed} left out, with no buffer delay read at a corner' if undelayed else ''}",
               f"    {len(shared)} whose first buffer serves an endpoint over {SHARED_PS:.0f} ps worse at FF",
               f"    {len(late)} with buffers added after the clock tree (global route or routed repair)",
               f"    {len(ctsonly)} with clock-tree buffers only: FF slack final less clock-tree stage, "

@@ -32,15 +32,15 @@ output_ns = [0.0, 0.450]
 
 [[timing.port]]
 name = "scan_en"
-input_ns = [0.0, 0.410]
+input_ns = [0.0, 0.480]
 
 [[timing.port]]
 name = "scan_in*"
-input_ns = [0.0, 0.570]
+input_ns = [0.0, 0.650]
 
 [[timing.port]]
 name = "scan_out*"
-output_ns = [0.0, 0.610]
+output_ns = [0.0, 0.650]
 
 # The top's drivers and loads, in every mode
 [[timing.port]]

@@ -52,7 +52,7 @@ input_ns = [0.0, 0.370]
 
 [[timing.port]]
 name = "scan_in*"
-input_ns = [0.0, 0.460]
+input_ns = [0.0, 0.520]
 
 [[timing.port]]
 name = "scan_out*"
