@@ -3,7 +3,8 @@
 # Final layouts of every configuration that a release builds
 DIGESTS_RELEASED := build/mac_slice build/ring_engine build/gemv_tile build/ring_engine_eco build/gemv_tile_eco
 DIGESTS_FOLDERS := $(DIGESTS_RELEASED) build/g1250/build/mac_slice build/g1250/build/ring_engine \
-  build/g1250/build/gemv_tile build/g1250/build/ring_engine_metal build/g1250/build/gemv_tile_metal
+  build/g1250/build/gemv_tile build/g1250/build/ring_engine_metal build/g1250/build/gemv_tile_metal \
+  build/compact/build/mac_slice build/compact/build/ring_engine build/compact/build/gemv_tile
 DIGESTS_FILES = $(foreach view,def gds,$(addsuffix /8_final.$(view),$(DIGESTS_FOLDERS)))
 DIGESTS_BUILD ?= build
 

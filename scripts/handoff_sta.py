@@ -29,6 +29,9 @@ CONFIGS = [
     ("grade_1250_metal", "mac_slice", "mac_slice_1250"),
     ("grade_1250_metal", "ring_engine", "ring_engine_1250_metal"),
     ("grade_1250_metal", "gemv_tile", "gemv_tile_1250_metal"),
+    ("compact", "mac_slice", "mac_slice_compact"),
+    ("compact", "ring_engine", "ring_engine_compact"),
+    ("compact", "gemv_tile", "gemv_tile_compact"),
 ]
 LIMIT_PS = 1.0
 PIN_GAP_PS = 3.0

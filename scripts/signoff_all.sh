@@ -23,28 +23,45 @@ step() {
   grep -E "^(PASS|FAIL|ERROR|OPEN|SIGNOFF)" "$out/$name.log" | sed 's/^/signoff:   /'
 }
 
-# Build every level to GDS and the partitions' views
-for level in mac_slice ring_engine; do
-  step "layout_$level" make final views picture LEVEL=$level
-done
-step layout_gemv_tile make gemv_tile-final gemv_tile-picture-routed
+# Build every design to GDS with its views and hand-off, in three lanes: the
+# released designs with the lane parity ECO, the 1.25 GHz grade's base with
+# the metal-only change of its ring engine, and the compact derivative. Each
+# lane builds in its own folders.
+layout_released() {
+  for level in mac_slice ring_engine; do
+    step "layout_$level" make final views picture LEVEL=$level
+  done
+  step layout_gemv_tile make gemv_tile-final gemv_tile-picture-routed
+  step layout_ring_engine_eco make eco_layout
+  step handoff make handoff LEVEL=gemv_tile
+}
+layout_grade() {
+  step layout_1250 make grade_1250-layout
+  step handoff_1250 make grade_1250-handoff
+  step layout_1250_metal make grade_1250-metal
+  step handoff_1250_metal make grade_1250-metal-handoff
+}
+layout_compact() {
+  step layout_compact make compact-layout
+  step handoff_compact make compact-handoff
+}
+layout_released > "$out/lane_layout_released.txt" 2>&1 &
+released=$!
+layout_grade > "$out/lane_layout_1250.txt" 2>&1 &
+grade=$!
+layout_compact > "$out/lane_layout_compact.txt" 2>&1 &
+compact=$!
+wait $released
+cat "$out/lane_layout_released.txt"
+wait $grade
+cat "$out/lane_layout_1250.txt"
+wait $compact
+cat "$out/lane_layout_compact.txt"
 
-# Build the lane parity ECO on the frozen ring engine, and the hand-off of
-# both designs, which also merges the ECO tile
-step layout_ring_engine_eco make eco_layout
-step handoff make handoff LEVEL=gemv_tile
-
-# Build the 1.25 GHz grade's base with its spare cells in its own tree, the
-# metal-only change of its ring engine, and the hand-off of both
-step layout_1250 make grade_1250-layout
-step handoff_1250 make grade_1250-handoff
-step layout_1250_metal make grade_1250-metal
-step handoff_1250_metal make grade_1250-metal-handoff
-
-# Run the release sign-off of each configuration into build/signoff/NAME, the
-# released designs in one lane and the grade's in another, partitions first
-# in each, so that a top's levels check finds its partitions' runs. The own
-# checks run in a third lane, since none of them reads a sign-off run.
+# Run the release sign-off of each configuration into build/signoff/NAME, in
+# a lane for each design family, partitions first in each, so that a top's
+# levels check finds its partitions' runs. The own checks run in a fourth
+# lane, since none of them reads a sign-off run.
 signoff_lane() {
   for config in "$@"; do
     step "signoff_$config" signoff run "signoff/$config.toml" --release
@@ -55,6 +72,8 @@ released=$!
 signoff_lane mac_slice_1250 ring_engine_1250 gemv_tile_1250 ring_engine_1250_metal gemv_tile_1250_metal \
   > "$out/lane_1250.txt" 2>&1 &
 grade=$!
+signoff_lane mac_slice_compact ring_engine_compact gemv_tile_compact > "$out/lane_compact.txt" 2>&1 &
+compact=$!
 
 # Run the own checks on the final layouts
 {
@@ -92,12 +111,26 @@ grade=$!
   step flat_timing_1250_metal make grade_1250-metal-flat
   step flat_timing_handoff_1250_metal make grade_1250-metal-flat-handoff
   step port_budgets_1250_metal make grade_1250-metal-budgets
+
+  # Run the own checks on the compact derivative: its RTL and layouts, flat
+  # timing with both extractions, port budgets, equivalence, the pins against
+  # the released top's, hold buffers, and its testbench runs
+  step own_checks_compact make compact-own
+  step flat_timing_compact make compact-flat
+  step flat_timing_handoff_compact make compact-flat-handoff
+  step port_budgets_compact make compact-budgets
+  step equivalence_compact make compact-equiv
+  step pin_offsets_compact make compact-pins
+  step hold_compact make compact-hold
+  step bench_compact make compact-bench
 } > "$out/lane_own.txt" 2>&1
 cat "$out/lane_own.txt"
 wait $released
 cat "$out/lane_released.txt"
 wait $grade
 cat "$out/lane_1250.txt"
+wait $compact
+cat "$out/lane_compact.txt"
 
 # Time the hand-off with its own files against the sign-off figures, and
 # compare the tile models with flat timing
