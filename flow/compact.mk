@@ -56,7 +56,7 @@ compact-layout: compact-sources
 	$(COMPACT_MAKE) slice_maps LEVEL=mac_slice
 	$(COMPACT_MAKE) final views picture LEVEL=mac_slice
 	$(COMPACT_MAKE) final views picture LEVEL=ring_engine
-	$(COMPACT_MAKE) gemv_tile-final gemv_tile-picture-routed
+	$(COMPACT_MAKE) gemv_tile-final gemv_tile-picture-routed gemv_tile-congestion gemv_tile-route-congestion
 	$(COMPACT_MAKE) $(foreach level,$(LEVELS),build/$(level)/spares.png)
 	$(COMPACT_BUDGETS)
 
@@ -86,7 +86,7 @@ compact-flat-handoff: compact-handoff
 
 # Partition port budgets of the derivative against its flat timing, which
 # the layout runs after every top layout
-COMPACT_BUDGETS = $(COMPACT_MAKE) port_budgets PORT_BUDGETS_OPTIONS="--target-ps 888.9 \
+COMPACT_BUDGETS = $(COMPACT_MAKE) port_budgets PORT_BUDGETS_OPTIONS="--target-ps 888.9 --top-budgets flow/gemv_tile_settings.tcl \
   --mac-slice-config $(CURDIR)/signoff/mac_slice_compact.toml --ring-engine-config $(CURDIR)/signoff/ring_engine_compact.toml"
 
 compact-budgets: compact-sources

@@ -60,6 +60,16 @@ for level in ring_engine_1250_metal gemv_tile_1250_metal; do
   eval "pid_$level=$!"
 done
 
+# Stage the compact derivative's sources, and start the testbench runs of its
+# three configurations, the lane error run included
+step compact_sources make compact-sources
+for level in mac_slice_compact ring_engine_compact gemv_tile_compact; do
+  echo "ci: function checks of $level started"
+  signoff run "signoff/$level.toml" --only lock,design,bench --out "$out/function_$level" \
+    > "$out/function_$level.log" 2>&1 &
+  eval "pid_$level=$!"
+done
+
 # Check the model and the generated files
 step model_selftest python3 -m model.selftest
 step cases_current python3 model/make_cases.py --check
@@ -83,7 +93,8 @@ done
 
 # Collect the function checks
 for level in mac_slice ring_engine gemv_tile ring_engine_eco gemv_tile_eco mac_slice_1250 ring_engine_1250 \
-    gemv_tile_1250 ring_engine_1250_metal gemv_tile_1250_metal; do
+    gemv_tile_1250 ring_engine_1250_metal gemv_tile_1250_metal mac_slice_compact ring_engine_compact \
+    gemv_tile_compact; do
   eval "pid=\$pid_$level"
   if wait "$pid"; then
     echo "ci: function checks of $level passed"

@@ -319,6 +319,59 @@ def compare(ports, configurations, sdcs, tile_budgets):
     return faults, budgets
 
 
+# Read the budget list that a top's layout holds the partition pins to: the
+# Tcl dictionary partition_budgets of the top's settings, a partition name
+# with a list of {ports} direction latest earliest
+def read_top_budgets(path):
+    if not path.is_file():
+        raise CheckError(f"{path} not found")
+    text = path.read_text()
+    block = re.search(r"^set partition_budgets \{\n(.*?)^\}", text, re.M | re.S)
+    if not block:
+        raise CheckError(f"{path} has no partition_budgets list")
+    classes = []
+    partition = None
+    for line in block.group(1).splitlines():
+        line = line.strip()
+        if not line:
+            continue
+        opening = re.fullmatch(r"(\w+) \{", line)
+        entry = re.fullmatch(r"\{([^}]*)\} (input|output) (\d+(?:\.\d+)?) (\d+(?:\.\d+)?|view|-)", line)
+        if opening:
+            partition = opening.group(1)
+        elif line == "}":
+            partition = None
+        elif entry and partition:
+            classes.append((partition, entry.group(1).split(), entry.group(2), float(entry.group(3)), entry.group(4)))
+        else:
+            raise CheckError(f"{path}: cannot read the budget line '{line}'")
+    if not classes:
+        raise CheckError(f"{path}: the partition_budgets list is empty")
+    return classes
+
+
+# Hold the top's list to the partitions' budgets, port by port
+def top_budget_faults(classes, budgets):
+    faults = []
+    for (partition, port, direction), (low, high) in sorted(budgets.items()):
+        match = next((entry for entry in classes if entry[0] == partition and entry[2] == direction
+                      and any(glob_match(port, pattern) for pattern in entry[1])), None)
+        where = f"{partition} {port} ({direction})"
+        if match is None:
+            faults.append(f"{where}: no class of the top's budget list names it")
+            continue
+        latest, earliest = match[3], match[4]
+        if latest != high:
+            faults.append(f"{where}: the top's budget list holds it to {latest:g} ps, the partition's budget is "
+                          f"{high:g} ps")
+        if direction == "input" and earliest not in ("view", "-") and float(earliest) != low:
+            faults.append(f"{where}: the top's budget list gives an earliest time of {earliest} ps, the partition's "
+                          f"minimum is {low:g} ps")
+        if direction == "input" and earliest == "view" and low != 0:
+            faults.append(f"{where}: the top's budget list leaves it on its view, but its minimum is {low:g} ps")
+    return faults
+
+
 def rounded_up(value):
     return math.ceil(value / ROUNDING_PS) * ROUNDING_PS
 
@@ -567,6 +620,7 @@ def main():
                         help="slice constraints whose port delays must equal the configuration's")
     parser.add_argument("--ring-engine-sdc", default="constraints/ring_engine.func.sdc",
                         help="ring engine constraints whose port delays must equal the configuration's")
+    parser.add_argument("--top-budgets", help="top settings whose partition_budgets list must equal the budgets")
     parser.add_argument("--target-ps", type=float, default=DEFAULT_TARGET_PS,
                         help="clk period in ps that the proposed budgets are for")
     parser.add_argument("--out", default="build/analysis/port_budgets", help="output folder")
@@ -614,6 +668,18 @@ def main():
         tile_ports = {name: pin["direction"] for name, pin in slow["tile_pins"].items()}
         tile_budgets = tile_budgets_of(ports, read_sdc_delays(TILE_SDC, tile_ports, every_pattern=False))
         faults, budgets = compare(ports, configurations, sdcs, tile_budgets)
+        if args.top_budgets:
+            top_path = ROOT / args.top_budgets
+            top_classes = read_top_budgets(top_path)
+            faults += top_budget_faults(top_classes, budgets)
+            say(f"top's budget list {args.top_budgets}: {len(top_classes)} classes compared with the partitions' budgets")
+            if args.self_test:
+                planted = [entry[:3] + (entry[3] + 10.0,) + entry[4:] if index == 0 else entry
+                           for index, entry in enumerate(top_classes)]
+                caught = top_budget_faults(planted, budgets)
+                if not caught:
+                    raise CheckError("self-test: a top budget list with one class 10 ps higher passed")
+                say(f"self-test: a top budget list with one class 10 ps higher fails as it must ({caught[0]})")
         self_passed = True
         if args.self_test:
             self_passed = self_test(ports, configurations, sdcs, tile_budgets, faults, args,
