@@ -62,16 +62,25 @@ compact-layout: compact-sources
 
 # Hand-off of the derivative's tile
 # The tree builds it as its only design, and a copy stands beside the
-# released designs' folders, where the hand-off timing check finds it.
+# released designs' folders, where the hand-off timing check finds it. The
+# copy also holds the pin places, checked against the released top's, and
+# the partition budgets.
 COMPACT_HANDOFF := $(HANDOFF_DIR)/compact
 
 compact-handoff: compact-layout
 	$(COMPACT_MAKE) handoff-frozen LEVEL=gemv_tile HANDOFF_VARIANTS=frozen
 	@mkdir -p $(COMPACT_HANDOFF)
 	rsync -rc --delete --exclude MANIFEST.txt $(COMPACT_DIR)/build/handoff/frozen/ $(COMPACT_HANDOFF)/
+	python3 scripts/check_pin_offsets.py --reference $(GEMV_TILE_DIR)/8_final.def \
+	  --design $(COMPACT_DIR)/build/gemv_tile/8_final.def --out $(OWN_DIR)/pin_offsets_compact \
+	  --write-places $(COMPACT_HANDOFF)/gemv_tile.pins.csv
+	python3 scripts/handoff_budgets.py --config mac_slice=signoff/mac_slice_compact.toml \
+	  --config ring_engine=signoff/ring_engine_compact.toml --out $(COMPACT_HANDOFF)/partition_budgets.csv
 	@{ echo "# Prawn-GEMV tile hand-off, compact derivative, built at $$(git describe --always --dirty 2>/dev/null \
-	    || echo "an unknown commit")"; tail -n +2 $(COMPACT_DIR)/build/handoff/frozen/MANIFEST.txt; } \
-	  > $(COMPACT_HANDOFF)/MANIFEST.txt
+	    || echo "an unknown commit")"; tail -n +2 $(COMPACT_DIR)/build/handoff/frozen/MANIFEST.txt; \
+	  for file in gemv_tile.pins.csv partition_budgets.csv; do \
+	    echo "$$(sha256sum < $(COMPACT_HANDOFF)/$$file | cut -d' ' -f1)  $$file  $$(sed -n 1p $(COMPACT_HANDOFF)/$$file \
+	      | sed 's/^# //')"; done; } > $(COMPACT_HANDOFF)/MANIFEST.txt
 
 handoff_sta: compact-handoff
 

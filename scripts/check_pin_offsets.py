@@ -102,6 +102,22 @@ def compare(reference_path, design_path):
     return len(reference), len(north), shift, edges, faults
 
 
+def write_places(design_path, target):
+    units, pins = read_layout(design_path)
+    clock = pins["clk"]["x"]
+    order = {}
+    for edge in ("north", "west", "south", "east"):
+        for index, name in enumerate(globals()["order"](pins, edge)):
+            order[name] = index
+    with open(target, "w") as file:
+        file.write("# Pin places of the tile, from its final DEF; offsets from clk on the north edge\n")
+        file.write("pin,edge,index,layer,x_um,y_um,offset_from_clk_um\n")
+        for name, pin in sorted(pins.items(), key=lambda item: (item[1]["edge"], order[item[0]])):
+            offset = f"{(pin['x'] - clock) / units:.3f}" if pin["edge"] == "north" else ""
+            file.write(f"{name},{pin['edge']},{order[name]},{pin['shape'][0]},{pin['x'] / units:.3f},"
+                       f"{pin['y'] / units:.3f},{offset}\n")
+
+
 def shift_north_pin(source, target, amount):
     text = Path(source).read_text()
     start = text.index("\nPINS ")
@@ -126,6 +142,7 @@ def main():
     parser.add_argument("--out", required=True, help="folder of the self-test's copy")
     parser.add_argument("--self-test", action="store_true",
                         help="also check a copy with one north pin shifted by one M5 track")
+    parser.add_argument("--write-places", help="CSV file for the design's pin places, once the check passes")
     args = parser.parse_args()
 
     try:
@@ -150,6 +167,10 @@ def main():
                 say(f"self-test FAILED: {name} shifted by {amount:.3f} um passed")
                 return 1
             say(f"self-test: {name} shifted by {amount:.3f} um fails as it must ({faults[0]})")
+
+        if args.write_places:
+            write_places(args.design, args.write_places)
+            say(f"pin places written to {args.write_places}")
     except (CheckError, OSError, ValueError) as error:
         say(f"FAILED: {error}")
         return 1

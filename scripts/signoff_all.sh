@@ -43,7 +43,6 @@ layout_grade() {
 }
 layout_compact() {
   step layout_compact make compact-layout
-  step handoff_compact make compact-handoff
 }
 layout_released > "$out/lane_layout_released.txt" 2>&1 &
 released=$!
@@ -57,6 +56,10 @@ wait $grade
 cat "$out/lane_layout_1250.txt"
 wait $compact
 cat "$out/lane_layout_compact.txt"
+
+# The derivative's hand-off holds its pin places, checked against the
+# released top's, so it waits for the released lane
+step handoff_compact make compact-handoff
 
 # Run the release sign-off of each configuration into build/signoff/NAME, in
 # a lane for each design family, partitions first in each, so that a top's
