@@ -179,3 +179,97 @@ their net and held to their class like the others: ``rb_wdata[3]`` and ``rb_wdat
 which the change reads, arrive at 204.9 and 190.6 ps at the latest and 66.2 and 58.6 ps
 at the earliest. The change keeps the base's budgets, and ``make
 grade_1250-metal-budgets`` holds them to the changed tile's flat delays.
+
+Compact derivative
+------------------
+
+The compact derivative takes its budgets from its own flat delays, over its first
+layouts (runs C1 to C3). C1 was laid out against the released budgets. Each maximum is
+the largest flat delay of its class plus 20 ps, rounded up to 10 ps, and each raised
+minimum the lowest earliest FF arrival, rounded down to 10 ps, as in the grade.
+
+One class pair needs more than that. The slices' ``part_*`` outputs feed the ring
+engine's ``part_*`` inputs directly, so one path has a budget at each end, and each
+flat delay holds the far partition's real delay. C1 measured 300 ps at the slices'
+outputs and 298 ps at the ring engine's inputs, on a path that has 861.9 ps and used
+about 600. Budgets of 320 and 320 let the slice slow its side to 541.9 ps, which the ring
+engine's budget then misses, as run C3 did by 14.3 ps at the top (314 ps from the clock
+pin of ``u_slice1`` to its ``part_data[26]``). The two budgets must cover the whole path
+together: the slice's side, the wire and the ring engine's side. The slack of about
+260 ps is split evenly, so that each side may take about 410 ps: the slices' output
+budget is 450 ps (861.9 less 410) and the ring engine's input budget 470 ps (410 plus
+60 ps of wire, the longest in C1).
+
+The scan classes come straight from tile pins, and the top's scan wires moved by up
+to 92 ps between runs (a slice's ``scan_in``: 535.1 ps in C4, 627.5 ps in C6, before
+the top held them). Their budgets are the largest flat delay of the class over runs C1
+to C6 plus 20 ps, rounded up to 10 ps, as the base's were.
+
+.. table:: Partition port budgets of the compact derivative, both modes, in ps
+
+   ===============  ==========================================  ======  =========  =====  ============
+   partition        ports                                       max     flat, C7   min    flat FF, C7
+   ===============  ==========================================  ======  =========  =====  ============
+   ``mac_slice``    ``rst_n``, ``cmd_*``, ``wfill_*`` (in)      570     516.9      30     38.0
+   ``mac_slice``    ``part_*`` (out)                            450     270.9      0
+   ``mac_slice``    ``scan_in*`` (in)                           650     575.1      0      1.0
+   ``mac_slice``    ``scan_out*`` (out)                         650     609.7      0
+   ``mac_slice``    ``scan_en`` (in)                            480     439.2      0      80.1
+   ``ring_engine``  ``rst_n``, ``part_*``, ``rb_*`` (in)        470     333.8      30     38.1
+   ``ring_engine``  ``part_credit``, ``rb_*`` (out)             320     226.7      0
+   ``ring_engine``  ``ring_in_*``, ``ring_out_credit`` (in)     460     382.6      0      -2.0
+   ``ring_engine``  ``ring_in_credit``, ``ring_out_*`` (out)    440     340.8      0
+   ``ring_engine``  ``res_ready`` (in)                          520     456.0      0      0.5
+   ``ring_engine``  ``res_valid``, ``res_data*`` (out)          520     435.9      0
+   ``ring_engine``  ``scan_in*`` (in)                           520     378.9      0      2.7
+   ``ring_engine``  ``scan_out*`` (out)                         470     362.9      0
+   ``ring_engine``  ``scan_en`` (in)                            370     307.3      0      79.9
+   ===============  ==========================================  ======  =========  =====  ============
+
+The closest class keeps 40.3 ps (the slices' ``scan_out``). The budgets stand in
+``constraints/mac_slice_compact.func.sdc`` and the other derivative constraints, in
+``signoff/mac_slice_compact.toml`` and ``signoff/ring_engine_compact.toml``, and, for the
+top's layout, in ``flow/gemv_tile_settings_compact.tcl``. The flat check compares
+that list with the partitions' budgets port by port (``--top-budgets``), and its
+self-test raises one class of the list by 10 ps and must see it fail.
+
+The budgets are only as good as the top that keeps to them. A later top run could
+otherwise spend a partition's slack, as the base's runs did by up to 62 ps, and break
+a budget that nothing looked at until the next flat check. The derivative's top layout
+therefore holds the partitions' pins to their budgets, and ``make compact-layout`` runs
+the flat check (``make compact-budgets``) after every top layout.
+
+Holding the budgets
+~~~~~~~~~~~~~~~~~~~
+
+``hold_partition_budgets`` in ``flow/gemv_tile_setup_compact.tcl`` runs at every top
+stage after the clock tree, each time the parasitics change, with the budgets that
+``flow/gemv_tile_settings_compact.tcl`` lists. It takes each partition copy's
+reference, the mean clock arrival at its registers, as the top's arrival at the copy's
+clock pin plus the latency that the copy's timing view gives at that pin's slew, at SS
+for maxima and at FF for minima. Then:
+
+* Each input pin that a register of the top or of another partition drives gets its
+  budget as a maximum delay (reference at SS plus the maximum) and a minimum delay
+  (reference at FF plus the minimum), and the view's own setup and hold checks at that
+  pin are switched off. The repairs then work to the budget, not to the partition's
+  real slack. The hold repair's margin is taken off the minimum, since padding above a
+  budget would only add hold buffers.
+* Each output pin that reaches the top's registers or the tile's pins keeps its view's
+  arcs, and every path through it gets a maximum delay that leaves the top the budget's
+  external delay after the partition's latest change at the pin.
+* An output into another partition is held at that partition's input alone.
+* Inputs straight from tile pins (the ring and result links and scan) keep their
+  views' checks. Their earliest arrival counts from the tile's port reference, which
+  the top picks among its own registers and macros and flat timing among all
+  registers. Held to their budgets' earliest time, the top's repair padded them by up
+  to 120 ps at SS in run C3. The flat check holds them.
+
+The first form of the holding (run C2) took the references at the first read of the
+constraints, with the wires estimated from the placement before the clock's wire
+model was set, and did not hold the outputs. Its references read about 20 ps late at
+FF, so the hold repair padded inputs that needed nothing, and the ring engine's
+outputs crossed new hold buffers on their way to the tile's pins. Run C3 took the
+references after each stage's parasitics, and C4 left the tile-pin inputs on their
+views.
+

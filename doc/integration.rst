@@ -1052,3 +1052,41 @@ chains have the base's lengths.
    * - ``gemv_tile`` (the top's own)
      - 20 to 22 on ``clk``, 23 on ``reg_clk``
      - 288, 288, 287, 143
+
+Compact derivative
+------------------
+
+The compact derivative is the lane error tile of release 1.2 for chips with a smaller
+tile site, at the released clock of 1.125 GHz. Its function per cycle, register map,
+ring protocol, port budgets and every pin's edge, order, layer and shape are those of
+the released ECO tile with the lane error bits of ``RING_PARITY`` bits 4:1 (section
+Register bits above), so the link controller's and the NoC router's rules stand as
+they are.
+
+What the new site means for the chip:
+
+* The die is 373.14 x 187.92 um (70,121 um2), against 397.44 x 198.72 um released. The
+  chip's tile site shrinks by 24.30 um west to east and 10.80 um south to north.
+* ``clk`` stands at 186.588 um on the north edge, and every north pin keeps its released
+  offset from ``clk``. A neighbour that abuts the north edge only shifts with the edge's
+  centre, by 12.144 um. ``make compact-pins`` holds every pin to this rule against the
+  released top's layout.
+* The west pins keep their order and pitch, centred on the north band, which stands
+  10.80 um lower than released. The pins run from 168.64 um down to 142.91 um.
+* The tile's supply pins are its M9 straps, as released. The M9 columns over each
+  partition move with the partition, and the partitions keep the released offsets from
+  ``clk`` in the west-east direction only for the ring engine; the slices stand on the
+  0.432 um grid from the die's west edge. The chip's M9 and bump plan must take the
+  straps from the hand-off's LEF, not from the released tile's.
+* The hand-off folder is ``build/handoff/compact/``, with the derivative's GDS, LEF,
+  Liberty by corner, netlists, SPEF and SDC by mode, and two files of its own:
+  ``gemv_tile.pins.csv`` gives every signal pin's edge, place in its edge's order,
+  layer, centre and, on the north edge, offset from ``clk``, and
+  ``partition_budgets.csv`` gives the partition budgets. The models of the released
+  tile do not serve the derivative, because every cell was placed and repaired again.
+* The partition budgets differ from the released ones (the Prawn-GEMV partition
+  budgets, section Compact derivative), but the tile's own port budgets in ps do not.
+
+``make compact-layout`` builds the derivative in ``build/compact``, and ``make
+compact-handoff`` copies its hand-off folder to ``build/handoff/compact/``. ``make
+handoff_sta`` and ``make tile_models`` cover the derivative's folder with the others.

@@ -898,3 +898,64 @@ on the trial build's ring engine, it drew ``130 spare cells in 9 groups, 0 used`
 with a list that named ``spare_rb0_portbuf0`` it failed with ``the edits and the DEF
 disagree on 1 spare cell``. The base's pictures are drawn without an edit file, so
 only the change's picture runs the self-test.
+
+Compact derivative
+------------------
+
+``make compact-own`` runs the four-state check with the parity registers, the ring
+loop, the same-cycle parity check with ``--lane-bits`` (the derivative's RTL has the
+lane error bits), the layout figures, scan shift and spare clocks of every level, and
+the tied-input check, on the derivative's tree. ``make compact-flat``,
+``compact-flat-handoff``, ``compact-budgets``, ``compact-equiv`` and ``compact-hold``
+are the flat timing with both extractions, the port budgets, the equivalence of both
+partitions and the hold-buffer report on its layouts. Two checks are its own.
+
+Pin offsets
+~~~~~~~~~~~
+
+``scripts/check_pin_offsets.py`` reads the ``PINS`` sections of the released top and
+of the derivative's top and fails on a missing or new signal pin, a pin on another
+die edge or with another layer, shape or orientation, a north pin whose offset from
+``clk`` differs by any amount, or an edge whose pins stand in another order. A pin
+statement that it cannot read, or a pin that touches no edge or two, stops it.
+``make compact-pins`` runs it against ``build/gemv_tile/8_final.def``. Its self-test
+shifts one north pin of a copy by one M5 track (0.048 um) and must see it fail.
+
+Slice density
+~~~~~~~~~~~~~
+
+``scripts/density_map.py`` bins the standard-cell area of a placed DEF on a 2.16 um
+grid, taps and fillers left out, and with ``--slice-regions`` finds the slice's MAC
+area above the SRAMs and the two SRAM pin channels from the macros' places and
+orientations. With ``--budget 0.70`` it fails when a region's cells exceed 70% of its
+free row area, and a DEF or LEF it cannot read stops it. Its self-test moves cells
+from the MAC area into one channel in a copy until the channel exceeds the budget,
+and must see it fail. ``make compact-layout`` runs it on every placement of the slice
+and draws the map; ``flow/partition_congestion.tcl`` draws the global route's usage
+against free tracks beside it, which is a report with no limit.
+
+.. table:: Own checks of the compact derivative on run C7
+
+   ====================================  ===============================================
+   figure                                compact derivative
+   ====================================  ===============================================
+   four-state run                        passed, with the parity registers
+   ring loop                             4 cycles for every flit of a chunk
+   parity rules at the ring engine       passed with the lane error bits, self-test
+                                         caught all planted faults
+   scan shift                            every chain of every level passed
+   spare clocks                          every spare flop within the port-register
+                                         window at every level
+   tied inputs                           no cell on a signal net with tied inputs
+   flat timing, flow's parasitics        setup +65.4 ps at SS, hold +13.1 ps at FF
+   flat timing, hand-off folder          setup +71.0 ps at SS, hold +11.6 ps at FF
+   partition budgets                     every pin covered, least margin 40.3 ps
+                                         (the slices' ``scan_out``)
+   pin offsets                           891 signal pins on their released edges and
+                                         orders, all 756 north pins at their released
+                                         offsets from ``clk``
+   slice density at placement            MAC area 50.4%, channels 58.2% and 60.4%
+   equivalence                           both partitions proved
+   SLVT share                            1.0%, 0.5% and 20.5% of the levels' cells,
+                                         2.9% flat
+   ====================================  ===============================================

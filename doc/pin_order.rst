@@ -136,3 +136,23 @@ pins there.
    * - scan chains
      - k = 0 to 23
      - ``scan_in[k]``, ``scan_out[k]``
+
+Compact derivative
+------------------
+
+The compact derivative keeps every pin of the released tile on its edge, in the order
+of the tables above, with the same layer and shape. Its die is 373.14 um wide, 24.30 um
+less, so ``clk`` moves from 198.732 um to 186.588 um, the M5 track nearest the new
+middle, a shift of exactly 253 tracks. Every north pin keeps its released offset from
+``clk``, so the north pins run from 95.34 um to 247.02 um and a neighbour that abuts
+the edge only shifts with its centre. The top's M5 supply straps and the ring engine's
+origin keep their released offsets from ``clk`` too, because the rule that skips
+places under a strap would otherwise move some pins against ``clk``. ``make
+compact-pins`` compares every pin of the derivative with the released top and fails
+on any pin that changes edge, order, layer or shape, or any north pin whose offset from
+``clk`` differs, as it does on a copy with one pin shifted by one track.
+
+The west pins stay centred on the north band, which stands 10.80 um lower than
+released, so they run from 168.64 um down to 142.91 um. The hand-off's LEF and DEF give
+every place.
+

@@ -1092,6 +1092,224 @@ merged tile, and the hand-off carries its list of the layers that differ. It is 
 report, because sign-off's frozen table already holds the layers that must not
 change.
 
+Compact derivative
+------------------
+
+The compact derivative is the tile for chips with a smaller tile site. It has the
+function, clock, pins and pin order of release 1.2's design with the lane error bits,
+in an outline about 12% smaller, at 1.125 GHz. Its three configurations include the
+released partition limits and the derivative's own top limits, which differ from the
+released top's only in the goal on the die area (69,000 to 70,300 um2).
+
+.. table:: Configurations of the compact derivative
+
+   =======================  ===============  ===============================================
+   configuration            module           limits
+   =======================  ===============  ===============================================
+   ``mac_slice_compact``    ``mac_slice``    the released slice's
+   ``ring_engine_compact``  ``ring_engine``  the released ring engine's
+   ``gemv_tile_compact``    ``gemv_tile``    the released top's, with the die-area goal
+   =======================  ===============  ===============================================
+
+Sources
+~~~~~~~
+
+The derivative's RTL is the released RTL with the lane parity patch (``eco/``) and the
+lane error patch (``metal/``) applied to a copy, so the parity check and the lane error
+bits of ``RING_PARITY`` are synthesized and placed by the full flow. The testbench is
+the released one with both bench patches, and runs every test of the ECO design and
+the ``lane_errors`` test at the released clock.
+
+``make compact-sources`` builds the derivative's tree in ``build/compact``, as the grade
+does: a copy of the sources with the four patches applied, in which each file named
+``NAME_compact.EXT`` under ``constraints/``, ``flow/``, ``scripts/`` and ``tests/`` takes
+the place of ``NAME.EXT``. The tree runs the grade's layout practices, copied into its
+own files: scan chains ordered by clock leaf at every level, a hold repair that leaves
+alone the ends that meet their margin, spare groups, and the rows kept 1.5 um off the
+register files' pin edges. Nothing in ``rtl/``, ``eco/``, ``metal/`` or in the released
+and grade files changes, so those designs rebuild as before.
+
+Outline
+~~~~~~~
+
+.. table:: Outline of the compact derivative
+
+   ==========================  ==================================================
+   item                        figure
+   ==========================  ==================================================
+   cells, release 1.2 ECO      4 x 2,667 + 2,694 + 1,082 = 14,444 um2
+   macros                      26,124 um2
+   total                       40,568 um2
+   core at 60%                 67,613 um2, which at 2:1 is 367.7 x 183.9 um
+   core as placed              367.74 x 185.22 um (6,810 sites by 686 rows),
+                               59.6%
+   die                         373.14 x 187.92 um (70,121 um2), with the released
+                               margins of 2.70 um west and east and 1.35 um north
+                               and south
+   ==========================  ==================================================
+
+The core is 5 rows taller than 2:1 asks for. The extra 1.35 um goes to the slices, and
+it puts the band's floor on the ring engine's 2.16 um grid with the released split
+above the slices: a strip of 6.75 um, the band of ``u_ring`` (48.06 um with its
+margins) and a channel of 8.10 um. The die keeps 179 um2 below the goal's top.
+
+Arrangement
+~~~~~~~~~~~
+
+The arrangement is the released one, shrunk where the room is:
+
+* ``u_ring`` keeps its released floorplan, pins and clock tree plan (149.58 x 47.52 um
+  core) at the centre of the band, under the ring and result pins, with its result pins
+  under the tile's. The 5-cycle loop budget and its bank reads stay where they were
+  released.
+* The top regions beside it narrow from about 121 to 109 um. The activation SRAMs stand
+  at the east end of the west region, level with the band's floor, as released.
+* The four slices stand along the south edge, each 86.94 x 122.31 um, with channels of
+  4.6 to 5.1 um between them (their origins sit on the 0.432 um grid) and 2.5 to 2.7 um
+  at the ends.
+* The fill broadcast splits west and east from the fill stage at the centre of the
+  strip, as released.
+
+The west and east cuts under ``u_ring`` keep the released channel, so they keep its
+tracks. Run R27 routed 381 nets across the west cut on 463 free tracks. The derivative's
+estimate at placement (run C1, ``5_congestion.rpt``) counts 386 nets on 504 tracks of
+M2, M4 and M6 there (77%), and 345 at the east cut (68%). Its global route has no
+overflow, and on the routed top of run C7 371 nets cross the west cut on its 463 free
+tracks (80%).
+
+Anchors to the centre
+~~~~~~~~~~~~~~~~~~~~~
+
+Every north pin keeps its released offset from ``clk``, which stands on the M5 track
+nearest the middle of the edge: 186.588 um against the released 198.732 um, 253 tracks
+west. The pin rule skips places under the top's M5 straps and beside the ring engine's
+edges, so those keep their released offsets from ``clk`` too. The top's M5 and M7
+straps start 1.356 um from the west core edge instead of 2.7 um, and the ring engine's
+origin stands at 111.408 um, its released place less the shift of ``clk``. The shift is
+a whole number of M5 tracks, so the ring engine's north pins stay on the top's tracks.
+``flow/gemv_tile_setup_compact.tcl`` works out both anchors from the released outline.
+The M7 straps that the partitions' own grids lay count from each partition's origin,
+as released. ``make compact-pins`` holds every pin to the released top's (section
+Compact derivative of the Prawn-GEMV pin order).
+
+Slice floorplan
+~~~~~~~~~~~~~~~
+
+The slice keeps its released arrangement: four 84 um SRAMs along the south, their pins
+facing two logic channels, and the MAC area above them. At 86.94 x 122.31 um the core
+is 86.508 x 121.77 um (1,602 sites by 451 rows). The channels narrow from 12.84 to
+9.81 um, and the MAC area from 48.6 to 37.2 um of height.
+
+The placement density of each region must stay at or below 70%. The budget was set on
+paper from the grade's base (run B8), whose slice placed 1,504 um2 of cells in the MAC
+area and 499 and 549 um2 in its two channels:
+
+.. table:: Density budget of the slice, on paper and at placement
+
+   ============  =========  ===============  ===============  ===================
+   region        rows       B8's cells       paper            placed, run C1
+   ============  =========  ===============  ===============  ===================
+   MAC area      3,186 um2  1,504 um2        52%              1,597 um2, 50.1%
+   west channel  636 um2    499 um2          70%, 54 um2      371 um2, 58.3%
+                                             moved up
+   east channel  636 um2    549 um2          70%, 104 um2     408 um2, 64.1%
+                                             moved up
+   ============  =========  ===============  ===============  ===================
+
+The rows are those that the floorplan leaves: a channel's rows are 7.72 um wide
+between the halos. On paper the channels fill to 70% and the rest of their cells move
+up into the MAC area, which then reads 52%, well inside the budget. The first
+placement put fewer cells in the channels than that and confirmed the figures. The plan's
+levers were not needed: the band keeps its height, no capture register moves, and the
+gaps between the slices stay. ``make compact-layout`` draws the density map of every
+slice placement (``scripts/density_map.py``), fails it when a region exceeds 70%, and
+draws the congestion map of the slice's global route (``flow/partition_congestion.tcl``).
+
+The slice's M6 supply straps start 1.35 um above its core floor instead of 5.4 um.
+With the released offset the top 9 um of the MAC area hung on one strap pair, and the
+first sign-off run (C1) read 1.30% of drop on VDD and 1.43% on VSS there.
+
+Budgets and the top's hold on them
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The partition budgets come from the derivative's own flat delays (the Prawn-GEMV
+partition budgets, section Compact derivative). The slices' ``part_*`` outputs and the
+ring engine's ``part_*`` inputs are the two ends of one path, so their budgets split
+that path's slack between the two sides instead of each holding the far side's real
+delay. The top's layout holds every partition pin to its budget at each stage after
+the clock tree, and ``make compact-layout`` runs the flat budget check after every top
+layout.
+
+Hold chains
+~~~~~~~~~~~
+
+A hold chain on a net to two macros serves both loads, and the routed wires add hold
+slack of their own, so in run C4 the slices' SRAM write inputs ended up to 55 ps and
+the ring engine's register-file write inputs up to 53 ps above their margin at FF. On
+the routed layout of each partition, after the first detailed route and again after
+the routed hold repair, ``flow/hold_taps.tcl`` moves every load at the end of a hold
+chain up the chain, onto the net in front of the buffers that it does not need, as far
+as its hold slack at each corner, less the delay that it skips there, keeps the routed
+margin and 4 ps. Buffers left without a load are removed and the touched nets routed
+again. Nothing is added, so setup only gains.
+
+.. table:: Hold buffers of the compact derivative (run C7) beside release 1.0's (A1) and
+   the grade's base (B8), by path class (``make compact-hold``)
+
+   ==============================  ===================  ===================  ===================
+   class                           ``ring_engine``      ``mac_slice``        ``gemv_tile``
+   ==============================  ===================  ===================  ===================
+   scan shift hops                 299                  113                  384
+   ring-in ports                   434                  none                 none
+   other input ports               145                  198                  673
+   output ports                    none                 none                 none
+   register-file or SRAM inputs    619                  463                  162
+   register to register, at D      42                   33                   17
+   all, C7                         1,539                807                  1,236
+   all, B8                         1,205                1,002                1,554
+   all, A1                         4,905                3,166                2,111
+   aim                             fewer than 2,453     fewer than 1,583     fewer than 1,554
+   ==============================  ===================  ===================  ===================
+
+Every level meets its aim. The slice has fewer hold buffers than the base, in part
+because the chain taps removed 110 of them in C7. The ring engine has more: 434 at the ring-in
+ports, as in the base, and 619 at the register files, where the taps removed 285. The
+ring-in ports' buffers come from the ring engine's own margin (13 ps) against inputs
+whose budget minimum is 0, so each of the 150 ring-in pins takes about three. The top's
+input ports keep 673, of which 496 on the fill data, because the fill and activation
+port registers stay at the mean clock arrival: an early clock on them would take the
+same delay from their fan-out, the activation SRAMs' write data and the fill scan
+hops, which already needed buffers at the mean. No input-port register is clocked early
+at any level. The top's output ports need none, since the ring engine's outputs are
+held to their budget on the view's own early arcs.
+
+Utilization and spares
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. table:: Cell area, utilization and SLVT share of the compact derivative (run C7)
+   beside the released ECO design (release 1.2's run R34)
+
+   ===============  =======================  ============  ===============================
+   level            cell area, C7 (ECO)      utilization   SLVT cells, C7
+   ===============  =======================  ============  ===============================
+   ``mac_slice``    2,526 um2 (2,667 um2)    77.8%         160 of 15,597, 1.0%
+   ``ring_engine``  2,511 um2 (2,694 um2)    67.8%         64 of 13,798, 0.5%
+   ``gemv_tile``    1,020 um2 (1,082 um2)    76.7%         1,787 of 8,728, 20.5%
+   flat             13,635 um2 (14,444 um2)  58.9%         2,491 of 84,914, 2.9%
+   ===============  =======================  ============  ===============================
+
+A level's utilization counts its cells, taps and macros, with the partitions as
+macros at the top, over its core (section Utilization). The flat figure counts every
+cell and macro of the tile over the top's core. The top's SLVT share, 20.5%, is higher
+than the grade base's 14.2% and stays under the 25% limit. Which of the top's repairs
+chose those cells was not traced.
+
+The spare groups are those of release 1.2's base, placed by the same queries: 154 cells
+in 11 groups in each slice, 134 in 9 groups in the ring engine and 84 in 6 groups at
+the top, besides one tie cell a group. The ring engine's group at its ``rb_`` pins holds
+eight ``BUFx4`` port buffers instead of four (``flow/spares_compact.tcl``), because
+release 1.2's change used all four.
+
 References
 ----------
 

@@ -681,3 +681,18 @@ What is not checked
   ``metal/lane_errors_rtl.patch``, which the bench was written without.
 * ``RING_PARITY_ERRORS`` saturation with the lane bits set is checked only by the
   parity run's flood, in which all four lane bits are already set.
+
+Compact derivative
+------------------
+
+The compact derivative's RTL is the released RTL with the lane parity and lane error
+patches, the same sources as the change's synthesized netlist but placed by the full
+flow, so its verification is the change's: the locked testbench with both bench
+patches, all ten runs, the ``lane_errors`` run included, on each of its three
+configurations, and the same-cycle parity check with ``--lane-bits`` at the ring
+engine's ports. Sign-off ran coverage and mutants on all three configurations (run
+S4), and each passed. The survivors are those of the released designs, with the
+causes given above: slice mutants 94, 96, 100, 106 and 107, ring engine mutants 91 and
+98, and top mutant 24. No survivor lies in the lane bits' logic. Both partitions'
+placed netlists are proved equal to the derivative's RTL (``make compact-equiv``), and
+sign-off's own equivalence check passed at every level.

@@ -700,6 +700,104 @@ rest on the typical-only SRAM and register-file views are estimates.
      - 1,082 (top); base and change 1,006 (top)
      - `release 1.2 <release_1_2.rst>`_
 
+   * - C1
+     - 40524fc
+     - all three levels
+     - released arrangement in the compact die, released budgets; slice density and
+       the cuts judged at placement
+     - +39.3, +40.2, +123.8; flat +63.2
+     - 0
+     - +12.2, +12.8, +16.4; flat +12.9
+     - 0
+     - 0
+     - not taken
+     - `compact derivative <compact.rst>`_
+   * - C2
+     - working tree before 3a43c9d
+     - all three levels
+     - budgets from C1's flat delays, first form of the top's hold on them; 5 ring
+       engine classes over budget
+     - +64.6, +113.6, +5.1
+     - 0
+     - +13.0, +13.1, +16.5
+     - 0
+     - 0
+     - not taken
+     - `compact derivative <compact.rst>`_
+   * - C3
+     - working tree before 3a43c9d
+     - all three levels
+     - references after each stage's parasitics, slice M6 straps lowered; top 14.3
+       ps short of a ``part_*`` budget
+     - +65.9, +119.6, -14.3
+     - not taken
+     - +13.1, +13.0, +17.0
+     - 0
+     - 0
+     - not taken
+     - `compact derivative <compact.rst>`_
+   * - C4
+     - 3a43c9d
+     - all three levels
+     - ``part_*`` budgets split over the path, tile-pin inputs left on their views;
+       every budget covered
+     - +59.1, +115.8, +21.8
+     - 0
+     - +13.0, +13.1, +16.6
+     - 0
+     - 0
+     - 2,545, 2,509, 1,007
+     - `compact derivative <compact.rst>`_
+   * - C5
+     - working tree before f6f2fcd
+     - partitions, top stopped
+     - hold chain taps on macro inputs; chains still up to 34.6 and 44.1 ps above
+       the margin
+     - +59.1, +115.8
+     - 0
+     - +13.0, +13.1
+     - 0
+     - 0
+     - not taken
+     - `compact derivative <compact.rst>`_
+   * - C6
+     - working tree before f6f2fcd
+     - all three levels
+     - taps on every chain end; top 22.7 ps short of a scan budget, 4 scan classes
+       over budget
+     - +59.0, +116.6, -22.7
+     - not taken
+     - +12.7, +13.0, +16.9
+     - 0
+     - 0
+     - not taken
+     - `compact derivative <compact.rst>`_
+   * - C7
+     - f6f2fcd
+     - all three levels
+     - scan budgets over C1 to C6, tile-pin inputs held to their latest time; every
+       budget covered by 40.3 ps or more; flat +65.4 / +13.1 and +71.0 / +11.6 with
+       sign-off's extraction
+     - +63.3, +115.1, +30.7
+     - 0
+     - +13.1, +13.1, +17.0
+     - 0
+     - 0
+     - 2,526, 2,511, 1,020
+     - `compact derivative <compact.rst>`_
+   * - S4
+     - f6f2fcd
+     - sign-off of C7
+     - ``--record`` of the derivative's three configurations, all SIGNOFF PASS; drop
+       0.56%, 0.81% and 1.30%
+     - +59.5, +123.6, +105.7
+     - 0
+     - +10.9, +12.0, +15.0
+     - 0
+     - 0
+     - 2,526, 2,511, 1,020
+     - `compact derivative <compact.rst>`_
+
 Cell areas are of the placed standard cells, without macros, taps or partitions.
 From R6 on the timing is with the built clock tree, and hold is the worst of SS and
 FF. Where a row names both partitions, the first figure is ``mac_slice``'s. The
@@ -708,4 +806,7 @@ flow's own timing of the final layouts. The grade's rows (G1 to G10) give the fl
 own timing of ``mac_slice``, ``ring_engine`` and ``gemv_tile`` at 800 ps in that order,
 then flat timing, with hold at FF. The base's rows (B1 to B8) and M1 give the same, for
 the grade with spare cells and for the metal-only change of its ring engine; S1 to S3
-are sign-off runs of those layouts.
+are sign-off runs of those layouts. The compact derivative's rows (C1 to C7) give the
+flow's own timing of ``mac_slice``, ``ring_engine`` and ``gemv_tile`` at 888.9 ps, the
+top's including the partition budgets that it holds, and S4 gives sign-off's figures of
+C7.

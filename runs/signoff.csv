@@ -56,6 +56,25 @@ gemv_tile_1250_metal,setup_slack_ns,0.076481
 gemv_tile_1250_metal,synth_cells,2683
 gemv_tile_1250_metal,timed_endpoints,9003
 gemv_tile_1250_metal,wire_length_um,206084
+gemv_tile_compact,bench_batch_tokens,4
+gemv_tile_compact,bench_mac_columns,16
+gemv_tile_compact,bench_macs_per_cycle,128
+gemv_tile_compact,bench_ring_in_flits_per_cycle,1
+gemv_tile_compact,bench_ring_out_flits_per_cycle,1
+gemv_tile_compact,cell_area_um2,1020.05
+gemv_tile_compact,core_area_um2,23134.5
+gemv_tile_compact,die_area_um2,70120.5
+gemv_tile_compact,excepted_endpoints,650
+gemv_tile_compact,exceptions,23
+gemv_tile_compact,hold_slack_ns,0.015038
+gemv_tile_compact,macs_per_column_cycle,8
+gemv_tile_compact,max_delays_ns,4.8889
+gemv_tile_compact,period_ns,0.8889
+gemv_tile_compact,power_mw,258.873
+gemv_tile_compact,setup_slack_ns,0.105722
+gemv_tile_compact,synth_cells,2683
+gemv_tile_compact,timed_endpoints,9003
+gemv_tile_compact,wire_length_um,208893
 gemv_tile_eco,bench_batch_tokens,4
 gemv_tile_eco,bench_mac_columns,16
 gemv_tile_eco,bench_macs_per_cycle,128
@@ -109,6 +128,23 @@ mac_slice_1250,setup_slack_ns,0.040188
 mac_slice_1250,synth_cells,13483
 mac_slice_1250,timed_endpoints,14632
 mac_slice_1250,wire_length_um,146789
+mac_slice_compact,bench_batch_tokens,4
+mac_slice_compact,bench_mac_columns,16
+mac_slice_compact,bench_macs_per_cycle,128
+mac_slice_compact,bench_ring_in_flits_per_cycle,1
+mac_slice_compact,bench_ring_out_flits_per_cycle,1
+mac_slice_compact,cell_area_um2,2525.77
+mac_slice_compact,core_area_um2,10534.1
+mac_slice_compact,die_area_um2,10633.6
+mac_slice_compact,excepted_endpoints,0
+mac_slice_compact,exceptions,1
+mac_slice_compact,hold_slack_ns,0.010856
+mac_slice_compact,period_ns,0.8889
+mac_slice_compact,power_mw,41.981
+mac_slice_compact,setup_slack_ns,0.059476
+mac_slice_compact,synth_cells,13297
+mac_slice_compact,timed_endpoints,14632
+mac_slice_compact,wire_length_um,142786
 ring_engine,bench_batch_tokens,4
 ring_engine,bench_mac_columns,16
 ring_engine,bench_macs_per_cycle,128
@@ -160,6 +196,23 @@ ring_engine_1250_metal,setup_slack_ns,0.051867
 ring_engine_1250_metal,synth_cells,9961
 ring_engine_1250_metal,timed_endpoints,21946
 ring_engine_1250_metal,wire_length_um,119350
+ring_engine_compact,bench_batch_tokens,4
+ring_engine_compact,bench_mac_columns,16
+ring_engine_compact,bench_macs_per_cycle,128
+ring_engine_compact,bench_ring_in_flits_per_cycle,1
+ring_engine_compact,bench_ring_out_flits_per_cycle,1
+ring_engine_compact,cell_area_um2,2510.79
+ring_engine_compact,core_area_um2,7108.04
+ring_engine_compact,die_area_um2,7209.58
+ring_engine_compact,excepted_endpoints,0
+ring_engine_compact,exceptions,1
+ring_engine_compact,hold_slack_ns,0.012042
+ring_engine_compact,period_ns,0.8889
+ring_engine_compact,power_mw,72.0589
+ring_engine_compact,setup_slack_ns,0.123625
+ring_engine_compact,synth_cells,9835
+ring_engine_compact,timed_endpoints,21958
+ring_engine_compact,wire_length_um,126483
 ring_engine_eco,bench_batch_tokens,4
 ring_engine_eco,bench_mac_columns,16
 ring_engine_eco,bench_macs_per_cycle,128
