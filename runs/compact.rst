@@ -235,7 +235,12 @@ extractions: setup +65.4 ps and hold +13.1 ps with the flow's parasitics, +71.0 
 +11.6 ps with the hand-off's, which are extracted as sign-off extracts. The tile's
 models in the hand-off agree with flat timing of the same folder within 2 ps on every
 port group at SS, TT and FF (``scripts/tile_models.py`` on ``build/handoff/compact``,
-474 s).
+474 s). The hand-off timing check (``scripts/handoff_sta.py``) times the derivative's
+folder with its own files against S4's figures. All 24 of its figures agree within
+their limits; the largest gap, 2.0 ps on the top's setup at SS, is within that
+figure's limit, which allows for the folder's single reference pin (the Prawn-GEMV
+integration notes, section Timing check). The check passed on all 120 figures of the
+five folders, the others against their earlier sign-off runs.
 
 What failed or was not checked
 ------------------------------
