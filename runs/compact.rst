@@ -242,9 +242,18 @@ figure's limit, which allows for the folder's single reference pin (the Prawn-GE
 integration notes, section Timing check). The check passed on all 120 figures of the
 five folders, the others against their earlier sign-off runs.
 
+Rebuild
+-------
+
+``make compact-layout`` on a clean clone of commit d659baf, with an empty build
+folder, rebuilt all six final DEF and GDS files of C7 byte for byte in 21 minutes,
+beside other work on the same machine.
+
 What failed or was not checked
 ------------------------------
 
+* Release 1.3's ``make signoff`` has not been run, so the derivative has no release
+  sign-off and no recorded digests yet.
 * C5's top was stopped before its route, once C5's partitions showed that the taps
   missed the chains that end at a mux. C6 and C7 replaced it.
 * The density budget is checked at placement. After the tree and the hold repair the
