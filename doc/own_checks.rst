@@ -622,9 +622,12 @@ recomputes every file that the record lists and fails on a different digest, a
 missing file or a line it cannot read, and names each one. ``DIGESTS_BUILD`` points
 the check at another build folder, and ``DIGESTS_ONLY`` keeps only the paths that
 begin with a given prefix (``build/g1250/``, for example). Without ``DIGESTS``, the
-check compares all 20 files with release 1.2's record, ``runs/release_1_2.sha256``,
-and ``make signoff`` does the same. ``digests_record`` without ``DIGESTS`` fails
-rather than write over that record. The grade's lines of release 1.1's record no
+check compares all 26 files with release 1.3's record, ``runs/release_1_3.sha256``:
+release 1.2's 20 lines unchanged and the compact derivative's six, written from the
+development build of run C7 (the layouts that run S4 signed off, which a clean clone
+of d659baf rebuilt byte for byte). ``make signoff`` compares the build with release
+1.2's record and then with release 1.3's. ``digests_record`` without ``DIGESTS``
+fails rather than write over the default record. The grade's lines of release 1.1's record no
 longer match the head's build, because the grade gained spare cells in release 1.2.
 
 Its self-test copies the smallest checked file and its line of the record to a

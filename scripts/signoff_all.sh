@@ -88,8 +88,11 @@ compact=$!
     step "scan_shift_$level" make scanshift LEVEL=$level SCANSHIFT_STAGE=8_final
   done
 
-  # Compare every final layout with release 1.2's digests
+  # Compare the final layouts of release 1.2's designs with its digests, and
+  # every final layout, the compact derivative's included, with release 1.3's
+  # record, written from run C7's layouts before this run
   step digests make digests_check DIGESTS=runs/release_1_2.sha256
+  step digests_1_3 make digests_check DIGESTS=runs/release_1_3.sha256
 
   # Run the own checks on the ECO design, its flat timing, and the room count
   step own_checks_eco make own_checks_eco
