@@ -1087,6 +1087,10 @@ What the new site means for the chip:
 * The partition budgets differ from the released ones (the Prawn-GEMV partition
   budgets, section Compact derivative), but the tile's own port budgets in ps do not.
 
+The derivative is release 1.3 (commit 296c2c3, run R35): its three configurations end
+SIGNOFF PASS with ``--release``, and its final DEF and GDS files equal their digests
+in ``runs/release_1_3.sha256``.
+
 ``make compact-layout`` builds the derivative in ``build/compact``, and ``make
 compact-handoff`` copies its hand-off folder to ``build/handoff/compact/``. ``make
 handoff_sta`` and ``make tile_models`` cover the derivative's folder with the others.

@@ -797,6 +797,23 @@ rest on the typical-only SRAM and register-file views are estimates.
      - 0
      - 2,526, 2,511, 1,020
      - `compact derivative <compact.rst>`_
+   * - R35
+     - 296c2c3
+     - all thirteen configurations
+     - release 1.3: ``make signoff`` on a clean checkout in the workspace, the five
+       designs rebuilt, every final layout equal to release 1.2's and release 1.3's
+       digests, ``--release`` on every configuration: all thirteen SIGNOFF PASS with
+       the lock check; hand-off timing, the model check and every own check passed;
+       104 minutes
+     - +43.6, +46.2, +121.9, +39.9, +121.9; base +40.2, +51.9, +76.5; change +51.9,
+       +76.5; compact +59.5, +123.6, +105.7
+     - 0
+     - +10.0, +13.0, +16.4, +11.8, +16.4; base +11.4, +12.1, +14.7; change +13.0,
+       +14.7; compact +10.9, +12.0, +15.0
+     - 0
+     - 0
+     - 1,082 (top); base and change 1,006 (top); compact 2,526, 2,511, 1,020
+     - `release 1.3 <release_1_3.rst>`_
 
 Cell areas are of the placed standard cells, without macros, taps or partitions.
 From R6 on the timing is with the built clock tree, and hold is the worst of SS and

@@ -252,8 +252,6 @@ beside other work on the same machine.
 What failed or was not checked
 ------------------------------
 
-* Release 1.3's ``make signoff`` has not been run, so the derivative has no release
-  sign-off and no recorded digests yet.
 * C5's top was stopped before its route, once C5's partitions showed that the taps
   missed the chains that end at a mux. C6 and C7 replaced it.
 * The density budget is checked at placement. After the tree and the hold repair the
