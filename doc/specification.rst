@@ -245,9 +245,13 @@ Protocol rules
    count for ``k = 0`` and the done count otherwise. A send from the bank reserves its
    credit or FIFO slot at issue, and gives the read port to an add of the same bank in
    the same cycle.
-#. Chunks leave strictly in production order. When the head has issued all 128 words
-   and nothing is in flight, its bank frees, the head moves on, ``part_credit``
-   pulses for one cycle and ``RING_CHUNKS`` counts.
+#. Chunks leave strictly in production order. In the cycle that the head issues its
+   last word, by a send or a bypass, its bank frees and the head moves on, so the
+   next chunk's first word can issue in the following cycle. ``part_credit`` pulses
+   for one cycle and ``RING_CHUNKS`` counts. Each send carries its chunk's tag, hop
+   and chunk number through the bank read, because the head has moved on by the time
+   its flit is formed. A beat can allocate the freed bank at once, because each send
+   still in flight read its word at issue.
 #. An outgoing flit carries its index, chunk ``(r - 1 - k) mod 8``, hop ``k``, its tag
    and reserved bits of zero. Words of ``k = 7`` go to an 8-flit result FIFO, whose
    free count less the flits in flight gates issue, because ``res_ready`` reaches the

@@ -34,7 +34,7 @@ diff -ruN a/rtl/ring_engine.sv b/rtl/ring_engine.sv
    );
  
    // Chunk-bank control
-@@ -394,7 +411,8 @@
+@@ -393,7 +410,8 @@
      .drop         (drop),
      .chunk_freed  (chunk_freed),
      .entries_used (entries_used),

@@ -40,7 +40,6 @@ module ring_bank_control
   // sender
   input  logic              bypass,
   input  logic              send_room,
-  input  logic              send_busy,
   output logic              send_issue,
   output logic [1:0]        head,
   output logic [7:0]        sent,
@@ -227,8 +226,11 @@ module ring_bank_control
   assign sendable = below_ready[head];
   assign send_issue = sendable & send_room & ~(issue & (candidate_bank == head));
 
-  // Free the head bank after its last word has left
-  assign freed = bank_valid[head] & (sent == CHUNK_WORDS) & ~send_busy;
+  // Free the head bank in the cycle that its last word issues
+  // The sender carries each word's header fields along its bank-read pipeline,
+  // so the head can move on while the last words are still being read, and the
+  // next chunk's first word can issue in the following cycle.
+  assign freed = bank_valid[head] & (sent == CHUNK_WORDS - 8'd1) & (bypass | send_issue);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

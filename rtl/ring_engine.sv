@@ -178,7 +178,6 @@ module ring_engine
     .sum_index    (sum_index),
     .bypass       (bypass),
     .send_room    (send_room),
-    .send_busy    (send_busy),
     .send_issue   (send_issue),
     .head         (head),
     .sent         (sent),

@@ -51,10 +51,12 @@ module ring_sender
   logic                  send_read_valid;
   logic                  send_read_result;
   logic [6:0]            send_read_index;
+  logic [8:0]            send_read_hdr;
   logic [3:0]            send_read_select;
   logic                  send_data_valid;
   logic                  send_data_result;
   logic [6:0]            send_data_index;
+  logic [8:0]            send_data_hdr;
   logic [3:0]            send_data_select;
 
   logic                  ring_room;
@@ -66,6 +68,7 @@ module ring_sender
 
   logic [FLIT_BITS-1:0]  out_data;
   logic [6:0]            out_index;
+  logic [8:0]            out_chunk_hdr;
   logic                  to_ring;
   logic                  out_clk;
   logic                  out_valid_q;
@@ -137,14 +140,18 @@ module ring_sender
 
   // The bank travels with the send as a one-hot select of its own, so that
   // the wide data select does not load the head pointer of the send issue.
+  // The chunk's tag, hop and chunk number travel with it too, because the head
+  // moves on in the cycle that its last word issues.
   always_ff @(posedge clk) begin
     send_read_result <= head_result;
     send_read_index <= sent[6:0];
+    send_read_hdr <= {head_tag, head_k, head_chunk};
     for (int b = 0; b < 4; b++) begin
       send_read_select[b] <= (head == 2'(b));
     end
     send_data_result <= send_read_result;
     send_data_index <= send_read_index;
+    send_data_hdr <= send_read_hdr;
     send_data_select <= send_read_select;
   end
 
@@ -159,6 +166,7 @@ module ring_sender
   end
 
   assign out_index = send_data_valid ? send_data_index : sum_index;
+  assign out_chunk_hdr = send_data_valid ? send_data_hdr : {head_tag, head_k, head_chunk};
   assign to_ring = (send_data_valid & ~send_data_result) | bypass_ring;
 
   assign result_push = (send_data_valid & send_data_result) | bypass_result;
@@ -184,7 +192,7 @@ module ring_sender
   );
 
   always_ff @(posedge out_clk) begin
-    out_hdr_q <= {head_tag, head_k, head_chunk, out_index};
+    out_hdr_q <= {out_chunk_hdr, out_index};
     out_data_q <= out_data;
   end
 
