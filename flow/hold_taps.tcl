@@ -10,6 +10,7 @@
 # follows mends any load that the moves took below its margin.
 set block [ord::get_db_block]
 set tap_guard 4.0
+set tap_margin [expr {[info exists routed_hold_margin] ? $routed_hold_margin : $hold_margin}]
 
 # Return the earliest arrival of the rising clk edge's data at a pin, in ps,
 # at a corner
@@ -72,7 +73,7 @@ foreach iterm $ends {
   set inst [$iterm getInst]
   set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
   set slack [get_property $pin slack_min]
-  if {![string is double -strict $slack] || $slack < $hold_margin + $tap_guard + 5.0} continue
+  if {![string is double -strict $slack] || $slack < $tap_margin + $tap_guard + 5.0} continue
   set here {}
   set slacks {}
   foreach corner {slow fast} {
@@ -92,7 +93,7 @@ foreach iterm $ends {
     foreach corner {slow fast} {
       set upstream [early_arrival $input_pin $corner]
       if {$upstream eq "" ||
-          [dict get $slacks $corner] - ([dict get $here $corner] - $upstream) < $hold_margin + $tap_guard} {
+          [dict get $slacks $corner] - ([dict get $here $corner] - $upstream) < $tap_margin + $tap_guard} {
         set short 1
       }
     }
