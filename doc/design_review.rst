@@ -75,7 +75,8 @@ second review of the revised plan. Every fix is part of the Prawn-GEMV specifica
      - high
      - Every clock-gate enable includes the reset, and valid, counter and control
        flops are not gated.
-     - four-state reset simulation (not yet written), testbench run ``core_reset`` (a reset during a partial hand-off)
+     - four-state reset simulation (``make fourstate``, run in continuous integration),
+       testbench run ``core_reset`` (a reset during a partial hand-off)
    * - **Register request overtakes its address.** ``reg_req`` arrives early in the
        ``reg_clk`` period and ``reg_addr`` at the end of its 2.0 ns budget, but the
        synchronized request can act within 1.98 ns, before the address settles.

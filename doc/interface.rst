@@ -293,10 +293,12 @@ unchanged with hop 0. For ``k`` from 1 to 6 the tile adds the upstream flit of h
 ``k - 1`` lane by lane to its local word and sends the sum with hop ``k``. For
 ``k = 7`` the sum is the fully reduced chunk ``r`` and leaves on the result port.
 Within a chunk, flits leave in index order, and the chunks of the tile leave in the
-order in which they were produced.
+order in which they were produced. The first flit of a chunk can leave in the cycle
+after the last flit of the chunk before it.
 
 The tile expects upstream flits in exactly that order: for each operation, hops 0 to
-6, and within a hop indices 0 to 127. A flit whose header is the next expected one
+6, and within a hop indices 0 to 127. After hop 6, index 127 of tag ``t`` the tile
+expects hop 0, index 0 of tag ``t + 1``, modulo 8. A flit whose header is the next expected one
 waits at the head of the receive buffer until the tile's matching local chunk is
 complete, and its credit is returned when it leaves the buffer. A flit with any
 other header (index, chunk, hop or tag) is dropped, counted in ``RING_DROPS``, sets
@@ -331,6 +333,9 @@ where ``w`` is the word.
 Activations arrive as token batches, one batch for each operation: ``BATCH`` tokens
 in order, each of ``PASS_WORDS / 4`` beats holding activations 0 to
 ``2 x PASS_WORDS - 1`` of the token.
+
+With no operation running, the tile takes two weight sets, one for each weight pair,
+and two token batches, or one at ``BATCH`` 8, before it holds ready low.
 
 Result port
 -----------
@@ -373,12 +378,13 @@ Resets
        ``ring_out_valid`` and ``res_valid`` are low. ``reg_ack`` rises only for an
        access that the core side finished before it entered reset (up to about two
        ``reg_clk`` cycles later), and then returns that access's read data. The ring
-       operation is aborted and flits in flight are lost.
+       operation is aborted and flits in flight are lost. ``rst_n`` can be a pulse of
+       any width, even one that spans no ``clk`` edge.
    * - ``rst_n`` released
-     - The core leaves reset 4 cycles after ``rst_n`` rises. It counts
-       ``ring_out_credit`` pulses from then on, and returns its 8 initial ring-in
-       credits as one pulse a cycle from cycle 16 after ``rst_n`` rises (cycles 16
-       to 23). A credit for a flit that is dropped in that window takes its own
+     - Cycles are counted from the ``clk`` cycle in which ``rst_n`` rises, which is
+       cycle 0. The core leaves reset in cycle 4. It counts ``ring_out_credit``
+       pulses from then on, and returns its 8 initial ring-in credits as one pulse a
+       cycle in cycles 16 to 23. A credit for a flit that is dropped in that window takes its own
        pulse in the stream and moves the remaining initial pulses one cycle later, so
        no credit is merged with another. The link controller, reset by the same
        ``rst_n``, must count credits from cycle 8 at the latest, return its initial
@@ -386,9 +392,11 @@ Resets
        pulse. Both
        streams stay unready until armed. Every register holds its reset value.
    * - ``reg_rst_n`` low
-     - The register side drops a half-done access and holds ``reg_ack`` low. The
-       core side finishes an access that it has started, exactly once, and no other
-       core state changes.
+     - Hold ``reg_rst_n`` low over at least two rising edges of ``reg_clk``. The
+       register side enters reset at the second of them, and until then can still
+       raise or hold ``reg_ack`` for the access in progress. In reset it drops a
+       half-done access and holds ``reg_ack`` low. The core side finishes an access
+       that it has started, exactly once, and no other core state changes.
    * - ``reg_rst_n`` released
      - The register side accepts a request once the core side has finished any
        access that was in progress. A request raised in the first ``reg_clk`` cycle
@@ -426,7 +434,8 @@ and unused addresses inside them, read 0 and ignore writes. Fields not listed re
      - 0
      - bit 0 ``run``: start and continue operations; bit 1 ``wfill_arm`` and bit 2
        ``act_arm``: write 1 to arm a stream, read 1 while armed; writing 0 to an arm
-       bit has no effect
+       bit, or 1 to the arm bit of a stream that is already armed, has no effect, and
+       the stream keeps its beat count
    * - 0x0008
      - ``PASS_WORDS``
      - RW
@@ -437,9 +446,9 @@ and unused addresses inside them, read 0 and ignore writes. Fields not listed re
      - ``BATCH``
      - RW
      - 4
-     - bits 3:0, tokens per weight set: 1, 2, 4 or 8; others taken as 4, and 8 is
-       taken as 4 when ``PASS_WORDS`` is over 128, because a batch must fit in one
-       activation SRAM
+     - bits 3:0, tokens per weight set: 1, 2, 4 or 8 at every ``PASS_WORDS``;
+       others taken as 4. A batch fits one activation SRAM at 1 to 4 and takes both
+       at 8
    * - 0x0010
      - ``OPS``
      - RW
@@ -449,8 +458,10 @@ and unused addresses inside them, read 0 and ignore writes. Fields not listed re
      - ``STATUS``
      - RO
      - 0
-     - bit 0 ``busy``; bit 1 ``wfill_armed``; bit 2 ``act_armed``; bits 31:16
-       operations finished since reset
+     - bit 0 ``busy``: 1 from the start of an operation until its last command is
+       issued, also while ``CTRL.run`` holds the command stream; bit 1
+       ``wfill_armed``; bit 2 ``act_armed``; bits 31:16 operations finished since
+       reset
    * - 0x0018
      - ``COLUMNS``
      - RO
@@ -491,7 +502,9 @@ operation ends, which costs about ``2 x PASS_WORDS`` cycles between operations.
      - 0
      - bits 2:0, tag of the next operation; incremented modulo 8 as each operation's
        first chunk is allocated. A write also sets the expected upstream header to
-       hop 0, index 0 of the written tag
+       hop 0, index 0 of the written tag. A write in the cycle that an operation's
+       first chunk is allocated wins, so that chunk keeps the old tag and the register
+       holds the written value
    * - 0x1008
      - ``RING_STATUS``
      - RW1C
@@ -507,7 +520,8 @@ operation ends, which costs about ``2 x PASS_WORDS`` cycles between operations.
      - ``RING_CHUNKS``
      - RO
      - 0
-     - bits 15:0, local chunks fully sent since reset, wrapping
+     - bits 15:0, local chunks sent since reset, counted as each chunk's last word
+       issues, wrapping
    * - 0x10F0
      - reserved
      - RO
@@ -521,8 +535,12 @@ operation ends, which costs about ``2 x PASS_WORDS`` cycles between operations.
      - reads 0 in the frozen design; ``RING_PARITY_ERRORS`` in the ECO design
 
 A drop and a write of 1 to ``RING_STATUS.drop`` in the same cycle leave the bit set.
-A write to ``RING_RANK`` or ``RING_TAG`` takes effect for the next chunk that is
-allocated; the tile does not check that it is idle.
+A write to ``RING_TAG`` takes effect for the next chunk that is allocated, and the
+tile does not check that it is idle. A write to ``RING_RANK`` changes the expected
+upstream header at once, so flits that arrive before the write, or that belong to
+chunks allocated before it, carry another chunk number and are dropped, and their
+operation never finishes. Write ``RING_RANK`` on every rank of a ring before any of
+them starts an operation, and only while no chunk is allocated.
 
 Lane parity
 -----------

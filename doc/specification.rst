@@ -195,7 +195,8 @@ order, 128 beats to a local chunk, and the banks act as a queue of four chunks.
                     (0 to 128), its local chunk ``k`` and its tag
    each bank        valid, ``k``, tag, complete (all 128 local words written) and
                     done count (words that the add pipeline has finished, in order)
-   head             the oldest chunk not yet fully sent, and its send count
+   head             the oldest chunk whose last word has not issued, and its send
+                    count
    expected header  tag, hop (0 to 6) and index (0 to 127) of the next upstream flit
    ===============  ==============================================================
 
@@ -269,7 +270,8 @@ sum from overtaking the unsent words of an older chunk, which would deadlock the
 once a chunk is longer than the credit count.
 
 The rules are free of deadlock by this argument. Local chunk ``k`` of rank ``r``
-needs a free bank, which needs chunk ``k - 4`` of the same rank fully sent. Sending
+needs a free bank, which needs every word of chunk ``k - 4`` of the same rank issued.
+Sending
 chunk ``j`` needs its upstream flits (rank ``r - 1`` has sent its chunk ``j - 1``) and
 downstream credits (rank ``r + 1`` has completed its local chunk ``j + 1``, which needs
 its chunk ``j - 3`` sent). Every dependency lowers the chunk index, so no cycle can
@@ -300,9 +302,10 @@ Activation buffer
 
 ``u_abuf0`` and ``u_abuf1`` work as a ping-pong pair. One serves the running operation
 while the other fills with the next operation's batch. Each holds 2,048 activations
-(256 words of 8), and a batch must satisfy ``BATCH x PASS_WORDS <= 1024``. The host
-must keep to this, because ``BATCH`` 8 with more than 128 words does not fit. The
-sequencer reads one word every 4 commands and shifts out two activations per command,
+(256 words of 8). A batch of ``BATCH`` 1 to 4 takes ``BATCH x PASS_WORDS / 4`` words
+of one buffer, at most 256. At ``BATCH`` 8 the batch takes both buffers, with tokens
+4 to 7 in the second, and at most 512 words, so ``BATCH`` 8 is legal at every
+``PASS_WORDS``. The sequencer reads one word every 4 commands and shifts out two activations per command,
 so a buffer is read in one cycle of four and never meets a write.
 
 Weight-fill path
@@ -330,10 +333,11 @@ acknowledge level rises one ``clk`` cycle later. The ``reg_clk`` side synchroniz
 acknowledge and drives ``reg_ack`` and ``reg_rdata`` from registers. The handshake
 returns to zero the same way.
 
-The crossing paths have written maximum delays: one ``reg_clk`` period (4.0 ns) from
-the hold registers into the ``clk`` domain and one ``clk`` period (0.8889 ns) for the
-read data back. Because the request is launched one ``reg_clk`` period after the hold
-registers, the address and data have settled before any ``clk`` register acts on them.
+The crossing paths have written maximum delays of one ``clk`` period in both
+directions (888.9 ps at 1.125 GHz), from the hold registers into the ``clk`` domain
+and for the read data back. Because the request is launched one ``reg_clk`` period
+(4.0 ns) after the hold registers load, the address and data have settled before any
+``clk`` register acts on them.
 
 SRAMs, clock gates and synchronizers sit behind wrappers. The kit ships no correct
 simulation model of ``fakeregfile_128x64``, and the project provides one.
@@ -355,11 +359,14 @@ Clocks, modes and resets
    ==========  ========================  ==========================================
    mode        clocks                    held by case analysis
    ==========  ========================  ==========================================
-   ``func``    as above                  ``scan_en`` = 0, ``test_mode`` = 0
+   ``func``    as above                  ``test_mode`` = 0
    ``shift``   both at 10 ns (100 MHz)   ``scan_en`` = 1, ``test_mode`` = 1
    ==========  ========================  ==========================================
 
-Setup uncertainty is 27 ps and hold uncertainty 8 ps in both modes. The partitions
+In ``func`` the constraints time ``scan_en`` as an input on ``clk`` rather than hold
+it at 0, and bound its paths into the ``reg_clk`` registers of chain 23 by one ``clk``
+period with no hold check. Setup uncertainty is 27 ps and hold uncertainty 8 ps in
+both modes. The partitions
 have ``clk`` only. Every scan chain stays within one clock domain, and the clock gates
 are transparent in shift because their test enable is ``scan_en``.
 
