@@ -24,7 +24,7 @@ the verifier's report and, for a failing variant, the counterexample trace.
 
 .. code-block:: sh
 
-   make model                          # every check, about 8 minutes
+   make model                          # every check, about 7 minutes
    model/murphi/run.sh pipeline        # the checks whose names contain "pipeline"
 
 A check either must pass, with no error and every cover reached, or must fail with a
@@ -111,7 +111,8 @@ One rule is one clock cycle. Its parameters are the inputs that the neighbours d
 that cycle: an upstream flit or a stray flit, a partial beat, a credit pulse from the
 downstream rank, and ``res_ready``. Every register takes its next value from the
 current values alone, and a bank read returns the word as it was before a write at the
-same edge.
+same edge. A send from the bank takes its word at issue, because the bank's register
+file latches the read at the issue edge.
 
 .. list-table::
    :header-rows: 1
@@ -124,7 +125,7 @@ same edge.
      -
    * - 1
      - header matched, bank read address captured, credit pulse registered
-     - read address captured, credit or FIFO slot reserved
+     - word latched by the bank, header fields captured, credit or FIFO slot reserved
    * - 2
      - read data registered, upstream data alongside
      - read data registered
@@ -171,6 +172,9 @@ Checks
    * - order
      - The downstream rank and the router take flits only in index order and chunks
        only in production order.
+   * - flit header
+     - As the ring-out port register loads, every flit, sent or bypassed, must carry
+       the tag, hop and chunk number of the chunk that its word belongs to.
    * - bank ownership
      - A partial beat that finds its tail bank still holding a chunk fails, as does a
        bank that frees with an add in flight. Done and send counts never pass the
@@ -178,6 +182,10 @@ Checks
    * - bank ports
      - Never two writes on one bank write port in a cycle, never a read of a word
        before its write, and never a bypass and a send from the bank in one cycle.
+   * - bank reuse
+     - No beat or write-back writes a bank word whose send has issued and not yet
+       reached the ring-out port register or the result FIFO. The send already holds
+       its word, but the check does not rely on that.
    * - overflow
      - Receive buffer, downstream buffer, both credit counters, result FIFO and bank
        credits. Ring-in and ring-out credits are conserved in every state.
@@ -187,7 +195,8 @@ Checks
    * - reach
      - Each model lists covers: bypass and write-back to both outputs, a flit waiting
        for its chunk, full buffers, a send losing the read port to an add, a bank
-       passing to the second operation, and more. A cover that is never reached fails
+       passing to the second operation, the next chunk starting while the freed bank's
+       last sends are in flight, and more. A cover that is never reached fails
        the check, so that a model cannot pass by never reaching a case.
 
 Decisions taken in the models
@@ -200,11 +209,11 @@ same.
   which its write-back is written or its bypass enters the output, not when the sum
   is formed. A send from the bank can then read the word no earlier than
   one cycle after its write. ``pipeline_early_done`` shows what fails otherwise.
-* A send from the bank takes three edges (read address, read data register, output),
-  one fewer than the add path. With the rule that a bypass waits for no send in
-  flight, a bypass and a send never reach the output in one cycle and never compete
-  for one credit, so the ring-out port register needs no arbiter. The models check
-  both.
+* A send from the bank takes three edges (word latched by the bank, read data
+  register, output), one fewer than the add path. With the rule that a bypass waits
+  for no send in flight, a bypass and a send never reach the output in one cycle and
+  never compete for one credit, so the ring-out port register needs no arbiter. The
+  models check both.
 * A bypass takes its ring-out credit at the sum stage, and a send from the bank at
   issue. The credit counter adds the registered ``ring_out_credit`` pulse.
 * The result FIFO counts its entries and the sends in flight to it, and a flit that
@@ -212,10 +221,20 @@ same.
   the registered ``res_ready``.
 * The receive buffer has as many entries as credits, behind the ring-in port register,
   which is not an entry.
-* A bank frees in the cycle after its last word has left the send pipeline, and
-  ``part_credit`` pulses in the next cycle. The model lets the sequencer spend its bank
-  credit at the first beat of a chunk, which is later than the tile does it and so
-  allows more.
+* A bank frees, and the head moves on, in the cycle that its last word issues by a
+  send or a bypass, and ``part_credit`` pulses in the next cycle. The next chunk's
+  first word can then issue in the following cycle. Each send carries its chunk's tag,
+  hop and chunk number through the read pipeline, because the head has moved on by the
+  time its flit is formed (``pipeline_old_header`` shows what fails otherwise). A beat
+  may allocate the freed bank at once, because every send in flight took its word at
+  issue.
+* The model lets the sequencer spend its bank credit at the first beat of a chunk,
+  which is later than the tile does it and so allows more. Even so, a beat reaches a
+  freed bank no earlier than the third cycle after the free, when the bank's last send
+  has reached the port register. The cover for a chunk starting while the freed bank's
+  last sends are in flight is therefore reached only by the next chunk's first send in
+  the cycle after the last one, and the check for writes under a send in flight is
+  seen to fail only in ``pipeline_early_bank_credit``.
 * A head flit with a header other than the expected one is dropped at once, even if a
   later local chunk would match it. The expected flit blocks the buffer while it
   waits, which the deadlock checks show is safe.
@@ -316,6 +335,22 @@ differ between runs, but the error is always the same.
      - With ring-out credits withheld so that a word of the head chunk is written
        back, return one credit at each delay from 0 to 6 cycles after that sum leaves
        the sum stage. Every ring-out flit must hold local plus upstream, once.
+   * - ``pipeline_old_header``
+     - The sender takes the tag, hop and chunk number from the head as it forms the
+       flit. The last word of the injected chunk issues, its bank frees and the head
+       moves to the other bank, which is free. The flit of the word before it, still
+       in the read pipeline, leaves with the fields of the free bank.
+     - Return ring-out credits at once, so that the last words of each chunk issue
+       back to back, once with the next bank free and once with it holding the next
+       chunk. Flits 126 and 127 of every chunk must carry the tag, hop and chunk
+       number of their own chunk.
+   * - ``pipeline_early_bank_credit``
+     - The sequencer gets its bank credit back in the cycle that the bank frees, and
+       chunks are one flit long (``FLITS=1``), so that a beat can reach a word still in
+       flight. The slices write word 0 of the next chunk into the freed bank while the
+       send of its old word 0 is in the data stage.
+     - none, because the tile's sequencer starts a chunk only after ``part_credit``
+       and a chunk has 128 words.
    * - ``pipeline_pop_in_credit_window``
      - A flit may leave the buffer while initial credits are still going out. A stray
        flit dropped in cycle 18 needs a credit pulse in cycle 19, which already
@@ -335,7 +370,7 @@ Results
 -------
 
 One run of ``make model`` on a 15-core machine busy with other jobs, with 4 threads
-for each verifier, took 7.4 minutes, of which about 1.5 minutes were generation and
+for each verifier, took 6.9 minutes, of which about 1.8 minutes were generation and
 compiling. The counterexamples take a few thousand states and about a second each.
 
 .. list-table::
@@ -348,16 +383,16 @@ compiling. The counterexamples take a few thousand states and about a second eac
    * - ``messages``
      - pass
      - 11,307,771
-     - 129 s
+     - 122 s
    * - ``pipeline``
      - pass
-     - 805,199
-     - 126 s
+     - 691,715
+     - 106 s
    * - ``pipeline_credit_window``
      - pass
-     - 386,755
-     - 76 s
-   * - 11 old-rule and decision checks
+     - 335,091
+     - 62 s
+   * - 13 old-rule and decision checks
      - the error given above
      - fewer than 30,000
      - 1 s each
@@ -366,8 +401,10 @@ Most of the pipeline model's time goes to proving the liveness property, which t
 verifier does on one thread after the search.
 
 These runs were made once by hand and are not part of ``make model``, because they
-run past the five-minute limit or change the model. The last one shows that the
-liveness property does catch a rank that stops.
+run past the five-minute limit or change the model. The last three show that the
+liveness property does catch a rank that stops, and that the cover for a chunk starting
+while the freed bank's last sends are in flight is reached only through the next
+chunk's first send.
 
 .. list-table::
    :header-rows: 1
@@ -378,11 +415,18 @@ liveness property does catch a rank that stops.
        rank
      - passed, 11,307,771 states in 538 s
    * - pipeline model with 4 credits and 2 operations
-     - passed with every cover reached, 2,597,067 states in 609 s
-   * - pipeline model whose bank frees only while its last word is in the send
-       pipeline, so that a bank whose last word was bypassed never frees, with the
-       final-state invariant removed
-     - liveness property violated, 815,327 states in 240 s
+     - passed with every cover reached, 2,169,029 states in 461 s
+   * - pipeline model whose bank frees only when its last word issues by a send, so
+       that a bank whose last word was bypassed never frees, with the final-state
+       invariant removed
+     - liveness property violated, 764,699 states in 207 s
+   * - pipeline model whose bank frees once its last send has left the read pipeline,
+       without the liveness property
+     - no error, but the cover for a chunk starting while the freed bank's last sends
+       are in flight not reached, 805,199 states in 15 s
+   * - pipeline model without the liveness property, with that cover reduced to a beat
+       that allocates the freed bank while its last sends are in flight
+     - cover not reached, 691,715 states in 12 s
 
 What the models leave out
 -------------------------

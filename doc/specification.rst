@@ -251,8 +251,9 @@ Protocol rules
    next chunk's first word can issue in the following cycle. ``part_credit`` pulses
    for one cycle and ``RING_CHUNKS`` counts. Each send carries its chunk's tag, hop
    and chunk number through the bank read, because the head has moved on by the time
-   its flit is formed. A beat can allocate the freed bank at once, because each send
-   still in flight read its word at issue.
+   its flit is formed. A beat reaches the freed bank only after ``part_credit`` has
+   returned the bank credit to the sequencer, when the bank's last send has left the
+   read pipeline, and each send takes its word at issue in any case.
 #. An outgoing flit carries its index, chunk ``(r - 1 - k) mod 8``, hop ``k``, its tag
    and reserved bits of zero. Words of ``k = 7`` go to an 8-flit result FIFO, whose
    free count less the flits in flight gates issue, because ``res_ready`` reaches the

@@ -23,12 +23,16 @@ const
   OLD_PRODUCTION : false;
   OLD_WAIT_WORD : false;
   OLD_CREDIT_START : false;
+  OLD_HEADER : false;
 
   -- Count a word done when its sum is formed, a cycle before the write-back
   EARLY_DONE : false;
 
   -- Let a flit leave the buffer while the initial credits are still going out
   POP_IN_CREDIT_WINDOW : false;
+
+  -- Return the bank credit to the sequencer in the cycle that the bank frees
+  EARLY_BANK_CREDIT : false;
 
   UP_FLITS : OPERATIONS * (RANKS - 1) * FLITS;
   BEATS : OPERATIONS * RANKS * FLITS;
@@ -105,6 +109,7 @@ type
   SendStage : record
     valid : boolean;
     result : boolean;
+    bank : BankId;
     header : Header;
     data : Word;
   end;
@@ -253,6 +258,37 @@ begin
   return count;
 end;
 
+-- A send holds its word from issue, because the register file latches the read at
+-- that edge. A write to the word before its flit leaves is still flagged, so that
+-- reusing a freed bank never rests on that latch alone.
+function send_in_flight(bank : BankId; index : Index) : boolean;
+begin
+  return engine.send_read.valid & engine.send_read.bank = bank & engine.send_read.header.index = index
+       | engine.send_data.valid & engine.send_data.bank = bank & engine.send_data.header.index = index;
+end;
+
+-- Header from the head bank as the flit is formed, undefined once that bank is free
+function head_header(index : Index) : Header;
+var
+  header : Header;
+begin
+  if engine.banks[engine.head].valid then
+    return out_header(engine.banks[engine.head].k, engine.banks[engine.head].tag, index);
+  end;
+  header.index := index;
+  return header;
+end;
+
+function own_header(flit : OutFlit) : boolean;
+var
+  expected : Header;
+begin
+  expected := out_header(flit.data.k, flit.data.operation % TAGS, flit.data.index);
+  return !isundefined(flit.header.tag) & !isundefined(flit.header.hop) & !isundefined(flit.header.chunk)
+         & flit.header.tag = expected.tag & flit.header.hop = expected.hop
+         & flit.header.chunk = expected.chunk & flit.header.index = expected.index;
+end;
+
 function engine_active() : boolean;
 begin
   return now >= RESET_EXIT;
@@ -289,6 +325,7 @@ procedure clear_send(var stage : SendStage);
 begin
   stage.valid := false;
   undefine stage.result;
+  undefine stage.bank;
   undefine stage.header;
   undefine stage.data;
 end;
@@ -436,6 +473,7 @@ ruleset up_send : 0..2; beat : boolean; credit : boolean; ready : boolean do
     value : Word;
     head_bank : BankId;
     tail_bank : BankId;
+    head_bypass : boolean;
     freed : boolean;
   begin
     next := engine;
@@ -444,6 +482,7 @@ ruleset up_send : 0..2; beat : boolean; credit : boolean; ready : boolean do
     credits_used := 0;
     add_bank := BANKS;
     bypass := false;
+    head_bypass := false;
     write_back := false;
     send_issue := false;
     popped := false;
@@ -626,9 +665,13 @@ ruleset up_send : 0..2; beat : boolean; credit : boolean; ready : boolean do
             credits_used := 1;
           end;
           if sum_bank = engine.head & index = engine.sent then
+            head_bypass := true;
             next.sent := engine.sent + 1;
           end;
         else
+          if send_in_flight(sum_bank, index) then
+            error "write to a word whose send is in flight";
+          end;
           write_back := true;
           next.banks[sum_bank].words[index] := engine.add_sum.sum;
         end;
@@ -667,6 +710,7 @@ ruleset up_send : 0..2; beat : boolean; credit : boolean; ready : boolean do
         end;
         next.send_read.valid := true;
         next.send_read.result := engine.banks[head_bank].k = RANKS - 1;
+        next.send_read.bank := head_bank;
         next.send_read.header := out_header(engine.banks[head_bank].k, engine.banks[head_bank].tag, engine.sent);
         next.send_read.data := value;
         next.sent := engine.sent + 1;
@@ -687,12 +731,19 @@ ruleset up_send : 0..2; beat : boolean; credit : boolean; ready : boolean do
         else
           assert !to_ring.valid "two flits for the ring-out port in one cycle";
           to_ring.valid := true;
-          to_ring.header := engine.send_data.header;
+          if OLD_HEADER then
+            to_ring.header := head_header(engine.send_data.header.index);
+          else
+            to_ring.header := engine.send_data.header;
+          end;
           to_ring.data := engine.send_data.data;
         end;
       end;
 
       -- Load the ring-out port register
+      if to_ring.valid & !own_header(to_ring) then
+        error "ring-out header is not its chunk's";
+      end;
       next.ring_out := to_ring;
       if !to_ring.valid then
         undefine next.ring_out.header;
@@ -757,6 +808,9 @@ ruleset up_send : 0..2; beat : boolean; credit : boolean; ready : boolean do
               "second operation allocates a bank";
         cover OPERATIONS = 1 | !engine.banks[tail_bank].valid & engine.tail_k = 0 & engine.banks[engine.head].valid
               "next operation starts while a chunk drains";
+        if send_in_flight(tail_bank, next.banks[tail_bank].written) then
+          error "write to a word whose send is in flight";
+        end;
         next.banks[tail_bank].words[next.banks[tail_bank].written] := engine.part_in.data;
         next.banks[tail_bank].written := next.banks[tail_bank].written + 1;
         if next.banks[tail_bank].written = FLITS then
@@ -765,18 +819,27 @@ ruleset up_send : 0..2; beat : boolean; credit : boolean; ready : boolean do
         end;
       end;
 
-      -- Free the head bank once its last word has left the send pipeline
-      freed := engine.banks[head_bank].valid & engine.sent = FLITS
-               & !engine.send_read.valid & !engine.send_data.valid;
+      -- Free the head bank in the cycle that its last word issues
+      freed := engine.banks[head_bank].valid & engine.sent = FLITS - 1 & (send_issue | head_bypass);
       if freed then
         assert !(engine.add_read.valid & engine.add_read.bank = head_bank)
              & !(engine.add_data.valid & engine.add_data.bank = head_bank)
-             & !(engine.add_sum.valid & engine.add_sum.bank = head_bank) "bank freed with an add in flight";
+             & !(engine.add_sum.valid & engine.add_sum.bank = head_bank & !head_bypass)
+             "bank freed with an add in flight";
         clear_bank(next.banks[head_bank]);
         next.head := (head_bank + 1) % BANKS;
         next.sent := 0;
+        if EARLY_BANK_CREDIT then
+          assert producer.bank_credits < BANKS "unexpected part_credit";
+          producer.bank_credits := producer.bank_credits + 1;
+        end;
       end;
-      next.part_credit := freed;
+      next.part_credit := freed & !EARLY_BANK_CREDIT;
+      cover engine.part_in.valid & !engine.banks[engine.tail].valid
+            & (engine.send_read.valid & engine.send_read.bank = engine.tail
+               | engine.send_data.valid & engine.send_data.bank = engine.tail)
+            | send_issue & engine.send_read.valid & engine.send_read.bank != head_bank
+            "next chunk starts while the freed bank's last sends are in flight";
 
     elsif credit then
       error "ring_out_credit pulse lost while the ring engine is in reset";

@@ -25,6 +25,8 @@ checks=(
   "pipeline_old_wait_word|ring_pipeline|OLD_WAIT_WORD=true|two writes on one bank write port in a cycle"
   "pipeline_old_credit_start|ring_pipeline|OLD_CREDIT_START=true|credit pulse lost while"
   "pipeline_early_done|ring_pipeline|EARLY_DONE=true|sender and bypass take the same word"
+  "pipeline_old_header|ring_pipeline|OLD_HEADER=true|ring-out header is not its chunk's"
+  "pipeline_early_bank_credit|ring_pipeline|FLITS=1 EARLY_BANK_CREDIT=true|write to a word whose send is in flight"
   "pipeline_pop_in_credit_window|ring_pipeline|CREDITS=4 OPERATIONS=1 POP_IN_CREDIT_WINDOW=true|initial credit meets a returned credit"
 )
 
