@@ -58,7 +58,8 @@
       "+test=lockstep +seed=5",
       "+test=core_reset +seed=6",
       "+test=reg_reset +seed=7",
-      "+test=params +seed=8"
+      "+test=params +seed=8",
+      "+test=chunk_rate +seed=11"
     ],
     "timescale": "1ns/1ps",
     "instance": "dut.u_slice0"

@@ -60,6 +60,7 @@
       "+test=core_reset +seed=6",
       "+test=reg_reset +seed=7",
       "+test=params +seed=8",
+      "+test=chunk_rate +seed=11",
       "+test=parity +seed=9",
       "+test=lane_errors +seed=10"
     ],

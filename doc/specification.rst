@@ -236,7 +236,7 @@ Protocol rules
    the bank's write port is free for write-backs.
 #. A flit never waits for the output.
 #. At the sum stage the sum leaves directly (a bypass) only when its bank is the head,
-   its index equals the head's send count, no send from the bank is in flight, and the
+   its index equals the head's send count, no send from any bank is in flight, and the
    output can take it. For the ring-out port that means a credit, and for the result
    port it means room in the result FIFO, counting flits in flight. Otherwise the sum
    is written back into its bank word. Either way the bank's done count becomes

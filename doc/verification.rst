@@ -121,7 +121,7 @@ You build and run every run, or the runs that you name, with:
 
 The build and the logs go to ``build/bench/``. Each run prints its progress and ends
 with ``BENCH PASS`` or ``BENCH FAIL``. A watchdog ends a run after 250 us of
-simulated time. The eight runs take about 12 s of simulation together, well inside the
+simulated time. The nine runs take about 13 s of simulation together, well inside the
 40 s that the sign-off bench check allows. ``BENCH_OUT`` moves the build and the logs
 to another folder.
 
@@ -263,6 +263,27 @@ Runs
      - Short passes overrun the hand-off (16 words in every run but the workload).
        Columns below 16 mix tokens (every run checks the partial stream at the
        synthesized ``MAC_COLUMNS``)
+   * - ``+test=chunk_rate +seed=11``
+     - short
+     - Sixteen operations at batch 4 and 16-word passes, the four of the case in turn,
+       with a gap-free fill and activation stream, upstream flits one cycle after each
+       credit, ring-out credits one cycle after each flit and ``res_ready`` high. The
+       ring settles one chunk behind the slices in the first two operations. From the
+       third on, every operation must send its seven ring-out chunks in 896 consecutive
+       cycles, hop ``k + 1`` from the cycle after the last flit of hop ``k``, and its
+       128 result flits in consecutive cycles, and the next operation must send its
+       first flit 129 cycles after the last flit of hop 6. The interface gives no
+       latency from the ring to the result pins, so this last rule checks that the
+       reduced chunk takes exactly its 128 issue cycles between the two. Operations
+       then start exactly ``64 x PASS_WORDS`` = 1,024 cycles apart. Prints
+       ``FIGURE ring_out_boundary_idle_cycles`` (the most idle ring-out cycles at a
+       chunk boundary, the reduced chunk's 128 cycles counted as busy),
+       ``FIGURE operation_period_cycles`` (the longest interval between first
+       ring-out flits) and ``FIGURE macs_per_cycle_16_words``, all from the third
+       operation on.
+     - Ring out idles 3 cycles at every chunk boundary when the head bank frees only
+       after its last word has left the bank read (1,048-cycle operations, 125.1 MACs
+       per cycle at 16-word passes).
 
 Figures
 ~~~~~~~
@@ -292,7 +313,26 @@ operation after the first weight set has been filled.
        the cycles from its first to its last flit, taking the lowest of these
 
 Hop 0 is left out of the ring-out figure, because the tile sends its first chunk as
-the slices write it, at 16 flits a pass.
+the slices write it, at 16 flits a pass. These figures measure within a chunk, so a
+gap between chunks does not show in them.
+
+The ``chunk_rate`` run prints three lines of its own, measured from the third of its
+sixteen operations on, at 16-word passes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - line
+     - how it is measured
+   * - ``FIGURE ring_out_boundary_idle_cycles N``
+     - the most cycles without a ring-out flit between the last flit of one chunk and
+       the first of the next, with the reduced chunk's 128 cycles counted as busy
+   * - ``FIGURE operation_period_cycles N``
+     - the longest interval between the first ring-out flits of two operations
+   * - ``FIGURE macs_per_cycle_16_words X``
+     - ``64 x PASS_WORDS x 2 x MAC_COLUMNS x 4`` MACs for each operation from the
+       third to the second last, divided by the cycles from the third operation's first
+       ring-out flit to the last one's
 
 What is not checked
 ~~~~~~~~~~~~~~~~~~~

@@ -63,7 +63,7 @@
    // Downstream link controller
    bit  dn_link;
    int  dn_release_cycle;
-@@ -246,6 +286,8 @@
+@@ -248,6 +288,8 @@
    int  host_state;
    int  host_wait;
    int  host_req_reg_cycle;
@@ -72,7 +72,7 @@
    int  host_latency;
    int  host_aborted;
    int  host_completed;
-@@ -368,6 +410,7 @@
+@@ -370,6 +412,7 @@
      result_step();
      fill_step();
      act_step();
@@ -80,7 +80,7 @@
  
      // Judge the initial credits once they are due
      if (rst_n && cycle == rst_rise_cycle + 32) begin
-@@ -436,6 +479,25 @@
+@@ -438,6 +481,25 @@
      return flit;
    endfunction
  
@@ -106,7 +106,7 @@
    task automatic upstream_step();
      bit stream_ready;
      bit send;
-@@ -453,6 +515,15 @@
+@@ -455,6 +517,15 @@
          up_order_head = 0;
          up_order_tail = 0;
        end else begin
@@ -122,7 +122,7 @@
          return;
        end
      end
-@@ -476,9 +547,6 @@
+@@ -478,9 +549,6 @@
          send = 1'b1;
        end else if (stream_ready && !(up_mode == GAPS && random_below(100) < up_gap_pct)) begin
          flit = upstream_flit(up_sched, up_flit);
@@ -132,7 +132,7 @@
          id = up_sched * 8 + up_flit / 128;
          up_last_flit = flit;
          up_sent++;
-@@ -494,6 +562,7 @@
+@@ -496,6 +564,7 @@
        if (id < 0) begin
          injected++;
        end
@@ -140,7 +140,7 @@
        ring_in_valid = 1'b1;
        ring_in_hdr = flit[147:128];
        ring_in_data = flit[127:0];
-@@ -577,6 +646,7 @@
+@@ -579,6 +648,7 @@
      // Take and check a flit
      if (ring_out_valid === 1'b1) begin
        seen = {ring_out_hdr, ring_out_data};
@@ -148,7 +148,7 @@
        if (dn_given == 0) begin
          fail("ring_out flit sent without a credit");
        end else begin
-@@ -711,6 +781,260 @@
+@@ -715,6 +785,260 @@
      end
    endtask
  
@@ -409,7 +409,7 @@
    // Register host on reg_clk, driving the address late in its budget
  
    localparam int HOST_IDLE = 0;
-@@ -718,6 +1042,7 @@
+@@ -722,6 +1046,7 @@
    localparam int HOST_WAIT_LOW = 2;
  
    always @(posedge reg_clk) begin
@@ -417,7 +417,7 @@
      #(0.2);
      host_step();
    end
-@@ -750,7 +1075,10 @@
+@@ -754,7 +1079,10 @@
      // Pulse the register reset for less than a cycle, dropping the access under way
      if (reg_cycle == reg_pulse_cycle) begin
        $display("[%s] register reset pulse of %0.1f ns", now(), reg_pulse_ns);
@@ -429,7 +429,7 @@
        host_busy = 1'b0;
        host_state = HOST_IDLE;
        reg_req = 1'b0;
-@@ -766,6 +1094,7 @@
+@@ -770,6 +1098,7 @@
        if (host_busy && !host_acked) begin
          $display("[%s] register reset drops the access to %04h", now(), host_addr);
          host_aborted++;
@@ -437,7 +437,7 @@
        end
        host_busy = 1'b0;
        host_state = HOST_IDLE;
-@@ -780,6 +1109,7 @@
+@@ -784,6 +1113,7 @@
      // Finish the access under way
      if (host_state == HOST_WAIT_ACK) begin
        if (ack) begin
@@ -445,7 +445,7 @@
          host_rdata = reg_rdata;
          host_acked = 1'b1;
          host_latency = reg_cycle - host_req_reg_cycle;
-@@ -832,6 +1162,8 @@
+@@ -836,6 +1166,8 @@
        end
  
        // Raise the request early and settle the address late
@@ -454,7 +454,7 @@
        reg_req = 1'b1;
        reg_we = !host_we;
        reg_addr = ~host_addr;
-@@ -866,6 +1198,9 @@
+@@ -870,6 +1202,9 @@
        end
      end
      rdata = host_rdata;
@@ -464,7 +464,7 @@
    endtask
  
    task automatic reg_write(input logic [15:0] addr, input logic [31:0] wdata);
-@@ -1036,6 +1371,8 @@
+@@ -1041,6 +1376,8 @@
      reg_expect(RING_STATUS, 32'h0008_0000, 32'hFFFF_FFFF, "RING_STATUS");
      reg_expect(RING_DROPS, 32'h0, 32'hFFFF_FFFF, "RING_DROPS");
      reg_expect(RING_CHUNKS, 32'h0, 32'hFFFF_FFFF, "RING_CHUNKS");
@@ -473,7 +473,7 @@
    endtask
  
    // Check the idle state after the scheduled operations
-@@ -1124,8 +1461,6 @@
+@@ -1229,8 +1566,6 @@
      check_unmapped(16'h0FFC);
      check_unmapped(16'h1014);
      check_unmapped(16'h10EC);
@@ -482,7 +482,7 @@
      check_unmapped(16'h10F8);
      check_unmapped(16'h1FFC);
      check_unmapped(16'h2000);
-@@ -1329,7 +1664,7 @@
+@@ -1434,7 +1769,7 @@
      inject(3, 768, WRONG_INDEX);
      inject(3, 768, WRONG_CHUNK);
      inject(3, 895, WRONG_INDEX);
@@ -491,7 +491,7 @@
  
      // Flits arrive before the local chunk exists
      $display("[%s] upstream flits arrive before the operation starts", now());
-@@ -1735,6 +2070,383 @@
+@@ -1840,6 +2175,383 @@
      check_idle(finished, 8 * finished, 0);
    endtask
  
@@ -875,7 +875,7 @@
    // Run
  
    task automatic load_case(input string name);
-@@ -1825,7 +2537,8 @@
+@@ -1930,7 +2642,8 @@
      up_mode = EAGER;
      up_gap_pct = 0;
      up_hold = 1'b0;
@@ -885,7 +885,7 @@
      up_sched = 0;
      up_flit = 0;
      up_limit = 0;
-@@ -1842,6 +2555,31 @@
+@@ -1947,6 +2660,31 @@
      inject_next = 0;
      inject_now = 0;
      injected = 0;
@@ -917,7 +917,7 @@
      dn_link = 1'b0;
      dn_release_cycle = 0;
      dn_skew = 0;
-@@ -1876,6 +2614,8 @@
+@@ -1981,6 +2719,8 @@
      host_state = HOST_IDLE;
      host_wait = 0;
      host_req_reg_cycle = 0;
@@ -926,10 +926,10 @@
      host_latency = 0;
      host_aborted = 0;
      host_completed = 0;
-@@ -1926,8 +2666,10 @@
-       "core_reset": test_core_reset();
+@@ -2032,8 +2772,10 @@
        "reg_reset": test_reg_reset();
        "params": test_params();
+       "chunk_rate": test_chunk_rate();
 +      "parity": test_parity();
        default: fail($sformatf("unknown test %s", test_name));
      endcase
@@ -939,17 +939,17 @@
  
 --- a/tb/run_bench.sh
 +++ b/tb/run_bench.sh
-@@ -17,7 +17,8 @@
- +test=lockstep +seed=5
+@@ -18,7 +18,8 @@
  +test=core_reset +seed=6
  +test=reg_reset +seed=7
--+test=params +seed=8"
-++test=params +seed=8
+ +test=params +seed=8
+-+test=chunk_rate +seed=11"
+++test=chunk_rate +seed=11
 ++test=parity +seed=9"
  if [ $# -gt 0 ]; then
    runs=$(printf '%s\n' "$@")
  fi
-@@ -64,7 +65,7 @@
+@@ -65,7 +66,7 @@
      if [ "$code" -eq 0 ] && [ "$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' "$log"; then
        printf 'bench: %-32s pass  %6.2f s\n' "$name" "$seconds"
      else

@@ -123,7 +123,7 @@ compact-own: compact-sources
 # Testbench runs on the derivative's RTL, the lane error run included
 COMPACT_BENCH_RUNS := "+test=workload" "+test=regs +seed=2" "+test=ring_errors +seed=3" \
   "+test=backpressure +seed=4" "+test=lockstep +seed=5" "+test=core_reset +seed=6" "+test=reg_reset +seed=7" \
-  "+test=params +seed=8" "+test=parity +seed=9" "+test=lane_errors +seed=10"
+  "+test=params +seed=8" "+test=chunk_rate +seed=11" "+test=parity +seed=9" "+test=lane_errors +seed=10"
 
 compact-bench: compact-sources
 	cd $(COMPACT_DIR) && BENCH_OUT=$(CURDIR)/$(COMPACT_DIR)/build/bench tb/run_bench.sh $(COMPACT_BENCH_RUNS)

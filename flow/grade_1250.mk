@@ -118,7 +118,7 @@ GRADE_BENCH_RUNS := "+test=workload +period_ns=0.8" "+test=regs +seed=2 +period_
   "+test=ring_errors +seed=3 +period_ns=0.8" "+test=backpressure +seed=4 +period_ns=0.8" \
   "+test=lockstep +seed=5 +period_ns=0.8" "+test=core_reset +seed=6 +period_ns=0.8" \
   "+test=reg_reset +seed=7 +period_ns=0.8" "+test=params +seed=8 +period_ns=0.8" \
-  "+test=parity +seed=9 +period_ns=0.8"
+  "+test=chunk_rate +seed=11 +period_ns=0.8" "+test=parity +seed=9 +period_ns=0.8"
 
 grade_1250-bench: grade_1250-sources
 	cd $(GRADE_DIR) && BENCH_OUT=$(CURDIR)/$(GRADE_DIR)/build/bench tb/run_bench.sh $(GRADE_BENCH_RUNS)

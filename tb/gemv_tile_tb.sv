@@ -227,6 +227,8 @@ module gemv_tile_tb;
   int out_chunk_last [0:SCHEDULE-1][0:6];
   int in_chunk_first [0:SCHEDULE-1][0:6];
   int in_chunk_last [0:SCHEDULE-1][0:6];
+  int res_first_cycle [0:SCHEDULE-1];
+  int res_last_cycle [0:SCHEDULE-1];
   int window_pulses;
   bit window_open;
 
@@ -625,6 +627,8 @@ module gemv_tile_tb;
         if (res_data !== expected) begin
           fail($sformatf("result flit %0d of operation %0d: %032h, expected %032h", res_flit, res_sched, res_data, expected));
         end
+        if (res_flit == 0) res_first_cycle[res_sched] = cycle;
+        res_last_cycle[res_sched] = cycle;
         res_total++;
         res_flit++;
         if (res_flit == RESULTS_PER_OP) begin
@@ -930,6 +934,7 @@ module gemv_tile_tb;
     sched_tag[sched_count] = next_tag;
     next_tag = (next_tag + 1) % 8;
     out_first_cycle[sched_count] = -1;
+    res_first_cycle[sched_count] = -1;
     for (int hop = 0; hop < 7; hop++) begin
       in_chunk_first[sched_count][hop] = -1;
       out_chunk_first[sched_count][hop] = -1;
@@ -1103,6 +1108,106 @@ module gemv_tile_tb;
       $display("FIGURE batch_tokens %0d", batch[3:0]);
       $display("FIGURE ring_in_flits_per_cycle %0.3f", in_rate);
       $display("FIGURE ring_out_flits_per_cycle %0.3f", out_rate);
+    end
+  endtask
+
+  // Chunk boundaries and operation period at 16-word passes
+
+  // The four operations of the short case run in turn, with a gap-free fill, eager upstream flits,
+  // prompt credits and res_ready high. The ring settles one chunk behind the slices: the first
+  // operation sends its first chunk as the slices write it, and in the second the adds of the next
+  // chunk take the bank's read port from its sends until they end. From the third operation on,
+  // each operation must send its seven ring-out chunks in 896 consecutive cycles and its reduced
+  // chunk in 128 consecutive cycles, and the next operation must send its first flit 129 cycles
+  // after the last flit of hop 6. The interface gives no latency from the ring to the result pins,
+  // so this leaves exactly the 128 issue cycles of the reduced chunk between the two operations,
+  // and operations start 64 x PASS_WORDS cycles apart.
+  task automatic test_chunk_rate();
+    localparam int RATE_OPS = 16;
+    localparam int STEADY_FROM = 2;
+    logic [31:0] columns;
+    int chunk_cycles;
+    int idle;
+    int most_idle;
+    int period;
+    int period_least;
+    int period_most;
+    int offset;
+    int offset_least;
+    int offset_most;
+    real macs;
+    real cycles;
+
+    configure(0);
+    reg_read(COLUMNS, columns);
+    for (int op = 0; op < RATE_OPS; op++) schedule(op % case_ops);
+    open_streams(sched_count);
+    start_operations(RATE_OPS);
+    wait_results(sched_count, RATE_OPS * op_cycles(0) + 4000, "chunk rate");
+    check_idle(RATE_OPS, 8 * RATE_OPS, 0);
+    for (int op = 0; op < RATE_OPS; op++) begin
+      $display("[%s] operation %0d: ring-out hops 0 to 6 from cycles %0d %0d %0d %0d %0d %0d %0d, result from cycle %0d",
+               now(), op, out_chunk_first[op][0], out_chunk_first[op][1], out_chunk_first[op][2], out_chunk_first[op][3],
+               out_chunk_first[op][4], out_chunk_first[op][5], out_chunk_first[op][6], res_first_cycle[op]);
+    end
+
+    // Chunks back to back within each operation, and the reduced chunk between operations
+    most_idle = 0;
+    offset_least = 1 << 30;
+    offset_most = -(1 << 30);
+    for (int op = STEADY_FROM; op < RATE_OPS; op++) begin
+      for (int hop = 0; hop < 7; hop++) begin
+        chunk_cycles = out_chunk_last[op][hop] - out_chunk_first[op][hop] + 1;
+        if (chunk_cycles != 128) begin
+          fail($sformatf("ring-out chunk of hop %0d of operation %0d took %0d cycles, expected 128", hop, op, chunk_cycles));
+        end
+        if (hop < 6) begin
+          idle = out_chunk_first[op][hop + 1] - out_chunk_last[op][hop] - 1;
+          if (idle > most_idle) most_idle = idle;
+          if (idle != 0) begin
+            fail($sformatf("operation %0d: %0d idle ring-out cycles after the last flit of hop %0d (cycle %0d), expected none",
+                           op, idle, hop, out_chunk_last[op][hop]));
+          end
+        end
+      end
+      chunk_cycles = res_last_cycle[op] - res_first_cycle[op] + 1;
+      if (chunk_cycles != 128) begin
+        fail($sformatf("result chunk of operation %0d took %0d cycles with res_ready high, expected 128", op, chunk_cycles));
+      end
+      offset = res_first_cycle[op] - out_chunk_last[op][6];
+      if (offset < offset_least) offset_least = offset;
+      if (offset > offset_most) offset_most = offset;
+      if (op + 1 < RATE_OPS) begin
+        idle = out_first_cycle[op + 1] - out_chunk_last[op][6] - 1 - 128;
+        if (idle > most_idle) most_idle = idle;
+        if (idle != 0) begin
+          fail($sformatf("operation %0d: first ring-out flit %0d cycles after the last of operation %0d, expected 129 (the reduced chunk between)",
+                         op + 1, out_first_cycle[op + 1] - out_chunk_last[op][6], op));
+        end
+      end
+    end
+
+    // Operation period in the steady state
+    period_least = 1 << 30;
+    period_most = 0;
+    for (int op = STEADY_FROM; op + 1 < RATE_OPS; op++) begin
+      period = out_first_cycle[op + 1] - out_first_cycle[op];
+      if (period < period_least) period_least = period;
+      if (period > period_most) period_most = period;
+      if (period != 64 * op_pass_words[0]) begin
+        fail($sformatf("operations %0d and %0d started %0d cycles apart, expected %0d", op, op + 1, period, 64 * op_pass_words[0]));
+      end
+    end
+    $display("[%s] operations %0d to %0d: started %0d to %0d cycles apart, results from %0d to %0d cycles after the last ring-out flit",
+             now(), STEADY_FROM, RATE_OPS - 1, period_least, period_most, offset_least, offset_most);
+    macs = real'(RATE_OPS - 1 - STEADY_FROM) * 64.0 * real'(op_pass_words[0]) * 2.0 * real'(columns[4:0]) * 4.0;
+    cycles = real'(out_first_cycle[RATE_OPS - 1] - out_first_cycle[STEADY_FROM]);
+    if (cycles <= 0.0) begin
+      fail("chunk rate figures cannot be measured");
+    end else begin
+      $display("FIGURE ring_out_boundary_idle_cycles %0d", most_idle);
+      $display("FIGURE operation_period_cycles %0d", period_most);
+      $display("FIGURE macs_per_cycle_16_words %0.2f", macs / cycles);
     end
   endtask
 
@@ -1926,6 +2031,7 @@ module gemv_tile_tb;
       "core_reset": test_core_reset();
       "reg_reset": test_reg_reset();
       "params": test_params();
+      "chunk_rate": test_chunk_rate();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

@@ -17,7 +17,8 @@ runs="+test=workload
 +test=lockstep +seed=5
 +test=core_reset +seed=6
 +test=reg_reset +seed=7
-+test=params +seed=8"
++test=params +seed=8
++test=chunk_rate +seed=11"
 if [ $# -gt 0 ]; then
   runs=$(printf '%s\n' "$@")
 fi
