@@ -163,8 +163,12 @@ $(LEVEL_DIR)/8_final.png: $(LEVEL_DIR)/8_final.def flow/picture.tcl
 endif
 
 # Checks of the placed level
+# In the grade's and the derivative's trees the level is held to that
+# family's targets, such as mac_slice_compact's.
+floorplan_design = $(LEVEL)$(if $(COMPACT_TREE),_compact,$(if $(GRADE_TREE),_1250))
+
 check_floorplan: $(LEVEL_DIR)/4_place.def
-	PLATFORM_DIR=$(PLATFORM_DIR) python3 scripts/check_floorplan.py --level $(LEVEL) --def $< \
+	PLATFORM_DIR=$(PLATFORM_DIR) python3 scripts/check_floorplan.py --design $(floorplan_design) --def $< \
 	  --settings flow/$(LEVEL).tcl --self-test
 
 # The top is not placed here, so its early run reads the netlist

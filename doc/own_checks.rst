@@ -4,9 +4,10 @@ Prawn-GEMV own checks
 The sign-off command covers most of the tile's targets. Four short checks of the
 project's own cover the rest: a four-state reset simulation, the ring loop, the
 layout figures that the specification limits, and a scan shift through every chain.
-Each check prints its progress, ends with one verdict line, and also fails when it
-cannot run (a missing tool, file or report line, a line it cannot read, or a time
-limit). Each one also runs a self-test that plants a fault in a copy under
+A fifth, the floorplan check, holds every placed partition to its floorplan and scan
+targets in continuous integration. Each check prints its progress, ends with one
+verdict line, and also fails when it cannot run (a missing tool, file or report line,
+a line it cannot read, or a time limit). Each one also runs a self-test that plants a fault in a copy under
 ``build/own`` and must see the check fail on it.
 
 .. table:: Checks, limits and latest figures
@@ -147,6 +148,124 @@ and with an entry that is not a pin.
 
 It leaves out the SLVT share by area, and the shape of a pin, because only its
 placement point is judged.
+
+Floorplan and scan targets
+--------------------------
+
+``scripts/check_floorplan.py`` holds a placed partition (``build/LEVEL/4_place.def``)
+and its layout settings (``flow/LEVEL.tcl``, which it reads with Tcl) to the targets of
+its configuration. ``make check_floorplan LEVEL=mac_slice`` runs it on a released
+partition. In the grade's and the derivative's trees the same target applies that
+family's targets, so ``make grade_1250-floorplan-check`` holds both of the grade's
+partitions to those of ``mac_slice_1250`` and ``ring_engine_1250``, and ``make
+compact-floorplan-check`` the derivative's to those of ``mac_slice_compact`` and
+``ring_engine_compact``. ``make grade_1250-layout`` and ``make compact-layout`` run it
+after each partition's placement, and continuous integration runs it on all six placed
+partitions.
+
+It fails on any DEF or settings line that it cannot read, and judges these items:
+
+.. table:: Items of the floorplan check
+
+   ==================  =================================================================
+   item                passes when
+   ==================  =================================================================
+   outline             the die is within the tolerance of its target and equals
+                       ``die_width`` and ``die_height``
+   utilization         cells, taps and macros over the core (as in Layout figures) are
+                       within the target
+   macros              the count is right, and each macro is fixed inside the die,
+                       overlaps none and stands in the row (on the core's south edge in
+                       a slice)
+   macro orientation   every pin edge faces a channel of the target width whose far side
+                       is another pin edge, half of the macros are mirrored, and every
+                       back edge meets another back edge, the core's edge, the
+                       low-density area or a gap of the target's width
+   keep-outs           the settings' halo equals the target, no cell or row lies inside a
+                       halo, and the released ring engine keeps 150 to 260 um2 at low
+                       density beside the macros, filled to at most its density plus 5%
+   taps                every row piece has a tap, and no place in a row is more than
+                       30 um from one
+   pins                every signal pin is on the edge, layer and group order that
+                       ``pin_edges`` and ``pin_layers`` give, and ``clk`` is within 15%
+                       of its edge's length from the middle
+   supply and layers   ``VDD`` and ``VSS`` pins are on M6, no supply wire is above M6,
+                       full-width M6 straps are at most 20 um apart, and ``max_layer`` is
+                       M6
+   scan                every flop is a scan flop, four chains run from ``scan_in[i]`` to
+                       ``scan_out[i]`` through buffers and inverters only, every scan
+                       flop is on one chain, the longest chain is at most 10% longer than
+                       the shortest, and ``scan_en`` drives every scan enable without
+                       inversion
+   ==================  =================================================================
+
+.. table:: Targets that differ between the partitions
+
+   ===========================  ====================  ===========  ==============  =============  ===================
+   configuration                die                   utilization  channels        halo           between the halves
+   ===========================  ====================  ===========  ==============  =============  ===================
+   ``mac_slice``                93 x 133 um,          55 to 75%    11 to 15 um     1.0 x 0.54 um  back to back
+                                within 3%
+   ``mac_slice_1250``           93 x 133 um,          55 to 75%    11 to 15 um     1.0 x 0.54 um  back to back
+                                within 3%
+   ``mac_slice_compact``        86.94 x 122.31 um,    65 to 80%    9.3 to 10.3 um  1.0 x 0.54 um  back to back
+                                within 1%
+   ``ring_engine``              150 x 48 um,          50 to 75%    6 to 16 um      1.0 x 0.54 um  the low-density
+                                within 5%                                                         area
+   ``ring_engine_1250``         150 x 48 um,          50 to 75%    6 to 16 um      1.5 x 0.54 um  8.5 to 9.5 um of
+                                within 5%                                                         logic
+   ``ring_engine_compact``      150 x 48 um,          50 to 75%    6 to 16 um      1.5 x 0.54 um  8.5 to 9.5 um of
+                                within 5%                                                         logic
+   ===========================  ====================  ===========  ==============  =============  ===================
+
+The derivative's slice holds about the released slice's cells in a core 12% smaller.
+Release 1.2's 2,667 um2 of slice cells and the four SRAMs fill 78.6% of its core, and
+run C7's final slice 77.8%, so its utilization is held to 65 to 80% (the Prawn-GEMV
+specification, section Compact derivative).
+
+.. table:: Floorplan check at placement, in a run of ``make ci`` with the RTL and flow
+   of commit 4e22982
+
+   ===========================  ===========  ============================  ===========================
+   configuration                utilization  channels                      scan chains
+   ===========================  ===========  ============================  ===========================
+   ``mac_slice``                65.3%        12.84 um, 2 pairs             659, 659, 659, 658
+   ``ring_engine``              62.9%        13.00 um, 4 pairs, 202 um2    995, 995, 995, 993
+                                             at low density
+   ``mac_slice_1250``           65.7%        12.84 um, 2 pairs             665, 665, 665, 662
+   ``ring_engine_1250``         64.3%        13.00 um, 4 pairs             1,005, 1,005, 1,005, 1,002
+   ``mac_slice_compact``        76.2%        9.81 um, 2 pairs              665, 665, 665, 662
+   ``ring_engine_compact``      64.3%        13.00 um, 4 pairs             1,006, 1,006, 1,006, 1,005
+   ===========================  ===========  ============================  ===========================
+
+Every item of every partition passes. The self-test runs the check on bad copies of
+the DEF and of the settings, and each must fail the item named:
+
+.. table:: Faults of the self-test
+
+   ===================  ==================================================================
+   item                 fault
+   ===================  ==================================================================
+   macro orientation    the first macro flipped, or the macros east of the die's middle
+                        moved 2 um east
+   pins                 ``scan_in[0]`` moved to the die's centre
+   taps                 the taps of one row removed
+   scan chains          one scan input cut
+   keep-outs            a scan flop moved into a macro, or the settings' halo 0.5 um wider
+   utilization          the rows above the die's middle removed, which shrinks the core
+   supply layers        one M6 strap moved to M7
+   outline              the die twice as wide
+   routing layers       ``max_layer`` M7 in the settings
+   ===================  ==================================================================
+
+All eleven faults fail on each of the six partitions. Applied to the derivative's
+slice, the released slice's targets fail its outline, utilization and channels, and
+the released ring engine's targets fail the derivative's ring engine on its halo, the
+plain gap between its halves and its missing low-density area.
+
+It leaves out the tops, which continuous integration does not place (the layout
+figures and the pin checks hold their layouts), legal placement, which only a whole
+sign-off run judges, and timing.
 
 Scan shift
 ----------

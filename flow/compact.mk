@@ -16,7 +16,8 @@ COMPACT_COPIED := Makefile tools flow scripts tests constraints designs doc rtl 
 COMPACT_PATCHES := eco/parity_rtl.patch eco/parity_tb.patch metal/lane_errors_rtl.patch metal/lane_errors_tb.patch
 COMPACT_MAKE = $(MAKE) --no-print-directory -C $(COMPACT_DIR) GRADE_TREE=1 COMPACT_TREE=1
 
-.PHONY: compact-sources compact-synth compact-layout compact-handoff compact-flat compact-flat-handoff \
+.PHONY: compact-sources compact-synth compact-place compact-floorplan-check compact-early compact-layout \
+  compact-handoff compact-flat compact-flat-handoff \
   compact-own compact-equiv compact-signoff compact-bench compact-pins compact-hold compact-budgets
 
 # Staged sources
@@ -53,12 +54,29 @@ compact-synth: compact-sources
 	$(COMPACT_MAKE) synth
 
 compact-layout: compact-sources
-	$(COMPACT_MAKE) slice_maps LEVEL=mac_slice
+	$(COMPACT_MAKE) check_floorplan slice_maps LEVEL=mac_slice
 	$(COMPACT_MAKE) final views picture LEVEL=mac_slice
-	$(COMPACT_MAKE) final views picture LEVEL=ring_engine
+	$(COMPACT_MAKE) check_floorplan final views picture LEVEL=ring_engine
 	$(COMPACT_MAKE) gemv_tile-final gemv_tile-picture-routed gemv_tile-congestion gemv_tile-route-congestion
 	$(COMPACT_MAKE) $(foreach level,$(LEVELS),build/$(level)/spares.png)
 	$(COMPACT_BUDGETS)
+
+# Placement of both partitions, and their floorplan and scan check
+compact-place: compact-sources
+	$(COMPACT_MAKE) placed_def LEVEL=mac_slice
+	$(COMPACT_MAKE) placed_def LEVEL=ring_engine
+
+compact-floorplan-check: compact-sources
+	$(COMPACT_MAKE) check_floorplan LEVEL=mac_slice
+	$(COMPACT_MAKE) check_floorplan LEVEL=ring_engine
+
+# Early sign-off of every level, the partitions on their placed layouts and
+# the top on its synthesized netlist
+compact-early: compact-place
+	$(COMPACT_MAKE) build/synth/gemv_tile/netlist.v
+	signoff run signoff/mac_slice_compact.toml --early $(COMPACT_DIR)/build/mac_slice/4_place.def
+	signoff run signoff/ring_engine_compact.toml --early $(COMPACT_DIR)/build/ring_engine/4_place.def
+	signoff run signoff/gemv_tile_compact.toml --early $(COMPACT_DIR)/build/synth/gemv_tile/netlist.v
 
 # Hand-off of the derivative's tile
 # The tree builds it as its only design, and a copy stands beside the

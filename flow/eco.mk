@@ -14,7 +14,7 @@ ECO_START_DIR ?= build/ring_engine
 ECO_START := $(ECO_START_DIR)/8_final.odb
 ECO_START_NETLIST := $(ECO_START_DIR)/8_final.v
 
-.PHONY: eco_sources eco_synth eco_layout eco_views
+.PHONY: eco_sources eco_synth eco_early eco_layout eco_views
 
 # Patched sources
 # The patches go onto a fresh copy, and none may shift a hunk by fuzz, so a
@@ -51,6 +51,12 @@ $(ECO_SYNTH_DIR)/netlist.v: $(STAMPS)/eco_synth.md5
 	  $(ECO_SRC)/rtl/gemv_pkg.sv $$(ls $(ECO_SRC)/rtl/*.sv | grep -v /gemv_pkg.sv) > $(@D)/synth.log 2>&1 \
 	  || { tail -20 $(@D)/synth.log; exit 1; }
 	@grep -h "FLOW-040" $(@D)/synth.log
+
+# Early sign-off of both ECO configurations, on the patched ring engine's
+# synthesized netlist and the frozen top's
+eco_early: $(ECO_SYNTH_DIR)/netlist.v build/synth/gemv_tile/netlist.v
+	signoff run signoff/ring_engine_eco.toml --early $(ECO_SYNTH_DIR)/netlist.v
+	signoff run signoff/gemv_tile_eco.toml --early build/synth/gemv_tile/netlist.v
 
 # The ECO stage on the frozen routed database
 ECO_ENV := LEVEL=ring_engine LEVEL_DIR=$(ECO_LEVEL_DIR) ECO_START=$(ECO_START) ECO_EDITS=$(ECO_LEVEL_DIR)/eco_edits.tcl

@@ -14,8 +14,9 @@ GRADE_COPIED := Makefile tools flow scripts tests constraints designs doc rtl tb
 GRADE_PATCHES := eco/parity_rtl.patch eco/parity_tb.patch $(sort $(wildcard patches/*_1250.patch))
 GRADE_MAKE = $(MAKE) --no-print-directory -C $(GRADE_DIR) GRADE_TREE=1
 
-.PHONY: grade_1250-sources grade_1250-synth grade_1250-layout grade_1250-handoff grade_1250-flat \
-  grade_1250-metal-sources grade_1250-metal grade_1250-metal-handoff \
+.PHONY: grade_1250-sources grade_1250-synth grade_1250-place grade_1250-floorplan-check grade_1250-early \
+  grade_1250-layout grade_1250-handoff grade_1250-flat \
+  grade_1250-metal-sources grade_1250-metal grade_1250-metal-handoff grade_1250-metal-early \
   grade_1250-own grade_1250-equiv grade_1250-signoff grade_1250-bench grade_1250-pins grade_1250-hold \
   grade_1250-budgets grade_1250-headroom grade_1250-flat-handoff
 
@@ -53,10 +54,27 @@ grade_1250-synth: grade_1250-sources
 	$(GRADE_MAKE) synth
 
 grade_1250-layout: grade_1250-sources
-	$(GRADE_MAKE) final views picture LEVEL=mac_slice
-	$(GRADE_MAKE) final views picture LEVEL=ring_engine
+	$(GRADE_MAKE) check_floorplan final views picture LEVEL=mac_slice
+	$(GRADE_MAKE) check_floorplan final views picture LEVEL=ring_engine
 	$(GRADE_MAKE) gemv_tile-final gemv_tile-picture-routed
 	$(GRADE_MAKE) $(foreach level,$(LEVELS),build/$(level)/spares.png)
+
+# Placement of both partitions, and their floorplan and scan check
+grade_1250-place: grade_1250-sources
+	$(GRADE_MAKE) placed_def LEVEL=mac_slice
+	$(GRADE_MAKE) placed_def LEVEL=ring_engine
+
+grade_1250-floorplan-check: grade_1250-sources
+	$(GRADE_MAKE) check_floorplan LEVEL=mac_slice
+	$(GRADE_MAKE) check_floorplan LEVEL=ring_engine
+
+# Early sign-off of every level, the partitions on their placed layouts and
+# the top on its synthesized netlist
+grade_1250-early: grade_1250-place
+	$(GRADE_MAKE) build/synth/gemv_tile/netlist.v
+	signoff run signoff/mac_slice_1250.toml --early $(GRADE_DIR)/build/mac_slice/4_place.def
+	signoff run signoff/ring_engine_1250.toml --early $(GRADE_DIR)/build/ring_engine/4_place.def
+	signoff run signoff/gemv_tile_1250.toml --early $(GRADE_DIR)/build/synth/gemv_tile/netlist.v
 
 # Hand-off of the grade's tile
 # The tree builds it as its only design, and a copy stands beside the
@@ -138,6 +156,13 @@ GRADE_METAL_VARIABLES := HANDOFF_ECO_RING=build/ring_engine_metal HANDOFF_ECO_RI
 
 grade_1250-metal-sources: grade_1250-sources
 	$(GRADE_MAKE) metal_sources
+
+# Early sign-off of the change, on the changed ring engine's synthesized
+# netlist and the base's top, which the change keeps
+grade_1250-metal-early: grade_1250-metal-sources
+	$(GRADE_MAKE) metal_synth build/synth/gemv_tile/netlist.v
+	signoff run signoff/ring_engine_1250_metal.toml --early $(GRADE_DIR)/build/metal/synth/ring_engine/netlist.v
+	signoff run signoff/gemv_tile_1250_metal.toml --early $(GRADE_DIR)/build/synth/gemv_tile/netlist.v
 
 grade_1250-metal: grade_1250-layout
 	$(GRADE_MAKE) metal metal_masks

@@ -12,6 +12,7 @@ from collections import defaultdict
 # Targets of each partition, from the specification's floorplan
 TARGETS = {
     "mac_slice": {
+        "module": "mac_slice",
         "die_um": (93.0, 133.0),
         "die_tolerance": 0.03,
         "utilization_pct": (55.0, 75.0),
@@ -20,6 +21,8 @@ TARGETS = {
         "macro_row": "south",
         "outer_edges_free": False,
         "channel_um": (11.0, 15.0),
+        "back_gap_um": None,
+        "halo_um": (1.0, 0.54),
         "low_density_um2": None,
         "pin_edge": "north",
         "clock_centre_share": 0.15,
@@ -30,6 +33,7 @@ TARGETS = {
         "tap_reach_um": 30.0,
     },
     "ring_engine": {
+        "module": "ring_engine",
         "die_um": (150.0, 48.0),
         "die_tolerance": 0.05,
         "utilization_pct": (50.0, 75.0),
@@ -38,6 +42,8 @@ TARGETS = {
         "macro_row": "row",
         "outer_edges_free": True,
         "channel_um": (6.0, 16.0),
+        "back_gap_um": None,
+        "halo_um": (1.0, 0.54),
         "low_density_um2": (150.0, 260.0),
         "pin_edge": "north",
         "clock_centre_share": 0.15,
@@ -48,6 +54,21 @@ TARGETS = {
         "tap_reach_um": 30.0,
     },
 }
+
+# The 1.25 GHz grade keeps the released outlines, layers and chains. Its ring
+# engine keeps rows 1.5 um off the register files' pin edges and has no room
+# for a late change, so the 9 um gap between the halves is plain logic.
+TARGETS["mac_slice_1250"] = dict(TARGETS["mac_slice"])
+TARGETS["ring_engine_1250"] = dict(TARGETS["ring_engine"], halo_um=(1.5, 0.54), low_density_um2=None,
+                                   back_gap_um=(8.5, 9.5))
+
+# The compact derivative's slice is 86.94 x 122.31 um with 9.81 um channels,
+# and holds about the released cells: release 1.2's 2,667 um2 and its SRAMs
+# fill 78.6% of the core, and run C7's final layout 77.8%. Its ring engine is
+# the grade's.
+TARGETS["mac_slice_compact"] = dict(TARGETS["mac_slice"], die_um=(86.94, 122.31), die_tolerance=0.01,
+                                    utilization_pct=(65.0, 80.0), channel_um=(9.3, 10.3))
+TARGETS["ring_engine_compact"] = dict(TARGETS["ring_engine_1250"])
 
 REPEATER = re.compile(r"(BUF|HB|INV|CKINV)")
 LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
@@ -60,14 +81,17 @@ class InputError(Exception):
     pass
 
 
-# Settings of the flow, read by Tcl itself
+# Settings of the flow, read by Tcl itself. The grade's and the derivative's
+# ring engine settings read a file beside them through flow_dir, which the
+# layout's set-up defines.
 def read_settings(path):
     script = (
+        "set flow_dir {%s}\n"
         "source {%s}\n"
         "foreach name {%s} {\n"
         "  if {![info exists $name]} { puts stderr \"missing $name\"; exit 3 }\n"
         "  puts -nonewline \"$name\\x1f[set $name]\\x1e\"\n"
-        "}\n" % (path, " ".join(SETTINGS)))
+        "}\n" % (os.path.dirname(os.path.abspath(path)), path, " ".join(SETTINGS)))
     try:
         result = subprocess.run(["tclsh"], input=script, capture_output=True, text=True, timeout=60)
     except (OSError, subprocess.TimeoutExpired) as error:
@@ -213,6 +237,10 @@ def read_def(text):
                         "box": (int(x1) / scale, int(y1) / scale, int(x2) / scale, int(y2) / scale)})
     if not design["components"] or not design["pins"] or not design["nets"]:
         raise InputError("DEF lacks COMPONENTS, PINS or NETS")
+    unknown = [inst for connections in design["nets"].values() for inst, _ in connections
+               if inst != "PIN" and inst not in design["components"]]
+    if unknown:
+        raise InputError(f"a net connects {unknown[0]}, which COMPONENTS lacks")
     return design
 
 
@@ -234,10 +262,9 @@ def overlaps(a, b):
 
 
 class Checker:
-    def __init__(self, level, design, settings, sizes, lef_sides, quiet=False):
+    def __init__(self, name, design, settings, sizes, lef_sides, quiet=False):
         self.quiet = quiet
-        self.level = level
-        self.target = TARGETS[level]
+        self.target = TARGETS[name]
         self.design = design
         self.settings = settings
         self.sizes = sizes
@@ -318,9 +345,10 @@ class Checker:
             self.result("macro_row", max(bottoms) - min(bottoms) < 0.1, f"macros stand in one row (bottoms {sorted(bottoms)})")
 
         # Each pin edge faces a channel whose far side is another pin edge, and
-        # each back edge meets another back edge, the core's edge or a
-        # low-density gap. Where the level leaves room at both ends of the row,
-        # the outer back edges face that room.
+        # each back edge meets another back edge, the core's edge, a
+        # low-density gap or a gap of the target's width. Where the level
+        # leaves room at both ends of the row, the outer back edges face that
+        # room.
         ordered = sorted(self.macros.items(), key=lambda item: item[1]["box"][0])
         core = self.core_box()
         low, high = self.target["channel_um"]
@@ -339,7 +367,7 @@ class Checker:
                     channels.append((macro["box"][2], neighbour[1]["box"][0]))
                 back = (ordered[index - 1][1]["box"][2] if index else core[0])
                 outer = index == 0 and self.target["outer_edges_free"]
-                if macro["box"][0] - back > 0.5 and not outer and not self.kept_free(back, macro["box"][0]):
+                if macro["box"][0] - back > 0.5 and not outer and not self.gap_allowed(back, macro["box"][0]):
                     faults.append(f"back edge of {name} stands {macro['box'][0] - back:.2f} um off")
             else:
                 front = ordered[index - 1] if index else None
@@ -347,7 +375,7 @@ class Checker:
                     faults.append(f"{name} faces west but no macro faces it back")
                 back = ordered[index + 1][1]["box"][0] if index + 1 < len(ordered) else core[2]
                 outer = index + 1 == len(ordered) and self.target["outer_edges_free"]
-                if back - macro["box"][2] > 0.5 and not outer and not self.kept_free(macro["box"][2], back):
+                if back - macro["box"][2] > 0.5 and not outer and not self.gap_allowed(macro["box"][2], back):
                     faults.append(f"back edge of {name} stands {back - macro['box'][2]:.2f} um off")
         self.channels = channels
         mirrored = sum(1 for m in self.macros.values() if m["orient"] in ("FN", "S"))
@@ -356,14 +384,20 @@ class Checker:
                     f"{count // 2} facing pairs, {mirrored} mirrored, channels "
                     + ", ".join(f"{b - a:.2f}" for a, b in channels) + " um")
 
-    def kept_free(self, left, right):
-        # a gap between back edges is allowed where a low-density area fills it
-        return any(b["density"] is not None and b["box"][0] <= left + 2.0 and b["box"][2] >= right - 2.0
-                   for b in self.design["blockages"])
+    def gap_allowed(self, left, right):
+        # allow a gap between back edges that a low-density area fills, or one of the target's width
+        if any(b["density"] is not None and b["box"][0] <= left + 2.0 and b["box"][2] >= right - 2.0
+               for b in self.design["blockages"]):
+            return True
+        width = self.target["back_gap_um"]
+        return width is not None and width[0] <= right - left <= width[1]
 
     def check_keepouts(self):
         halo_x = self.setting("macro_halo_x", float)
         halo_y = self.setting("macro_halo_y", float)
+        target_x, target_y = self.target["halo_um"]
+        self.result("keepout_settings", abs(halo_x - target_x) < 0.001 and abs(halo_y - target_y) < 0.001,
+                    f"macro halo {halo_x} x {halo_y} um in the settings, target {target_x} x {target_y} um")
         zones = [(m["box"][0] - halo_x, m["box"][1] - halo_y, m["box"][2] + halo_x, m["box"][3] + halo_y)
                  for m in self.macros.values()]
         intruders = [name for name, c in self.design["components"].items()
@@ -615,57 +649,99 @@ class Checker:
         return self.failures
 
 
-def load(level, def_text, settings_path, lef_paths, quiet=False):
+def load(name, settings_path, lef_paths):
     settings = read_settings(settings_path)
-    if settings["top_module"] != level:
-        raise InputError(f"{settings_path} is for {settings['top_module']}, not {level}")
+    module = TARGETS[name]["module"]
+    if settings["top_module"] != module:
+        raise InputError(f"{settings_path} is for {settings['top_module']}, not {module}")
     sizes, sides = read_lefs(lef_paths)
-    return Checker(level, read_def(def_text), settings, sizes, sides, quiet)
+    return settings, sizes, sides
 
 
-# Each bad copy of the DEF must fail the check named with it
-def self_test(level, def_text, settings_path, lef_paths):
-    macro = TARGETS[level]["macro_master"]
+def check(name, def_text, settings, sizes, sides, quiet=False):
+    return Checker(name, read_def(def_text), settings, sizes, sides, quiet).run()
+
+
+# Each bad copy of the DEF or of the settings must fail the check named with it
+def self_test(name, def_text, settings, sizes, sides):
+    macro = TARGETS[name]["macro_master"]
     die = re.search(r"^DIEAREA \( 0 0 \) \( (\d+) (\d+) \)", def_text, re.M)
+    units = re.search(r"^UNITS DISTANCE MICRONS (\d+)", def_text, re.M)
     first_macro = re.search(rf"^(    - \S+ {macro} \+ FIXED \( (\d+) (\d+) \) )(\S+)", def_text, re.M)
     scan_in = re.search(r"^    - scan_in\[0\] .*?\+ FIXED (\( -?\d+ -?\d+ \))", def_text, re.S | re.M)
     tap = re.search(r"^    - \S+ TAPCELL\S* \+ SOURCE DIST \+ FIXED \( \d+ (\d+) \)", def_text, re.M)
     flop = re.search(r"\( (\S+) SI \)", def_text)
-    if not (die and first_macro and scan_in and tap and flop):
+    if not (die and units and first_macro and scan_in and tap and flop and macro in sizes):
         raise InputError("the DEF lacks what the self-test changes")
     flipped = {"N": "FN", "FN": "N", "S": "FS", "FS": "S"}[first_macro.group(4)]
     inside = f"( {int(first_macro.group(2)) + 1000} {int(first_macro.group(3)) + 1000} )"
     centre = f"( {int(die.group(1)) // 2} {int(die.group(2)) // 2} )"
-    mutations = [
-        ("macro_orientation", lambda t: t.replace(first_macro.group(0), first_macro.group(1) + flipped, 1)),
-        ("pin_side", lambda t: t.replace(scan_in.group(0), scan_in.group(0).replace(scan_in.group(1), centre))),
-        ("taps_every_row", lambda t: re.sub(rf"^    - \S+ TAPCELL\S* \+ SOURCE DIST \+ FIXED \( \d+ {tap.group(1)} \)"
-                                            r" \S+ ;\n", "", t, flags=re.M)),
-        ("scan_chains", lambda t: t.replace(f"( {flop.group(1)} SI )", "", 1)),
-        ("keepout_cells", lambda t: re.sub(r"(- \S+ SDFHx1\S+ \+ PLACED )\( \d+ \d+ \)", lambda m: m.group(1) + inside,
-                                           t, count=1)),
-        ("supply_layers", lambda t: t.replace("NEW M6 288", "NEW M7 288", 1)),
-        ("outline", lambda t: t.replace(die.group(0), f"DIEAREA ( 0 0 ) ( {int(die.group(1)) * 2} {die.group(2)} )", 1)),
+
+    # Move every macro whose centre lies east of the die's centre 2 um east
+    def shift_east_half(text):
+        scale = int(units.group(1))
+        half_width = sizes[macro][0] * scale / 2
+
+        def move(match):
+            x = int(match.group(2))
+            if x + half_width <= int(die.group(1)) / 2:
+                return match.group(0)
+            return f"{match.group(1)}{x + 2 * scale} {match.group(3)}"
+        return re.sub(rf"^(    - \S+ {macro} \+ FIXED \( )(\d+) (\d+)", move, text, flags=re.M)
+
+    # Remove the rows above the die's middle, which shrinks the core under the cells
+    def drop_upper_rows(text):
+        return re.sub(r"^ROW \S+ \S+ -?\d+ (\d+) .*\n",
+                      lambda m: "" if int(m.group(1)) > int(die.group(2)) / 2 else m.group(0), text, flags=re.M)
+
+    halo_x = float(settings["macro_halo_x"])
+    def_mutations = [
+        ("macro_orientation", "the first macro flipped",
+         lambda t: t.replace(first_macro.group(0), first_macro.group(1) + flipped, 1)),
+        ("macro_orientation", "the east half of the macros 2 um east", shift_east_half),
+        ("pin_side", "scan_in[0] at the die's centre",
+         lambda t: t.replace(scan_in.group(0), scan_in.group(0).replace(scan_in.group(1), centre))),
+        ("taps_every_row", "the taps of one row removed",
+         lambda t: re.sub(rf"^    - \S+ TAPCELL\S* \+ SOURCE DIST \+ FIXED \( \d+ {tap.group(1)} \)"
+                          r" \S+ ;\n", "", t, flags=re.M)),
+        ("scan_chains", "one scan input cut",
+         lambda t: t.replace(f"( {flop.group(1)} SI )", "", 1)),
+        ("keepout_cells", "a scan flop inside a macro",
+         lambda t: re.sub(r"(- \S+ SDFHx1\S+ \+ PLACED )\( \d+ \d+ \)", lambda m: m.group(1) + inside, t, count=1)),
+        ("utilization", "the rows of the die's upper half removed", drop_upper_rows),
+        ("supply_layers", "one strap moved to M7",
+         lambda t: t.replace("NEW M6 288", "NEW M7 288", 1)),
+        ("outline", "the die twice as wide",
+         lambda t: t.replace(die.group(0), f"DIEAREA ( 0 0 ) ( {int(die.group(1)) * 2} {die.group(2)} )", 1)),
     ]
+    settings_mutations = [
+        ("keepout_settings", f"macro_halo_x {halo_x + 0.5}", {"macro_halo_x": str(halo_x + 0.5)}),
+        ("routing_layers", "max_layer M7", {"max_layer": "M7"}),
+    ]
+    cases = [(wanted, f"a DEF with {what}", mutate(def_text), settings) for wanted, what, mutate in def_mutations]
+    cases += [(wanted, f"settings with {what}", def_text, dict(settings, **change))
+              for wanted, what, change in settings_mutations]
     missed = 0
-    for check, mutate in mutations:
+    for wanted, what, bad_def, bad_settings in cases:
         try:
-            failures = load(level, mutate(def_text), settings_path, lef_paths, quiet=True).run()
+            failures = check(name, bad_def, bad_settings, sizes, sides, quiet=True)
         except InputError as error:
             failures = [f"input: {error}"]
-        caught = check in failures
-        print(f"self-test {'caught' if caught else 'MISSED'}: {check} on a bad copy (failed {failures})", flush=True)
+        caught = wanted in failures
+        print(f"self-test {'caught' if caught else 'MISSED'}: {wanted} on {what} (failed {', '.join(failures)})",
+              flush=True)
         missed += not caught
     return missed
 
 
 def main():
     parser = argparse.ArgumentParser(description="Holds a placed partition to its floorplan and scan targets.")
-    parser.add_argument("--level", required=True, choices=sorted(TARGETS))
+    parser.add_argument("--design", required=True, choices=sorted(TARGETS),
+                        help="the configuration whose targets apply, such as mac_slice or ring_engine_compact")
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--settings", required=True, help="the level's layout settings, flow/LEVEL.tcl")
     parser.add_argument("--lef", action="append", help="LEF files; default all of the platform's")
-    parser.add_argument("--self-test", action="store_true", help="also check that bad copies of the DEF fail")
+    parser.add_argument("--self-test", action="store_true", help="also check that bad copies of the inputs fail")
     args = parser.parse_args()
 
     platform = os.environ.get("PLATFORM_DIR") or os.path.join(os.environ.get("FLOW_HOME", ""), "platforms/asap7")
@@ -675,9 +751,10 @@ def main():
             raise InputError(f"no LEF files found in {platform}/lef")
         with open(args.def_path) as handle:
             def_text = handle.read()
-        print(f"checking {args.def_path} against the {args.level} targets", flush=True)
-        failures = load(args.level, def_text, args.settings, lef_paths).run()
-        missed = self_test(args.level, def_text, args.settings, lef_paths) if args.self_test else 0
+        print(f"checking {args.def_path} and {args.settings} against the {args.design} targets", flush=True)
+        settings, sizes, sides = load(args.design, args.settings, lef_paths)
+        failures = check(args.design, def_text, settings, sizes, sides)
+        missed = self_test(args.design, def_text, settings, sizes, sides) if args.self_test else 0
     except (InputError, OSError) as error:
         print(f"FAIL input: {error}")
         return 2

@@ -70,6 +70,33 @@ for level in mac_slice_compact ring_engine_compact gemv_tile_compact; do
   eval "pid_$level=$!"
 done
 
+# Start the layout checks of the grade and of the derivative, in a lane of
+# each family's own: place both partitions, hold them to the family's
+# floorplan and scan targets, and run the early sign-off of every level. A
+# lane's progress goes to its own log and the names of its failed steps to a
+# file beside it, both read when the lane is collected.
+grade_1250_lane() {
+  step grade_1250_synthesis make grade_1250-synth
+  step grade_1250_place make grade_1250-place
+  step grade_1250_floorplan_check make grade_1250-floorplan-check
+  step grade_1250_early make grade_1250-early
+  step grade_1250_metal_early make grade_1250-metal-early
+}
+
+compact_lane() {
+  step compact_synthesis make compact-synth
+  step compact_place make compact-place
+  step compact_floorplan_check make compact-floorplan-check
+  step compact_early make compact-early
+}
+
+for lane in grade_1250 compact; do
+  echo "ci: lane $lane started"
+  rm -f "$out/lane_$lane.failed"
+  ( failed=""; "${lane}_lane"; echo "$failed" > "$out/lane_$lane.failed" ) > "$out/lane_$lane.log" 2>&1 &
+  eval "pid_lane_$lane=$!"
+done
+
 # Check the model and the generated files
 step model_selftest python3 -m model.selftest
 step cases_current python3 model/make_cases.py --check
@@ -86,9 +113,24 @@ for level in mac_slice ring_engine; do
 done
 step equivalence_mac_slice make equiv LEVEL=mac_slice
 
-# Hold every level's constraints to its limits
+# Hold the constraints of every level and of both ECO configurations to their limits
 for level in mac_slice ring_engine gemv_tile; do
   step "early_$level" make early LEVEL=$level
+done
+step early_eco make eco_early
+
+# Collect the lanes. A lane that ends without its file of failed steps
+# fails as a whole.
+for lane in grade_1250 compact; do
+  eval "pid=\$pid_lane_$lane"
+  wait "$pid"
+  echo "ci: lane $lane ended"
+  cat "$out/lane_$lane.log"
+  if [ -r "$out/lane_$lane.failed" ]; then
+    failed="$failed$(cat "$out/lane_$lane.failed")"
+  else
+    failed="$failed lane_$lane"
+  fi
 done
 
 # Collect the function checks
