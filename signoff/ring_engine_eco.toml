@@ -91,13 +91,13 @@ model = ["rtl/macros/fakeram_256x64.sv"]
 [frozen]
 start = "build/ring_engine/8_final.def"
 keep = ["pins", "pin_order", "outline", "placement"]
-except = ["_11193_", "_11194_", "_11197_", "_11201_", "_11204_", "_11208_", "_11209_", "_11210_", "_11212_", "_11215_", "_11216_", "_11221_", "_11222_", "_11224_", "_11225_", "_11228_", "_11230_", "_11231_", "_11234_", "_11235_", "_11236_", "_11237_", "_11241_", "_11243_", "_11244_", "_11248_", "_11252_", "_11253_", "_11256_", "_11257_", "_11260_"]
+except = ["_11567_", "_11568_", "_11573_", "_11580_", "_11584_", "_11586_", "_11588_", "_11589_", "_11594_", "_11595_", "_11600_", "_11601_", "_11602_", "_11604_", "_11607_", "_11610_", "_11613_", "_11614_", "_11616_", "_11620_", "_11621_", "_11624_", "_11628_", "_11632_", "_11635_", "_11638_", "_11641_", "_11644_"]
 reason = "the ECO removes the frozen read-data multiplexer of rdata_q[15:0], whose cones it rebuilds from the patched netlist with RING_PARITY and RING_PARITY_ERRORS, and moves no other frozen cell"
 
 # Size of the change
-# The rebuilt cones hold 331 cells (21 flops and 310 gates), and a clock and
-# a scan-enable buffer serve the new flops. The repair's buffers are bounded
-# at a fifth of that, which gives 400. The nets that the ECO connects, about
+# The rebuilt cones hold 368 cells (21 flops and 347 gates), and a clock and
+# a scan-enable buffer serve the new flops, which leaves 30 cells of the bound
+# of 400 for the repair's buffers. The nets that the ECO connects, about
 # 630 with the repair, and the neighbours that the router moves aside stay
 # within a tenth of the 15,867 routed nets.
 [[goal]]
