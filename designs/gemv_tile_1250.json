@@ -66,7 +66,8 @@
       "+test=reg_reset +seed=7 +period_ns=0.8",
       "+test=params +seed=8 +period_ns=0.8",
       "+test=chunk_rate +seed=11 +period_ns=0.8",
-      "+test=parity +seed=9 +period_ns=0.8"
+      "+test=parity +seed=9 +period_ns=0.8",
+      "+test=lane_errors +seed=10 +period_ns=0.8"
     ],
     "timescale": "1ns/1ps"
   },

@@ -1,7 +1,8 @@
 # 1.25 GHz grade
 #
 # The grade builds in a tree of its own, a copy of the sources with the lane
-# parity patches and the grade's own RTL patch applied, in which every file
+# parity patches, the lane error patches and the grade's own RTL patch
+# applied, in which every file
 # named NAME_1250.EXT under constraints/, flow/, scripts/ or tests/ takes the
 # place of NAME.EXT. The released make rules then run in that tree as they
 # are, so the released designs and their build folders are never touched.
@@ -11,12 +12,12 @@ ifndef GRADE_TREE
 GRADE_DIR ?= build/g1250
 GRADE_STAGE := $(GRADE_DIR)_stage
 GRADE_COPIED := Makefile tools flow scripts tests constraints designs doc rtl tb eco model metal
-GRADE_PATCHES := eco/parity_rtl.patch eco/parity_tb.patch $(sort $(wildcard patches/*_1250.patch))
+GRADE_PATCHES := eco/parity_rtl.patch eco/parity_tb.patch metal/lane_errors_rtl.patch metal/lane_errors_tb.patch \
+  $(sort $(wildcard patches/*_1250.patch))
 GRADE_MAKE = $(MAKE) --no-print-directory -C $(GRADE_DIR) GRADE_TREE=1
 
 .PHONY: grade_1250-sources grade_1250-synth grade_1250-place grade_1250-floorplan-check grade_1250-early \
   grade_1250-layout grade_1250-handoff grade_1250-flat \
-  grade_1250-metal-sources grade_1250-metal grade_1250-metal-handoff grade_1250-metal-early \
   grade_1250-own grade_1250-equiv grade_1250-signoff grade_1250-bench grade_1250-pins grade_1250-hold \
   grade_1250-budgets grade_1250-headroom grade_1250-flat-handoff
 
@@ -124,19 +125,22 @@ GRADE_OWN_ENV := SIMULATE="$(SIMULATE)" THREADS=$(THREADS)
 grade_1250-own: grade_1250-sources
 	cd $(GRADE_DIR) && $(GRADE_OWN_ENV) python3 tests/fourstate/run.py --parity-registers --self-test
 	cd $(GRADE_DIR) && $(GRADE_OWN_ENV) python3 tests/ringloop/run.py --self-test
-	$(GRADE_OWN_ENV) python3 tests/parity/run.py --rtl-root $(GRADE_DIR) --out $(GRADE_DIR)/build/own/parity --self-test
+	$(GRADE_OWN_ENV) python3 tests/parity/run.py --lane-bits --rtl-root $(GRADE_DIR) --out $(GRADE_DIR)/build/own/parity \
+	  --self-test
 	@for level in $(LEVELS); do \
 	  $(GRADE_MAKE) figures scanshift spare_clocks LEVEL=$$level FIGURES_STAGE=8_final SCANSHIFT_STAGE=8_final || exit 1; \
 	done
 	python3 scripts/tied_inputs.py --self-test
 	python3 scripts/tied_inputs.py --fail $(foreach level,$(LEVELS),$(GRADE_DIR)/build/$(level)/8_final.v)
 
-# Testbench runs on the grade's RTL at its clock period
+# Testbench runs on the grade's RTL at its clock period, the lane error run
+# included
 GRADE_BENCH_RUNS := "+test=workload +period_ns=0.8" "+test=regs +seed=2 +period_ns=0.8" \
   "+test=ring_errors +seed=3 +period_ns=0.8" "+test=backpressure +seed=4 +period_ns=0.8" \
   "+test=lockstep +seed=5 +period_ns=0.8" "+test=core_reset +seed=6 +period_ns=0.8" \
   "+test=reg_reset +seed=7 +period_ns=0.8" "+test=params +seed=8 +period_ns=0.8" \
-  "+test=chunk_rate +seed=11 +period_ns=0.8" "+test=parity +seed=9 +period_ns=0.8"
+  "+test=chunk_rate +seed=11 +period_ns=0.8" "+test=parity +seed=9 +period_ns=0.8" \
+  "+test=lane_errors +seed=10 +period_ns=0.8"
 
 grade_1250-bench: grade_1250-sources
 	cd $(GRADE_DIR) && BENCH_OUT=$(CURDIR)/$(GRADE_DIR)/build/bench tb/run_bench.sh $(GRADE_BENCH_RUNS)
@@ -146,66 +150,6 @@ grade_1250-signoff:
 	signoff run signoff/mac_slice_1250.toml --release
 	signoff run signoff/ring_engine_1250.toml --release
 	signoff run signoff/gemv_tile_1250.toml --release
-
-# Metal-only change of the base's ring engine, its tile and hand-off
-# The tree's hand-off rules for a changed ring engine build the change's
-# folder, which stands beside the base's as grade_1250_metal.
-GRADE_METAL_HANDOFF := $(HANDOFF_DIR)/grade_1250_metal
-GRADE_METAL_VARIABLES := HANDOFF_ECO_RING=build/ring_engine_metal HANDOFF_ECO_RING_VIEWS=build/views_metal \
-  HANDOFF_ECO_TILE=build/gemv_tile_metal
-
-grade_1250-metal-sources: grade_1250-sources
-	$(GRADE_MAKE) metal_sources
-
-# Early sign-off of the change, on the changed ring engine's synthesized
-# netlist and the base's top, which the change keeps
-grade_1250-metal-early: grade_1250-metal-sources
-	$(GRADE_MAKE) metal_synth build/synth/gemv_tile/netlist.v
-	signoff run signoff/ring_engine_1250_metal.toml --early $(GRADE_DIR)/build/metal/synth/ring_engine/netlist.v
-	signoff run signoff/gemv_tile_1250_metal.toml --early $(GRADE_DIR)/build/synth/gemv_tile/netlist.v
-
-grade_1250-metal: grade_1250-layout
-	$(GRADE_MAKE) metal metal_masks
-
-grade_1250-metal-handoff: grade_1250-metal grade_1250-handoff
-	$(GRADE_MAKE) handoff-eco LEVEL=gemv_tile HANDOFF_VARIANTS=eco $(GRADE_METAL_VARIABLES)
-	cp $(GRADE_DIR)/build/ring_engine_metal/mask_list.txt $(GRADE_DIR)/build/handoff/eco/ring_engine.masks.txt
-	cp $(GRADE_DIR)/build/gemv_tile_metal/mask_list.txt $(GRADE_DIR)/build/handoff/eco/gemv_tile.masks.txt
-	@mkdir -p $(GRADE_METAL_HANDOFF)
-	rsync -rc --delete --exclude MANIFEST.txt $(GRADE_DIR)/build/handoff/eco/ $(GRADE_METAL_HANDOFF)/
-	@{ echo "# Prawn-GEMV tile hand-off, 1.25 GHz grade with the lane error bits, built at $$(git describe --always \
-	    --dirty 2>/dev/null || echo "an unknown commit")"; tail -n +2 $(GRADE_DIR)/build/handoff/eco/MANIFEST.txt; \
-	  echo "gemv_tile.masks.txt and ring_engine.masks.txt: the layers that the change touches"; } \
-	  > $(GRADE_METAL_HANDOFF)/MANIFEST.txt
-
-handoff_sta: grade_1250-metal-handoff
-
-# Own checks, flat timing and port budgets of the changed tile, by the
-# released ECO's rules with the change's inputs. The tree's parity_check would
-# judge RING_PARITY without the lane bits, so it is left out here and
-# grade_1250-metal-own runs the same-cycle parity check with --lane-bits.
-GRADE_METAL_CHECKS := ECO_CHECK_SOURCES=build/metal/src ECO_CHECK_RING=build/ring_engine_metal \
-  ECO_CHECK_RING_VIEWS=build/views_metal ECO_CHECK_RING_LOG= ECO_CHECK_FOURSTATE=--parity-registers \
-  ECO_CHECK_PARITY= OWN_ECO_DIR=build/own_metal FLAT_ECO_DIR=build/flat_metal $(GRADE_METAL_VARIABLES)
-
-.PHONY: grade_1250-metal-own grade_1250-metal-flat grade_1250-metal-flat-handoff grade_1250-metal-budgets
-
-grade_1250-metal-own: grade_1250-metal
-	$(GRADE_MAKE) own_checks_eco $(GRADE_METAL_CHECKS)
-	$(GRADE_OWN_ENV) python3 tests/parity/run.py --lane-bits --rtl-root $(GRADE_DIR)/build/metal/src \
-	  --out $(GRADE_DIR)/build/own_metal/parity --self-test
-	python3 scripts/tied_inputs.py --fail $(GRADE_DIR)/build/ring_engine_metal/8_final.v
-
-grade_1250-metal-flat: grade_1250-metal
-	$(GRADE_MAKE) flat_timing_eco $(GRADE_METAL_CHECKS)
-
-grade_1250-metal-flat-handoff: grade_1250-metal-handoff
-	cd $(GRADE_DIR) && LAYOUT='$(LAYOUT)' PLATFORM_DIR=$(PLATFORM_DIR) python3 scripts/flat_timing.py \
-	  --handoff build/handoff/eco --out build/flat/handoff_metal --self-test
-
-grade_1250-metal-budgets: grade_1250-metal
-	$(GRADE_MAKE) port_budgets_eco $(GRADE_METAL_CHECKS) PORT_BUDGETS_OPTIONS="--mac-slice-config \
-	  $(CURDIR)/signoff/mac_slice_1250.toml --ring-engine-config $(CURDIR)/signoff/ring_engine_1250_metal.toml"
 
 # Top pins of the grade against the released top's
 grade_1250-pins:
@@ -218,7 +162,6 @@ grade_1250-hold: grade_1250-sources
 
 else
 
-include flow/metal.mk
 
 # Picture of a level's final layout with its spare groups
 spares_picture_views_gemv_tile = -rd views=build/views -rd macro="fakeram_256x64"

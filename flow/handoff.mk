@@ -268,7 +268,7 @@ handoff_sta: handoff
 # make handoff, or name another build's folders in TILE_MODELS_DESIGNS.
 # Its self-test shows that a model with one setup arc 20 ps higher fails.
 TILE_MODELS_DESIGNS ?= frozen=$(HANDOFF_DIR)/frozen eco=$(HANDOFF_DIR)/eco grade_1250=$(HANDOFF_DIR)/grade_1250 \
-  grade_1250_metal=$(HANDOFF_DIR)/grade_1250_metal compact=$(HANDOFF_DIR)/compact
+  compact=$(HANDOFF_DIR)/compact
 TILE_MODELS_OUT ?= build/tile_models
 TILE_STA = sta -no_splash -threads $(THREADS) -exit
 

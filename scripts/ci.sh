@@ -41,19 +41,9 @@ for level in ring_engine_eco gemv_tile_eco; do
 done
 
 # Stage the 1.25 GHz grade's sources, and start the testbench runs of its
-# three configurations at its clock period
+# three configurations at its clock period, the lane error run included
 step grade_1250_sources make grade_1250-sources
 for level in mac_slice_1250 ring_engine_1250 gemv_tile_1250; do
-  echo "ci: function checks of $level started"
-  signoff run "signoff/$level.toml" --only lock,design,bench --out "$out/function_$level" \
-    > "$out/function_$level.log" 2>&1 &
-  eval "pid_$level=$!"
-done
-
-# Patch a copy of the grade's sources for the lane error bits, and start the
-# testbench runs of the change's two configurations
-step grade_1250_metal_sources make grade_1250-metal-sources
-for level in ring_engine_1250_metal gemv_tile_1250_metal; do
   echo "ci: function checks of $level started"
   signoff run "signoff/$level.toml" --only lock,design,bench --out "$out/function_$level" \
     > "$out/function_$level.log" 2>&1 &
@@ -80,7 +70,6 @@ grade_1250_lane() {
   step grade_1250_place make grade_1250-place
   step grade_1250_floorplan_check make grade_1250-floorplan-check
   step grade_1250_early make grade_1250-early
-  step grade_1250_metal_early make grade_1250-metal-early
 }
 
 compact_lane() {
@@ -135,8 +124,7 @@ done
 
 # Collect the function checks
 for level in mac_slice ring_engine gemv_tile ring_engine_eco gemv_tile_eco mac_slice_1250 ring_engine_1250 \
-    gemv_tile_1250 ring_engine_1250_metal gemv_tile_1250_metal mac_slice_compact ring_engine_compact \
-    gemv_tile_compact; do
+    gemv_tile_1250 mac_slice_compact ring_engine_compact gemv_tile_compact; do
   eval "pid=\$pid_$level"
   if wait "$pid"; then
     echo "ci: function checks of $level passed"

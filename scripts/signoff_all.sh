@@ -24,9 +24,8 @@ step() {
 }
 
 # Build every design to GDS with its views and hand-off, in three lanes: the
-# released designs with the lane parity ECO, the 1.25 GHz grade's base with
-# the metal-only change of its ring engine, and the compact derivative. Each
-# lane builds in its own folders.
+# released designs with the lane parity ECO, the 1.25 GHz grade, and the
+# compact derivative. Each lane builds in its own folders.
 layout_released() {
   for level in mac_slice ring_engine; do
     step "layout_$level" make final views picture LEVEL=$level
@@ -38,8 +37,6 @@ layout_released() {
 layout_grade() {
   step layout_1250 make grade_1250-layout
   step handoff_1250 make grade_1250-handoff
-  step layout_1250_metal make grade_1250-metal
-  step handoff_1250_metal make grade_1250-metal-handoff
 }
 layout_compact() {
   step layout_compact make compact-layout
@@ -72,8 +69,7 @@ signoff_lane() {
 }
 signoff_lane mac_slice ring_engine gemv_tile ring_engine_eco gemv_tile_eco > "$out/lane_released.txt" 2>&1 &
 released=$!
-signoff_lane mac_slice_1250 ring_engine_1250 gemv_tile_1250 ring_engine_1250_metal gemv_tile_1250_metal \
-  > "$out/lane_1250.txt" 2>&1 &
+signoff_lane mac_slice_1250 ring_engine_1250 gemv_tile_1250 > "$out/lane_1250.txt" 2>&1 &
 grade=$!
 signoff_lane mac_slice_compact ring_engine_compact gemv_tile_compact > "$out/lane_compact.txt" 2>&1 &
 compact=$!
@@ -88,11 +84,9 @@ compact=$!
     step "scan_shift_$level" make scanshift LEVEL=$level SCANSHIFT_STAGE=8_final
   done
 
-  # Compare the final layouts of release 1.2's designs with its digests, and
-  # every final layout, the compact derivative's included, with release 1.3's
-  # record, written from run C7's layouts before this run
-  step digests make digests_check DIGESTS=runs/release_1_2.sha256
-  step digests_1_3 make digests_check DIGESTS=runs/release_1_3.sha256
+  # Compare every final layout with release 1.4's record, written from the
+  # development build that run S5 signed off
+  step digests make digests_check DIGESTS=runs/release_1_4.sha256
 
   # Run the own checks on the ECO design, its flat timing, and the room count
   step own_checks_eco make own_checks_eco
@@ -110,13 +104,6 @@ compact=$!
   step top_pins_1250 make grade_1250-pins
   step hold_1250 make grade_1250-hold
   step headroom_1250 make grade_1250-headroom
-
-  # Run the own checks on the metal-only change, its flat timing with both
-  # extractions, and its port budgets against the base's
-  step own_checks_1250_metal make grade_1250-metal-own
-  step flat_timing_1250_metal make grade_1250-metal-flat
-  step flat_timing_handoff_1250_metal make grade_1250-metal-flat-handoff
-  step port_budgets_1250_metal make grade_1250-metal-budgets
 
   # Run the own checks on the compact derivative: its RTL and layouts, flat
   # timing with both extractions, port budgets, equivalence, the pins against

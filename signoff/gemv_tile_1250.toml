@@ -1,4 +1,4 @@
-# GEMV tile with lane parity at 1.25 GHz: top-level sign-off
+# GEMV tile with lane parity and the lane error bits at 1.25 GHz: top-level sign-off
 
 include = "signoff/gemv_tile_1250.limits.toml"
 design = "designs/gemv_tile_1250.json"

@@ -1,4 +1,4 @@
-# Ring engine with lane parity at 1.25 GHz: partition sign-off
+# Ring engine with lane parity and the lane error bits at 1.25 GHz: partition sign-off
 
 include = "signoff/ring_engine_1250.limits.toml"
 design = "designs/ring_engine_1250.json"
@@ -79,8 +79,8 @@ reason = "register addresses are word aligned, so address bits 1:0 select only a
 
 [[allow]]
 what = "unread_input"
-names = ["rb_wdata[3]", "rb_wdata[4]", "rb_wdata[5]", "rb_wdata[6]", "rb_wdata[7]", "rb_wdata[8]", "rb_wdata[9]", "rb_wdata[10]", "rb_wdata[11]", "rb_wdata[12]", "rb_wdata[13]", "rb_wdata[14]", "rb_wdata[15]", "rb_wdata[16]", "rb_wdata[17]", "rb_wdata[18]", "rb_wdata[19]", "rb_wdata[20]", "rb_wdata[21]", "rb_wdata[22]", "rb_wdata[23]", "rb_wdata[24]", "rb_wdata[25]", "rb_wdata[26]", "rb_wdata[27]", "rb_wdata[28]", "rb_wdata[29]", "rb_wdata[30]", "rb_wdata[31]"]
-reason = "no writable field of the ring engine's registers lies above bit 2 (RING_RANK and RING_TAG are 3 bits, the drop and parity clears are bit 0, and a write to RING_PARITY_ERRORS clears it whatever its data), and the register map defines the other write-data bits as ignored"
+names = ["rb_wdata[5]", "rb_wdata[6]", "rb_wdata[7]", "rb_wdata[8]", "rb_wdata[9]", "rb_wdata[10]", "rb_wdata[11]", "rb_wdata[12]", "rb_wdata[13]", "rb_wdata[14]", "rb_wdata[15]", "rb_wdata[16]", "rb_wdata[17]", "rb_wdata[18]", "rb_wdata[19]", "rb_wdata[20]", "rb_wdata[21]", "rb_wdata[22]", "rb_wdata[23]", "rb_wdata[24]", "rb_wdata[25]", "rb_wdata[26]", "rb_wdata[27]", "rb_wdata[28]", "rb_wdata[29]", "rb_wdata[30]", "rb_wdata[31]"]
+reason = "no writable field of the ring engine's registers lies above bit 4 (RING_RANK and RING_TAG are 3 bits, the drop clear and the parity error clear are bit 0, the lane error clears are bits 4:1, and a write to RING_PARITY_ERRORS clears it whatever its data), and the register map defines the other write-data bits as ignored"
 
 [[allow]]
 what = "constant_output"
