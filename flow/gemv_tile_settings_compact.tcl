@@ -228,12 +228,10 @@ set clock_cluster_size 24
 set setup_margin 20
 set hold_margin 15
 # Hold margin of the repair on the routed and extracted layout: the 10 ps
-# that flat timing must keep at FF, 7 ps more, because flat timing takes the
-# port budgets' reference from the mean clock arrival of every register and
-# reads the top's port paths up to 6.5 ps worse, and 2 ps more, because
-# sign-off's extraction reads the fill port paths up to 3.9 ps worse than
-# the flow's (run F1: +9.2 ps flat at FF against +13.1 ps)
-set eco_hold_margin 19
+# that flat timing must keep at FF, and 7 ps more, because flat timing takes
+# the port budgets' reference from the mean clock arrival of every register
+# and reads the top's port paths up to 6.5 ps worse
+set eco_hold_margin 17
 
 # Hold cells
 # An input port's hold check starts at a register near the mean clock
