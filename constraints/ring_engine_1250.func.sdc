@@ -46,7 +46,7 @@ set_output_delay {*}$outside -max 560 [get_ports {res_valid res_data*}]
 set_output_delay {*}$outside -min 0 [get_ports {res_valid res_data*}]
 
 # Scan
-set_input_delay {*}$outside -max 360 [get_ports scan_en]
+set_input_delay {*}$outside -max 400 [get_ports scan_en]
 set_input_delay {*}$outside -min 0 [get_ports scan_en]
 set_input_delay {*}$outside -max 500 [get_ports scan_in*]
 set_input_delay {*}$outside -min 0 [get_ports scan_in*]

@@ -146,7 +146,7 @@ tile pin, 134.8 ps, where the layout before took 72.8 ps. Each maximum is theref
 largest flat delay of its class over the base's runs B3 to B5 plus 20 ps, rounded up
 to 10 ps, and each raised minimum the lowest earliest FF arrival over those runs,
 rounded down to 10 ps. The ring engine's ``scan_en`` took 360 ps after run B6 read
-335.4 ps. The ring engine's result pins stand under the tile's, so ``res_*`` no longer
+335.4 ps, and 400 ps after run F4, with the lane error bits, read 372.4 ps. The ring engine's result pins stand under the tile's, so ``res_*`` no longer
 crosses the strip sideways.
 
 .. table:: Partition port budgets of the base, both modes, in ps
@@ -167,7 +167,7 @@ crosses the strip sideways.
    ``ring_engine``  ``res_valid``, ``res_data*`` (out)          560     471.9      0
    ``ring_engine``  ``scan_in*`` (in)                           500     457.2      0      18.0
    ``ring_engine``  ``scan_out*`` (out)                         510     445.0      0
-   ``ring_engine``  ``scan_en`` (in)                            360     313.6      0      82.0
+   ``ring_engine``  ``scan_en`` (in)                            400     313.6      0      82.0
    ===============  ==========================================  ======  =========  =====  ============
 
 The closest class keeps 11.5 ps (the ring engine's ``ring_in_*``). The ring and result

@@ -48,7 +48,7 @@ output_ns = [0.0, 0.560]
 
 [[timing.port]]
 name = "scan_en"
-input_ns = [0.0, 0.360]
+input_ns = [0.0, 0.400]
 
 [[timing.port]]
 name = "scan_in*"
