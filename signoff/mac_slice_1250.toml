@@ -36,11 +36,11 @@ input_ns = [0.0, 0.420]
 
 [[timing.port]]
 name = "scan_in*"
-input_ns = [0.0, 0.560]
+input_ns = [0.0, 0.610]
 
 [[timing.port]]
 name = "scan_out*"
-output_ns = [0.0, 0.640]
+output_ns = [0.0, 0.660]
 
 # The top's drivers and loads, in every mode
 [[timing.port]]

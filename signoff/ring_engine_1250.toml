@@ -32,7 +32,7 @@ output_ns = [0.0, 0.320]
 
 [[timing.port]]
 name = ["ring_in_valid", "ring_in_hdr*", "ring_in_data*", "ring_out_credit"]
-input_ns = [0.0, 0.410]
+input_ns = [0.0, 0.420]
 
 [[timing.port]]
 name = ["ring_in_credit", "ring_out_valid", "ring_out_hdr*", "ring_out_data*"]
@@ -52,11 +52,11 @@ input_ns = [0.0, 0.400]
 
 [[timing.port]]
 name = "scan_in*"
-input_ns = [0.0, 0.500]
+input_ns = [0.0, 0.540]
 
 [[timing.port]]
 name = "scan_out*"
-output_ns = [0.0, 0.510]
+output_ns = [0.0, 0.520]
 
 # The top's drivers and loads, in every mode
 [[timing.port]]
