@@ -33,7 +33,7 @@ set_output_delay {*}$outside -min 0 $register_outputs
 
 # Ring links, straight from the top's pins
 set ring_inputs [get_ports {ring_in_valid ring_in_hdr* ring_in_data* ring_out_credit}]
-set_input_delay {*}$outside -max 420 $ring_inputs
+set_input_delay {*}$outside -max 410 $ring_inputs
 set_input_delay {*}$outside -min 0 $ring_inputs
 set ring_outputs [get_ports {ring_in_credit ring_out_valid ring_out_hdr* ring_out_data*}]
 set_output_delay {*}$outside -max 480 $ring_outputs
@@ -50,5 +50,5 @@ set_input_delay {*}$outside -max 400 [get_ports scan_en]
 set_input_delay {*}$outside -min 0 [get_ports scan_en]
 set_input_delay {*}$outside -max 540 [get_ports scan_in*]
 set_input_delay {*}$outside -min 0 [get_ports scan_in*]
-set_output_delay {*}$outside -max 520 [get_ports scan_out*]
+set_output_delay {*}$outside -max 510 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]

@@ -40,7 +40,7 @@ input_ns = [0.0, 0.610]
 
 [[timing.port]]
 name = "scan_out*"
-output_ns = [0.0, 0.660]
+output_ns = [0.0, 0.640]
 
 # The top's drivers and loads, in every mode
 [[timing.port]]
