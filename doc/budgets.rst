@@ -146,17 +146,28 @@ tile pin, 134.8 ps, where the layout before took 72.8 ps. Each maximum is theref
 largest flat delay of its class over the base's runs B3 to B5 plus 20 ps, rounded up
 to 10 ps, and each raised minimum the lowest earliest FF arrival over those runs,
 rounded down to 10 ps. The ring engine's ``scan_en`` took 360 ps after run B6 read
-335.4 ps, and 400 ps after run F4, with the lane error bits, read 372.4 ps. The ring engine's result pins stand under the tile's, so ``res_*`` no longer
+335.4 ps. The ring engine's result pins stand under the tile's, so ``res_*`` no longer
 crosses the strip sideways.
 
-.. table:: Partition port budgets of the base, both modes, in ps
+With the lane error bits from RTL the flat delays moved again, most on the scan paths
+between the partitions. The ring engine's ``scan_en`` read 372.4 ps in run F4, the
+ring engine's ``scan_in*`` 516.1 ps and a slice's ``scan_in*`` 586.3 ps in run F6, and
+each of the three takes that delay plus 20 ps, rounded up to 10 ps. The final layouts
+(run F8) then read 294.4 ps on a slice's ``part_*`` outputs against 290 ps, so the
+budget check fails on two pins of ``u_slice1`` by up to 4.4 ps. That class was not
+raised again, because each change of a partition's budget lays out the partition and
+the top again and moves other classes (run F7 raised three classes and the ring
+inputs then read 572.9 ps against 420 ps).
+
+.. table:: Partition port budgets of the grade, both modes, in ps, with the flat delays
+   of run B8 or of the run named
 
    ===============  ==========================================  ======  =========  =====  ============
-   partition        ports                                       max     flat, B8   min    flat FF, B8
+   partition        ports                                       max     flat       min    flat FF, B8
    ===============  ==========================================  ======  =========  =====  ============
    ``mac_slice``    ``rst_n``, ``cmd_*``, ``wfill_*`` (in)      600     512.2      30     42.7
    ``mac_slice``    ``part_*`` (out)                            290     233.8      0
-   ``mac_slice``    ``scan_in*`` (in)                           560     460.5      0      0.9
+   ``mac_slice``    ``scan_in*`` (in)                           610     586.3 F6   0      0.9
    ``mac_slice``    ``scan_out*`` (out)                         640     599.2      0
    ``mac_slice``    ``scan_en`` (in)                            420     336.0      0      82.8
    ``ring_engine``  ``rst_n``, ``part_*``, ``rb_*`` (in)        380     330.3      30     40.5
@@ -165,9 +176,9 @@ crosses the strip sideways.
    ``ring_engine``  ``ring_in_credit``, ``ring_out_*`` (out)    480     392.5      0
    ``ring_engine``  ``res_ready`` (in)                          480     451.0      0      -1.5
    ``ring_engine``  ``res_valid``, ``res_data*`` (out)          560     471.9      0
-   ``ring_engine``  ``scan_in*`` (in)                           500     457.2      0      18.0
+   ``ring_engine``  ``scan_in*`` (in)                           540     516.1 F6   0      18.0
    ``ring_engine``  ``scan_out*`` (out)                         510     445.0      0
-   ``ring_engine``  ``scan_en`` (in)                            400     313.6      0      82.0
+   ``ring_engine``  ``scan_en`` (in)                            400     372.4 F4   0      82.0
    ===============  ==========================================  ======  =========  =====  ============
 
 The closest class keeps 11.5 ps (the ring engine's ``ring_in_*``). The ring and result
