@@ -37,7 +37,7 @@ set_output_delay {*}$outside -max 290 [get_ports part_*]
 set_output_delay {*}$outside -min 0 [get_ports part_*]
 
 # Scan
-set_input_delay {*}$outside -max 560 [get_ports scan_in*]
+set_input_delay {*}$outside -max 610 [get_ports scan_in*]
 set_input_delay {*}$outside -min 0 [get_ports scan_in*]
 set_output_delay {*}$outside -max 640 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]

@@ -50,7 +50,7 @@ set_output_delay {*}$outside -max 560 [get_ports {res_valid res_data*}]
 set_output_delay {*}$outside -min 0 [get_ports {res_valid res_data*}]
 
 # Scan
-set_input_delay {*}$outside -max 500 [get_ports scan_in*]
+set_input_delay {*}$outside -max 540 [get_ports scan_in*]
 set_input_delay {*}$outside -min 0 [get_ports scan_in*]
 set_output_delay {*}$outside -max 510 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
