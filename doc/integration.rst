@@ -898,7 +898,14 @@ this one arc's difference.
 Release 1.2: the base with spares and the lane error bits
 ---------------------------------------------------------
 
-From release 1.2 the 1.25 GHz grade carries spare cells at every level and serves as
+This section describes the hand-off of release 1.2. From the mended chunk-bank free
+rule on, the grade is built with the lane error bits from RTL,
+``build/handoff/grade_1250/`` holds that design, with the same pins, pin order,
+outline and views as below, and ``build/handoff/grade_1250_metal/`` is built only at
+commit bdbceea
+(section Spare cells and the metal change of the Prawn-GEMV specification).
+
+In release 1.2 the 1.25 GHz grade carries spare cells at every level and serves as
 the base for changes made with wires and vias alone. The first such change adds the
 lane error bits to ``RING_PARITY``. The base and the change keep the grade's pins,
 pin order, outline, abstract, power straps and register addresses, and their timing

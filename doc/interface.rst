@@ -527,7 +527,7 @@ operation ends, which costs about ``2 x PASS_WORDS`` cycles between operations.
      - RO
      - 0
      - reads 0 in the frozen design; ``RING_PARITY`` in the ECO design, with lane
-       bits 4:1 in the metal change (section Lane parity)
+       bits 4:1 in the 1.25 GHz grade and the compact derivative (section Lane parity)
    * - 0x10F4
      - reserved
      - RO
@@ -586,7 +586,7 @@ and ``ring_out_hdr[19:16]`` stays 0.
      - RW1C
      - 0
      - bit 0 ``error``: a flit with an error in any lane has arrived; write 1 to
-       clear. Bits 4:1 ``lane_error[3:0]``, in the metal change only: bit 1 + i, a
+       clear. Bits 4:1 ``lane_error[3:0]``, in the grade and the derivative only: bit 1 + i, a
        flit with an error in lane i has arrived; write 1 to clear
    * - 0x10F4
      - ``RING_PARITY_ERRORS``
@@ -616,22 +616,20 @@ and they go on recording errors. A read in the first cycle that the register por
 accepts after either reset returns the current state, which is 0 in both registers
 after a core reset if no flit in error has arrived since.
 
-The metal change of the 1.25 GHz grade (configurations ``ring_engine_1250_metal`` and
-``gemv_tile_1250_metal``) also records which lanes were in error, in bits 4:1 of
-``RING_PARITY``. A flit with errors in several lanes sets several bits, and you clear
+The 1.25 GHz grade and the compact derivative also record which lanes were in error,
+in bits 4:1 of ``RING_PARITY``. A flit with errors in several lanes sets several bits, and you clear
 each bit by writing 1 to it. Each lane bit follows the rules of
 ``RING_PARITY.error`` given above. It takes effect at the same edge as bit 0, an
 error wins over a clear that it meets, a core reset clears it and a register reset
 alone leaves it. Bit 0 and ``RING_PARITY_ERRORS`` behave as in the ECO design. In
-the ECO design, in the grade and in the grade's spare-cell base, bits 4:1 read 0 and
-writes to them are ignored.
+the ECO design bits 4:1 read 0 and writes to them are ignored.
 
 The table gives lane bit 1 + i after an edge, by the write, the reset and the error
 in lane i that take effect at that edge. The other lane bits and bit 0 are decided
 in the same way at the same edge. For example, a write of 0x1F to ``RING_PARITY``
 that meets a flit with an error in lane 2 alone leaves the register at 0x09.
 
-.. list-table:: Lane bit 1 + i of ``RING_PARITY`` in the metal change
+.. list-table:: Lane bit 1 + i of ``RING_PARITY`` in the grade and the derivative
    :header-rows: 1
 
    * - at the edge

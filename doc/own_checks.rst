@@ -570,7 +570,7 @@ failed as they must, and the run stops when the text that a fault replaces is no
 longer in the source. On the frozen RTL the check fails, because there is no parity
 checker to test.
 
-The metal change of the 1.25 GHz grade adds the lane error bits 4:1 to
+The 1.25 GHz grade and the compact derivative add the lane error bits 4:1 to
 ``RING_PARITY`` (the Prawn-GEMV interface, section Lane parity). Given
 ``--lane-bits``, ``run.py`` passes ``+lane_bits`` to the testbench, whose model then
 keeps ``lane_error[3:0]`` by the rules of bit 0, and every read of ``RING_PARITY`` is
@@ -614,7 +614,11 @@ the rule that a register reset leaves the lane bits cannot be tested or planted 
 The change's tile testbench checks it (the Prawn-GEMV verification, section Lane
 error bits of the metal change).
 
-.. list-table:: Runs of the parity check (``THREADS=2``)
+``make grade_1250-own`` and ``make compact-own`` run the check with ``--lane-bits
+--self-test``. The table gives the runs on release 1.2's designs, whose grade's base
+had no lane bits and whose change carried them.
+
+.. list-table:: Runs of the parity check on release 1.2's designs (``THREADS=2``)
    :header-rows: 1
 
    * - RTL
@@ -741,13 +745,12 @@ recomputes every file that the record lists and fails on a different digest, a
 missing file or a line it cannot read, and names each one. ``DIGESTS_BUILD`` points
 the check at another build folder, and ``DIGESTS_ONLY`` keeps only the paths that
 begin with a given prefix (``build/g1250/``, for example). Without ``DIGESTS``, the
-check compares all 26 files with release 1.3's record, ``runs/release_1_3.sha256``:
-release 1.2's 20 lines unchanged and the compact derivative's six, written from the
-development build of run C7 (the layouts that run S4 signed off, which a clean clone
-of d659baf rebuilt byte for byte). ``make signoff`` compares the build with release
-1.2's record and then with release 1.3's. ``digests_record`` without ``DIGESTS``
-fails rather than write over the default record. The grade's lines of release 1.1's record no
-longer match the head's build, because the grade gained spare cells in release 1.2.
+check compares all 22 files with release 1.4's record, ``runs/release_1_4.sha256``,
+written from the development build whose layouts run S5 signed off, and ``make
+signoff`` compares the build with it. ``digests_record`` without ``DIGESTS`` fails
+rather than write over the default record. The records of releases 1.1 to 1.3 match
+the builds of their own commits. At the head every ring engine and every top differs
+from them, because the mended chunk-bank free rule changes the ring engine's netlist.
 
 Its self-test copies the smallest checked file and its line of the record to a
 temporary folder, where the copy must pass. It then flips one byte of the copy, adds
@@ -760,11 +763,12 @@ its lines.
 Spare cells and the metal change
 --------------------------------
 
-From release 1.2 the grade is the base for metal-only changes (the Prawn-GEMV
-specification, section Spare cells and the metal change). Two checks of the base
-run in ``make grade_1250-own``: the clock arrivals of the spare flops and the count
-of cells with tied inputs. ``make grade_1250-metal`` builds the change and stops at
-the first of its checks that fails: the mapping of the patch onto spares, the cell and
+The grade carries spare cells for metal-only changes (the Prawn-GEMV specification,
+section Spare cells and the metal change). Two checks of the spares run in ``make
+grade_1250-own``: the clock arrivals of the spare flops and the count of cells with
+tied inputs. At commit bdbceea, where the metal-only change of release 1.2 is still in
+the build, ``make grade_1250-metal`` builds the change and stops at the first of its
+checks that fails: the mapping of the patch onto spares, the cell and
 DEF checks of the metal stage, and the cone proofs. The mask list and the spares
 picture are written with it.
 

@@ -823,10 +823,11 @@ with one changed byte.
 1.25 GHz grade
 --------------
 
-The grade is the lane parity design at a core clock of 1.25 GHz (800 ps), for chips
-whose link controller moves 160 Gb/s each way. It drops into the same tile site: the
-function per cycle, the register map, the ring protocol, the outline and every top
-pin stand as in release 1.0.1. Only the core clock changes. The port budgets stay in
+The grade is the lane parity design, with the lane error bits of ``RING_PARITY``, at a
+core clock of 1.25 GHz (800 ps), for chips whose link controller moves 160 Gb/s each
+way. It drops into the same tile site: the function per cycle, the register map, the
+ring protocol, the outline and every top pin stand as in release 1.0.1, with bits 4:1
+of ``RING_PARITY`` added. Only the core clock changes otherwise. The port budgets stay in
 ps, and the uncertainty, corners, OCV, SLVT share, layers, IR limits (with the macro
 powers scaled by the clock ratio) and throughput targets stay as in section Targets.
 
@@ -891,11 +892,20 @@ leaves one in reserve, and each 32-bit lane add still finishes in one cycle.
 Spare cells and the metal change
 --------------------------------
 
-From release 1.2 the grade is the base for changes that leave its base layers alone.
-Every level carries groups of spare cells, and the first change made with them, the
-lane error bits of ``RING_PARITY``, is built from wires and vias only. The base keeps
-the grade's configurations and limits. The change is ``ring_engine_1250_metal`` with
-``gemv_tile_1250_metal``, whose sign-off includes the grade's locked limits.
+Every level of the grade carries groups of spare cells, for changes that leave its
+base layers alone. The grade is built with the lane error bits of ``RING_PARITY`` from
+RTL, as the compact derivative is, and its configurations keep the grade's names and
+locked limits.
+
+In release 1.2 the lane error bits were the first change made with the spares, from
+wires and vias only, on a base without them (``ring_engine_1250_metal`` with
+``gemv_tile_1250_metal``). The mended chunk-bank free rule (section Ring engine) gave
+the base a new netlist and layout, on which that change no longer closes: the nets
+that carry lanes 2 and 3 are wired on M5, and the only nets below M5 that carry lane 3
+are weak adder outputs far from a spare (record "Chunk boundaries of the ring-out
+port"). The change's scripts, gate-level patch and configurations stay in the tree
+outside the build and run at commit bdbceea. The rest of this section describes the
+spare groups, and the change as it was made on release 1.2's base.
 
 Spare groups
 ~~~~~~~~~~~~

@@ -384,7 +384,7 @@ Mutant 90 of ``gemv_tile`` (``partial_load`` of slice 0 without its reset) survi
 until ``core_reset`` gained its one-cycle resets in test mode: a functional core reset
 lasts at least two cycles, and in the second the reset of the beat counter overrides
 the load. Run R26 catches it. The survivors below change nothing that the tile's ports
-define. Two of them, ``ring_engine`` 91 and 98, change data pins only in cycles in
+define. Two of them, ``ring_engine`` 91 and 99, change data pins only in cycles in
 which the Prawn-GEMV interface gives those pins no value. They stay as weaknesses of
 the bench and are not counted as covered.
 
@@ -424,7 +424,7 @@ the bench and are not counted as covered.
        cycle, so the mutant changes only the leftover data that ``ring_out_data`` and
        ``res_data`` show after the reset and before their first flit, which has no
        defined value.
-   * - ``ring_engine`` 98
+   * - ``ring_engine`` 99
      - ``sum_result`` stuck at 0 in ``~sum_result``, in the enable of the ring-out
        data register
      - ``ring_out_hdr`` and ``ring_out_data`` then also load the sums bound for the
@@ -492,7 +492,8 @@ reads 00000000, expected 0000ffff``) and a clear of the error bit that is ignore
 workload keeps 128.00 MACs per cycle and 1.000 flits per cycle each way with parity
 on. The mutant check of ``ring_engine_eco`` (run E1) caught 30 of its 30 mutants and
 18 of 20 in control logic. The two survivors, 91 and 98, are the frozen ring engine's
-clock-gate terms described above. The only survivor of ``gemv_tile_eco``, mutant 24,
+clock-gate terms described above. On the mended ring engine RTL (run S5) the same two
+survive as 91 and 99. The only survivor of ``gemv_tile_eco``, mutant 24,
 makes the change of the frozen top's mutant 23 (``ce_in`` of ``u_act_buffer.u_abuf1``
 stuck at 1).
 
@@ -547,13 +548,15 @@ stuck at 1), all described above.
 Lane error bits of the metal change
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The metal change's testbench is ``tb/gemv_tile_tb.sv`` with ``eco/parity_tb.patch``
-and then ``metal/lane_errors_tb.patch`` applied, each with ``patch -p1 --fuzz=0``. It
-runs on the grade's RTL with ``metal/lane_errors_rtl.patch``. The locked parity bench
+This testbench runs on the three configurations of the 1.25 GHz grade and of the
+compact derivative, whose RTL carries the lane error bits. In release 1.2 it ran on the
+metal change. It is ``tb/gemv_tile_tb.sv`` with ``eco/parity_tb.patch`` and then
+``metal/lane_errors_tb.patch`` applied, each with ``patch -p1 --fuzz=0``, on the
+released RTL with the parity and lane error patches. The locked parity bench
 compares all 32 bits of ``RING_PARITY`` with the error bit alone, so on the change a
 lane-0 error reads 0x3 where it expects 0x1, and 0x2 after a write of 1 where it
 expects 0 (design review finding DR-20). The locked bench and its parity patch stay
-as they are and keep running on the grade.
+as they are and keep running on the ECO design.
 
 The patch rewrites the parity checks of the locked bench:
 
@@ -731,8 +734,10 @@ flow, so its verification is the change's: the locked testbench with both bench
 patches, all ten runs, the ``lane_errors`` run included, on each of its three
 configurations, and the same-cycle parity check with ``--lane-bits`` at the ring
 engine's ports. Sign-off ran coverage and mutants on all three configurations (run
-S4), and each passed. The survivors are those of the released designs, with the
-causes given above: slice mutants 94, 96, 100, 106 and 107, ring engine mutants 91 and
-98, and top mutant 24. No survivor lies in the lane bits' logic. Both partitions'
+S5, on the mended ring engine RTL), and each passed. The survivors are those of the
+released designs, with the causes given above: slice mutants 94, 96, 100, 106 and 107,
+ring engine mutants 91 and 99, and top mutants 24 (``ce_in`` of
+``u_act_buffer.u_abuf1`` stuck at 1) and 105 (a column's accumulator clock gate always
+enabled). No survivor lies in the lane bits' logic. Both partitions'
 placed netlists are proved equal to the derivative's RTL (``make compact-equiv``), and
 sign-off's own equivalence check passed at every level.
