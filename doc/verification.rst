@@ -493,7 +493,7 @@ workload keeps 128.00 MACs per cycle and 1.000 flits per cycle each way with par
 on. The mutant check of ``ring_engine_eco`` (run E1) caught 30 of its 30 mutants and
 18 of 20 in control logic. The two survivors, 91 and 98, are the frozen ring engine's
 clock-gate terms described above. On the mended ring engine RTL (run S5) the same two
-survive as 91 and 99. The only survivor of ``gemv_tile_eco``, mutant 24,
+survive as 91 and 99, and ``gemv_tile_eco`` keeps its mutant 24. The only survivor of ``gemv_tile_eco``, mutant 24,
 makes the change of the frozen top's mutant 23 (``ce_in`` of ``u_act_buffer.u_abuf1``
 stuck at 1).
 
@@ -539,11 +539,12 @@ is a mutant of the ECO design, and its survivors are the ECO's.
      - 29 of 30, control 20 of 20
 
 The workload keeps 128 MACs per cycle at batch 4 and one ring flit per cycle each way
-at 800 ps, as at 888.9 ps, since the design's throughput is counted in cycles. The
-survivors of ``mac_slice_1250`` are the released slice's 94, 96, 100, 106 and 107, and
-those of ``ring_engine_1250`` the ECO ring engine's 91 and 98, and the one of
-``gemv_tile_1250`` is mutant 24, the ECO tile's (``ce_in`` of ``u_act_buffer.u_abuf1``
-stuck at 1), all described above.
+at 800 ps, as at 888.9 ps, since the design's throughput is counted in cycles. In run
+S5, on the mended ring engine RTL with the lane error bits, the survivors of
+``mac_slice_1250`` are the released slice's 94, 96, 100, 106 and 107, those of
+``ring_engine_1250`` the ring engine's 91 and 99, and those of ``gemv_tile_1250``
+mutants 24 (``ce_in`` of ``u_act_buffer.u_abuf1`` stuck at 1) and 105 (a column's
+accumulator clock gate always enabled), all described above.
 
 Lane error bits of the metal change
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

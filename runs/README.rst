@@ -815,6 +815,119 @@ rest on the typical-only SRAM and register-file views are estimates.
      - 1,082 (top); base and change 1,006 (top); compact 2,526, 2,511, 1,020
      - `release 1.3 <release_1_3.rst>`_
 
+   * - F1
+     - 4e22982
+     - every design
+     - make signoff with the mended ring engine: every layout closed but the grade's
+       ring engine, whose first detailed route left 62 violations and whose extraction
+       stopped on their shorts; flat +48.7 / +13.2 (frozen), +65.4 / +13.1 (compact)
+     - +44.7, +51.8, +61.1; ECO +34.3; compact +63.2, +130.1, +22.8
+     - 0
+     - +10.9, +13.0, +16.9; ECO +12.1; compact +13.1, +13.1, +17.0
+     - 0
+     - 62 (grade's ring engine)
+     - not taken
+     - `chunk boundaries <chunk_boundary.rst>`_
+   * - F2
+     - 7ce9e4e
+     - grade
+     - route-again rounds after both detailed routes: the grade closed; its metal-only
+       change did not map (no base net for the read strobe)
+     - +34.5, +52.2, +58.3
+     - 0
+     - +13.0, +12.9, +16.9
+     - 0
+     - 0
+     - not taken
+     - `chunk boundaries <chunk_boundary.rst>`_
+   * - F3
+     - 7ce9e4e
+     - grade's change
+     - the metal-only change ported to F2's base on 45 spares, 74 nets on M2 to M4,
+       frozen check 17 of 17; setup at SS on the base's lane_error_q[3] (+2.3 in sign-
+       off)
+     - -19.9
+     - not taken
+     - +11.4
+     - 0
+     - 0
+     - not taken
+     - `chunk boundaries <chunk_boundary.rst>`_
+   * - F4
+     - 595d2b6
+     - grade
+     - lane error bits from RTL; budget check fails on the ring engine's scan_en (372.4
+       against 360 ps)
+     - +63.2 (ring engine), +65.9 (top)
+     - 0
+     - +13.1, +17.0
+     - 0
+     - 0
+     - not taken
+     - `chunk boundaries <chunk_boundary.rst>`_
+   * - F5
+     - 07eca5a
+     - compact top
+     - routed hold margin 19 ps: flat hold at FF with sign-off's extraction unchanged
+       at +9.1 on wfill_data; reverted in bd62573
+     - not taken
+     - not taken
+     - +9.1 flat
+     - 0
+     - 0
+     - not taken
+     - `chunk boundaries <chunk_boundary.rst>`_
+   * - F6
+     - c29ab56
+     - grade
+     - ring engine scan_en budget 400 ps; budget check fails on scan_in (586.3 against
+       560 ps, 516.1 against 500 ps)
+     - +58.7 (ring engine), +28.4 (top)
+     - 0
+     - +13.1, +16.9
+     - 0
+     - 0
+     - not taken
+     - `chunk boundaries <chunk_boundary.rst>`_
+   * - F7
+     - 082ca6a
+     - grade
+     - five classes raised; the ring inputs then read 572.9 against 420 ps (31 pins)
+     - not taken, +46.8 (top)
+     - 0
+     - +17.0 (top)
+     - 0
+     - 0
+     - not taken
+     - `chunk boundaries <chunk_boundary.rst>`_
+   * - F8
+     - c5f0785
+     - grade
+     - scan_in budgets 610 and 540 ps; budget check fails on two slice part_* outputs
+       (294.4 and 292.1 against 290 ps); flat +51.8 / +13.1, and +57.8 / +12.0 with
+       sign-off's extraction
+     - +4.9, +52.2, +65.1
+     - 0
+     - +13.1, +13.1, +17.0
+     - 0
+     - 0
+     - not taken
+     - `chunk boundaries <chunk_boundary.rst>`_
+   * - S5
+     - 22331ae to e93b338
+     - sign-off of F1 and F8
+     - ``--record`` of all eleven configurations, each SIGNOFF PASS; drop 0.78%, 0.81%,
+       1.40%, 0.81%, 1.39%, 0.82%, 0.90%, 1.66%, 0.57%, 0.89%, 1.43% in the same order
+     - +43.6, +52.9, +89.7; ECO +47.5, +89.2; grade +3.6, +58.1, +62.7; compact +61.6,
+       +138.7, +108.8
+     - 0
+     - +10.0, +11.1, +15.1; ECO +10.6, +15.1; grade +12.0, +12.4, +15.9; compact +10.9,
+       +8.1, +13.4
+     - 0
+     - 0
+     - not taken
+     - `chunk boundaries <chunk_boundary.rst>`_
+
 Cell areas are of the placed standard cells, without macros, taps or partitions.
 From R6 on the timing is with the built clock tree, and hold is the worst of SS and
 FF. Where a row names both partitions, the first figure is ``mac_slice``'s. The
@@ -826,4 +939,7 @@ the grade with spare cells and for the metal-only change of its ring engine; S1 
 are sign-off runs of those layouts. The compact derivative's rows (C1 to C7) give the
 flow's own timing of ``mac_slice``, ``ring_engine`` and ``gemv_tile`` at 888.9 ps, the
 top's including the partition budgets that it holds, and S4 gives sign-off's figures of
-C7.
+C7. The rows F1 to F8 give the flow's own timing of the final stage of the levels
+named, in the order ``mac_slice``, ``ring_engine``, ``gemv_tile``, and S5 gives
+sign-off's figures of the frozen design, the ECO, the grade and the compact
+derivative on the layouts of F1 and F8.

@@ -2,41 +2,47 @@ name,figure,value
 gemv_tile,bench_batch_tokens,4
 gemv_tile,bench_mac_columns,16
 gemv_tile,bench_macs_per_cycle,128
+gemv_tile,bench_macs_per_cycle_16_words,128
+gemv_tile,bench_operation_period_cycles,1024
 gemv_tile,bench_ring_in_flits_per_cycle,1
+gemv_tile,bench_ring_out_boundary_idle_cycles,0
 gemv_tile,bench_ring_out_flits_per_cycle,1
-gemv_tile,cell_area_um2,1081.5
+gemv_tile,cell_area_um2,1062.28
 gemv_tile,core_area_um2,24663.2
 gemv_tile,die_area_um2,78979.3
 gemv_tile,excepted_endpoints,650
 gemv_tile,exceptions,23
-gemv_tile,hold_slack_ns,0.016377
+gemv_tile,hold_slack_ns,0.015136
 gemv_tile,macs_per_column_cycle,8
 gemv_tile,max_delays_ns,4.8889
 gemv_tile,period_ns,0.8889
-gemv_tile,power_mw,261.482
-gemv_tile,setup_slack_ns,0.121929
+gemv_tile,power_mw,261.388
+gemv_tile,setup_slack_ns,0.089717
 gemv_tile,synth_cells,2683
 gemv_tile,timed_endpoints,8965
-gemv_tile,wire_length_um,221663
+gemv_tile,wire_length_um,220371
 gemv_tile_1250,bench_batch_tokens,4
 gemv_tile_1250,bench_mac_columns,16
 gemv_tile_1250,bench_macs_per_cycle,128
+gemv_tile_1250,bench_macs_per_cycle_16_words,128
+gemv_tile_1250,bench_operation_period_cycles,1024
 gemv_tile_1250,bench_ring_in_flits_per_cycle,1
+gemv_tile_1250,bench_ring_out_boundary_idle_cycles,0
 gemv_tile_1250,bench_ring_out_flits_per_cycle,1
-gemv_tile_1250,cell_area_um2,1005.66
+gemv_tile_1250,cell_area_um2,996.572
 gemv_tile_1250,core_area_um2,24663.2
 gemv_tile_1250,die_area_um2,78979.3
 gemv_tile_1250,excepted_endpoints,650
 gemv_tile_1250,exceptions,23
-gemv_tile_1250,hold_slack_ns,0.014743
+gemv_tile_1250,hold_slack_ns,0.015913
 gemv_tile_1250,macs_per_column_cycle,8
 gemv_tile_1250,max_delays_ns,4.8
 gemv_tile_1250,period_ns,0.8
-gemv_tile_1250,power_mw,288.486
-gemv_tile_1250,setup_slack_ns,0.076481
+gemv_tile_1250,power_mw,288.237
+gemv_tile_1250,setup_slack_ns,0.062669
 gemv_tile_1250,synth_cells,2683
-gemv_tile_1250,timed_endpoints,8999
-gemv_tile_1250,wire_length_um,206084
+gemv_tile_1250,timed_endpoints,9003
+gemv_tile_1250,wire_length_um,208764
 gemv_tile_1250_metal,bench_batch_tokens,4
 gemv_tile_1250_metal,bench_mac_columns,16
 gemv_tile_1250_metal,bench_macs_per_cycle,128
@@ -59,45 +65,54 @@ gemv_tile_1250_metal,wire_length_um,206084
 gemv_tile_compact,bench_batch_tokens,4
 gemv_tile_compact,bench_mac_columns,16
 gemv_tile_compact,bench_macs_per_cycle,128
+gemv_tile_compact,bench_macs_per_cycle_16_words,128
+gemv_tile_compact,bench_operation_period_cycles,1024
 gemv_tile_compact,bench_ring_in_flits_per_cycle,1
+gemv_tile_compact,bench_ring_out_boundary_idle_cycles,0
 gemv_tile_compact,bench_ring_out_flits_per_cycle,1
-gemv_tile_compact,cell_area_um2,1020.05
+gemv_tile_compact,cell_area_um2,982.123
 gemv_tile_compact,core_area_um2,23134.5
 gemv_tile_compact,die_area_um2,70120.5
 gemv_tile_compact,excepted_endpoints,650
 gemv_tile_compact,exceptions,23
-gemv_tile_compact,hold_slack_ns,0.015038
+gemv_tile_compact,hold_slack_ns,0.013383
 gemv_tile_compact,macs_per_column_cycle,8
 gemv_tile_compact,max_delays_ns,4.8889
 gemv_tile_compact,period_ns,0.8889
-gemv_tile_compact,power_mw,258.873
-gemv_tile_compact,setup_slack_ns,0.105722
+gemv_tile_compact,power_mw,258.408
+gemv_tile_compact,setup_slack_ns,0.108829
 gemv_tile_compact,synth_cells,2683
 gemv_tile_compact,timed_endpoints,9003
-gemv_tile_compact,wire_length_um,208893
+gemv_tile_compact,wire_length_um,198766
 gemv_tile_eco,bench_batch_tokens,4
 gemv_tile_eco,bench_mac_columns,16
 gemv_tile_eco,bench_macs_per_cycle,128
+gemv_tile_eco,bench_macs_per_cycle_16_words,128
+gemv_tile_eco,bench_operation_period_cycles,1024
 gemv_tile_eco,bench_ring_in_flits_per_cycle,1
+gemv_tile_eco,bench_ring_out_boundary_idle_cycles,0
 gemv_tile_eco,bench_ring_out_flits_per_cycle,1
-gemv_tile_eco,cell_area_um2,1081.5
+gemv_tile_eco,cell_area_um2,1062.28
 gemv_tile_eco,core_area_um2,24663.2
 gemv_tile_eco,die_area_um2,78979.3
 gemv_tile_eco,excepted_endpoints,650
 gemv_tile_eco,exceptions,23
-gemv_tile_eco,hold_slack_ns,0.016377
+gemv_tile_eco,hold_slack_ns,0.015136
 gemv_tile_eco,macs_per_column_cycle,8
 gemv_tile_eco,max_delays_ns,4.8889
 gemv_tile_eco,period_ns,0.8889
-gemv_tile_eco,power_mw,261.534
-gemv_tile_eco,setup_slack_ns,0.121929
+gemv_tile_eco,power_mw,261.446
+gemv_tile_eco,setup_slack_ns,0.089174
 gemv_tile_eco,synth_cells,2683
 gemv_tile_eco,timed_endpoints,8965
-gemv_tile_eco,wire_length_um,221663
+gemv_tile_eco,wire_length_um,220371
 mac_slice,bench_batch_tokens,4
 mac_slice,bench_mac_columns,16
 mac_slice,bench_macs_per_cycle,128
+mac_slice,bench_macs_per_cycle_16_words,128
+mac_slice,bench_operation_period_cycles,1024
 mac_slice,bench_ring_in_flits_per_cycle,1
+mac_slice,bench_ring_out_boundary_idle_cycles,0
 mac_slice,bench_ring_out_flits_per_cycle,1
 mac_slice,cell_area_um2,2667.25
 mac_slice,core_area_um2,12270.1
@@ -114,71 +129,83 @@ mac_slice,wire_length_um,149908
 mac_slice_1250,bench_batch_tokens,4
 mac_slice_1250,bench_mac_columns,16
 mac_slice_1250,bench_macs_per_cycle,128
+mac_slice_1250,bench_macs_per_cycle_16_words,128
+mac_slice_1250,bench_operation_period_cycles,1024
 mac_slice_1250,bench_ring_in_flits_per_cycle,1
+mac_slice_1250,bench_ring_out_boundary_idle_cycles,0
 mac_slice_1250,bench_ring_out_flits_per_cycle,1
-mac_slice_1250,cell_area_um2,2551.75
+mac_slice_1250,cell_area_um2,2571.82
 mac_slice_1250,core_area_um2,12270.1
 mac_slice_1250,die_area_um2,12377.6
 mac_slice_1250,excepted_endpoints,0
 mac_slice_1250,exceptions,1
-mac_slice_1250,hold_slack_ns,0.011359
+mac_slice_1250,hold_slack_ns,0.012005
 mac_slice_1250,period_ns,0.8
-mac_slice_1250,power_mw,46.9943
-mac_slice_1250,setup_slack_ns,0.040188
+mac_slice_1250,power_mw,46.9191
+mac_slice_1250,setup_slack_ns,0.003575
 mac_slice_1250,synth_cells,13483
 mac_slice_1250,timed_endpoints,14632
-mac_slice_1250,wire_length_um,146789
+mac_slice_1250,wire_length_um,148292
 mac_slice_compact,bench_batch_tokens,4
 mac_slice_compact,bench_mac_columns,16
 mac_slice_compact,bench_macs_per_cycle,128
+mac_slice_compact,bench_macs_per_cycle_16_words,128
+mac_slice_compact,bench_operation_period_cycles,1024
 mac_slice_compact,bench_ring_in_flits_per_cycle,1
+mac_slice_compact,bench_ring_out_boundary_idle_cycles,0
 mac_slice_compact,bench_ring_out_flits_per_cycle,1
-mac_slice_compact,cell_area_um2,2525.77
+mac_slice_compact,cell_area_um2,2530.4
 mac_slice_compact,core_area_um2,10534.1
 mac_slice_compact,die_area_um2,10633.6
 mac_slice_compact,excepted_endpoints,0
 mac_slice_compact,exceptions,1
-mac_slice_compact,hold_slack_ns,0.010856
+mac_slice_compact,hold_slack_ns,0.010853
 mac_slice_compact,period_ns,0.8889
-mac_slice_compact,power_mw,41.981
-mac_slice_compact,setup_slack_ns,0.059476
+mac_slice_compact,power_mw,42.0107
+mac_slice_compact,setup_slack_ns,0.061552
 mac_slice_compact,synth_cells,13297
 mac_slice_compact,timed_endpoints,14632
-mac_slice_compact,wire_length_um,142786
+mac_slice_compact,wire_length_um,142929
 ring_engine,bench_batch_tokens,4
 ring_engine,bench_mac_columns,16
 ring_engine,bench_macs_per_cycle,128
+ring_engine,bench_macs_per_cycle_16_words,128
+ring_engine,bench_operation_period_cycles,1024
 ring_engine,bench_ring_in_flits_per_cycle,1
+ring_engine,bench_ring_out_boundary_idle_cycles,0
 ring_engine,bench_ring_out_flits_per_cycle,1
-ring_engine,cell_area_um2,2657.6
+ring_engine,cell_area_um2,2669.6
 ring_engine,core_area_um2,7108.04
 ring_engine,die_area_um2,7209.58
 ring_engine,excepted_endpoints,0
 ring_engine,exceptions,1
-ring_engine,hold_slack_ns,0.013018
+ring_engine,hold_slack_ns,0.011066
 ring_engine,period_ns,0.8889
-ring_engine,power_mw,71.9118
-ring_engine,setup_slack_ns,0.046232
-ring_engine,synth_cells,9570
-ring_engine,timed_endpoints,21769
-ring_engine,wire_length_um,118972
+ring_engine,power_mw,71.9288
+ring_engine,setup_slack_ns,0.05285
+ring_engine,synth_cells,9948
+ring_engine,timed_endpoints,21859
+ring_engine,wire_length_um,120403
 ring_engine_1250,bench_batch_tokens,4
 ring_engine_1250,bench_mac_columns,16
 ring_engine_1250,bench_macs_per_cycle,128
+ring_engine_1250,bench_macs_per_cycle_16_words,128
+ring_engine_1250,bench_operation_period_cycles,1024
 ring_engine_1250,bench_ring_in_flits_per_cycle,1
+ring_engine_1250,bench_ring_out_boundary_idle_cycles,0
 ring_engine_1250,bench_ring_out_flits_per_cycle,1
-ring_engine_1250,cell_area_um2,2470.2
+ring_engine_1250,cell_area_um2,2552.9
 ring_engine_1250,core_area_um2,7108.04
 ring_engine_1250,die_area_um2,7209.58
 ring_engine_1250,excepted_endpoints,0
 ring_engine_1250,exceptions,1
-ring_engine_1250,hold_slack_ns,0.012074
+ring_engine_1250,hold_slack_ns,0.012423
 ring_engine_1250,period_ns,0.8
-ring_engine_1250,power_mw,79.8934
-ring_engine_1250,setup_slack_ns,0.051874
-ring_engine_1250,synth_cells,9906
-ring_engine_1250,timed_endpoints,21928
-ring_engine_1250,wire_length_um,118333
+ring_engine_1250,power_mw,79.9971
+ring_engine_1250,setup_slack_ns,0.058059
+ring_engine_1250,synth_cells,9918
+ring_engine_1250,timed_endpoints,22048
+ring_engine_1250,wire_length_um,125425
 ring_engine_1250_metal,bench_batch_tokens,4
 ring_engine_1250_metal,bench_mac_columns,16
 ring_engine_1250_metal,bench_macs_per_cycle,128
@@ -199,34 +226,40 @@ ring_engine_1250_metal,wire_length_um,119350
 ring_engine_compact,bench_batch_tokens,4
 ring_engine_compact,bench_mac_columns,16
 ring_engine_compact,bench_macs_per_cycle,128
+ring_engine_compact,bench_macs_per_cycle_16_words,128
+ring_engine_compact,bench_operation_period_cycles,1024
 ring_engine_compact,bench_ring_in_flits_per_cycle,1
+ring_engine_compact,bench_ring_out_boundary_idle_cycles,0
 ring_engine_compact,bench_ring_out_flits_per_cycle,1
-ring_engine_compact,cell_area_um2,2510.79
+ring_engine_compact,cell_area_um2,2482.55
 ring_engine_compact,core_area_um2,7108.04
 ring_engine_compact,die_area_um2,7209.58
 ring_engine_compact,excepted_endpoints,0
 ring_engine_compact,exceptions,1
-ring_engine_compact,hold_slack_ns,0.012042
+ring_engine_compact,hold_slack_ns,0.008084
 ring_engine_compact,period_ns,0.8889
-ring_engine_compact,power_mw,72.0589
-ring_engine_compact,setup_slack_ns,0.123625
-ring_engine_compact,synth_cells,9835
-ring_engine_compact,timed_endpoints,21958
-ring_engine_compact,wire_length_um,126483
+ring_engine_compact,power_mw,71.9245
+ring_engine_compact,setup_slack_ns,0.13866
+ring_engine_compact,synth_cells,9918
+ring_engine_compact,timed_endpoints,22048
+ring_engine_compact,wire_length_um,122596
 ring_engine_eco,bench_batch_tokens,4
 ring_engine_eco,bench_mac_columns,16
 ring_engine_eco,bench_macs_per_cycle,128
+ring_engine_eco,bench_macs_per_cycle_16_words,128
+ring_engine_eco,bench_operation_period_cycles,1024
 ring_engine_eco,bench_ring_in_flits_per_cycle,1
+ring_engine_eco,bench_ring_out_boundary_idle_cycles,0
 ring_engine_eco,bench_ring_out_flits_per_cycle,1
-ring_engine_eco,cell_area_um2,2694.19
+ring_engine_eco,cell_area_um2,2707.26
 ring_engine_eco,core_area_um2,7108.04
 ring_engine_eco,die_area_um2,7209.58
 ring_engine_eco,excepted_endpoints,0
 ring_engine_eco,exceptions,1
-ring_engine_eco,hold_slack_ns,0.011751
+ring_engine_eco,hold_slack_ns,0.010587
 ring_engine_eco,period_ns,0.8889
-ring_engine_eco,power_mw,71.9766
-ring_engine_eco,setup_slack_ns,0.0399
-ring_engine_eco,synth_cells,9796
-ring_engine_eco,timed_endpoints,21874
-ring_engine_eco,wire_length_um,132371
+ring_engine_eco,power_mw,71.9987
+ring_engine_eco,setup_slack_ns,0.047479
+ring_engine_eco,synth_cells,9827
+ring_engine_eco,timed_endpoints,21964
+ring_engine_eco,wire_length_um,132367
