@@ -24,16 +24,16 @@ the verifier's report and, for a failing variant, the counterexample trace.
 
 .. code-block:: sh
 
-   make model                          # every check, about 7 minutes
+   make model                          # every check, about 9 minutes
    model/murphi/run.sh pipeline        # the checks whose names contain "pipeline"
 
-A check either must pass, with no error and every cover reached, or must fail with a
-given error. A check of the second kind changes constants of the model so that it
-breaks a rule on purpose. It restores a rule that the Prawn-GEMV design review or these
-models found faulty, or it undoes one of the decisions below, and it shows that the
-models see the fault. The script prints its progress and ends with a table of the
-checks and ``model: all checks gave the expected outcome``, or with the number of
-checks that went wrong and a non-zero exit status.
+A check either must pass, with no error and every cover reached, or must fail with one
+of the errors given for it. A check of the second kind changes constants of the model
+so that it breaks a rule on purpose. It restores a rule that the Prawn-GEMV design
+review or these models found faulty, or it undoes one of the decisions below, and it
+shows that the models see the fault. The script prints its progress and ends with a
+table of the checks and ``model: all checks gave the expected outcome``, or with the
+number of checks that went wrong and a non-zero exit status.
 
 Sizes
 -----
@@ -46,6 +46,14 @@ overtaking fault needs an older chunk that waits for credits with words still un
 Two banks are the fewest with which the ring can run at all (see the check
 ``messages_one_bank``), and two operations make banks change hands between operations
 and tags wrap.
+
+The pipeline model keeps 2 early words (``EARLY_WORDS``) where the tile keeps 5. With
+3 words to a chunk, 2 slots are the most that still leave a last word that is always
+read from its bank, as words 5 to 127 are in the tile, so a bank never frees by an
+early send. Two slots also give a slot for a word other than the first, whose early
+send is still in flight when the next cycle's last send frees its bank. The tile never
+meets that case with 128 words, and the model covers it. One slot was also run once
+by hand (see Results).
 
 .. list-table::
    :header-rows: 1
@@ -74,6 +82,10 @@ and tags wrap.
      - 8
      - 1
      - 2
+   * - early-word slots
+     - 5
+     - not modelled
+     - 2, and 1 in a run by hand
    * - operations, tags
      - any, 8 tags
      - 2, 2 tags
@@ -125,16 +137,30 @@ file latches the read at the issue edge.
      -
    * - 1
      - header matched, bank read address captured, credit pulse registered
-     - word latched by the bank, header fields captured, credit or FIFO slot reserved
+     - word latched by the bank (not for an early send), header fields captured,
+       credit or FIFO slot reserved
    * - 2
      - read data registered, upstream data alongside
      - read data registered
    * - 3
      - sum register
-     - ring-out port register or result FIFO
+     - ring-out port register or result FIFO, an early send's slot freed
    * - 4
      - ring-out port register, result FIFO or write-back, and done count
      -
+
+The sender keeps copies of the first words of each chunk, as the tile does. Slot
+``i`` holds a valid flag, a bank number and a word. A sum of index ``i`` at the sum
+stage loads slot ``i`` when the slot is not valid, and the slot becomes valid only if
+the sum is written back, not bypassed. A send of the head's word ``i`` is early when
+slot ``i`` is valid and holds the head's bank number. It needs no bank read, so it
+issues even in a cycle in which an add reads the head bank. It passes through the
+same two send stages as any other send and takes its word from the slot between edges
+2 and 3, and the slot's valid flag clears at edge 3. Every other send reads the bank
+and gives the read port to an add of the same bank. The bypass rule, the credits and
+the result FIFO count an early send as a send. The model carries the bank word with
+an early send as well, as the reference that the slot's word is checked against, but
+it is not a read.
 
 The upstream rank sends the flits of hops 0 and 1 of each operation in order, only
 with a credit, and it may send one stray flit whose header differs from the expected
@@ -186,6 +212,12 @@ Checks
      - No beat or write-back writes a bank word whose send has issued and not yet
        reached the ring-out port register or the result FIFO. The send already holds
        its word, but the check does not rely on that.
+   * - early words
+     - An early send whose slot word differs from the bank word that it stands for
+       fails at issue, and again as its flit is formed, so that a word overwritten in
+       flight is caught. A sum never loads a valid slot. Apart from the slot of an
+       early send in flight, a valid slot always belongs to a valid bank, stands for a
+       word that its bank has not yet sent, and equals that bank word.
    * - overflow
      - Receive buffer, downstream buffer, both credit counters, result FIFO and bank
        credits. Ring-in and ring-out credits are conserved in every state.
@@ -196,7 +228,10 @@ Checks
      - Each model lists covers: bypass and write-back to both outputs, a flit waiting
        for its chunk, full buffers, a send losing the read port to an add, a bank
        passing to the second operation, the next chunk starting while the freed bank's
-       last sends are in flight, and more. A cover that is never reached fails
+       last sends are in flight, an early send beside an add of the same bank, an
+       early send of the result chunk, a sum that finds its slot taken, a sum that
+       meets the early send of its slot one cycle after issue, a bank that frees with
+       an early send in flight, and more. A cover that is never reached fails
        the check, so that a model cannot pass by never reaching a case.
 
 Decisions taken in the models
@@ -238,7 +273,26 @@ same.
 * A head flit with a header other than the expected one is dropped at once, even if a
   later local chunk would match it. The expected flit blocks the buffer while it
   waits, which the deadlock checks show is safe.
-* Adds take a bank's read port before sends, and only the head chunk sends.
+* Adds take a bank's read port before sends from the bank, and only the head chunk
+  sends. An early send needs no read, so it issues beside an add of the same bank.
+* An early send frees its slot at the edge at which it leaves the data stage, not at
+  issue, so a sum can load the slot from the next cycle. Freed at issue, the slot can
+  be loaded in the cycle after the issue by the sum of the same index of the next
+  chunk, and the send takes that word (``pipeline_free_slot_at_issue``).
+* A send is early only if the slot's bank number is the head's. Without the compare,
+  a slot that holds the next chunk's word serves the head's send
+  (``pipeline_early_hit_any_bank``).
+* Only a written-back sum makes its slot valid. A bypassed word has already left, and a
+  slot made valid by it stands for a word that is sent
+  (``pipeline_slot_valid_on_bypass``). The data still loads into a free slot for a
+  bypassed sum, as in the RTL, because nothing reads a slot that is not valid.
+* A sum loads its slot only when the slot is not valid, and a sum that finds the slot
+  taken is sent from its bank later. ``pipeline_slot_load_always`` shows the check on
+  the load. Without that check the model fails on the wrong word of an early send
+  whose slot was loaded while the send was in flight.
+* With 3 words to a chunk, the early send of word 1 is still in flight when word 2
+  issues and frees the bank. The checks on valid slots therefore leave out a slot
+  whose early send is in flight, and the data check of that send covers it.
 
 Finding: returned credit meets an initial credit
 ------------------------------------------------
@@ -281,7 +335,7 @@ Counterexamples and testbench runs
 Each old rule gives a counterexample, and each counterexample is a directed scenario
 for the testbench at full size (8 ranks, 128-flit chunks, 8 credits). The traces are
 in ``build/murphi/NAME.log``. Because the verifier runs in 4 threads, a trace can
-differ between runs, but the error is always the same.
+differ between runs, but the error is the same except where the table names two.
 
 .. list-table::
    :header-rows: 1
@@ -330,8 +384,9 @@ differ between runs, but the error is always the same.
      - A word counts as done when its sum is formed. In the cycle in which the sum of
        the head chunk's next word sits in the sum stage, the sender sees the word as
        ready and takes it while the bypass sends it too. When the sum is written back
-       instead, the send reads the old local word (seen once with the bypass turned
-       off).
+       instead, the send reads the old local word, while the sum enters its early
+       slot. The slot then stands for a word already sent, and the model may stop on
+       either error.
      - With ring-out credits withheld so that a word of the head chunk is written
        back, return one credit at each delay from 0 to 6 cycles after that sum leaves
        the sum stage. Every ring-out flit must hold local plus upstream, once.
@@ -358,6 +413,30 @@ differ between runs, but the error is always the same.
      - Send a flit with a stale tag in the cycle after the upstream model counts the
        first initial credit. It must be dropped no earlier than cycle 23, and the
        upstream model must count 9 pulses (8 initial, 1 for the drop).
+   * - ``pipeline_free_slot_at_issue``
+     - An early send frees its slot at issue. The head bank sends word 0 early, and
+       in the next cycle the sum of word 0 of the next chunk loads the free slot. The
+       send takes that word at its data stage.
+     - Withhold ring-out credits while the next chunk's flits arrive, and return them
+       at each delay that puts the sum of the next chunk's word ``i`` (below 5) one
+       cycle after the head's early send of word ``i``. Every flit must hold its own
+       chunk's word.
+   * - ``pipeline_early_hit_any_bank``
+     - The hit ignores the slot's bank number. The injected chunk waits for credits
+       while the sum of word 0 of chunk ``k = 1`` is written back into slot 0. The
+       injected chunk's word 0 is then sent from that slot.
+     - Withhold ring-out credits while the injected chunk waits and chunk ``k = 1`` is
+       added, then return them. The injected chunk's first five flits must hold the
+       injected words.
+   * - ``pipeline_slot_valid_on_bypass``
+     - A bypassed sum makes its slot valid. The head's word 0 bypasses, and its slot
+       stays valid for a word already sent.
+     - Return ring-out credits at once, so that the first words of a chunk bypass,
+       and run until the same bank is the head again. The flits of that later chunk
+       must hold their own words.
+   * - ``pipeline_slot_load_always``
+     - A sum loads its slot even when the slot is valid, and the load check fails.
+     - As for ``pipeline_free_slot_at_issue``.
    * - ``messages_one_bank``
      - With one bank each rank's injected chunk holds its only bank while it waits for
        credits, and the downstream rank cannot take the flits until it has a bank for
@@ -370,8 +449,9 @@ Results
 -------
 
 One run of ``make model`` on a 15-core machine busy with other jobs, with 4 threads
-for each verifier, took 6.9 minutes, of which about 1.8 minutes were generation and
-compiling. The counterexamples take a few thousand states and about a second each.
+for each verifier, took 8.5 minutes, of which about 2.6 minutes were generation and
+compiling. The counterexamples take fewer than 90,000 states and one or two seconds
+each. The early words added about 11 % to the states of ``pipeline``.
 
 .. list-table::
    :header-rows: 1
@@ -383,28 +463,31 @@ compiling. The counterexamples take a few thousand states and about a second eac
    * - ``messages``
      - pass
      - 11,307,771
-     - 122 s
+     - 123 s
    * - ``pipeline``
      - pass
-     - 691,715
-     - 106 s
+     - 769,995
+     - 135 s
    * - ``pipeline_credit_window``
      - pass
-     - 335,091
-     - 62 s
-   * - 13 old-rule and decision checks
+     - 362,401
+     - 80 s
+   * - 17 old-rule and decision checks
      - the error given above
-     - fewer than 30,000
-     - 1 s each
+     - fewer than 90,000
+     - 1 to 2 s each
 
 Most of the pipeline model's time goes to proving the liveness property, which the
 verifier does on one thread after the search.
 
 These runs were made once by hand and are not part of ``make model``, because they
-run past the five-minute limit or change the model. The last three show that the
-liveness property does catch a rank that stops, and that the cover for a chunk starting
-while the freed bank's last sends are in flight is reached only through the next
-chunk's first send.
+run past the five-minute limit, would add minutes to it, or change the model. The
+runs without the liveness property show that it does catch a rank that stops, and
+that the cover for a chunk starting while the freed bank's last sends are in flight
+is reached only through the next chunk's first send. The early-word runs show that
+each check on a valid slot fails on its own, and that the named checks on early words
+catch the fault before the checks at the ring-out port do. The runs with early words
+were made with the model as it is now, the others before the early words were added.
 
 .. list-table::
    :header-rows: 1
@@ -427,6 +510,20 @@ chunk's first send.
    * - pipeline model without the liveness property, with that cover reduced to a beat
        that allocates the freed bank while its last sends are in flight
      - cover not reached, 691,715 states in 12 s
+   * - pipeline model with 1 early word (``EARLY_WORDS=1``)
+     - passed with every cover reached, 739,891 states in 139 s
+   * - ``pipeline_slot_valid_on_bypass`` with only the slot invariant for a free bank
+     - invariant ``no early word is held for a free bank`` failed, 67,121 states in 1 s
+   * - ``pipeline_slot_valid_on_bypass`` with only the slot invariant on the bank word
+     - invariant ``every early word equals its bank word`` failed, 5,709 states in
+       less than 1 s
+   * - ``pipeline_free_slot_at_issue`` without the data check of an early send at the
+       data stage
+     - stopped on a read of an undefined header field as the flit of the wrong word, a
+       word of the result chunk, was checked at the ring-out port register, 63,091
+       states in 1 s
+   * - ``pipeline_slot_load_always`` without the check on the load
+     - ``early send takes the wrong word``, 48,911 states in 1 s
 
 What the models leave out
 -------------------------
@@ -445,3 +542,11 @@ What the models leave out
 * A core reset in traffic, and writes to ``RING_RANK`` and ``RING_TAG``. Only the
   release from reset is modelled.
 * The ``RING_STATUS``, ``RING_DROPS`` and ``RING_CHUNKS`` registers.
+* 2 early-word slots of the tile's 5, and none in the message model, which has no
+  read ports. The slots' lanes and clock gates are not modelled.
+* The timing of a ring of eight ranks that send in step, which is why the tile keeps
+  early words. The models check ownership, data, order and deadlock, not rate, so they
+  do not show that the idle ring-out cycles at a chunk boundary are gone. That must be
+  shown in simulation. In particular, a sum that finds its slot taken is sent from its
+  bank and may again wait for an add, and the models do not show how often that
+  happens.

@@ -10,6 +10,7 @@ const
   OPERATIONS : 2;
   TAGS : 2;
   STRAY_FLITS : 1;
+  EARLY_WORDS : 2;
 
   -- Reset release, in cycles after rst_n rises at the top pin
   RESET_EXIT : 4;
@@ -34,6 +35,12 @@ const
   -- Return the bank credit to the sequencer in the cycle that the bank frees
   EARLY_BANK_CREDIT : false;
 
+  -- Early word rules, each undone alone to show what it prevents
+  FREE_SLOT_AT_ISSUE : false;
+  EARLY_HIT_ANY_BANK : false;
+  SLOT_VALID_ON_BYPASS : false;
+  SLOT_LOAD_ALWAYS : false;
+
   UP_FLITS : OPERATIONS * (RANKS - 1) * FLITS;
   BEATS : OPERATIONS * RANKS * FLITS;
   RESULTS : OPERATIONS * FLITS;
@@ -53,6 +60,7 @@ type
   ResultSlot : 0..RESULT_SLOTS-1;
   ResultCount : 0..RESULT_SLOTS;
   Cycle : 0..STARTUP_END;
+  EarlyIndex : 0..EARLY_WORDS-1;
 
   -- Words carry their origin, so that a stale or misrouted word is caught.
   Word : record
@@ -108,9 +116,16 @@ type
 
   SendStage : record
     valid : boolean;
+    early : boolean;
     result : boolean;
     bank : BankId;
     header : Header;
+    data : Word;
+  end;
+
+  EarlyWord : record
+    valid : boolean;
+    bank : BankId;
     data : Word;
   end;
 
@@ -156,6 +171,7 @@ type
     results_held : ResultCount;
     result_out : ResultFlit;
     ready_in : boolean;
+    early_words : array [EarlyIndex] of EarlyWord;
 
     -- chunk banks
     part_in : Beat;
@@ -267,6 +283,26 @@ begin
        | engine.send_data.valid & engine.send_data.bank = bank & engine.send_data.header.index = index;
 end;
 
+-- The head's next word waits in its early slot, so its send needs no bank read
+function early_hit() : boolean;
+begin
+  if engine.sent >= EARLY_WORDS then
+    return false;
+  end;
+  return engine.early_words[engine.sent].valid
+         & (EARLY_HIT_ANY_BANK | engine.early_words[engine.sent].bank = engine.head);
+end;
+
+function early_in_flight(stage : SendStage; slot : EarlyIndex) : boolean;
+begin
+  return stage.valid & stage.early & stage.header.index = slot;
+end;
+
+function slot_busy(slot : EarlyIndex) : boolean;
+begin
+  return early_in_flight(engine.send_read, slot) | early_in_flight(engine.send_data, slot);
+end;
+
 -- Header from the head bank as the flit is formed, undefined once that bank is free
 function head_header(index : Index) : Header;
 var
@@ -324,6 +360,7 @@ end;
 procedure clear_send(var stage : SendStage);
 begin
   stage.valid := false;
+  undefine stage.early;
   undefine stage.result;
   undefine stage.bank;
   undefine stage.header;
@@ -414,6 +451,11 @@ ruleset counting : 0..COUNT_LATEST; release : 0..COUNT_LATEST do
     engine.result_out.valid := false;
     undefine engine.result_out.data;
     engine.ready_in := false;
+    for s : EarlyIndex do
+      engine.early_words[s].valid := false;
+      undefine engine.early_words[s].bank;
+      undefine engine.early_words[s].data;
+    end;
     engine.part_in.valid := false;
     undefine engine.part_in.data;
     engine.part_credit := false;
@@ -475,6 +517,8 @@ ruleset up_send : 0..2; beat : boolean; credit : boolean; ready : boolean do
     tail_bank : BankId;
     head_bypass : boolean;
     freed : boolean;
+    early_send : boolean;
+    slot : EarlyIndex;
   begin
     next := engine;
     to_ring.valid := false;
@@ -485,6 +529,7 @@ ruleset up_send : 0..2; beat : boolean; credit : boolean; ready : boolean do
     head_bypass := false;
     write_back := false;
     send_issue := false;
+    early_send := false;
     popped := false;
     issued := false;
 
@@ -683,11 +728,31 @@ ruleset up_send : 0..2; beat : boolean; credit : boolean; ready : boolean do
         cover !bypass & k < RANKS - 1 "ring sum written back";
         cover !bypass & k = RANKS - 1 "result sum written back";
         cover !bypass & room & sum_bank = engine.head & index = engine.sent "bypass held back by a send in flight";
+
+        -- Copy one of the first words into its free slot
+        -- The data loads even for a bypassed sum, as in the RTL, but only a
+        -- written-back word makes the slot valid.
+        if index < EARLY_WORDS then
+          slot := index;
+          cover engine.early_words[slot].valid "sum finds its slot taken";
+          cover bypass & !engine.early_words[slot].valid "bypassed sum leaves its slot free";
+          cover early_in_flight(engine.send_read, slot) "sum meets the early send of its slot";
+          if !engine.early_words[slot].valid | SLOT_LOAD_ALWAYS then
+            if engine.early_words[slot].valid then
+              error "slot loaded over a valid slot";
+            end;
+            next.early_words[slot].valid := !bypass | SLOT_VALID_ON_BYPASS;
+            next.early_words[slot].bank := sum_bank;
+            next.early_words[slot].data := engine.add_sum.sum;
+          end;
+        end;
       end;
 
       -- Issue a send from the head bank, unless an add has its read port
+      -- An early word needs no read, so it goes beside an add of the same bank.
       head_bank := engine.head;
-      if engine.banks[head_bank].valid & engine.sent < ready_words(engine.banks[head_bank]) & add_bank != head_bank then
+      if engine.banks[head_bank].valid & engine.sent < ready_words(engine.banks[head_bank])
+         & (early_hit() | add_bank != head_bank) then
         if engine.banks[head_bank].k = RANKS - 1 then
           send_issue := engine.results_held + results_in_flight() + (to_result.valid ? 1 : 0) < RESULT_SLOTS;
         else
@@ -696,7 +761,15 @@ ruleset up_send : 0..2; beat : boolean; credit : boolean; ready : boolean do
       end;
       cover engine.banks[head_bank].valid & engine.sent < ready_words(engine.banks[head_bank]) & add_bank = head_bank
             "send loses the read port to an add";
-      cover send_issue & issued "add and send read two banks in one cycle";
+      if send_issue then
+        early_send := early_hit();
+      end;
+      cover send_issue & !early_send & issued "add and send read two banks in one cycle";
+      cover early_send & add_bank = head_bank "early send beside an add of the same bank";
+      cover early_send & engine.banks[head_bank].k = RANKS - 1 "early send of the result chunk";
+      cover early_send & engine.sent = EARLY_WORDS - 1 "early send from the highest slot";
+      cover send_issue & !early_send & engine.sent < EARLY_WORDS & engine.banks[head_bank].k > 0
+            "send of an early word reads its bank";
       if send_issue & bypass then
         if sum_bank = head_bank & index = engine.sent then
           error "sender and bypass take the same word";
@@ -708,7 +781,20 @@ ruleset up_send : 0..2; beat : boolean; credit : boolean; ready : boolean do
         if isundefined(value.index) then
           error "send reads a word before its write";
         end;
+
+        -- Check an early word against the bank word that it stands for
+        -- The bank is not read. Its word is carried only as the reference.
+        if early_send then
+          slot := engine.sent;
+          if isundefined(engine.early_words[slot].data.index) | engine.early_words[slot].data != value then
+            error "early word differs from its bank word";
+          end;
+          if FREE_SLOT_AT_ISSUE then
+            next.early_words[slot].valid := false;
+          end;
+        end;
         next.send_read.valid := true;
+        next.send_read.early := early_send;
         next.send_read.result := engine.banks[head_bank].k = RANKS - 1;
         next.send_read.bank := head_bank;
         next.send_read.header := out_header(engine.banks[head_bank].k, engine.banks[head_bank].tag, engine.sent);
@@ -722,12 +808,24 @@ ruleset up_send : 0..2; beat : boolean; credit : boolean; ready : boolean do
       end;
 
       -- Move the send pipeline on
+      -- An early send takes its word from the slot here and frees the slot.
       next.send_data := engine.send_read;
       if engine.send_data.valid then
+        value := engine.send_data.data;
+        if engine.send_data.early then
+          slot := engine.send_data.header.index;
+          if isundefined(engine.early_words[slot].data.index) | engine.early_words[slot].data != value then
+            error "early send takes the wrong word";
+          end;
+          value := engine.early_words[slot].data;
+          if !FREE_SLOT_AT_ISSUE then
+            next.early_words[slot].valid := false;
+          end;
+        end;
         if engine.send_data.result then
           assert !to_result.valid "two flits for the result FIFO in one cycle";
           to_result.valid := true;
-          to_result.data := engine.send_data.data;
+          to_result.data := value;
         else
           assert !to_ring.valid "two flits for the ring-out port in one cycle";
           to_ring.valid := true;
@@ -736,7 +834,16 @@ ruleset up_send : 0..2; beat : boolean; credit : boolean; ready : boolean do
           else
             to_ring.header := engine.send_data.header;
           end;
-          to_ring.data := engine.send_data.data;
+          to_ring.data := value;
+        end;
+      end;
+
+      -- Forget a free slot's word once no send can take it
+      for s : EarlyIndex do
+        if !next.early_words[s].valid
+           & !early_in_flight(next.send_read, s) & !early_in_flight(next.send_data, s) then
+          undefine next.early_words[s].bank;
+          undefine next.early_words[s].data;
         end;
       end;
 
@@ -835,6 +942,9 @@ ruleset up_send : 0..2; beat : boolean; credit : boolean; ready : boolean do
         end;
       end;
       next.part_credit := freed & !EARLY_BANK_CREDIT;
+      cover EARLY_WORDS < FLITS - 1
+            | freed & (early_in_flight(next.send_read, EARLY_WORDS - 1) | early_in_flight(next.send_data, EARLY_WORDS - 1))
+            "bank frees with an early send in flight";
       cover engine.part_in.valid & !engine.banks[engine.tail].valid
             & (engine.send_read.valid & engine.send_read.bank = engine.tail
                | engine.send_data.valid & engine.send_data.bank = engine.tail)
@@ -921,6 +1031,24 @@ invariant "bank counts are consistent"
   forall b : BankId do
     engine.banks[b].valid -> (engine.banks[b].done <= engine.banks[b].written
                               & (b = engine.head -> engine.sent <= ready_words(engine.banks[b])))
+  end;
+
+invariant "no early word is held for a free bank"
+  forall s : EarlyIndex do
+    engine.early_words[s].valid & !slot_busy(s) -> engine.banks[engine.early_words[s].bank].valid
+  end;
+
+invariant "no early word is held for a word already sent"
+  forall s : EarlyIndex do
+    engine.early_words[s].valid & !slot_busy(s) & engine.early_words[s].bank = engine.head
+    -> engine.sent <= s
+  end;
+
+invariant "every early word equals its bank word"
+  forall s : EarlyIndex do
+    engine.early_words[s].valid & !slot_busy(s)
+    -> !isundefined(engine.banks[engine.early_words[s].bank].words[s].index)
+       & engine.banks[engine.early_words[s].bank].words[s] = engine.early_words[s].data
   end;
 
 invariant "nothing is left behind"

@@ -10,7 +10,8 @@ threads=4
 limit=300
 
 # Each check: name, model, constants to change, expected outcome.
-# "pass" means no error and every cover hit; otherwise the text of the error.
+# "pass" means no error and every cover hit; otherwise the text of the error, or
+# several texts separated by ";" when the fault can show as either.
 checks=(
   "messages|ring_messages||pass"
   "messages_old_bypass|ring_messages|OLD_BYPASS=true|unexpected flit dropped"
@@ -24,10 +25,14 @@ checks=(
   "pipeline_old_production|ring_pipeline|OLD_PRODUCTION=true|partial beat dropped with no free bank"
   "pipeline_old_wait_word|ring_pipeline|OLD_WAIT_WORD=true|two writes on one bank write port in a cycle"
   "pipeline_old_credit_start|ring_pipeline|OLD_CREDIT_START=true|credit pulse lost while"
-  "pipeline_early_done|ring_pipeline|EARLY_DONE=true|sender and bypass take the same word"
+  "pipeline_early_done|ring_pipeline|EARLY_DONE=true|sender and bypass take the same word;no early word is held for a word already sent"
   "pipeline_old_header|ring_pipeline|OLD_HEADER=true|ring-out header is not its chunk's"
   "pipeline_early_bank_credit|ring_pipeline|FLITS=1 EARLY_BANK_CREDIT=true|write to a word whose send is in flight"
   "pipeline_pop_in_credit_window|ring_pipeline|CREDITS=4 OPERATIONS=1 POP_IN_CREDIT_WINDOW=true|initial credit meets a returned credit"
+  "pipeline_free_slot_at_issue|ring_pipeline|FREE_SLOT_AT_ISSUE=true|early send takes the wrong word"
+  "pipeline_early_hit_any_bank|ring_pipeline|EARLY_HIT_ANY_BANK=true|early word differs from its bank word"
+  "pipeline_slot_valid_on_bypass|ring_pipeline|SLOT_VALID_ON_BYPASS=true|no early word is held for a word already sent"
+  "pipeline_slot_load_always|ring_pipeline|SLOT_LOAD_ALWAYS=true|slot loaded over a valid slot"
 )
 
 # Keep only the checks named on the command line, if any
@@ -120,6 +125,18 @@ if [ "$broken" -ne 0 ]; then
   exit 1
 fi
 
+# Find any of the expected error texts in the error found
+error_expected() {
+  local texts text
+  IFS=';' read -ra texts <<<"$2"
+  for text in "${texts[@]}"; do
+    if printf '%s' "$1" | grep -qF "$text"; then
+      return 0
+    fi
+  done
+  return 1
+}
+
 # Run each verifier and compare with the expected outcome
 pid=""
 trap 'if [ -n "$pid" ]; then kill "$pid" 2>/dev/null; fi; exit 1' INT TERM
@@ -162,7 +179,7 @@ for check in "${checks[@]}"; do
     else
       result="FAIL (${found:-exit status $status, see $log})"
     fi
-  elif [ "$status" -ne 0 ] && printf '%s' "$found" | grep -qF "$expected"; then
+  elif [ "$status" -ne 0 ] && error_expected "$found" "$expected"; then
     result="PASS (counterexample: $found)"
   else
     result="FAIL (expected \"$expected\", got ${found:-exit status $status})"
