@@ -121,9 +121,14 @@ You build and run every run, or the runs that you name, with:
 
 The build and the logs go to ``build/bench/``. Each run prints its progress and ends
 with ``BENCH PASS`` or ``BENCH FAIL``. A watchdog ends a run after 250 us of
-simulated time. The nine runs take about 13 s of simulation together, well inside the
-40 s that the sign-off bench check allows. ``BENCH_OUT`` moves the build and the logs
-to another folder.
+simulated time. The nine runs of a single tile take about 13 s of simulation together,
+well inside the 40 s that the sign-off bench check allows. The two ``ring_rate`` runs
+simulate a ring of eight more tiles. The testbench holds those tiles only when it is
+built with ``RING_TILES`` defined. Whenever you name a ``ring_rate`` run, the script
+makes that build apart from the single-tile one and runs the ``ring_rate`` runs in it,
+because the idle ring's clock gates would slow every other run about tenfold. Any
+other build holds the tile once, as ``dut``, and a ``ring_rate`` run fails in it at
+once. ``BENCH_OUT`` moves the builds and the logs to another folder.
 
 Checks in every run
 ~~~~~~~~~~~~~~~~~~~
@@ -284,6 +289,34 @@ Runs
      - Ring out idles 3 cycles at every chunk boundary when the head bank frees only
        after its last word has left the bank read (1,048-cycle operations, 125.1 MACs
        per cycle at 16-word passes).
+   * - ``+test=ring_rate +seed=12``, ``+test=ring_rate +seed=13 +stream_skew=600``
+     - short
+     - Eight tiles of the testbench's own form a ring, ranks 0 to 7, while ``dut`` stays
+       idle. Each rank's ring-out port drives the next rank's ring-in port directly, with
+       the even parity of each lane on ``ring_in_hdr[19:16]``, and each
+       ``ring_in_credit`` drives the upstream rank's ``ring_out_credit``, so that a rank
+       sends a flit 5 cycles after the credit pulse that allows it. The ranks leave core
+       reset up to 3 cycles apart. Before any starts, every rank gets its ``RING_RANK``,
+       one ``RING_TAG``, 16-word passes, batch 4 and 16 operations, and then ``CTRL``
+       with run and both arm bits. Every rank has weight and activation seeds of its own
+       for each operation (rank 6 those of the case, against which the testbench checks
+       its own sums first). The streams are offered gap-free from their first beat to
+       their last, at once or, with ``+stream_skew=600``, from a seeded offset of up to
+       600 cycles for each rank, and ``res_ready`` stays high. Every ring-out flit of
+       every rank, header and data, and every result flit must equal the sums that the
+       testbench forms from all eight ranks' streams. At the end every rank must be idle
+       with 128 chunks sent and no drop, and must read 0 at 0x10F0 and 0x10F4, which in
+       the ECO design shows that every parity bit was right. From the fifth operation on,
+       every rank must send each ring-out chunk in 128 consecutive cycles, hop ``k + 1``
+       from the cycle after the last flit of hop ``k``, its first result flit 2 cycles
+       after the last flit of hop 6 (one issue cycle, and the result port register behind
+       the result FIFO), its 128 result flits in consecutive cycles, and the next
+       operation's first ring-out flit 129 cycles after the last flit of hop 6.
+       Operations then start exactly ``64 x PASS_WORDS`` = 1,024 cycles apart at every
+       rank. The first four operations are not judged, because the ring settles in them:
+       the first waits for the rank whose streams start last, and the ranks find their
+       phases in the next ones.
+     - Ring stalls with every output busy, here with eight tiles
 
 Figures
 ~~~~~~~
@@ -334,6 +367,25 @@ sixteen operations on, at 16-word passes.
        third to the second last, divided by the cycles from the third operation's first
        ring-out flit to the last one's
 
+The ``ring_rate`` runs print a line for each rank and three figures, each the worst
+over the eight ranks, measured from the fifth of the sixteen operations on.
+
+.. list-table::
+   :header-rows: 1
+
+   * - line
+     - how it is measured
+   * - ``FIGURE ring_rate_operation_period_cycles N``
+     - the longest interval between the first ring-out flits of two operations
+   * - ``FIGURE ring_rate_boundary_idle_cycles N``
+     - the most idle cycles at a chunk boundary: between two ring-out chunks, between
+       hop 6 and the first result flit beyond the 2 cycles that the result port takes,
+       and between the reduced chunk's 128 issue cycles and the next operation
+   * - ``FIGURE ring_rate_macs_per_cycle_16_words X``
+     - ``64 x PASS_WORDS x 2 x MAC_COLUMNS x 4`` MACs for each operation from the
+       fifth to the second last, divided by the cycles from the fifth operation's first
+       ring-out flit to the last one's, at the slowest rank
+
 What is not checked
 ~~~~~~~~~~~~~~~~~~~
 
@@ -357,6 +409,10 @@ What is not checked
   reset by it. Their release is skewed later only, by up to 8 cycles.
 * Lockstep is modelled by mirroring the tile's own timing. It does not model eight
   ranks that drift apart.
+* The ``ring_rate`` runs drive every rank from one clock, wire the links with no
+  delay, hold ``res_ready`` high and reset no rank while the ring runs. The 2 cycles
+  from hop 6 to the result port come from the add pipeline in the specification, as
+  the interface gives no latency to the result pins.
 * ``ring_out_hdr`` and ``ring_out_data`` are judged only in cycles with
   ``ring_out_valid`` high, and ``res_data`` only with ``res_valid`` high. The
   interface gives the ring-out pins no value in other cycles. ``res_data`` holds the

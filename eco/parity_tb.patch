@@ -473,7 +473,7 @@
    endtask
  
    // Check the idle state after the scheduled operations
-@@ -1229,8 +1566,6 @@
+@@ -1885,8 +2222,6 @@
      check_unmapped(16'h0FFC);
      check_unmapped(16'h1014);
      check_unmapped(16'h10EC);
@@ -482,7 +482,7 @@
      check_unmapped(16'h10F8);
      check_unmapped(16'h1FFC);
      check_unmapped(16'h2000);
-@@ -1434,7 +1769,7 @@
+@@ -2090,7 +2425,7 @@
      inject(3, 768, WRONG_INDEX);
      inject(3, 768, WRONG_CHUNK);
      inject(3, 895, WRONG_INDEX);
@@ -491,7 +491,7 @@
  
      // Flits arrive before the local chunk exists
      $display("[%s] upstream flits arrive before the operation starts", now());
-@@ -1840,6 +2175,383 @@
+@@ -2496,6 +2831,383 @@
      check_idle(finished, 8 * finished, 0);
    endtask
  
@@ -875,7 +875,7 @@
    // Run
  
    task automatic load_case(input string name);
-@@ -1930,7 +2642,8 @@
+@@ -2586,7 +3298,8 @@
      up_mode = EAGER;
      up_gap_pct = 0;
      up_hold = 1'b0;
@@ -885,7 +885,7 @@
      up_sched = 0;
      up_flit = 0;
      up_limit = 0;
-@@ -1947,6 +2660,31 @@
+@@ -2603,6 +3316,31 @@
      inject_next = 0;
      inject_now = 0;
      injected = 0;
@@ -917,7 +917,7 @@
      dn_link = 1'b0;
      dn_release_cycle = 0;
      dn_skew = 0;
-@@ -1981,6 +2719,8 @@
+@@ -2637,6 +3375,8 @@
      host_state = HOST_IDLE;
      host_wait = 0;
      host_req_reg_cycle = 0;
@@ -926,11 +926,16 @@
      host_latency = 0;
      host_aborted = 0;
      host_completed = 0;
-@@ -2032,8 +2772,10 @@
+@@ -2710,6 +3450,7 @@
        "reg_reset": test_reg_reset();
        "params": test_params();
        "chunk_rate": test_chunk_rate();
 +      "parity": test_parity();
+ `ifdef RING_TILES
+       "ring_rate": test_ring_rate();
+ `else
+@@ -2717,6 +3458,7 @@
+ `endif
        default: fail($sformatf("unknown test %s", test_name));
      endcase
 +    check_parity_end();
@@ -939,17 +944,17 @@
  
 --- a/tb/run_bench.sh
 +++ b/tb/run_bench.sh
-@@ -18,7 +18,8 @@
- +test=core_reset +seed=6
- +test=reg_reset +seed=7
+@@ -20,7 +20,8 @@
  +test=params +seed=8
--+test=chunk_rate +seed=11"
-++test=chunk_rate +seed=11
+ +test=chunk_rate +seed=11
+ +test=ring_rate +seed=12
+-+test=ring_rate +seed=13 +stream_skew=600"
+++test=ring_rate +seed=13 +stream_skew=600
 ++test=parity +seed=9"
  if [ $# -gt 0 ]; then
    runs=$(printf '%s\n' "$@")
  fi
-@@ -65,7 +66,7 @@
+@@ -87,7 +88,7 @@
      if [ "$code" -eq 0 ] && [ "$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' "$log"; then
        printf 'bench: %-32s pass  %6.2f s\n' "$name" "$seconds"
      else

@@ -1211,6 +1211,662 @@ module gemv_tile_tb;
     end
   endtask
 
+`ifdef RING_TILES
+  // Ring of eight tiles at 16-word passes
+
+  // The ring is built only when RING_TILES is defined, so that every other build of the bench
+  // holds the tile once, as dut, and runs at the speed of one tile. Its clocks stand still
+  // unless the ring_rate run is selected.
+  localparam int RING_OPS = 16;
+  localparam int RING_PASS_WORDS = 16;
+  localparam int RING_BATCH = 4;
+  localparam int RING_FILL_BEATS = (64 / RING_BATCH) * 4 * RING_PASS_WORDS;
+  localparam int RING_ACT_BEATS = RING_BATCH * RING_PASS_WORDS / 4;
+
+  // Judge operations from the fifth on, which leaves the ring four operations to settle. The
+  // first waits for the rank whose streams start last, and the ranks then find their phases.
+  localparam int RING_STEADY_FROM = 4;
+
+  // A reduced word reaches the result FIFO at the edge at which a ring sum would reach the
+  // ring-out port register, and the result port register follows the FIFO. With no idle
+  // issue cycle, the first result flit therefore follows the last hop-6 flit by 2 cycles.
+  localparam int RESULT_DELAY = 2;
+
+  bit                     ring_on;
+  logic                   ring_clk;
+  logic                   ring_reg_clk;
+  logic [RANKS-1:0]       rank_rst_n;
+  logic                   rank_out_valid [RANKS];
+  logic [HDR_BITS-1:0]    rank_out_hdr [RANKS];
+  logic [FLIT_BITS-1:0]   rank_out_data [RANKS];
+  logic [HDR_BITS-1:0]    rank_in_hdr [RANKS];
+  logic                   rank_in_credit [RANKS];
+  logic [RANKS-1:0]       rank_wfill_valid;
+  logic [255:0]           rank_wfill_data [RANKS];
+  logic                   rank_wfill_ready [RANKS];
+  logic [RANKS-1:0]       rank_act_valid;
+  logic [63:0]            rank_act_data [RANKS];
+  logic                   rank_act_ready [RANKS];
+  logic                   rank_res_valid [RANKS];
+  logic [FLIT_BITS-1:0]   rank_res_data [RANKS];
+  logic [RANKS-1:0]       rank_res_ready;
+  logic [RANKS-1:0]       rank_reg_req;
+  logic [RANKS-1:0]       rank_reg_we;
+  logic [15:0]            rank_reg_addr [RANKS];
+  logic [31:0]            rank_reg_wdata [RANKS];
+  logic                   rank_reg_ack [RANKS];
+  logic [31:0]            rank_reg_rdata [RANKS];
+  logic [SCAN_CHAINS-1:0] rank_scan_out [RANKS];
+
+  assign ring_clk = clk & ring_on;
+  assign ring_reg_clk = reg_clk & ring_on;
+
+  for (genvar r = 0; r < RANKS; r++) begin : ring
+    localparam int UP = (r + RANKS - 1) % RANKS;
+    localparam int DOWN = (r + 1) % RANKS;
+
+    // Add the even parity of each lane, as the link controller does
+    assign rank_in_hdr[r] = {^rank_out_data[UP][127:96], ^rank_out_data[UP][95:64],
+                             ^rank_out_data[UP][63:32], ^rank_out_data[UP][31:0], rank_out_hdr[UP][15:0]};
+
+    gemv_tile tile (
+      .clk             (ring_clk),
+      .rst_n           (rank_rst_n[r]),
+      .ring_in_valid   (rank_out_valid[UP]),
+      .ring_in_hdr     (rank_in_hdr[r]),
+      .ring_in_data    (rank_out_data[UP]),
+      .ring_in_credit  (rank_in_credit[r]),
+      .ring_out_valid  (rank_out_valid[r]),
+      .ring_out_hdr    (rank_out_hdr[r]),
+      .ring_out_data   (rank_out_data[r]),
+      .ring_out_credit (rank_in_credit[DOWN]),
+      .wfill_valid     (rank_wfill_valid[r]),
+      .wfill_data      (rank_wfill_data[r]),
+      .wfill_ready     (rank_wfill_ready[r]),
+      .act_valid       (rank_act_valid[r]),
+      .act_data        (rank_act_data[r]),
+      .act_ready       (rank_act_ready[r]),
+      .res_valid       (rank_res_valid[r]),
+      .res_data        (rank_res_data[r]),
+      .res_ready       (rank_res_ready[r]),
+      .reg_clk         (ring_reg_clk),
+      .reg_rst_n       (reg_rst_n),
+      .reg_req         (rank_reg_req[r]),
+      .reg_we          (rank_reg_we[r]),
+      .reg_addr        (rank_reg_addr[r]),
+      .reg_wdata       (rank_reg_wdata[r]),
+      .reg_ack         (rank_reg_ack[r]),
+      .reg_rdata       (rank_reg_rdata[r]),
+      .scan_en         (scan_en),
+      .test_mode       (test_mode),
+      .scan_in         (scan_in),
+      .scan_out        (rank_scan_out[r])
+    );
+  end
+
+  // Ring state
+  int  ring_cycle;
+  int  ring_tag;
+  int  stream_skew;
+  int  rank_release_cycle [RANKS];
+  int  rank_stream_cycle [RANKS];
+  logic [31:0] rank_weight_seed [RANKS][RING_OPS];
+  logic [31:0] rank_act_seed [RANKS][RING_OPS];
+  int  rank_fill_op [RANKS];
+  int  rank_fill_beat [RANKS];
+  logic [31:0] rank_fill_state [RANKS];
+  int  rank_act_op [RANKS];
+  int  rank_act_beat [RANKS];
+  logic [31:0] rank_act_state [RANKS];
+  int  rank_out_op [RANKS];
+  int  rank_out_flit [RANKS];
+  int  rank_res_op [RANKS];
+  int  rank_res_flit [RANKS];
+  int  rank_out_first [RANKS][RING_OPS];
+  int  rank_chunk_first [RANKS][RING_OPS][7];
+  int  rank_chunk_last [RANKS][RING_OPS][7];
+  int  rank_res_first [RANKS][RING_OPS];
+  int  rank_res_last [RANKS][RING_OPS];
+  logic [31:0] ring_wdata [RANKS];
+  logic [31:0] ring_rdata [RANKS];
+
+  // Local chunks of every rank, and the operands of the one being formed
+  logic [127:0] rank_local [RANKS][RING_OPS][8][128];
+  byte model_even [64 / RING_BATCH][SLICES][RING_PASS_WORDS][16];
+  byte model_odd [64 / RING_BATCH][SLICES][RING_PASS_WORDS][16];
+  byte model_act [RING_BATCH][2 * RING_PASS_WORDS];
+
+  function automatic logic [127:0] lane_sum(input logic [127:0] left, input logic [127:0] right);
+    logic [127:0] sum;
+    for (int lane = 0; lane < 4; lane++) sum[32*lane +: 32] = left[32*lane +: 32] + right[32*lane +: 32];
+    return sum;
+  endfunction
+
+  function automatic logic [127:0] lane_difference(input logic [127:0] left, input logic [127:0] right);
+    logic [127:0] difference;
+    for (int lane = 0; lane < 4; lane++) difference[32*lane +: 32] = left[32*lane +: 32] - right[32*lane +: 32];
+    return difference;
+  endfunction
+
+  // Form the local chunks of one operation of one rank from its two streams
+  task automatic make_local_chunks(input int rank, input int op);
+    logic [255:0] beat;
+    logic [63:0] act_beat;
+    logic [31:0] state;
+    logic [31:0] first;
+    int set;
+    int token;
+    int pass;
+    int slice;
+    int column;
+    int sum;
+
+    state = rank_weight_seed[rank][op];
+    for (int index = 0; index < RING_FILL_BEATS; index++) begin
+      beat = fill_word(state);
+      state = beat[255:224];
+      set = index / (SLICES * RING_PASS_WORDS);
+      for (column = 0; column < 16; column++) begin
+        model_even[set][index / RING_PASS_WORDS % SLICES][index % RING_PASS_WORDS][column] = beat[8*column +: 8];
+        model_odd[set][index / RING_PASS_WORDS % SLICES][index % RING_PASS_WORDS][column] = beat[128 + 8*column +: 8];
+      end
+    end
+
+    state = rank_act_seed[rank][op];
+    for (int index = 0; index < RING_ACT_BEATS; index++) begin
+      first = xorshift(state);
+      act_beat = {xorshift(first), first};
+      state = act_beat[63:32];
+      token = index / (RING_PASS_WORDS / 4);
+      for (int part = 0; part < 8; part++) begin
+        model_act[token][index % (RING_PASS_WORDS / 4) * 8 + part] = act_beat[8*part +: 8];
+      end
+    end
+
+    for (int item = 0; item < 64 * SLICES * 16; item++) begin
+      pass = item / (SLICES * 16);
+      slice = item / 16 % SLICES;
+      column = item % 16;
+      sum = 0;
+      if (column < MAC_COLUMNS) begin
+        for (int word = 0; word < RING_PASS_WORDS; word++) begin
+          sum += model_even[pass / RING_BATCH][slice][word][column] * model_act[pass % RING_BATCH][2*word]
+               + model_odd[pass / RING_BATCH][slice][word][column] * model_act[pass % RING_BATCH][2*word + 1];
+        end
+      end
+      rank_local[rank][op][pass / 8][pass % 8 * 16 + column][32*slice +: 32] = sum;
+    end
+  endtask
+
+  // Check the local chunks of the case's rank against the case's flits. The case holds that
+  // rank's flits only, so each local chunk is its ring-out flit less its upstream flit.
+  task automatic check_ring_model();
+    logic [127:0] expected;
+    int op;
+    int hop;
+    int index;
+    int wrong;
+    wrong = 0;
+    for (int item = 0; item < case_ops * 8 * 128; item++) begin
+      op = item / (8 * 128);
+      hop = item / 128 % 8;
+      index = item % 128;
+      if (hop == 7) begin
+        expected = lane_difference(case_result[op*RESULTS_PER_OP + index],
+                                   case_ring_in[op*FLITS_PER_OP + 6*128 + index][127:0]);
+      end else if (hop > 0) begin
+        expected = lane_difference(case_ring_out[op*FLITS_PER_OP + hop*128 + index][127:0],
+                                   case_ring_in[op*FLITS_PER_OP + (hop - 1)*128 + index][127:0]);
+      end else begin
+        expected = case_ring_out[op*FLITS_PER_OP + index][127:0];
+      end
+      if (rank_local[case_rank][op][hop][index] !== expected) begin
+        wrong++;
+        if (wrong <= 3) begin
+          fail($sformatf("ring model: local chunk %0d word %0d of operation %0d at rank %0d is %032h, case %s gives %032h",
+                         hop, index, op, case_rank, rank_local[case_rank][op][hop][index], case_name, expected));
+        end
+      end
+    end
+    $display("[%s] ring model: %0d operations of rank %0d checked against case %s, %0d words differ",
+             now(), case_ops, case_rank, case_name, wrong);
+  endtask
+
+  // Sum that rank sends at hop for word index, or its reduced word at hop 7
+  function automatic logic [127:0] ring_sum(input int rank, input int op, input int hop, input int index);
+    logic [127:0] sum;
+    sum = rank_local[rank][op][hop][index];
+    for (int back = 1; back <= hop; back++) begin
+      sum = lane_sum(sum, rank_local[(rank + RANKS - back) % RANKS][op][hop - back][index]);
+    end
+    return sum;
+  endfunction
+
+  // Ring models, one step each clk cycle, just after the edge
+
+  always @(posedge ring_clk) begin
+    #(DRIVE_NS);
+    ring_step();
+  end
+
+  task automatic ring_step();
+    ring_cycle++;
+    for (int rank = 0; rank < RANKS; rank++) begin
+      if (ring_cycle == rank_release_cycle[rank]) rank_rst_n[rank] = 1'b1;
+      if (rank_rst_n[rank]) begin
+        rank_out_step(rank);
+        rank_result_step(rank);
+      end
+      rank_fill_step(rank);
+      rank_act_step(rank);
+    end
+  endtask
+
+  task automatic rank_out_step(input int rank);
+    logic [HDR_BITS-1:0] expected_hdr;
+    logic [127:0] expected;
+    int op;
+    int hop;
+    int index;
+    if (rank_out_valid[rank] !== 1'b1) return;
+    op = rank_out_op[rank];
+    if (op >= RING_OPS) begin
+      fail($sformatf("rank %0d: unexpected ring-out flit, header %05h", rank, rank_out_hdr[rank]));
+      return;
+    end
+    hop = rank_out_flit[rank] / 128;
+    index = rank_out_flit[rank] % 128;
+    expected_hdr = {4'd0, 3'((ring_tag + op) % 8), 3'(hop), 3'((rank + 7 - hop) % 8), 7'(index)};
+    expected = ring_sum(rank, op, hop, index);
+    if (rank_out_hdr[rank] !== expected_hdr || rank_out_data[rank] !== expected) begin
+      fail($sformatf("rank %0d: ring-out flit %0d of operation %0d: header %05h data %032h, expected header %05h data %032h",
+                     rank, rank_out_flit[rank], op, rank_out_hdr[rank], rank_out_data[rank], expected_hdr, expected));
+    end
+    if (index == 0) rank_chunk_first[rank][op][hop] = ring_cycle;
+    if (rank_out_flit[rank] == 0) rank_out_first[rank][op] = ring_cycle;
+    rank_chunk_last[rank][op][hop] = ring_cycle;
+    out_total++;
+    rank_out_flit[rank]++;
+    if (rank_out_flit[rank] == FLITS_PER_OP) begin
+      rank_out_flit[rank] = 0;
+      rank_out_op[rank]++;
+    end
+  endtask
+
+  task automatic rank_result_step(input int rank);
+    logic [127:0] expected;
+    int op;
+    if (rank_res_valid[rank] !== 1'b1) return;
+    op = rank_res_op[rank];
+    if (op >= RING_OPS) begin
+      fail($sformatf("rank %0d: unexpected result flit", rank));
+      return;
+    end
+    expected = ring_sum(rank, op, 7, rank_res_flit[rank]);
+    if (rank_res_data[rank] !== expected) begin
+      fail($sformatf("rank %0d: result flit %0d of operation %0d: %032h, expected %032h (chunk %0d)",
+                     rank, rank_res_flit[rank], op, rank_res_data[rank], expected, rank));
+    end
+    if (rank_res_flit[rank] == 0) rank_res_first[rank][op] = ring_cycle;
+    rank_res_last[rank][op] = ring_cycle;
+    res_total++;
+    rank_res_flit[rank]++;
+    if (rank_res_flit[rank] == RESULTS_PER_OP) begin
+      $display("[%s] rank %0d: operation %0d complete", now(), rank, op);
+      rank_res_flit[rank] = 0;
+      rank_res_op[rank]++;
+    end
+  endtask
+
+  // Offer every beat from the stream's start to its last, whatever ready does
+  task automatic rank_fill_step(input int rank);
+    logic [255:0] beat;
+    if (ring_cycle >= rank_stream_cycle[rank] && rank_fill_op[rank] < RING_OPS) begin
+      beat = fill_word(rank_fill_state[rank]);
+      rank_wfill_valid[rank] = 1'b1;
+      rank_wfill_data[rank] = beat;
+      if (rank_wfill_ready[rank] === 1'b1) begin
+        rank_fill_state[rank] = beat[255:224];
+        rank_fill_beat[rank]++;
+        if (rank_fill_beat[rank] == RING_FILL_BEATS) begin
+          rank_fill_beat[rank] = 0;
+          rank_fill_op[rank]++;
+          if (rank_fill_op[rank] < RING_OPS) rank_fill_state[rank] = rank_weight_seed[rank][rank_fill_op[rank]];
+        end
+      end
+    end else begin
+      rank_wfill_valid[rank] = 1'b0;
+    end
+  endtask
+
+  task automatic rank_act_step(input int rank);
+    logic [63:0] beat;
+    logic [31:0] first;
+    if (ring_cycle >= rank_stream_cycle[rank] && rank_act_op[rank] < RING_OPS) begin
+      first = xorshift(rank_act_state[rank]);
+      beat = {xorshift(first), first};
+      rank_act_valid[rank] = 1'b1;
+      rank_act_data[rank] = beat;
+      if (rank_act_ready[rank] === 1'b1) begin
+        rank_act_state[rank] = beat[63:32];
+        rank_act_beat[rank]++;
+        if (rank_act_beat[rank] == RING_ACT_BEATS) begin
+          rank_act_beat[rank] = 0;
+          rank_act_op[rank]++;
+          if (rank_act_op[rank] < RING_OPS) rank_act_state[rank] = rank_act_seed[rank][rank_act_op[rank]];
+        end
+      end
+    end else begin
+      rank_act_valid[rank] = 1'b0;
+    end
+  endtask
+
+  // Access one register of every rank at once, with the data in ring_wdata and ring_rdata
+  task automatic ring_access(input bit we, input logic [15:0] addr);
+    bit acked [RANKS];
+    bit finished [RANKS];
+    int left;
+    int waited;
+    @(posedge ring_reg_clk);
+    #(0.2);
+    for (int rank = 0; rank < RANKS; rank++) begin
+      rank_reg_we[rank] = we;
+      rank_reg_addr[rank] = addr;
+      rank_reg_wdata[rank] = we ? ring_wdata[rank] : 32'h0;
+      rank_reg_req[rank] = 1'b1;
+      acked[rank] = 1'b0;
+      finished[rank] = 1'b0;
+    end
+    left = RANKS;
+    waited = 0;
+    while (left > 0) begin
+      @(posedge ring_reg_clk);
+      #(0.2);
+      for (int rank = 0; rank < RANKS; rank++) begin
+        if (!acked[rank]) begin
+          if (rank_reg_ack[rank] === 1'b1) begin
+            acked[rank] = 1'b1;
+            ring_rdata[rank] = rank_reg_rdata[rank];
+            rank_reg_req[rank] = 1'b0;
+            if (we && ring_rdata[rank] !== 32'h0) begin
+              fail($sformatf("rank %0d: reg_rdata %08h after a write, expected 0", rank, ring_rdata[rank]));
+            end
+          end
+        end else if (!finished[rank] && rank_reg_ack[rank] === 1'b0) begin
+          finished[rank] = 1'b1;
+          left--;
+          host_completed++;
+        end
+      end
+      if (++waited > 64) begin
+        fail($sformatf("ring access to %04h: %0d ranks unfinished after 64 reg_clk cycles", addr, left));
+        finish_run();
+      end
+    end
+  endtask
+
+  task automatic ring_write(input logic [15:0] addr, input logic [31:0] value);
+    for (int rank = 0; rank < RANKS; rank++) ring_wdata[rank] = value;
+    ring_access(1'b1, addr);
+  endtask
+
+  task automatic ring_expect(input logic [15:0] addr, input logic [31:0] expected, input logic [31:0] mask, input string name);
+    ring_access(1'b0, addr);
+    for (int rank = 0; rank < RANKS; rank++) begin
+      if ((ring_rdata[rank] & mask) !== (expected & mask)) begin
+        fail($sformatf("rank %0d: %s (%04h) reads %08h, expected %08h under mask %08h",
+                       rank, name, addr, ring_rdata[rank], expected, mask));
+      end
+    end
+  endtask
+
+  function automatic bit ring_finished();
+    for (int rank = 0; rank < RANKS; rank++) begin
+      if (rank_out_op[rank] < RING_OPS || rank_res_op[rank] < RING_OPS) return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+
+  // Eight tiles in a ring, each with its own streams at batch 4 and 16-word passes offered
+  // gap-free from their first beat, res_ready high and the links wired rank to rank, so that
+  // a rank sends a flit 5 cycles after the credit pulse that allows it. Every ring-out and
+  // result flit is checked against sums formed from all eight ranks' streams. From operation
+  // RING_STEADY_FROM on, every rank must send each chunk in 128 consecutive cycles with no
+  // idle cycle at any boundary, the reduced chunk included, and so start its operations
+  // 64 x PASS_WORDS cycles apart.
+  task automatic test_ring_rate();
+    int release_offset [RANKS];
+    int stream_offset [RANKS];
+    int chunk_most [RANKS];
+    int idle_most [RANKS];
+    int delay_least [RANKS];
+    int delay_most [RANKS];
+    int period_least [RANKS];
+    int period_most [RANKS];
+    int rank;
+    int op;
+    int start;
+    int limit;
+    int chunk_cycles;
+    int idle;
+    int delay;
+    int period;
+    int worst_idle;
+    int worst_period;
+    real macs;
+    real cycles;
+    real rate;
+    real worst_rate;
+    string line;
+
+    if (!$value$plusargs("stream_skew=%d", stream_skew)) stream_skew = 0;
+
+    // Draw the tag, the reset releases, the stream offsets and the seeds
+    ring_tag = random_below(8);
+    line = "";
+    for (rank = 0; rank < RANKS; rank++) begin
+      release_offset[rank] = random_below(4);
+      stream_offset[rank] = stream_skew > 0 ? random_below(stream_skew + 1) : 0;
+      line = {line, $sformatf(" %0d/%0d", release_offset[rank], stream_offset[rank])};
+    end
+    $display("[%s] ring of %0d: tag %0d, reset release / stream start offsets of ranks 0 to 7:%s", now(), RANKS, ring_tag, line);
+    for (int item = 0; item < RANKS * RING_OPS; item++) begin
+      rank = item / RING_OPS;
+      op = item % RING_OPS;
+      if (rank == case_rank) begin
+        rank_weight_seed[rank][op] = op_weight_seed[op % case_ops];
+        rank_act_seed[rank][op] = op_act_seed[op % case_ops];
+      end else begin
+        random_state = xorshift(random_state);
+        rank_weight_seed[rank][op] = random_state;
+        random_state = xorshift(random_state);
+        rank_act_seed[rank][op] = random_state;
+      end
+    end
+
+    // Form the expected local chunks, and check the case's rank against its case
+    if (op_pass_words[0] != RING_PASS_WORDS || op_batch[0] != RING_BATCH) begin
+      fail($sformatf("case %s is not at %0d words and batch %0d", case_name, RING_PASS_WORDS, RING_BATCH));
+    end
+    for (int item = 0; item < RANKS * RING_OPS; item++) begin
+      make_local_chunks(item / RING_OPS, item % RING_OPS);
+    end
+    check_ring_model();
+
+    // Clear the progress and timing of every rank
+    for (int item = 0; item < RANKS * RING_OPS; item++) begin
+      rank = item / RING_OPS;
+      op = item % RING_OPS;
+      rank_out_first[rank][op] = -1;
+      rank_res_first[rank][op] = -1;
+      rank_res_last[rank][op] = -1;
+      for (int hop = 0; hop < 7; hop++) begin
+        rank_chunk_first[rank][op][hop] = -1;
+        rank_chunk_last[rank][op][hop] = -1;
+      end
+    end
+    for (rank = 0; rank < RANKS; rank++) begin
+      rank_fill_op[rank] = 0;
+      rank_fill_beat[rank] = 0;
+      rank_fill_state[rank] = rank_weight_seed[rank][0];
+      rank_act_op[rank] = 0;
+      rank_act_beat[rank] = 0;
+      rank_act_state[rank] = rank_act_seed[rank][0];
+      rank_out_op[rank] = 0;
+      rank_out_flit[rank] = 0;
+      rank_res_op[rank] = 0;
+      rank_res_flit[rank] = 0;
+    end
+
+    // Release each rank's core reset within 4 cycles of the others
+    start = ring_cycle + 2;
+    for (rank = 0; rank < RANKS; rank++) rank_release_cycle[rank] = start + release_offset[rank];
+    wait_cycles(50);
+
+    // Configure every rank, then arm and run them together
+    for (rank = 0; rank < RANKS; rank++) ring_wdata[rank] = rank;
+    ring_access(1'b1, RING_RANK);
+    ring_write(RING_TAG, ring_tag);
+    ring_write(PASS_WORDS, RING_PASS_WORDS);
+    ring_write(BATCH, RING_BATCH);
+    ring_write(OPS, RING_OPS);
+    ring_expect(PASS_WORDS, RING_PASS_WORDS, 32'h1FF, "PASS_WORDS");
+    ring_expect(BATCH, RING_BATCH, 32'hF, "BATCH");
+    for (rank = 0; rank < RANKS; rank++) rank_stream_cycle[rank] = ring_cycle + stream_offset[rank];
+    ring_write(CTRL, 32'h7);
+    $display("[%s] ring of %0d: every rank armed and running", now(), RANKS);
+
+    // Wait for every rank's results
+    limit = RING_OPS * 1500 + stream_skew + 4000;
+    start = ring_cycle;
+    while (!ring_finished()) begin
+      @(posedge ring_clk);
+      if (ring_cycle - start > limit) begin
+        line = "";
+        for (rank = 0; rank < RANKS; rank++) begin
+          line = {line, $sformatf(" %0d/%0d/%0d", rank_out_op[rank], rank_res_op[rank], rank_fill_op[rank])};
+        end
+        fail($sformatf("ring of %0d not finished after %0d cycles (ring-out, result and fill operations of ranks 0 to 7:%s)",
+                       RANKS, limit, line));
+        finish_run();
+      end
+    end
+    wait_cycles(200);
+
+    // Check the idle state of every rank. The reserved addresses 10F0 and 10F4 read 0 in the
+    // frozen design, and with lane parity they read 0 only if every parity bit was right.
+    $display("[%s] ring of %0d: idle checks", now(), RANKS);
+    ring_expect(OPS, 32'h0, 32'hFFFF, "OPS");
+    ring_expect(STATUS, RING_OPS << 16, 32'hFFFF_0001, "STATUS");
+    ring_expect(RING_STATUS, 32'h0008_0000, 32'h000F_0F01, "RING_STATUS");
+    ring_expect(RING_DROPS, 32'h0, 32'hFFFF, "RING_DROPS");
+    ring_expect(RING_CHUNKS, 8 * RING_OPS, 32'hFFFF, "RING_CHUNKS");
+    ring_expect(16'h10F0, 32'h0, 32'hFFFF_FFFF, "lane parity status");
+    ring_expect(16'h10F4, 32'h0, 32'hFFFF_FFFF, "lane parity error count");
+
+    // Print each operation's first ring-out flit at every rank
+    line = "";
+    for (int item = 0; item < RING_OPS * RANKS; item++) begin
+      op = item / RANKS;
+      rank = item % RANKS;
+      line = {line, $sformatf(" %0d", rank_out_first[rank][op])};
+      if (op > 0) line = {line, $sformatf(" (%0d)", rank_out_first[rank][op] - rank_out_first[rank][op - 1])};
+      if (rank == RANKS - 1) begin
+        $display("[%s] operation %0d: first ring-out flit (cycles since the operation before) at ranks 0 to 7:%s", now(), op, line);
+        line = "";
+      end
+    end
+
+    // Judge the chunk boundaries and the operation period of every rank in the steady state
+    for (rank = 0; rank < RANKS; rank++) begin
+      chunk_most[rank] = 0;
+      idle_most[rank] = 0;
+      delay_least[rank] = 1 << 30;
+      delay_most[rank] = -(1 << 30);
+      period_least[rank] = 1 << 30;
+      period_most[rank] = 0;
+    end
+    for (int item = 0; item < RANKS * RING_OPS; item++) begin
+      rank = item / RING_OPS;
+      op = item % RING_OPS;
+      if (op < RING_STEADY_FROM) continue;
+
+      // Ring-out chunks back to back
+      for (int hop = 0; hop < 7; hop++) begin
+        chunk_cycles = rank_chunk_last[rank][op][hop] - rank_chunk_first[rank][op][hop] + 1;
+        if (chunk_cycles > chunk_most[rank]) chunk_most[rank] = chunk_cycles;
+        if (chunk_cycles != 128) begin
+          fail($sformatf("rank %0d: ring-out chunk of hop %0d of operation %0d took %0d cycles, expected 128",
+                         rank, hop, op, chunk_cycles));
+        end
+        if (hop < 6) begin
+          idle = rank_chunk_first[rank][op][hop + 1] - rank_chunk_last[rank][op][hop] - 1;
+          if (idle > idle_most[rank]) idle_most[rank] = idle;
+          if (idle != 0) begin
+            fail($sformatf("rank %0d, operation %0d: %0d idle ring-out cycles after the last flit of hop %0d (cycle %0d), expected none",
+                           rank, op, idle, hop, rank_chunk_last[rank][op][hop]));
+          end
+        end
+      end
+
+      // Reduced chunk right after hop 6
+      chunk_cycles = rank_res_last[rank][op] - rank_res_first[rank][op] + 1;
+      if (chunk_cycles > chunk_most[rank]) chunk_most[rank] = chunk_cycles;
+      if (chunk_cycles != 128) begin
+        fail($sformatf("rank %0d: result chunk of operation %0d took %0d cycles with res_ready high, expected 128",
+                       rank, op, chunk_cycles));
+      end
+      delay = rank_res_first[rank][op] - rank_chunk_last[rank][op][6];
+      if (delay < delay_least[rank]) delay_least[rank] = delay;
+      if (delay > delay_most[rank]) delay_most[rank] = delay;
+      idle = delay - RESULT_DELAY;
+      if (idle > idle_most[rank]) idle_most[rank] = idle;
+      if (idle != 0) begin
+        fail($sformatf("rank %0d, operation %0d: first result flit %0d cycles after the last flit of hop 6, expected %0d",
+                       rank, op, delay, RESULT_DELAY));
+      end
+
+      // Next operation after the reduced chunk's 128 issue cycles
+      if (op + 1 < RING_OPS) begin
+        idle = rank_out_first[rank][op + 1] - rank_chunk_last[rank][op][6] - 1 - 128;
+        if (idle > idle_most[rank]) idle_most[rank] = idle;
+        if (idle != 0) begin
+          fail($sformatf("rank %0d: first ring-out flit of operation %0d %0d cycles after the last of operation %0d, expected 129 (the reduced chunk between)",
+                         rank, op + 1, rank_out_first[rank][op + 1] - rank_chunk_last[rank][op][6], op));
+        end
+        period = rank_out_first[rank][op + 1] - rank_out_first[rank][op];
+        if (period < period_least[rank]) period_least[rank] = period;
+        if (period > period_most[rank]) period_most[rank] = period;
+        if (period != 64 * RING_PASS_WORDS) begin
+          fail($sformatf("rank %0d: operations %0d and %0d started %0d cycles apart, expected %0d",
+                         rank, op, op + 1, period, 64 * RING_PASS_WORDS));
+        end
+      end
+    end
+
+    // Print each rank's figures and the worst of them
+    worst_idle = 0;
+    worst_period = 0;
+    worst_rate = 1.0e9;
+    macs = real'(RING_OPS - 1 - RING_STEADY_FROM) * 64.0 * real'(RING_PASS_WORDS) * 2.0 * real'(MAC_COLUMNS) * 4.0;
+    for (rank = 0; rank < RANKS; rank++) begin
+      cycles = real'(rank_out_first[rank][RING_OPS - 1] - rank_out_first[rank][RING_STEADY_FROM]);
+      rate = macs / cycles;
+      $display("[%s] rank %0d, operations %0d to %0d: started %0d to %0d cycles apart (%0.1f on average), chunks in at most %0d cycles, at most %0d idle cycles at a boundary, results %0d to %0d cycles after hop 6, %0.2f MACs per cycle",
+               now(), rank, RING_STEADY_FROM, RING_OPS - 1, period_least[rank], period_most[rank],
+               cycles / real'(RING_OPS - 1 - RING_STEADY_FROM), chunk_most[rank], idle_most[rank], delay_least[rank],
+               delay_most[rank], rate);
+      if (idle_most[rank] > worst_idle) worst_idle = idle_most[rank];
+      if (period_most[rank] > worst_period) worst_period = period_most[rank];
+      if (rate < worst_rate) worst_rate = rate;
+    end
+    $display("FIGURE ring_rate_operation_period_cycles %0d", worst_period);
+    $display("FIGURE ring_rate_boundary_idle_cycles %0d", worst_idle);
+    $display("FIGURE ring_rate_macs_per_cycle_16_words %0.2f", worst_rate);
+  endtask
+`endif
+
   // Register map, register races and the late address
 
   task automatic test_regs();
@@ -2002,8 +2658,30 @@ module gemv_tile_tb;
     scan_en = 1'b0;
     test_mode = 1'b0;
     scan_in = '0;
+`ifdef RING_TILES
+    ring_cycle = 0;
+    rank_rst_n = '0;
+    rank_wfill_valid = '0;
+    rank_act_valid = '0;
+    rank_res_ready = '1;
+    rank_reg_req = '0;
+    rank_reg_we = '0;
+    for (int rank = 0; rank < RANKS; rank++) begin
+      rank_release_cycle[rank] = 1 << 30;
+      rank_stream_cycle[rank] = 1 << 30;
+      rank_fill_op[rank] = RING_OPS;
+      rank_act_op[rank] = RING_OPS;
+      rank_wfill_data[rank] = '0;
+      rank_act_data[rank] = '0;
+      rank_reg_addr[rank] = '0;
+      rank_reg_wdata[rank] = '0;
+    end
+`endif
 
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+`ifdef RING_TILES
+    ring_on = test_name == "ring_rate";
+`endif
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     random_state = xorshift(32'h9E37_79B9 ^ seed);
     $display("[%s] run %s, seed %0d", now(), test_name, seed);
@@ -2032,6 +2710,11 @@ module gemv_tile_tb;
       "reg_reset": test_reg_reset();
       "params": test_params();
       "chunk_rate": test_chunk_rate();
+`ifdef RING_TILES
+      "ring_rate": test_ring_rate();
+`else
+      "ring_rate": fail("the ring_rate run needs the bench built with RING_TILES defined");
+`endif
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

@@ -18,7 +18,9 @@ runs="+test=workload
 +test=core_reset +seed=6
 +test=reg_reset +seed=7
 +test=params +seed=8
-+test=chunk_rate +seed=11"
++test=chunk_rate +seed=11
++test=ring_rate +seed=12
++test=ring_rate +seed=13 +stream_skew=600"
 if [ $# -gt 0 ]; then
   runs=$(printf '%s\n' "$@")
 fi
@@ -39,13 +41,29 @@ done
 
 echo "bench: building in $out"
 sources="rtl/gemv_pkg.sv $(ls rtl/*.sv | grep -v gemv_pkg.sv) $(ls rtl/macros/*.sv)"
-if ! verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-    -Wno-UNOPTFLAT -Wno-TIMESCALEMOD --x-initial unique --x-assign unique -j "$threads" -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O0" \
-    --Mdir "$out/obj" --top-module gemv_tile_tb -o bench \
-    $sources $cells tb/gemv_tile_tb.sv > "$out/build.log" 2>&1; then
-  grep -m 5 '%Error' "$out/build.log"
-  echo "bench: build failed, see $out/build.log"
-  exit 1
+build() {
+  folder=$1
+  build_log=$2
+  shift 2
+  # shellcheck disable=SC2086
+  if ! verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+      -Wno-UNOPTFLAT -Wno-TIMESCALEMOD --x-initial unique --x-assign unique -j "$threads" -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O0" \
+      --Mdir "$out/$folder" --top-module gemv_tile_tb -o bench "$@" \
+      $sources $cells tb/gemv_tile_tb.sv > "$out/$build_log" 2>&1; then
+    grep -m 5 '%Error' "$out/$build_log"
+    echo "bench: build failed, see $out/$build_log"
+    exit 1
+  fi
+}
+
+# Build the ring of eight tiles apart, for the ring_rate runs alone. Its clock gates are
+# evaluated at every clock edge even while its clocks stand still, which slows any other run
+# about tenfold.
+if echo "$runs" | grep -v 'test=ring_rate' | grep -q .; then
+  build obj build.log
+fi
+if echo "$runs" | grep -q 'test=ring_rate'; then
+  build obj_ring build_ring.log +define+RING_TILES
 fi
 
 failed=0
@@ -56,8 +74,12 @@ echo "$runs" | {
     name=$(echo "$args" | sed 's/^+//; s/ +/,/g')
     log="$out/$name.log"
     start=$(date +%s.%N)
+    bench="$out/obj/bench"
+    case "$args" in
+      *test=ring_rate*) bench="$out/obj_ring/bench" ;;
+    esac
     # shellcheck disable=SC2086
-    timeout 300 "$out/obj/bench" +verilator+seed+1 $args +period_ns=$period_ns > "$log" 2>&1
+    timeout 300 "$bench" +verilator+seed+1 $args +period_ns=$period_ns > "$log" 2>&1
     code=$?
     seconds=$(echo "$(date +%s.%N) - $start" | bc)
     total=$(echo "$total + $seconds" | bc)
