@@ -293,8 +293,10 @@ unchanged with hop 0. For ``k`` from 1 to 6 the tile adds the upstream flit of h
 ``k - 1`` lane by lane to its local word and sends the sum with hop ``k``. For
 ``k = 7`` the sum is the fully reduced chunk ``r`` and leaves on the result port.
 Within a chunk, flits leave in index order, and the chunks of the tile leave in the
-order in which they were produced. The first flit of a chunk can leave in the cycle
-after the last flit of the chunk before it.
+order in which they were produced. The first flit of a chunk leaves in the cycle
+after the last flit of the chunk before it whenever its word is finished and a credit
+is there, also in a ring of tiles that send each hop in the same cycles, so that a
+ring of eight keeps one flit per cycle on every link at 16-word passes.
 
 The tile expects upstream flits in exactly that order: for each operation, hops 0 to
 6, and within a hop indices 0 to 127. After hop 6, index 127 of tag ``t`` the tile

@@ -197,6 +197,8 @@ order, 128 beats to a local chunk, and the banks act as a queue of four chunks.
                     done count (words that the add pipeline has finished, in order)
    head             the oldest chunk whose last word has not issued, and its send
                     count
+   early words      five slots, one for each of words 0 to 4, each with a valid
+                    bit, a bank number and a word
    expected header  tag, hop (0 to 6) and index (0 to 127) of the next upstream flit
    ===============  ==============================================================
 
@@ -242,10 +244,10 @@ Protocol rules
    is written back into its bank word. Either way the bank's done count becomes
    ``index + 1``.
 #. Only the head chunk sends, in index order from its send count. A word can be sent
-   from the bank once the send count is below the ready count, which is the written
-   count for ``k = 0`` and the done count otherwise. A send from the bank reserves its
-   credit or FIFO slot at issue, and gives the read port to an add of the same bank in
-   the same cycle.
+   once the send count is below the ready count, which is the written count for
+   ``k = 0`` and the done count otherwise. A send reserves its credit or FIFO slot at
+   issue. A send from the bank gives the read port to an add of the same bank in the
+   same cycle, and a send of an early word (rule 9) reads no bank and issues beside it.
 #. Chunks leave strictly in production order. In the cycle that the head issues its
    last word, by a send or a bypass, its bank frees and the head moves on, so the
    next chunk's first word can issue in the following cycle. ``part_credit`` pulses
@@ -264,6 +266,21 @@ Protocol rules
    Resets.
 #. A partial beat that finds the tail bank still valid is dropped. The sequencer's
    bank credits prevent this.
+#. The sender keeps words 0 to 4 of the chunks that the adds finish as early words.
+   A sum of index ``i`` below 5 that is written back is copied into slot ``i`` with its
+   bank number, if the slot is free. A send of the head's word ``i`` whose slot holds
+   the head's bank takes the copy, and the slot frees as that send leaves the
+   bank-read pipeline. A sum that finds its slot taken is sent from its bank.
+
+The early words keep the ring-out port busy at chunk boundaries in a ring of tiles.
+Every rank sends hop ``k`` in the same cycles as its upstream neighbour, so the adds
+of the last words of local chunk ``k + 1`` still read its bank in the first cycles in
+which that chunk is the head, four cycles when the links pass flits and credits at
+once. Sent from the bank, the chunk's first words would yield the read port to those
+adds, and the port would idle four cycles at each chunk boundary (124.6 MACs per cycle
+in a ring of eight at 16-word passes). Five slots cover these four cycles and the one
+more that a link may add within the 6-cycle credit loop of the Prawn-GEMV interface.
+A word that is not in a slot when its turn comes is read from the bank as before.
 
 The write-back breaks the circular wait in which each rank's output is held by its
 own first chunk while the rank downstream waits to add. The bypass rule keeps a newer
@@ -658,8 +675,12 @@ Writing the pipeline model settled these points, which the RTL follows:
   compete for one credit, and the port needs no arbiter.
 * The result FIFO's room ignores a pop in the same cycle.
 * The ring-in port register is not a receive-buffer entry.
-* A bank frees in the cycle after its last send leaves the send pipeline, and
-  ``part_credit`` pulses in the cycle after that.
+* A bank frees in the cycle that its last word issues, and ``part_credit`` pulses in
+  the cycle after that. Each send carries its chunk's header fields through the bank
+  read.
+* An early word's slot frees as its send leaves the data stage, not at issue, and a
+  send takes a slot only if the slot holds the head's bank. The model shows the wrong
+  word on the ring without either rule.
 * A credit returned while the initial credits go out takes a pulse of its own, as
   the Prawn-GEMV interface gives in section Resets. The models found that it could
   otherwise fall on an initial pulse and be lost.

@@ -40,6 +40,7 @@ module ring_bank_control
   // sender
   input  logic              bypass,
   input  logic              send_room,
+  input  logic              send_early,
   output logic              send_issue,
   output logic [1:0]        head,
   output logic [7:0]        sent,
@@ -223,8 +224,10 @@ module ring_bank_control
   end
 
   // Send from the head bank unless an add takes its read port
+  // A word that the sender holds as an early word needs no read, so it issues
+  // beside an add of the same bank.
   assign sendable = below_ready[head];
-  assign send_issue = sendable & send_room & ~(issue & (candidate_bank == head));
+  assign send_issue = sendable & send_room & (send_early | ~(issue & (candidate_bank == head)));
 
   // Free the head bank in the cycle that its last word issues
   // The sender carries each word's header fields along its bank-read pipeline,
@@ -351,7 +354,7 @@ module ring_bank_control
   // Drive the read ports, the add ahead of the send
   always_comb begin
     for (int b = 0; b < 4; b++) begin
-      read_enable[b] = (issue & (candidate_bank == 2'(b))) | (send_issue & (head == 2'(b)));
+      read_enable[b] = (issue & (candidate_bank == 2'(b))) | (send_issue & ~send_early & (head == 2'(b)));
       read_addr[b] = (issue & (candidate_bank == 2'(b))) ? expect_index : sent[6:0];
     end
   end

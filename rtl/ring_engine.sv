@@ -79,6 +79,7 @@ module ring_engine
   logic                  send_room;
   logic                  send_busy;
   logic                  send_issue;
+  logic                  send_early;
   logic [1:0]            head;
   logic [7:0]            sent;
   logic [2:0]            head_k;
@@ -179,6 +180,7 @@ module ring_engine
     .bypass       (bypass),
     .send_room    (send_room),
     .send_issue   (send_issue),
+    .send_early   (send_early),
     .head         (head),
     .sent         (sent),
     .head_k       (head_k),
@@ -350,6 +352,7 @@ module ring_engine
     .head_chunk      (head_chunk),
     .head_result     (head_result),
     .send_issue      (send_issue),
+    .send_early      (send_early),
     .bank_data       (bank_data),
     .bypass          (bypass),
     .send_room       (send_room),
