@@ -485,6 +485,24 @@ proc route_changes {report} {
       close $file
       puts "eco route: attempt $attempt left $violations violations"
       if {$violations == 0 || $attempt > 5} break
+
+      # Route the signal nets of the faults again from new guides
+      # A further call keeps their wires, and one cut-spacing fault on V5 stood
+      # through six calls in run K2. Clock nets keep their wires, since routing
+      # a leaf net again moved a frozen hold path by 11 ps at FF in run K3.
+      set file [open $report]
+      set text [read $file]
+      close $file
+      global_route -start_incremental
+      foreach {-> sources} [regexp -all -inline -line {^\s*srcs:(.*)$} $text] {
+        foreach source $sources {
+          if {![string match net:* $source]} continue
+          set net [$block findNet [string range $source 4 end]]
+          if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK" || [$net getWire] eq "NULL"} continue
+          odb::dbWire_destroy [$net getWire]
+        }
+      }
+      global_route -end_incremental
       continue
     }
     if {$attempt > 5 || ![string match *DRT-1231* $message]} { error $message }
