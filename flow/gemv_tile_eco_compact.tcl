@@ -23,9 +23,17 @@ foreach corner {slow fast} {
 hold_partition_budgets
 puts "eco input gemv_tile: [report_corners 7_eco_input]"
 
-# Repair hold, and place and route the changes
+# Repair setup where the routed wires took it below its margin, then hold,
+# and place and route the changes
+# In run K2 the routed wires took the result port 30 ps below its global
+# route figure, behind a hold buffer and a port buffer that hold had sized
+# down, although the routed hold slack no longer needed either.
 set cells_before [llength [[ord::get_db_block] getInsts]]
 global_route -start_incremental
+if {[worst_slack -max -corner slow] < $setup_margin} {
+  repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
+  puts "eco setup gemv_tile: [report_corners 7_eco_setup]"
+}
 set hold_margin $eco_hold_margin
 repair_hold
 join_regions
