@@ -36,9 +36,13 @@ set_output_delay {*}$outside -max 320 $register_outputs
 set_output_delay {*}$outside -min 0 $register_outputs
 
 # Ring links, straight from the top's pins
+# The earliest ring input counts 10 ps before the mean arrival, so that the ring
+# engine pads its own ring-in hold paths. At 0 ps the top's hold buffers for
+# these ports filled the strip's north-east corner, whose route then failed
+# (run K2).
 set ring_inputs [get_ports {ring_in_valid ring_in_hdr* ring_in_data* ring_out_credit}]
 set_input_delay {*}$outside -max 410 $ring_inputs
-set_input_delay {*}$outside -min 0 $ring_inputs
+set_input_delay {*}$outside -min -10 $ring_inputs
 set ring_outputs [get_ports {ring_in_credit ring_out_valid ring_out_hdr* ring_out_data*}]
 set_output_delay {*}$outside -max 480 $ring_outputs
 set_output_delay {*}$outside -min 0 $ring_outputs

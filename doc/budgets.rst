@@ -152,44 +152,46 @@ crosses the strip sideways.
 With the lane error bits from RTL the flat delays moved again, most on the scan paths
 between the partitions. The ring engine's ``scan_en`` read 372.4 ps in run F4, the
 ring engine's ``scan_in*`` 516.1 ps and a slice's ``scan_in*`` 586.3 ps in run F6, and
-each of the three takes that delay plus 20 ps, rounded up to 10 ps. The final layouts
-(run F8) then read 294.4 ps on a slice's ``part_*`` outputs against 290 ps, so the
-budget check fails on two pins of ``u_slice1`` by up to 4.4 ps. That class was not
-raised again, because each change of a partition's budget lays out the partition and
-the top again and moves other classes (run F7 raised three classes and the ring
-inputs then read 572.9 ps against 420 ps).
+each of the three takes that delay plus 20 ps, rounded up to 10 ps. Run F8 then read
+294.4 ps on a slice's ``part_*`` outputs against 290 ps, a miss of 4.4 ps that was not
+mended by raising the class, because each change of a partition's budget lays out the
+partition and the top again and moves other classes (run F7 raised three classes and
+the ring inputs then read 572.9 ps against 420 ps).
+
+The ring engine with early words (run K2) left more of its ring-in hold paths to the
+top, whose hold buffers for those ports then filled the strip's north-east corner,
+and the top's detailed route failed with 2,528 violations. The ring inputs' minimum is
+therefore -10 ps, below their earliest flat arrival, so that the ring engine pads
+those paths itself. On the final layouts (run K4) every class covers its flat delay,
+the slice's ``part_*`` outputs at 237.6 ps against 290 ps, and the closest class is the
+ring engine's ``res_ready`` with 3.9 ps.
 
 .. table:: Partition port budgets of the grade, both modes, in ps, with the flat delays
-   of run B8 or of the run named
+   of run K4
 
    ===============  ==========================================  ======  =========  =====  ============
-   partition        ports                                       max     flat       min    flat FF, B8
+   partition        ports                                       max     flat       min    flat FF
    ===============  ==========================================  ======  =========  =====  ============
-   ``mac_slice``    ``rst_n``, ``cmd_*``, ``wfill_*`` (in)      600     512.2      30     42.7
-   ``mac_slice``    ``part_*`` (out)                            290     233.8      0
-   ``mac_slice``    ``scan_in*`` (in)                           610     586.3 F6   0      0.9
-   ``mac_slice``    ``scan_out*`` (out)                         640     599.2      0
-   ``mac_slice``    ``scan_en`` (in)                            420     336.0      0      82.8
-   ``ring_engine``  ``rst_n``, ``part_*``, ``rb_*`` (in)        380     330.3      30     40.5
-   ``ring_engine``  ``part_credit``, ``rb_*`` (out)             320     286.6      0
-   ``ring_engine``  ``ring_in_*``, ``ring_out_credit`` (in)     410     398.5      0      -1.5
-   ``ring_engine``  ``ring_in_credit``, ``ring_out_*`` (out)    480     392.5      0
-   ``ring_engine``  ``res_ready`` (in)                          480     451.0      0      -1.5
-   ``ring_engine``  ``res_valid``, ``res_data*`` (out)          560     471.9      0
-   ``ring_engine``  ``scan_in*`` (in)                           540     516.1 F6   0      18.0
-   ``ring_engine``  ``scan_out*`` (out)                         510     445.0      0
-   ``ring_engine``  ``scan_en`` (in)                            400     372.4 F4   0      82.0
+   ``mac_slice``    ``rst_n``, ``cmd_*``, ``wfill_*`` (in)      600     514.7      30     32.6
+   ``mac_slice``    ``part_*`` (out)                            290     237.6      0
+   ``mac_slice``    ``scan_in*`` (in)                           610     493.9      0      -0.1
+   ``mac_slice``    ``scan_out*`` (out)                         640     548.1      0
+   ``mac_slice``    ``scan_en`` (in)                            420     352.6      0      76.2
+   ``ring_engine``  ``rst_n``, ``part_*``, ``rb_*`` (in)        380     319.5      30     32.0
+   ``ring_engine``  ``part_credit``, ``rb_*`` (out)             320     294.3      0
+   ``ring_engine``  ``ring_in_*``, ``ring_out_credit`` (in)     410     372.0      -10    -2.6
+   ``ring_engine``  ``ring_in_credit``, ``ring_out_*`` (out)    480     412.3      0
+   ``ring_engine``  ``res_ready`` (in)                          480     476.1      0      9.9
+   ``ring_engine``  ``res_valid``, ``res_data*`` (out)          560     494.8      0
+   ``ring_engine``  ``scan_in*`` (in)                           540     480.8      0      7.0
+   ``ring_engine``  ``scan_out*`` (out)                         510     488.1      0
+   ``ring_engine``  ``scan_en`` (in)                            400     295.3      0      72.8
    ===============  ==========================================  ======  =========  =====  ============
 
-The closest class keeps 11.5 ps (the ring engine's ``ring_in_*``). The ring and result
-inputs come straight from tile pins and keep a minimum of 0, although their earliest
-flat arrival at FF is 1.5 ps before the mean clock arrival, and flat timing holds their
-hold paths (10 ps kept at FF). The inputs that no cell of the base reads, the write-data
-bits 31:3 and address bits 1:0 of the register bus, are timed at the top's driver of
-their net and held to their class like the others: ``rb_wdata[3]`` and ``rb_wdata[4]``,
-which the change reads, arrive at 204.9 and 190.6 ps at the latest and 66.2 and 58.6 ps
-at the earliest. The change keeps the base's budgets, and ``make
-grade_1250-metal-budgets`` holds them to the changed tile's flat delays.
+The result and scan inputs come straight from tile pins and keep a minimum of 0, and
+flat timing holds their hold paths (10 ps kept at FF). The inputs that no cell reads,
+the write-data bits 31:3 and address bits 1:0 of the register bus, are timed at the
+top's driver of their net and held to their class like the others.
 
 Compact derivative
 ------------------

@@ -32,7 +32,7 @@ output_ns = [0.0, 0.320]
 
 [[timing.port]]
 name = ["ring_in_valid", "ring_in_hdr*", "ring_in_data*", "ring_out_credit"]
-input_ns = [0.0, 0.410]
+input_ns = [-0.010, 0.410]
 
 [[timing.port]]
 name = ["ring_in_credit", "ring_out_valid", "ring_out_hdr*", "ring_out_data*"]
