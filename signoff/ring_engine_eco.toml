@@ -91,12 +91,12 @@ model = ["rtl/macros/fakeram_256x64.sv"]
 [frozen]
 start = "build/ring_engine/8_final.def"
 keep = ["pins", "pin_order", "outline", "placement"]
-except = ["_11567_", "_11568_", "_11573_", "_11580_", "_11584_", "_11586_", "_11588_", "_11589_", "_11594_", "_11595_", "_11600_", "_11601_", "_11602_", "_11604_", "_11607_", "_11610_", "_11613_", "_11614_", "_11616_", "_11620_", "_11621_", "_11624_", "_11628_", "_11632_", "_11635_", "_11638_", "_11641_", "_11644_"]
+except = ["_13098_", "_13099_", "_13104_", "_13111_", "_13115_", "_13117_", "_13119_", "_13120_", "_13123_", "_13125_", "_13126_", "_13129_", "_13131_", "_13132_", "_13133_", "_13135_", "_13138_", "_13141_", "_13144_", "_13145_", "_13147_", "_13151_", "_13152_", "_13155_", "_13159_", "_13160_", "_13163_", "_13166_", "_13169_", "_13172_", "_13175_"]
 reason = "the ECO removes the frozen read-data multiplexer of rdata_q[15:0], whose cones it rebuilds from the patched netlist with RING_PARITY and RING_PARITY_ERRORS, and moves no other frozen cell"
 
 # Size of the change
-# The rebuilt cones hold 368 cells (21 flops and 347 gates), and a clock and
-# a scan-enable buffer serve the new flops, which leaves 30 cells of the bound
+# The rebuilt cones hold 372 cells (21 flops and 351 gates), and a clock and
+# a scan-enable buffer serve the new flops, which leaves 26 cells of the bound
 # of 400 for the repair's buffers. The nets that the ECO connects, about
 # 630 with the repair, and the neighbours that the router moves aside stay
 # within a tenth of the 15,867 routed nets.
