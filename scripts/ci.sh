@@ -92,6 +92,7 @@ step cases_current python3 model/make_cases.py --check
 step pin_order python3 scripts/pin_order.py --check
 step fourstate make fourstate
 step ring_loop make ringloop
+step ring_rate tb/run_bench.sh "+test=ring_rate +seed=12" "+test=ring_rate +seed=13 +stream_skew=600"
 
 # Synthesize every level, then place both partitions
 step synthesis make synth

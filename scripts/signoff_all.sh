@@ -78,6 +78,7 @@ compact=$!
 {
   step fourstate make fourstate
   step ring_loop make ringloop
+  step ring_rate tb/run_bench.sh "+test=ring_rate +seed=12" "+test=ring_rate +seed=13 +stream_skew=600"
   step flat_timing make flat_timing
   for level in mac_slice ring_engine gemv_tile; do
     step "figures_$level" make figures LEVEL=$level FIGURES_STAGE=8_final
