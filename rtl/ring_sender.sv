@@ -68,8 +68,8 @@ module ring_sender
   logic [EARLY_WORDS-1:0] early_load;
   logic [EARLY_WORDS-1:0] early_hit;
   logic [EARLY_WORDS-1:0][3:0] early_clk;
-  logic [1:0]             early_bank [EARLY_WORDS];
-  logic [FLIT_BITS-1:0]   early_data [EARLY_WORDS];
+  logic [EARLY_WORDS-1:0][1:0] early_bank;
+  logic [EARLY_WORDS-1:0][FLIT_BITS-1:0] early_data;
   logic [FLIT_BITS-1:0]   early_out;
 
   logic                  ring_room;
