@@ -485,11 +485,14 @@ proc route_changes {report} {
       close $file
       puts "eco route: attempt $attempt left $violations violations"
       if {$violations == 0 || $attempt > 5} break
+      if {$attempt < 3} continue
 
-      # Route the signal nets of the faults again from new guides
+      # Route the signal nets of the faults again from new guides, from the third call
       # A further call keeps their wires, and one cut-spacing fault on V5 stood
       # through six calls in run K2. Clock nets keep their wires, since routing
-      # a leaf net again moved a frozen hold path by 11 ps at FF in run K3.
+      # a leaf net again moved a frozen hold path by 11 ps at FF in run K3. The
+      # first two calls go on from the wires: a rip-up after the first call moved
+      # 1,374 nets and took 32 repair cells in run K5, against 1,250 and 14 in K6.
       set file [open $report]
       set text [read $file]
       close $file
