@@ -91,7 +91,7 @@ model = ["rtl/macros/fakeram_256x64.sv"]
 [frozen]
 start = "build/ring_engine/8_final.def"
 keep = ["pins", "pin_order", "outline", "placement"]
-except = ["_13098_", "_13099_", "_13104_", "_13111_", "_13115_", "_13117_", "_13119_", "_13120_", "_13123_", "_13125_", "_13126_", "_13129_", "_13131_", "_13132_", "_13133_", "_13135_", "_13138_", "_13141_", "_13144_", "_13145_", "_13147_", "_13151_", "_13152_", "_13155_", "_13159_", "_13160_", "_13163_", "_13166_", "_13169_", "_13172_", "_13175_"]
+except = ["_13098_", "_13099_", "_13104_", "_13111_", "_13115_", "_13117_", "_13119_", "_13120_", "_13126_", "_13129_", "_13131_", "_13132_", "_13133_", "_13135_", "_13138_", "_13141_", "_13144_", "_13145_", "_13147_", "_13151_", "_13152_", "_13155_", "_13159_", "_13160_", "_13163_", "_13166_", "_13169_", "_13172_", "_13175_", "remap1500", "remap1501"]
 reason = "the ECO removes the frozen read-data multiplexer of rdata_q[15:0], whose cones it rebuilds from the patched netlist with RING_PARITY and RING_PARITY_ERRORS, and moves no other frozen cell"
 
 # Size of the change
