@@ -60,15 +60,24 @@ step handoff_compact make compact-handoff
 
 # Run the release sign-off of each configuration into build/signoff/NAME, in
 # a lane for each design family, partitions first in each, so that a top's
-# levels check finds its partitions' runs. The own checks run in a fourth
-# lane, since none of them reads a sign-off run.
+# levels check finds its partitions' runs. The ECO has a lane of its own,
+# whose tile waits for the released lane's slice run. The own checks run in
+# a fifth lane, since none of them reads a sign-off run.
 signoff_lane() {
   for config in "$@"; do
     step "signoff_$config" signoff run "signoff/$config.toml" --release
+    touch "$out/signoff_$config.done"
   done
 }
-signoff_lane mac_slice ring_engine gemv_tile ring_engine_eco gemv_tile_eco > "$out/lane_released.txt" 2>&1 &
+rm -f "$out"/signoff_*.done
+signoff_lane mac_slice ring_engine gemv_tile > "$out/lane_released.txt" 2>&1 &
 released=$!
+{
+  signoff_lane ring_engine_eco
+  while [ ! -f "$out/signoff_mac_slice.done" ]; do sleep 20; done
+  signoff_lane gemv_tile_eco
+} > "$out/lane_eco.txt" 2>&1 &
+eco=$!
 signoff_lane mac_slice_1250 ring_engine_1250 gemv_tile_1250 > "$out/lane_1250.txt" 2>&1 &
 grade=$!
 signoff_lane mac_slice_compact ring_engine_compact gemv_tile_compact > "$out/lane_compact.txt" 2>&1 &
@@ -87,7 +96,7 @@ compact=$!
 
   # Compare every final layout with release 1.4's record, written from the
   # development build that run S5 signed off
-  step digests make digests_check DIGESTS=runs/release_1_4.sha256
+  step digests make digests_check DIGESTS=runs/release_1_5.sha256
 
   # Run the own checks on the ECO design, its flat timing, and the room count
   step own_checks_eco make own_checks_eco
@@ -121,6 +130,8 @@ compact=$!
 cat "$out/lane_own.txt"
 wait $released
 cat "$out/lane_released.txt"
+wait $eco
+cat "$out/lane_eco.txt"
 wait $grade
 cat "$out/lane_1250.txt"
 wait $compact
