@@ -8,8 +8,8 @@ DIGESTS_FOLDERS := $(DIGESTS_RELEASED) build/g1250/build/mac_slice build/g1250/b
 DIGESTS_FILES = $(foreach view,def gds,$(addsuffix /8_final.$(view),$(DIGESTS_FOLDERS)))
 DIGESTS_BUILD ?= build
 
-# Without a named record, compare every final layout with release 1.4's
-DIGESTS ?= runs/release_1_4.sha256
+# Without a named record, compare every final layout with release 1.5's
+DIGESTS ?= runs/release_1_5.sha256
 
 .PHONY: digests_check digests_record
 

@@ -927,6 +927,95 @@ rest on the typical-only SRAM and register-file views are estimates.
      - 0
      - not taken
      - `chunk boundaries <chunk_boundary.rst>`_
+   * - K1
+     - df8b812 (one clock gate for each early-word slot)
+     - every design
+     - the released ring engine's first route left 46 faults and its extraction
+       stopped; the derivative's ring engine left 146 after its chain taps; the ECO's
+       route left 105
+     - not taken
+     - not taken
+     - not taken
+     - 0
+     - 46, 146, 105
+     - not taken
+     - `early words <early_words.rst>`_
+   * - K2
+     - df8b812, 3c6b53b
+     - every design
+     - a clock gate and select for each lane of a slot, and route-again in the released
+       route: both ring engines closed; the grade's top failed its detailed route, the
+       derivative's top read -11.5 at SS after its route, and the ECO kept one fault
+     - -11.5 (derivative's top)
+     - -254.2
+     - +7.7 (derivative's top)
+     - 0
+     - 2,528 (grade's top), 1 (ECO)
+     - not taken
+     - `early words <early_words.rst>`_
+   * - K3
+     - 57ac903, b80471f, e0aaa0d
+     - grade, derivative's top, ECO
+     - ECO fault nets routed again, clock nets kept; the derivative's routed setup
+       repair; the grade's ring inputs at -10 ps: every layout closed
+     - +32.4 (ECO), +78.6 (grade's top), +13.7 (derivative's top)
+     - 0
+     - +13.0, +17.0, +17.0
+     - 0
+     - 0
+     - not taken
+     - `early words <early_words.rst>`_
+   * - K4
+     - c4f436c
+     - every design
+     - every design built again from the committed files; sign-off's rtl check then
+       failed on the ring engine and the ECO, whose reader made memories of the slots
+     - +40.6 (ring engine), +78.6 (top)
+     - 0
+     - +13.0, +17.0
+     - 0
+     - 0
+     - not taken
+     - `early words <early_words.rst>`_
+   * - K5
+     - bb588c6
+     - every design
+     - the slots as packed arrays: every layout closed; the ECO added 406 cells
+       against its goal of 400
+     - unchanged, +33.7, +39.0; grade unchanged, +47.3, +43.0; compact unchanged,
+       +136.6, +25.4
+     - 0
+     - unchanged, +12.8, +15.9; grade +13.0, +16.9; compact +13.2, +17.0
+     - 0
+     - 0
+     - not taken
+     - `early words <early_words.rst>`_
+   * - K6
+     - 1f8b926
+     - ECO
+     - the ECO's fault nets routed again only from the third call: 388 cells added,
+       1,250 nets moved
+     - +33.0
+     - 0
+     - +12.9
+     - 0
+     - 0
+     - not taken
+     - `early words <early_words.rst>`_
+   * - S6
+     - 4d0d804
+     - sign-off of K5 and K6
+     - ``--record`` of all eleven configurations, each SIGNOFF PASS; drop 0.78%, 0.81%,
+       1.22%, 0.81%, 1.22%, 0.82%, 0.90%, 1.19%, 0.57%, 0.81%, 1.30% in the same order
+     - +43.6, +32.3, +69.4; ECO +30.8, +68.8; grade +3.6, +60.2, +35.1; compact +61.6,
+       +136.5, +117.5
+     - 0
+     - +10.0, +12.4, +15.9; ECO +12.6, +15.9; grade +12.0, +12.9, +15.7; compact +10.9,
+       +12.6, +15.3
+     - 0
+     - 0
+     - not taken
+     - `early words <early_words.rst>`_
 
 Cell areas are of the placed standard cells, without macros, taps or partitions.
 From R6 on the timing is with the built clock tree, and hold is the worst of SS and
@@ -942,4 +1031,6 @@ top's including the partition budgets that it holds, and S4 gives sign-off's fig
 C7. The rows F1 to F8 give the flow's own timing of the final stage of the levels
 named, in the order ``mac_slice``, ``ring_engine``, ``gemv_tile``, and S5 gives
 sign-off's figures of the frozen design, the ECO, the grade and the compact
-derivative on the layouts of F1 and F8.
+derivative on the layouts of F1 and F8. The rows K1 to K6 give the flow's own timing
+of the levels named, and S6 gives sign-off's figures of all four designs on the
+layouts of K5 and K6, in the same order as S5.
