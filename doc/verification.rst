@@ -440,9 +440,10 @@ Mutant 90 of ``gemv_tile`` (``partial_load`` of slice 0 without its reset) survi
 until ``core_reset`` gained its one-cycle resets in test mode: a functional core reset
 lasts at least two cycles, and in the second the reset of the beat counter overrides
 the load. Run R26 catches it. The survivors below change nothing that the tile's ports
-define. Two of them, ``ring_engine`` 91 and 99, change data pins only in cycles in
-which the Prawn-GEMV interface gives those pins no value. They stay as weaknesses of
-the bench and are not counted as covered.
+define. One of them, ``ring_engine`` 91, changes data pins only in cycles in which the
+Prawn-GEMV interface gives those pins no value. They stay as weaknesses of the bench
+and are not counted as covered. Mutant numbers follow the RTL of each configuration:
+the early send's read enable is ``ring_engine`` 0 and 1 in the patched ring engines.
 
 .. list-table::
    :header-rows: 1
@@ -480,16 +481,12 @@ the bench and are not counted as covered.
        cycle, so the mutant changes only the leftover data that ``ring_out_data`` and
        ``res_data`` show after the reset and before their first flit, which has no
        defined value.
-   * - ``ring_engine`` 99
-     - ``sum_result`` stuck at 0 in ``~sum_result``, in the enable of the ring-out
-       data register
-     - ``ring_out_hdr`` and ``ring_out_data`` then also load the sums bound for the
-       result port, in cycles with ``ring_out_valid`` low. The frozen RTL already
-       changes both pins between flits, because a ring sum that is written back passes
-       through the same register, and so does a result word read from its bank in a
-       cycle with a ring sum. The Prawn-GEMV interface (section Ring links) therefore
-       defines them only while ``ring_out_valid`` is high, and no rule at the pins can
-       tell the mutant from the design.
+   * - ``ring_engine`` 0
+     - ``send_issue & ~send_early`` stuck at 1 in a bank's read enable
+     - An early send then also reads its bank at the send count. In a cycle with an add
+       of that bank the add's address wins and the read happens anyway, and otherwise
+       no stage selects the bank's data in the cycle that it arrives, because the
+       early send's bank select is 0. Only the power of the extra read changes.
 
 Coverage
 ~~~~~~~~
@@ -548,10 +545,11 @@ reads 00000000, expected 0000ffff``) and a clear of the error bit that is ignore
 workload keeps 128.00 MACs per cycle and 1.000 flits per cycle each way with parity
 on. The mutant check of ``ring_engine_eco`` (run E1) caught 30 of its 30 mutants and
 18 of 20 in control logic. The two survivors, 91 and 98, are the frozen ring engine's
-clock-gate terms described above. On the mended ring engine RTL (run S5) the same two
-survive as 91 and 99, and ``gemv_tile_eco`` keeps its mutant 24. The only survivor of ``gemv_tile_eco``, mutant 24,
-makes the change of the frozen top's mutant 23 (``ce_in`` of ``u_act_buffer.u_abuf1``
-stuck at 1).
+clock-gate terms described above. With the early words (run S6) the survivors are 91
+and 1, the early send's read enable (``ring_engine`` 0 above), and those of
+``gemv_tile_eco`` are 24, which makes the change of the frozen top's mutant 23
+(``ce_in`` of ``u_act_buffer.u_abuf1`` stuck at 1), and 105, a column's accumulator
+clock gate always enabled.
 
 
 1.25 GHz grade
@@ -596,11 +594,11 @@ is a mutant of the ECO design, and its survivors are the ECO's.
 
 The workload keeps 128 MACs per cycle at batch 4 and one ring flit per cycle each way
 at 800 ps, as at 888.9 ps, since the design's throughput is counted in cycles. In run
-S5, on the mended ring engine RTL with the lane error bits, the survivors of
+S6, on the ring engine RTL with early words and the lane error bits, the survivors of
 ``mac_slice_1250`` are the released slice's 94, 96, 100, 106 and 107, those of
-``ring_engine_1250`` the ring engine's 91 and 99, and those of ``gemv_tile_1250``
-mutants 24 (``ce_in`` of ``u_act_buffer.u_abuf1`` stuck at 1) and 105 (a column's
-accumulator clock gate always enabled), all described above.
+``ring_engine_1250`` the ring engine's 91 and 1 (the early send's read enable), and
+that of ``gemv_tile_1250`` mutant 24 (``ce_in`` of ``u_act_buffer.u_abuf1`` stuck at
+1), all described above.
 
 Lane error bits of the metal change
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -791,10 +789,9 @@ flow, so its verification is the change's: the locked testbench with both bench
 patches, all ten runs, the ``lane_errors`` run included, on each of its three
 configurations, and the same-cycle parity check with ``--lane-bits`` at the ring
 engine's ports. Sign-off ran coverage and mutants on all three configurations (run
-S5, on the mended ring engine RTL), and each passed. The survivors are those of the
-released designs, with the causes given above: slice mutants 94, 96, 100, 106 and 107,
-ring engine mutants 91 and 99, and top mutants 24 (``ce_in`` of
-``u_act_buffer.u_abuf1`` stuck at 1) and 105 (a column's accumulator clock gate always
-enabled). No survivor lies in the lane bits' logic. Both partitions'
+S6, on the ring engine RTL with early words), and each passed. The survivors are
+those of the released designs, with the causes given above: slice mutants 94, 96, 100,
+106 and 107, ring engine mutants 91 and 1 (the early send's read enable), and top
+mutant 24 (``ce_in`` of ``u_act_buffer.u_abuf1`` stuck at 1). No survivor lies in the lane bits' logic. Both partitions'
 placed netlists are proved equal to the derivative's RTL (``make compact-equiv``), and
 sign-off's own equivalence check passed at every level.
