@@ -1,6 +1,6 @@
 diff -ruN a/rtl/ring_engine.sv b/rtl/ring_engine.sv
---- a/rtl/ring_engine.sv	2026-12-23 06:02:36.960006943 +0000
-+++ b/rtl/ring_engine.sv	2026-12-23 06:02:36.970538394 +0000
+--- a/rtl/ring_engine.sv	2026-12-23 16:35:08.066308615 +0000
++++ b/rtl/ring_engine.sv	2026-12-23 16:35:08.072321596 +0000
 @@ -64,6 +64,10 @@
    logic                  pop;
    logic                  drop;
@@ -12,7 +12,7 @@ diff -ruN a/rtl/ring_engine.sv b/rtl/ring_engine.sv
  
    logic                  issue;
    logic [1:0]            add_bank;
-@@ -149,7 +153,20 @@
+@@ -152,7 +156,20 @@
      .head_match     (head_match),
      .head_data      (head_data),
      .pop            (pop),
@@ -34,7 +34,7 @@ diff -ruN a/rtl/ring_engine.sv b/rtl/ring_engine.sv
    );
  
    // Chunk-bank control
-@@ -396,7 +413,8 @@
+@@ -417,7 +434,8 @@
      .drop         (drop),
      .chunk_freed  (chunk_freed),
      .entries_used (entries_used),
@@ -46,7 +46,7 @@ diff -ruN a/rtl/ring_engine.sv b/rtl/ring_engine.sv
    // The layout swaps the flops for scan flops and stitches the chains
 diff -ruN a/rtl/ring_parity_check.sv b/rtl/ring_parity_check.sv
 --- a/rtl/ring_parity_check.sv	1970-01-01 00:00:00.000000000 +0000
-+++ b/rtl/ring_parity_check.sv	2026-12-23 06:02:36.971304018 +0000
++++ b/rtl/ring_parity_check.sv	2026-12-23 16:35:08.072583877 +0000
 @@ -0,0 +1,34 @@
 +// Ring-in lane parity check
 +
@@ -83,8 +83,8 @@ diff -ruN a/rtl/ring_parity_check.sv b/rtl/ring_parity_check.sv
 +
 +endmodule
 diff -ruN a/rtl/ring_receive_buffer.sv b/rtl/ring_receive_buffer.sv
---- a/rtl/ring_receive_buffer.sv	2026-12-23 06:02:36.960149119 +0000
-+++ b/rtl/ring_receive_buffer.sv	2026-12-23 06:02:36.971636581 +0000
+--- a/rtl/ring_receive_buffer.sv	2026-12-23 16:35:08.066399826 +0000
++++ b/rtl/ring_receive_buffer.sv	2026-12-23 16:35:08.072736683 +0000
 @@ -23,7 +23,12 @@
    output logic [FLIT_BITS-1:0]  head_data,
    input  logic                  pop,
@@ -124,8 +124,8 @@ diff -ruN a/rtl/ring_receive_buffer.sv b/rtl/ring_receive_buffer.sv
    // The first pulse leaves 12 cycles after this reset ends, which is cycle 16
    // after rst_n rises at the tile pin, by when the link controller counts.
 diff -ruN a/rtl/ring_registers.sv b/rtl/ring_registers.sv
---- a/rtl/ring_registers.sv	2026-12-23 06:02:36.960199283 +0000
-+++ b/rtl/ring_registers.sv	2026-12-23 06:02:36.972348504 +0000
+--- a/rtl/ring_registers.sv	2026-12-23 16:35:08.066445081 +0000
++++ b/rtl/ring_registers.sv	2026-12-23 16:35:08.072965682 +0000
 @@ -21,7 +21,8 @@
    input  logic        drop,
    input  logic        chunk_freed,

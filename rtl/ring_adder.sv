@@ -64,7 +64,7 @@ module ring_adder
     data_bank <= read_bank;
     for (int lane = 0; lane < 4; lane++) begin
       for (int b = 0; b < 4; b++) begin
-        data_select[lane][b] <= (read_bank == 2'(b));
+        data_select[lane][b] <= (read_index[1:0] == 2'(b));
       end
     end
     data_index <= read_index;
@@ -98,7 +98,7 @@ module ring_adder
   end
 
   // Add the four lanes
-  // Each lane has its own one-hot copy of the bank select, because one
+  // Each lane has its own one-hot copy of the macro-pair select, because one
   // select net for all 128 bits costs more than a tenth of the period.
   always_comb begin
     local_data = '0;

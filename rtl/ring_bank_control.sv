@@ -40,7 +40,6 @@ module ring_bank_control
   // sender
   input  logic              bypass,
   input  logic              send_room,
-  input  logic              send_early,
   output logic              send_issue,
   output logic [1:0]        head,
   output logic [7:0]        sent,
@@ -55,6 +54,8 @@ module ring_bank_control
   output logic [3:0]        write_enable,
   output logic [3:0][6:0]   write_addr,
   output logic [3:0]        write_beat,
+  output logic [3:0]        write_held,
+  output logic              hold_load,
 
   // bank release
   output logic              chunk_freed,
@@ -106,6 +107,13 @@ module ring_bank_control
   logic             freed;
   logic             part_credit_q;
 
+  logic             add_read;
+  logic             write_back;
+  logic             write_direct;
+  logic             hold_valid;
+  logic [1:0]       hold_bank;
+  logic [6:0]       hold_index;
+
   // Keep the rank of this tile
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -130,7 +138,9 @@ module ring_bank_control
     end
   end
 
-  assign issue = head_valid & head_match & candidate_found & bank_complete[candidate_bank];
+  // A send from the same macro pair takes the read port first
+  assign add_read = head_valid & head_match & candidate_found & bank_complete[candidate_bank];
+  assign issue = add_read & ~(send_issue & (expect_index[1:0] == sent[1:0]));
   assign drop = head_valid & ~head_match;
   assign pop = issue | drop;
 
@@ -223,11 +233,9 @@ module ring_bank_control
     end
   end
 
-  // Send from the head bank unless an add takes its read port
-  // A word that the sender holds as an early word needs no read, so it issues
-  // beside an add of the same bank.
+  // Send from the head bank whenever a word is ready and the output has room
   assign sendable = below_ready[head];
-  assign send_issue = sendable & send_room & (send_early | ~(issue & (candidate_bank == head)));
+  assign send_issue = sendable & send_room;
 
   // Free the head bank in the cycle that its last word issues
   // The sender carries each word's header fields along its bank-read pipeline,
@@ -322,7 +330,10 @@ module ring_bank_control
       for (int b = 0; b < 4; b++) begin
         bank_k[b] <= bank_k_next[b];
         bank_tag[b] <= bank_tag_next[b];
-        if (sum_valid & (sum_bank == 2'(b))) begin
+        if (hold_valid & (hold_bank == 2'(b))) begin
+          bank_done[b] <= {1'b0, hold_index} + 8'd1;
+        end
+        if (sum_valid & ~hold_load & (sum_bank == 2'(b))) begin
           bank_done[b] <= {1'b0, sum_index} + 8'd1;
         end
         if (allocate & (tail == 2'(b))) begin
@@ -351,22 +362,53 @@ module ring_bank_control
     end
   end
 
-  // Drive the read ports, the add ahead of the send
+  // Drive the read ports of the macro pairs
+  // Word w of a chunk sits in macro pair w mod 4, at row 32 x bank + w / 4, so
+  // a send and an add meet on one pair only while their indices agree mod 4.
   always_comb begin
-    for (int b = 0; b < 4; b++) begin
-      read_enable[b] = (issue & (candidate_bank == 2'(b))) | (send_issue & ~send_early & (head == 2'(b)));
-      read_addr[b] = (issue & (candidate_bank == 2'(b))) ? expect_index : sent[6:0];
+    for (int p = 0; p < 4; p++) begin
+      read_enable[p] = (issue & (expect_index[1:0] == 2'(p))) | (send_issue & (sent[1:0] == 2'(p)));
+      read_addr[p] = (issue & (expect_index[1:0] == 2'(p))) ? {candidate_bank, expect_index[6:2]}
+                                                            : {head, sent[6:2]};
     end
   end
 
-  // Drive the write ports with beats and write-backs
-  // A write-back always goes to a complete chunk and a beat never does, so
-  // the two never meet on one bank.
+  // Hold a write-back for one cycle when a beat writes its macro pair
+  // Beats in consecutive cycles and write-backs in consecutive cycles each
+  // take consecutive pairs, so a held write-back never meets the next beat,
+  // and the next write-back never meets the held one.
+  assign write_back = sum_valid & ~bypass;
+  assign write_direct = write_back & ~(beat_write & (sum_index[1:0] == word_count[1:0]));
+  assign hold_load = write_back & ~write_direct;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hold_valid <= 1'b0;
+    end else begin
+      hold_valid <= hold_load;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (hold_load) begin
+      hold_bank <= sum_bank;
+      hold_index <= sum_index;
+    end
+  end
+
+  // Drive the write ports with beats, held write-backs and write-backs
   always_comb begin
-    for (int b = 0; b < 4; b++) begin
-      write_beat[b] = beat_write & (tail == 2'(b));
-      write_enable[b] = write_beat[b] | (sum_valid & ~bypass & (sum_bank == 2'(b)));
-      write_addr[b] = write_beat[b] ? word_count : sum_index;
+    for (int p = 0; p < 4; p++) begin
+      write_beat[p] = beat_write & (word_count[1:0] == 2'(p));
+      write_held[p] = hold_valid & (hold_index[1:0] == 2'(p));
+      write_enable[p] = write_beat[p] | write_held[p] | (write_direct & (sum_index[1:0] == 2'(p)));
+      if (write_beat[p]) begin
+        write_addr[p] = {tail, word_count[6:2]};
+      end else if (write_held[p]) begin
+        write_addr[p] = {hold_bank, hold_index[6:2]};
+      end else begin
+        write_addr[p] = {sum_bank, sum_index[6:2]};
+      end
     end
   end
 

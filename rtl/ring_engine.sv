@@ -79,7 +79,6 @@ module ring_engine
   logic                  send_room;
   logic                  send_busy;
   logic                  send_issue;
-  logic                  send_early;
   logic [1:0]            head;
   logic [7:0]            sent;
   logic [2:0]            head_k;
@@ -101,6 +100,10 @@ module ring_engine
   logic [3:0]            write_enable;
   logic [3:0][6:0]       write_addr;
   logic [3:0]            write_beat;
+  logic [3:0]            write_held;
+  logic                  hold_load;
+  logic                  hold_clk;
+  logic [FLIT_BITS-1:0]  held_data;
   logic [3:0][FLIT_BITS-1:0] write_data;
   logic [3:0][FLIT_BITS-1:0] read_data;
   logic [3:0][1:0]       read_clk;
@@ -180,7 +183,6 @@ module ring_engine
     .bypass       (bypass),
     .send_room    (send_room),
     .send_issue   (send_issue),
-    .send_early   (send_early),
     .head         (head),
     .sent         (sent),
     .head_k       (head_k),
@@ -192,14 +194,34 @@ module ring_engine
     .write_enable (write_enable),
     .write_addr   (write_addr),
     .write_beat   (write_beat),
+    .write_held   (write_held),
+    .hold_load    (hold_load),
     .chunk_freed  (chunk_freed),
     .part_credit  (part_credit)
   );
 
-  // Chunk banks, lanes 0 and 1 in the low macro and lanes 2 and 3 in the high one
+  // Keep a write-back that a beat delays by one cycle
+  clock_gate u_cg_hold (
+    .clk         (clk),
+    .enable      (hold_load | ~rst_q),
+    .test_enable (scan_en),
+    .gated_clk   (hold_clk)
+  );
+
+  always_ff @(posedge hold_clk) begin
+    held_data <= sum_data;
+  end
+
+  // Macro pairs, lanes 0 and 1 in the low macro and lanes 2 and 3 in the high one
   always_comb begin
-    for (int b = 0; b < 4; b++) begin
-      write_data[b] = write_beat[b] ? beat_data : sum_data;
+    for (int p = 0; p < 4; p++) begin
+      if (write_beat[p]) begin
+        write_data[p] = beat_data;
+      end else if (write_held[p]) begin
+        write_data[p] = held_data;
+      end else begin
+        write_data[p] = sum_data;
+      end
     end
   end
 
@@ -352,7 +374,6 @@ module ring_engine
     .head_chunk      (head_chunk),
     .head_result     (head_result),
     .send_issue      (send_issue),
-    .send_early      (send_early),
     .bank_data       (bank_data),
     .bypass          (bypass),
     .send_room       (send_room),

@@ -28,7 +28,6 @@ module ring_sender
   input  logic [2:0]            head_chunk,
   input  logic                  head_result,
   input  logic                  send_issue,
-  output logic                  send_early,
   input  logic [3:0][FLIT_BITS-1:0] bank_data,
   output logic                  bypass,
   output logic                  send_room,
@@ -44,7 +43,6 @@ module ring_sender
 );
 
   localparam logic [3:0] RESULT_SLOTS = 4'd8;
-  localparam int EARLY_WORDS = 5;
 
   logic                  credit_q;
   logic [3:0]            credits;
@@ -60,17 +58,6 @@ module ring_sender
   logic [6:0]            send_data_index;
   logic [8:0]            send_data_hdr;
   logic [3:0]            send_data_select;
-  logic [EARLY_WORDS-1:0] send_read_hit;
-  logic [EARLY_WORDS-1:0] send_data_hit;
-  logic [3:0][EARLY_WORDS-1:0] send_data_lane_hit;
-
-  logic [EARLY_WORDS-1:0] early_valid;
-  logic [EARLY_WORDS-1:0] early_load;
-  logic [EARLY_WORDS-1:0] early_hit;
-  logic [EARLY_WORDS-1:0][3:0] early_clk;
-  logic [EARLY_WORDS-1:0][1:0] early_bank;
-  logic [EARLY_WORDS-1:0][FLIT_BITS-1:0] early_data;
-  logic [FLIT_BITS-1:0]   early_out;
 
   logic                  ring_room;
   logic                  result_room;
@@ -140,46 +127,6 @@ module ring_sender
 
   assign out_credits = credits;
 
-  // Keep the first words of each chunk as the sum stage writes them back
-  // In a ring of tiles that send in step, the adds of a chunk's last words
-  // still hold its bank's read port when the chunk becomes the head. Its first
-  // sends come from these copies instead, so they need no read. A copy is taken
-  // only into a free slot, and a bypassed sum leaves the slot free.
-  for (genvar slot = 0; slot < EARLY_WORDS; slot++) begin : gen_early
-    assign early_load[slot] = sum_valid & (sum_index == 7'(slot)) & ~early_valid[slot];
-    assign early_hit[slot] = early_valid[slot] & (sent == 8'(slot)) & (early_bank[slot] == head);
-
-    // Gate each lane's copy on its own, so that a slot's clock stays in its half
-    for (genvar lane = 0; lane < 4; lane++) begin : gen_lane
-      clock_gate u_cg_early (
-        .clk         (clk),
-        .enable      (early_load[slot] | ~rst_n),
-        .test_enable (scan_en),
-        .gated_clk   (early_clk[slot][lane])
-      );
-
-      always_ff @(posedge early_clk[slot][lane]) begin
-        early_data[slot][32*lane +: 32] <= sum_data[32*lane +: 32];
-      end
-    end
-
-    always_ff @(posedge early_clk[slot][0]) begin
-      early_bank[slot] <= sum_bank;
-    end
-  end
-
-  assign send_early = |early_hit;
-
-  // Free a slot as its word leaves the send pipeline
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      early_valid <= '0;
-    end else begin
-      early_valid <= (early_valid & ~(send_data_hit & {EARLY_WORDS{send_data_valid}}))
-                   | (early_load & {EARLY_WORDS{~bypass}});
-    end
-  end
-
   // Carry a send through the bank read
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -191,8 +138,8 @@ module ring_sender
     end
   end
 
-  // The bank travels with the send as a one-hot select of its own, so that
-  // the wide data select does not load the head pointer of the send issue.
+  // The macro pair travels with the send as a one-hot select of its own, so
+  // that the wide data select does not load the send count of the issue.
   // The chunk's tag, hop and chunk number travel with it too, because the head
   // moves on in the cycle that its last word issues.
   always_ff @(posedge clk) begin
@@ -200,12 +147,7 @@ module ring_sender
     send_read_index <= sent[6:0];
     send_read_hdr <= {head_tag, head_k, head_chunk};
     for (int b = 0; b < 4; b++) begin
-      send_read_select[b] <= (head == 2'(b)) & ~send_early;
-    end
-    send_read_hit <= early_hit;
-    send_data_hit <= send_read_hit;
-    for (int lane = 0; lane < 4; lane++) begin
-      send_data_lane_hit[lane] <= send_read_hit;
+      send_read_select[b] <= (sent[1:0] == 2'(b));
     end
     send_data_result <= send_read_result;
     send_data_index <= send_read_index;
@@ -217,14 +159,7 @@ module ring_sender
   // A bypass needs no send in flight, so the select is the registered send
   // valid and stays off the bypass decision.
   always_comb begin
-    early_out = '0;
-    for (int lane = 0; lane < 4; lane++) begin
-      for (int slot = 0; slot < EARLY_WORDS; slot++) begin
-        early_out[32*lane +: 32] = early_out[32*lane +: 32]
-                                 | (early_data[slot][32*lane +: 32] & {32{send_data_lane_hit[lane][slot]}});
-      end
-    end
-    out_data = send_data_valid ? early_out : sum_data;
+    out_data = send_data_valid ? '0 : sum_data;
     for (int b = 0; b < 4; b++) begin
       out_data = out_data | (bank_data[b] & {FLIT_BITS{send_data_valid & send_data_select[b]}});
     end
