@@ -61,8 +61,18 @@ module ring_sender
 
   logic                  ring_room;
   logic                  result_room;
+  logic                  bypass_now;
+  logic                  follow;
   logic                  bypass_ring;
   logic                  bypass_result;
+  logic                  taken_ring;
+  logic                  taken_result;
+  logic                  send_read_follow;
+  logic                  send_data_follow;
+  logic                  follow_read_clk;
+  logic                  follow_data_clk;
+  logic [FLIT_BITS-1:0]  follow_read_data;
+  logic [FLIT_BITS-1:0]  follow_data;
   logic                  ring_used;
   logic                  result_used;
 
@@ -89,23 +99,30 @@ module ring_sender
   assign result_room = (result_free != 4'd0);
   assign send_busy = send_read_valid | send_data_valid;
 
+  // A sum that is next while sends are in flight follows them through the send
+  // pipeline in registers of its own, so that it is neither written back nor
+  // read again, and the sends behind it never wait for its write.
   assign bypass = sum_valid & (sum_result ? result_room : ring_room) & (sum_bank == head)
-                & ({1'b0, sum_index} == sent) & ~send_busy;
-  assign bypass_ring = bypass & ~sum_result;
-  assign bypass_result = bypass & sum_result;
+                & ({1'b0, sum_index} == sent);
+  assign bypass_now = bypass & ~send_busy;
+  assign follow = bypass & send_busy;
+  assign bypass_ring = bypass_now & ~sum_result;
+  assign bypass_result = bypass_now & sum_result;
+  assign taken_ring = bypass & ~sum_result;
+  assign taken_result = bypass & sum_result;
 
   // Reserve room for a send from the bank, after any bypass in the same cycle
   always_comb begin
     if (head_result) begin
-      send_room = bypass_result ? (result_free > 4'd1) : result_room;
+      send_room = taken_result ? (result_free > 4'd1) : result_room;
     end else begin
-      send_room = bypass_ring ? (credits > 4'd1) : ring_room;
+      send_room = taken_ring ? (credits > 4'd1) : ring_room;
     end
   end
 
   // Count ring-out credits and free result slots
-  assign ring_used = bypass_ring | (send_issue & ~head_result);
-  assign result_used = bypass_result | (send_issue & head_result);
+  assign ring_used = taken_ring | (send_issue & ~head_result);
+  assign result_used = taken_result | (send_issue & head_result);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -133,9 +150,42 @@ module ring_sender
       send_read_valid <= 1'b0;
       send_data_valid <= 1'b0;
     end else begin
-      send_read_valid <= send_issue;
+      send_read_valid <= send_issue | follow;
       send_data_valid <= send_read_valid;
     end
+  end
+
+  // Carry a following sum alongside
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      send_read_follow <= 1'b0;
+      send_data_follow <= 1'b0;
+    end else begin
+      send_read_follow <= follow;
+      send_data_follow <= send_read_follow;
+    end
+  end
+
+  clock_gate u_cg_follow_read (
+    .clk         (clk),
+    .enable      (follow | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (follow_read_clk)
+  );
+
+  always_ff @(posedge follow_read_clk) begin
+    follow_read_data <= sum_data;
+  end
+
+  clock_gate u_cg_follow_data (
+    .clk         (clk),
+    .enable      (send_read_follow | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (follow_data_clk)
+  );
+
+  always_ff @(posedge follow_data_clk) begin
+    follow_data <= follow_read_data;
   end
 
   // The macro pair travels with the send as a one-hot select of its own, so
@@ -147,7 +197,7 @@ module ring_sender
     send_read_index <= sent[6:0];
     send_read_hdr <= {head_tag, head_k, head_chunk};
     for (int b = 0; b < 4; b++) begin
-      send_read_select[b] <= (sent[1:0] == 2'(b));
+      send_read_select[b] <= (sent[1:0] == 2'(b)) & ~follow;
     end
     send_data_result <= send_read_result;
     send_data_index <= send_read_index;
@@ -159,7 +209,7 @@ module ring_sender
   // A bypass needs no send in flight, so the select is the registered send
   // valid and stays off the bypass decision.
   always_comb begin
-    out_data = send_data_valid ? '0 : sum_data;
+    out_data = send_data_valid ? (follow_data & {FLIT_BITS{send_data_follow}}) : sum_data;
     for (int b = 0; b < 4; b++) begin
       out_data = out_data | (bank_data[b] & {FLIT_BITS{send_data_valid & send_data_select[b]}});
     end
