@@ -9,7 +9,7 @@
  
    // Link and stream policies
    localparam int EAGER = 0;
-@@ -174,7 +176,8 @@
+@@ -177,7 +179,8 @@
    int  up_mode;
    int  up_gap_pct;
    bit  up_hold;
@@ -19,7 +19,7 @@
    int  up_sched;
    int  up_flit;
    int  up_limit;
-@@ -198,6 +201,43 @@
+@@ -203,6 +206,43 @@
    int  inject_now;
    int  injected;
  
@@ -63,7 +63,7 @@
    // Downstream link controller
    bit  dn_link;
    int  dn_release_cycle;
-@@ -248,6 +288,8 @@
+@@ -259,6 +299,8 @@
    int  host_state;
    int  host_wait;
    int  host_req_reg_cycle;
@@ -72,7 +72,7 @@
    int  host_latency;
    int  host_aborted;
    int  host_completed;
-@@ -370,6 +412,7 @@
+@@ -381,6 +423,7 @@
      result_step();
      fill_step();
      act_step();
@@ -80,7 +80,7 @@
  
      // Judge the initial credits once they are due
      if (rst_n && cycle == rst_rise_cycle + 32) begin
-@@ -438,6 +481,25 @@
+@@ -449,6 +492,25 @@
      return flit;
    endfunction
  
@@ -106,7 +106,7 @@
    task automatic upstream_step();
      bit stream_ready;
      bit send;
-@@ -455,6 +517,15 @@
+@@ -466,6 +528,15 @@
          up_order_head = 0;
          up_order_tail = 0;
        end else begin
@@ -122,7 +122,7 @@
          return;
        end
      end
-@@ -478,9 +549,6 @@
+@@ -489,9 +560,6 @@
          send = 1'b1;
        end else if (stream_ready && !(up_mode == GAPS && random_below(100) < up_gap_pct)) begin
          flit = upstream_flit(up_sched, up_flit);
@@ -132,7 +132,7 @@
          id = up_sched * 8 + up_flit / 128;
          up_last_flit = flit;
          up_sent++;
-@@ -496,6 +564,7 @@
+@@ -507,6 +575,7 @@
        if (id < 0) begin
          injected++;
        end
@@ -140,7 +140,7 @@
        ring_in_valid = 1'b1;
        ring_in_hdr = flit[147:128];
        ring_in_data = flit[127:0];
-@@ -579,6 +648,7 @@
+@@ -593,6 +662,7 @@
      // Take and check a flit
      if (ring_out_valid === 1'b1) begin
        seen = {ring_out_hdr, ring_out_data};
@@ -148,7 +148,7 @@
        if (dn_given == 0) begin
          fail("ring_out flit sent without a credit");
        end else begin
-@@ -715,6 +785,260 @@
+@@ -744,6 +814,260 @@
      end
    endtask
  
@@ -409,7 +409,7 @@
    // Register host on reg_clk, driving the address late in its budget
  
    localparam int HOST_IDLE = 0;
-@@ -722,6 +1046,7 @@
+@@ -751,6 +1075,7 @@
    localparam int HOST_WAIT_LOW = 2;
  
    always @(posedge reg_clk) begin
@@ -417,7 +417,7 @@
      #(0.2);
      host_step();
    end
-@@ -754,7 +1079,10 @@
+@@ -783,7 +1108,10 @@
      // Pulse the register reset for less than a cycle, dropping the access under way
      if (reg_cycle == reg_pulse_cycle) begin
        $display("[%s] register reset pulse of %0.1f ns", now(), reg_pulse_ns);
@@ -429,7 +429,7 @@
        host_busy = 1'b0;
        host_state = HOST_IDLE;
        reg_req = 1'b0;
-@@ -770,6 +1098,7 @@
+@@ -799,6 +1127,7 @@
        if (host_busy && !host_acked) begin
          $display("[%s] register reset drops the access to %04h", now(), host_addr);
          host_aborted++;
@@ -437,7 +437,7 @@
        end
        host_busy = 1'b0;
        host_state = HOST_IDLE;
-@@ -784,6 +1113,7 @@
+@@ -813,6 +1142,7 @@
      // Finish the access under way
      if (host_state == HOST_WAIT_ACK) begin
        if (ack) begin
@@ -445,7 +445,7 @@
          host_rdata = reg_rdata;
          host_acked = 1'b1;
          host_latency = reg_cycle - host_req_reg_cycle;
-@@ -836,6 +1166,8 @@
+@@ -865,6 +1195,8 @@
        end
  
        // Raise the request early and settle the address late
@@ -454,7 +454,7 @@
        reg_req = 1'b1;
        reg_we = !host_we;
        reg_addr = ~host_addr;
-@@ -870,6 +1202,9 @@
+@@ -899,6 +1231,9 @@
        end
      end
      rdata = host_rdata;
@@ -464,7 +464,7 @@
    endtask
  
    task automatic reg_write(input logic [15:0] addr, input logic [31:0] wdata);
-@@ -1041,6 +1376,8 @@
+@@ -1072,6 +1407,8 @@
      reg_expect(RING_STATUS, 32'h0008_0000, 32'hFFFF_FFFF, "RING_STATUS");
      reg_expect(RING_DROPS, 32'h0, 32'hFFFF_FFFF, "RING_DROPS");
      reg_expect(RING_CHUNKS, 32'h0, 32'hFFFF_FFFF, "RING_CHUNKS");
@@ -473,7 +473,7 @@
    endtask
  
    // Check the idle state after the scheduled operations
-@@ -1885,8 +2222,6 @@
+@@ -2249,8 +2586,6 @@
      check_unmapped(16'h0FFC);
      check_unmapped(16'h1014);
      check_unmapped(16'h10EC);
@@ -482,7 +482,7 @@
      check_unmapped(16'h10F8);
      check_unmapped(16'h1FFC);
      check_unmapped(16'h2000);
-@@ -2090,7 +2425,7 @@
+@@ -2454,7 +2789,7 @@
      inject(3, 768, WRONG_INDEX);
      inject(3, 768, WRONG_CHUNK);
      inject(3, 895, WRONG_INDEX);
@@ -491,7 +491,7 @@
  
      // Flits arrive before the local chunk exists
      $display("[%s] upstream flits arrive before the operation starts", now());
-@@ -2496,6 +2831,383 @@
+@@ -2860,6 +3195,383 @@
      check_idle(finished, 8 * finished, 0);
    endtask
  
@@ -875,7 +875,7 @@
    // Run
  
    task automatic load_case(input string name);
-@@ -2586,7 +3298,8 @@
+@@ -2950,7 +3662,8 @@
      up_mode = EAGER;
      up_gap_pct = 0;
      up_hold = 1'b0;
@@ -885,7 +885,7 @@
      up_sched = 0;
      up_flit = 0;
      up_limit = 0;
-@@ -2603,6 +3316,31 @@
+@@ -2968,6 +3681,31 @@
      inject_next = 0;
      inject_now = 0;
      injected = 0;
@@ -917,7 +917,7 @@
      dn_link = 1'b0;
      dn_release_cycle = 0;
      dn_skew = 0;
-@@ -2637,6 +3375,8 @@
+@@ -3003,6 +3741,8 @@
      host_state = HOST_IDLE;
      host_wait = 0;
      host_req_reg_cycle = 0;
@@ -926,15 +926,15 @@
      host_latency = 0;
      host_aborted = 0;
      host_completed = 0;
-@@ -2710,6 +3450,7 @@
-       "reg_reset": test_reg_reset();
+@@ -3083,6 +3823,7 @@
        "params": test_params();
        "chunk_rate": test_chunk_rate();
+       "link_rate": test_link_rate();
 +      "parity": test_parity();
  `ifdef RING_TILES
        "ring_rate": test_ring_rate();
- `else
-@@ -2717,6 +3458,7 @@
+       "ring_link": test_ring_link();
+@@ -3091,6 +3832,7 @@
  `endif
        default: fail($sformatf("unknown test %s", test_name));
      endcase
@@ -944,17 +944,17 @@
  
 --- a/tb/run_bench.sh
 +++ b/tb/run_bench.sh
-@@ -20,7 +20,8 @@
- +test=params +seed=8
- +test=chunk_rate +seed=11
- +test=ring_rate +seed=12
--+test=ring_rate +seed=13 +stream_skew=600"
-++test=ring_rate +seed=13 +stream_skew=600
+@@ -27,7 +27,8 @@
+ +test=ring_link +seed=17 +channel_delay=8
+ +test=ring_link +seed=18 +channel_delay=24
+ +test=ring_link +seed=19 +channel_delay=24 +stream_skew=600
+-+test=link_rate +seed=20"
+++test=link_rate +seed=20
 ++test=parity +seed=9"
  if [ $# -gt 0 ]; then
    runs=$(printf '%s\n' "$@")
  fi
-@@ -87,7 +88,7 @@
+@@ -95,7 +96,7 @@
      if [ "$code" -eq 0 ] && [ "$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' "$log"; then
        printf 'bench: %-32s pass  %6.2f s\n' "$name" "$seconds"
      else

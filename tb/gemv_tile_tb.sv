@@ -33,6 +33,9 @@ module gemv_tile_tb;
   localparam int MIRROR = 2;
   localparam int PROMPT = 0;
   localparam int DELAYED = 1;
+  localparam int LATE = 3;
+  localparam int JITTER = 4;
+  localparam int LATE_CYCLES = 6;
 
   // Injected header faults
   localparam int STALE_TAG = 1;
@@ -188,6 +191,8 @@ module gemv_tile_tb;
   int  up_order_head;
   int  up_order_tail;
   logic [147:0] up_last_flit;
+  int  up_pulses;
+  int  up_due [0:15];
 
   // Injected flits, sent ahead of the stream flit (sched, flit)
   int  inject_count;
@@ -210,6 +215,8 @@ module gemv_tile_tb;
   int  dn_given;
   int  dn_pending;
   int  dn_mirror;
+  int  dn_taken;
+  int  dn_due [0:15];
   int  out_sched;
   int  out_flit;
   int  out_total;
@@ -229,6 +236,10 @@ module gemv_tile_tb;
   int in_chunk_last [0:SCHEDULE-1][0:6];
   int res_first_cycle [0:SCHEDULE-1];
   int res_last_cycle [0:SCHEDULE-1];
+  int out_chunk_gap [0:SCHEDULE-1][0:6];
+  int out_chunk_gap_after [0:SCHEDULE-1][0:6];
+  int res_gap [0:SCHEDULE-1];
+  int res_gap_after [0:SCHEDULE-1];
   int window_pulses;
   bit window_open;
 
@@ -459,14 +470,14 @@ module gemv_tile_tb;
       end
     end
 
-    // Send with a credit returned in an earlier cycle
+    // Send with the oldest credit once it is due
     stream_ready = up_sched < up_limit && up_sched < sched_count;
     if (up_mode == MIRROR) begin
       stream_ready = stream_ready && up_sent < out_total;
     end
     send = 1'b0;
     id = -1;
-    if (up_credits > 0 && !up_hold) begin
+    if (up_credits > 0 && !up_hold && up_due[(up_pulses - up_credits) % 16] <= cycle) begin
       if (inject_now > 0) begin
         flit = injected_flit(STALE_TAG + 6);
         inject_now--;
@@ -505,7 +516,7 @@ module gemv_tile_tb;
       up_order_tail = (up_order_tail + 1) % 16;
     end
 
-    // Count a credit pulse, usable from the next cycle
+    // Count a credit pulse, due in the next cycle, or LATE_CYCLES after it in LATE mode
     if (ring_in_credit === 1'b1) begin
       if (window_open) window_pulses++;
       if (up_inflight > (send ? 1 : 0)) begin
@@ -521,6 +532,8 @@ module gemv_tile_tb;
         if (up_initial_first < 0) up_initial_first = cycle;
         up_initial_last = cycle;
       end
+      up_due[up_pulses % 16] = cycle + (up_mode == LATE ? LATE_CYCLES : 1);
+      up_pulses++;
       up_credits++;
       if (up_credits + up_inflight > 8) begin
         fail($sformatf("ring-in credit overflow: upstream holds %0d credits", up_credits + up_inflight));
@@ -550,7 +563,7 @@ module gemv_tile_tb;
       end
     end
 
-    // Return a credit for a flit taken in an earlier cycle
+    // Return a credit for a flit taken in an earlier cycle, once it is due
     pulse = 1'b0;
     if (dn_mode == MIRROR) begin
       if (dn_mirror > 0) begin
@@ -562,7 +575,8 @@ module gemv_tile_tb;
         dn_initial_left--;
         pulse = 1'b1;
       end
-    end else if (dn_pending > 0 && !dn_hold && !(dn_mode == DELAYED && random_below(100) < dn_delay_pct)) begin
+    end else if (dn_pending > 0 && !dn_hold && !(dn_mode == DELAYED && random_below(100) < dn_delay_pct)
+                 && dn_due[(dn_taken - dn_pending) % 16] <= cycle) begin
       dn_pending--;
       pulse = 1'b1;
     end
@@ -585,6 +599,11 @@ module gemv_tile_tb;
         dn_given--;
       end
       dn_pending++;
+
+      // Draw when its credit is due, 1 or 2 cycles on in JITTER mode. Credits leave in order, one
+      // a pulse, so one drawn at 1 cycle behind one drawn at 2 also comes 2 cycles after its flit.
+      dn_due[dn_taken % 16] = cycle + 1 + (dn_mode == JITTER ? random_below(2) : 0);
+      dn_taken++;
       if (out_sched >= sched_count) begin
         fail($sformatf("unexpected ring-out flit, header %05h", ring_out_hdr));
       end else begin
@@ -596,7 +615,12 @@ module gemv_tile_tb;
         end
         hop = out_flit / 128;
         if (out_flit == 0) out_first_cycle[out_sched] = cycle;
-        if (out_flit % 128 == 0) out_chunk_first[out_sched][hop] = cycle;
+        if (out_flit % 128 == 0) begin
+          out_chunk_first[out_sched][hop] = cycle;
+        end else if (cycle - out_chunk_last[out_sched][hop] - 1 > out_chunk_gap[out_sched][hop]) begin
+          out_chunk_gap[out_sched][hop] = cycle - out_chunk_last[out_sched][hop] - 1;
+          out_chunk_gap_after[out_sched][hop] = out_flit % 128;
+        end
         out_chunk_last[out_sched][hop] = cycle;
         out_total++;
         out_flit++;
@@ -627,7 +651,12 @@ module gemv_tile_tb;
         if (res_data !== expected) begin
           fail($sformatf("result flit %0d of operation %0d: %032h, expected %032h", res_flit, res_sched, res_data, expected));
         end
-        if (res_flit == 0) res_first_cycle[res_sched] = cycle;
+        if (res_flit == 0) begin
+          res_first_cycle[res_sched] = cycle;
+        end else if (cycle - res_last_cycle[res_sched] - 1 > res_gap[res_sched]) begin
+          res_gap[res_sched] = cycle - res_last_cycle[res_sched] - 1;
+          res_gap_after[res_sched] = res_flit;
+        end
         res_last_cycle[res_sched] = cycle;
         res_total++;
         res_flit++;
@@ -935,9 +964,11 @@ module gemv_tile_tb;
     next_tag = (next_tag + 1) % 8;
     out_first_cycle[sched_count] = -1;
     res_first_cycle[sched_count] = -1;
+    res_gap[sched_count] = 0;
     for (int hop = 0; hop < 7; hop++) begin
       in_chunk_first[sched_count][hop] = -1;
       out_chunk_first[sched_count][hop] = -1;
+      out_chunk_gap[sched_count][hop] = 0;
     end
     if (fill_sched == sched_count && fill_beat == 0) fill_state = op_weight_seed[data];
     if (act_sched == sched_count && act_beat == 0) act_state = op_act_seed[data];
@@ -1211,12 +1242,73 @@ module gemv_tile_tb;
     end
   endtask
 
+  // Chunk timing with slow links at 16-word passes
+
+  // The upstream link controller sends each flit LATE_CYCLES after the credit pulse that allows
+  // it, the most that the interface allows for one flit per cycle, and the downstream one returns
+  // each credit 1 or 2 cycles after its flit. The first 8 flits take the credits of the reset and
+  // leave as soon as the stream opens. Every chunk of every operation, the first included,
+  // must take 128 consecutive cycles. The bench does not reach inside the tile, so that it still
+  // builds on netlists, and these chunk times stand in for the rule that no ring-out cycle idles
+  // while the head has a finished word and a credit. With flits of every hop on offer, an issue
+  // cycle lost inside a chunk lengthens it, but one lost between two chunks is not seen.
+  task automatic test_link_rate();
+    localparam int LINK_OPS = 6;
+    int chunk_cycles;
+    int chunk_most;
+    int period;
+    int period_most;
+    string line;
+    string after;
+
+    up_mode = LATE;
+    dn_mode = JITTER;
+    configure(0);
+    for (int op = 0; op < LINK_OPS; op++) schedule(op % case_ops);
+    open_streams(sched_count);
+    start_operations(LINK_OPS);
+    wait_results(sched_count, LINK_OPS * op_cycles(0) + 4000, "link rate");
+    check_idle(LINK_OPS, 8 * LINK_OPS, 0);
+
+    // Judge every chunk, hops 0 to 6 and the result
+    chunk_most = 0;
+    period_most = 0;
+    for (int op = 0; op < LINK_OPS; op++) begin
+      line = "";
+      for (int hop = 0; hop < 7; hop++) begin
+        chunk_cycles = out_chunk_last[op][hop] - out_chunk_first[op][hop] + 1;
+        line = {line, $sformatf(" %0d", chunk_cycles)};
+        if (chunk_cycles > chunk_most) chunk_most = chunk_cycles;
+        if (chunk_cycles != 128) begin
+          fail($sformatf("ring-out chunk of hop %0d of operation %0d took %0d cycles from cycle %0d, expected 128 (%0d flits, then %0d idle cycles)",
+                         hop, op, chunk_cycles, out_chunk_first[op][hop], out_chunk_gap_after[op][hop], out_chunk_gap[op][hop]));
+        end
+      end
+      chunk_cycles = res_last_cycle[op] - res_first_cycle[op] + 1;
+      if (chunk_cycles > chunk_most) chunk_most = chunk_cycles;
+      if (chunk_cycles != 128) begin
+        fail($sformatf("result chunk of operation %0d took %0d cycles from cycle %0d with res_ready high, expected 128 (%0d flits, then %0d idle cycles)",
+                       op, chunk_cycles, res_first_cycle[op], res_gap_after[op], res_gap[op]));
+      end
+      after = "";
+      if (op > 0) begin
+        period = out_first_cycle[op] - out_first_cycle[op - 1];
+        if (period > period_most) period_most = period;
+        after = $sformatf(", first ring-out flit %0d cycles after that of operation %0d", period, op - 1);
+      end
+      $display("[%s] operation %0d: ring-out chunks of hops 0 to 6 in%s cycles, result chunk in %0d%s",
+               now(), op, line, chunk_cycles, after);
+    end
+    $display("FIGURE link_rate_chunk_cycles %0d", chunk_most);
+    $display("FIGURE link_rate_operation_period_cycles %0d", period_most);
+  endtask
+
 `ifdef RING_TILES
   // Ring of eight tiles at 16-word passes
 
   // The ring is built only when RING_TILES is defined, so that every other build of the bench
   // holds the tile once, as dut, and runs at the speed of one tile. Its clocks stand still
-  // unless the ring_rate run is selected.
+  // unless a ring_rate or ring_link run is selected.
   localparam int RING_OPS = 16;
   localparam int RING_PASS_WORDS = 16;
   localparam int RING_BATCH = 4;
@@ -1239,8 +1331,11 @@ module gemv_tile_tb;
   logic                   rank_out_valid [RANKS];
   logic [HDR_BITS-1:0]    rank_out_hdr [RANKS];
   logic [FLIT_BITS-1:0]   rank_out_data [RANKS];
+  logic                   rank_in_valid [RANKS];
   logic [HDR_BITS-1:0]    rank_in_hdr [RANKS];
+  logic [FLIT_BITS-1:0]   rank_in_data [RANKS];
   logic                   rank_in_credit [RANKS];
+  logic                   rank_out_credit [RANKS];
   logic [RANKS-1:0]       rank_wfill_valid;
   logic [255:0]           rank_wfill_data [RANKS];
   logic                   rank_wfill_ready [RANKS];
@@ -1258,6 +1353,18 @@ module gemv_tile_tb;
   logic [31:0]            rank_reg_rdata [RANKS];
   logic [SCAN_CHAINS-1:0] rank_scan_out [RANKS];
 
+  // Link controllers and channels of the ring_link runs, link r from rank r to rank r + 1
+  bit                     ring_links;
+  int                     channel_delay;
+  logic                   link_in_valid [RANKS];
+  logic [HDR_BITS-1:0]    link_in_hdr [RANKS];
+  logic [FLIT_BITS-1:0]   link_in_data [RANKS];
+  logic                   link_out_credit [RANKS];
+
+  // Head of each rank's sender
+  logic                   rank_head_sendable [RANKS];
+  logic [7:0]             rank_head_sent [RANKS];
+
   assign ring_clk = clk & ring_on;
   assign ring_reg_clk = reg_clk & ring_on;
 
@@ -1265,21 +1372,32 @@ module gemv_tile_tb;
     localparam int UP = (r + RANKS - 1) % RANKS;
     localparam int DOWN = (r + 1) % RANKS;
 
-    // Add the even parity of each lane, as the link controller does
-    assign rank_in_hdr[r] = {^rank_out_data[UP][127:96], ^rank_out_data[UP][95:64],
+    // Wire ring in and the ring-out credit to the neighbours, with the even parity of each lane
+    // that a link controller adds, or to the link models of the ring_link runs
+    assign rank_in_valid[r] = ring_links ? link_in_valid[r] : rank_out_valid[UP];
+    assign rank_in_hdr[r] = ring_links ? link_in_hdr[r]
+                          : {^rank_out_data[UP][127:96], ^rank_out_data[UP][95:64],
                              ^rank_out_data[UP][63:32], ^rank_out_data[UP][31:0], rank_out_hdr[UP][15:0]};
+    assign rank_in_data[r] = ring_links ? link_in_data[r] : rank_out_data[UP];
+    assign rank_out_credit[r] = ring_links ? link_out_credit[r] : rank_in_credit[DOWN];
+
+    // Read the head of the sender, the only place where the bench looks inside a tile. The
+    // ring_link runs need it to judge each issue cycle, and a renamed signal stops the build.
+    assign rank_head_sendable[r] = tile.u_ring.u_control.sendable & ~tile.u_ring.u_control.head_result
+                             & (tile.u_ring.out_credits != '0);
+    assign rank_head_sent[r] = tile.u_ring.u_control.sent;
 
     gemv_tile tile (
       .clk             (ring_clk),
       .rst_n           (rank_rst_n[r]),
-      .ring_in_valid   (rank_out_valid[UP]),
+      .ring_in_valid   (rank_in_valid[r]),
       .ring_in_hdr     (rank_in_hdr[r]),
-      .ring_in_data    (rank_out_data[UP]),
+      .ring_in_data    (rank_in_data[r]),
       .ring_in_credit  (rank_in_credit[r]),
       .ring_out_valid  (rank_out_valid[r]),
       .ring_out_hdr    (rank_out_hdr[r]),
       .ring_out_data   (rank_out_data[r]),
-      .ring_out_credit (rank_in_credit[DOWN]),
+      .ring_out_credit (rank_out_credit[r]),
       .wfill_valid     (rank_wfill_valid[r]),
       .wfill_data      (rank_wfill_data[r]),
       .wfill_ready     (rank_wfill_ready[r]),
@@ -1329,6 +1447,25 @@ module gemv_tile_tb;
   int  rank_res_last [RANKS][RING_OPS];
   logic [31:0] ring_wdata [RANKS];
   logic [31:0] ring_rdata [RANKS];
+
+  // Link and head state
+  int  link_start;
+  logic [147:0] link_entries [RANKS][$];
+  logic [147:0] link_flits [RANKS][$];
+  int  link_arrival [RANKS][$];
+  int  link_returns [RANKS][$];
+  int  link_channel_credits [RANKS];
+  int  link_given [RANKS];
+  int  link_owed [RANKS];
+  int  link_in_credits [RANKS];
+  int  link_in_flits [RANKS];
+  int  link_buffer_most [RANKS];
+  int  link_held [RANKS];
+  int  link_held_steady [RANKS];
+  bit  rank_head_was_sendable [RANKS];
+  logic [7:0] rank_head_sent_before [RANKS];
+  int  rank_lost_issues [RANKS];
+  int  rank_lost_first [RANKS];
 
   // Local chunks of every rank, and the operands of the one being formed
   logic [127:0] rank_local [RANKS][RING_OPS][8][128];
@@ -1451,6 +1588,7 @@ module gemv_tile_tb;
 
   task automatic ring_step();
     ring_cycle++;
+    if (ring_links && ring_cycle >= link_start) head_step();
     for (int rank = 0; rank < RANKS; rank++) begin
       if (ring_cycle == rank_release_cycle[rank]) rank_rst_n[rank] = 1'b1;
       if (rank_rst_n[rank]) begin
@@ -1459,6 +1597,97 @@ module gemv_tile_tb;
       end
       rank_fill_step(rank);
       rank_act_step(rank);
+    end
+    if (ring_links && ring_cycle >= link_start) begin
+      for (int link = 0; link < RANKS; link++) link_step(link);
+    end
+  endtask
+
+  // Count the cycles in which a rank's head held a finished word and a credit and issued no
+  // word, from the first ring-out flit of the settling operation on
+  task automatic head_step();
+    for (int rank = 0; rank < RANKS; rank++) begin
+      if (rank_head_was_sendable[rank] && rank_head_sent[rank] == rank_head_sent_before[rank]
+          && rank_out_first[rank][RING_STEADY_FROM] >= 0) begin
+        if (rank_lost_issues[rank] == 0) rank_lost_first[rank] = ring_cycle - 1;
+        rank_lost_issues[rank]++;
+      end
+      rank_head_was_sendable[rank] = rank_head_sendable[rank] === 1'b1;
+      rank_head_sent_before[rank] = rank_head_sent[rank];
+    end
+  endtask
+
+  // Link from a rank to the next: the sending controller, the channel of channel_delay cycles
+  // and the receiving controller
+  task automatic link_step(input int link);
+    logic [147:0] flit;
+    int down;
+    int arrived;
+    bit sent;
+    down = (link + 1) % RANKS;
+
+    // Take back the channel credits that are due
+    while (link_returns[link].size() > 0 && link_returns[link][0] <= ring_cycle) begin
+      void'(link_returns[link].pop_front());
+      link_channel_credits[link]++;
+    end
+
+    // Pass the oldest entry into the channel, and owe the rank its credit
+    if (link_entries[link].size() > 0) begin
+      if (link_channel_credits[link] > 0) begin
+        link_flits[link].push_back(link_entries[link].pop_front());
+        link_arrival[link].push_back(ring_cycle + channel_delay);
+        link_channel_credits[link]--;
+        link_owed[link]++;
+      end else begin
+        link_held[link]++;
+        if (rank_out_first[link][RING_STEADY_FROM] >= 0) link_held_steady[link]++;
+      end
+    end
+
+    // Send the oldest flit that has arrived, with a credit counted in an earlier cycle
+    arrived = 0;
+    while (arrived < link_arrival[link].size() && link_arrival[link][arrived] <= ring_cycle) arrived++;
+    if (arrived > link_buffer_most[link]) link_buffer_most[link] = arrived;
+    sent = arrived > 0 && link_in_credits[link] > 0;
+    link_in_valid[down] = sent;
+    if (sent) begin
+      flit = link_flits[link].pop_front();
+      void'(link_arrival[link].pop_front());
+      link_in_hdr[down] = {^flit[127:96], ^flit[95:64], ^flit[63:32], ^flit[31:0], flit[143:128]};
+      link_in_data[down] = flit[127:0];
+      link_in_credits[link]--;
+      link_in_flits[link]++;
+      link_returns[link].push_back(ring_cycle + channel_delay);
+    end
+
+    // Count a credit pulse of the next rank
+    if (rank_in_credit[down] === 1'b1) begin
+      if (link_in_flits[link] > (sent ? 1 : 0)) link_in_flits[link]--;
+      link_in_credits[link]++;
+      if (link_in_credits[link] + link_in_flits[link] > 8) begin
+        fail($sformatf("rank %0d: ring-in credit overflow, its link holds %0d credits", down,
+                       link_in_credits[link] + link_in_flits[link]));
+      end
+    end
+
+    // Pulse one credit a cycle, the 8 initial credits from cycle 16 and then one for each entry
+    // passed on
+    if (ring_cycle >= link_start + 16 && ring_cycle < link_start + 24) link_owed[link]++;
+    link_out_credit[link] = link_owed[link] > 0;
+    if (link_owed[link] > 0) begin
+      link_owed[link]--;
+      link_given[link]++;
+    end
+
+    // Take the rank's flit into a free entry
+    if (rank_out_valid[link] === 1'b1) begin
+      if (link_given[link] == 0) begin
+        fail($sformatf("rank %0d: ring-out flit sent without a credit", link));
+      end else begin
+        link_given[link]--;
+      end
+      link_entries[link].push_back({rank_out_hdr[link], rank_out_data[link]});
     end
   endtask
 
@@ -1627,37 +1856,14 @@ module gemv_tile_tb;
     return 1'b1;
   endfunction
 
-
-  // Eight tiles in a ring, each with its own streams at batch 4 and 16-word passes offered
-  // gap-free from their first beat, res_ready high and the links wired rank to rank, so that
-  // a rank sends a flit 5 cycles after the credit pulse that allows it. Every ring-out and
-  // result flit is checked against sums formed from all eight ranks' streams. From operation
-  // RING_STEADY_FROM on, every rank must send each chunk in 128 consecutive cycles with no
-  // idle cycle at any boundary, the reduced chunk included, and so start its operations
-  // 64 x PASS_WORDS cycles apart.
-  task automatic test_ring_rate();
+  // Draw the tag, the offsets and the seeds, form the expected chunks, then release, configure
+  // and arm every rank
+  task automatic ring_start();
     int release_offset [RANKS];
     int stream_offset [RANKS];
-    int chunk_most [RANKS];
-    int idle_most [RANKS];
-    int delay_least [RANKS];
-    int delay_most [RANKS];
-    int period_least [RANKS];
-    int period_most [RANKS];
     int rank;
     int op;
     int start;
-    int limit;
-    int chunk_cycles;
-    int idle;
-    int delay;
-    int period;
-    int worst_idle;
-    int worst_period;
-    real macs;
-    real cycles;
-    real rate;
-    real worst_rate;
     string line;
 
     if (!$value$plusargs("stream_skew=%d", stream_skew)) stream_skew = 0;
@@ -1719,9 +1925,14 @@ module gemv_tile_tb;
       rank_res_flit[rank] = 0;
     end
 
-    // Release each rank's core reset within 4 cycles of the others
+    // Release each rank's core reset within 4 cycles of the others. The links start with the last
+    // release.
     start = ring_cycle + 2;
-    for (rank = 0; rank < RANKS; rank++) rank_release_cycle[rank] = start + release_offset[rank];
+    link_start = start;
+    for (rank = 0; rank < RANKS; rank++) begin
+      rank_release_cycle[rank] = start + release_offset[rank];
+      if (rank_release_cycle[rank] > link_start) link_start = rank_release_cycle[rank];
+    end
     wait_cycles(50);
 
     // Configure every rank, then arm and run them together
@@ -1736,6 +1947,15 @@ module gemv_tile_tb;
     for (rank = 0; rank < RANKS; rank++) rank_stream_cycle[rank] = ring_cycle + stream_offset[rank];
     ring_write(CTRL, 32'h7);
     $display("[%s] ring of %0d: every rank armed and running", now(), RANKS);
+  endtask
+
+  // Wait for every rank's results, check the idle state and print when each operation started
+  task automatic ring_finish();
+    int rank;
+    int op;
+    int start;
+    int limit;
+    string line;
 
     // Wait for every rank's results
     limit = RING_OPS * 1500 + stream_skew + 4000;
@@ -1777,6 +1997,37 @@ module gemv_tile_tb;
         line = "";
       end
     end
+  endtask
+
+  // Eight tiles in a ring, each with its own streams at batch 4 and 16-word passes offered
+  // gap-free from their first beat, res_ready high and the links wired rank to rank, so that
+  // a rank sends a flit 5 cycles after the credit pulse that allows it. Every ring-out and
+  // result flit is checked against sums formed from all eight ranks' streams. From operation
+  // RING_STEADY_FROM on, every rank must send each chunk in 128 consecutive cycles with no
+  // idle cycle at any boundary, the reduced chunk included, and so start its operations
+  // 64 x PASS_WORDS cycles apart.
+  task automatic test_ring_rate();
+    int chunk_most [RANKS];
+    int idle_most [RANKS];
+    int delay_least [RANKS];
+    int delay_most [RANKS];
+    int period_least [RANKS];
+    int period_most [RANKS];
+    int rank;
+    int op;
+    int chunk_cycles;
+    int idle;
+    int delay;
+    int period;
+    int worst_idle;
+    int worst_period;
+    real macs;
+    real cycles;
+    real rate;
+    real worst_rate;
+
+    ring_start();
+    ring_finish();
 
     // Judge the chunk boundaries and the operation period of every rank in the steady state
     for (rank = 0; rank < RANKS; rank++) begin
@@ -1864,6 +2115,119 @@ module gemv_tile_tb;
     $display("FIGURE ring_rate_operation_period_cycles %0d", worst_period);
     $display("FIGURE ring_rate_boundary_idle_cycles %0d", worst_idle);
     $display("FIGURE ring_rate_macs_per_cycle_16_words %0.2f", worst_rate);
+  endtask
+
+  // Ring of eight behind link controllers and channels
+
+  // The ranks of ring_rate, with each link passing through a sending controller of 8 entries, a
+  // channel of channel_delay cycles and a receiving controller. The channel's own credits cover
+  // a receiving buffer of 2 x channel_delay + 16 entries, so that they hold no flit back once
+  // the ring has settled. Before that the buffer can fill, because a rank's first chunk waits
+  // for the next rank's local chunk, and the link lines count the cycles that the channel held.
+  // Operations are judged from RING_STEADY_FROM on, as in ring_rate: the first waits for the
+  // rank whose streams start last, and the ranks find their phases in the next ones. From then
+  // on every rank must send each ring-out chunk in 128 consecutive cycles, start its operations
+  // 64 x PASS_WORDS cycles apart, and never leave an issue cycle unused while its head holds a
+  // finished word and a ring-out credit.
+  task automatic test_ring_link();
+    int chunk_least [RANKS];
+    int chunk_most [RANKS];
+    int period_least [RANKS];
+    int period_most [RANKS];
+    int rank;
+    int chunk_cycles;
+    int period;
+    int worst_chunk;
+    int worst_period;
+    int worst_lost;
+    real macs;
+    real cycles;
+    real rate;
+    real worst_rate;
+    string name;
+
+    if (!$value$plusargs("channel_delay=%d", channel_delay) || channel_delay < 0) begin
+      fail("the ring_link run needs +channel_delay=D with D of 0 or more");
+      finish_run();
+    end
+    $display("[%s] ring of %0d: links with channels of %0d cycles and receiving buffers of %0d entries",
+             now(), RANKS, channel_delay, 2 * channel_delay + 16);
+    for (int link = 0; link < RANKS; link++) begin
+      link_channel_credits[link] = 2 * channel_delay + 16;
+      link_given[link] = 0;
+      link_owed[link] = 0;
+      link_in_credits[link] = 0;
+      link_in_flits[link] = 0;
+      link_buffer_most[link] = 0;
+      link_held[link] = 0;
+      link_held_steady[link] = 0;
+      rank_head_was_sendable[link] = 1'b0;
+      rank_lost_issues[link] = 0;
+      rank_lost_first[link] = -1;
+    end
+
+    ring_start();
+    ring_finish();
+    for (int link = 0; link < RANKS; link++) begin
+      $display("[%s] link %0d: at most %0d flits in the receiving buffer, passes held for a channel credit in %0d cycles, %0d of them from operation %0d on",
+               now(), link, link_buffer_most[link], link_held[link], link_held_steady[link], RING_STEADY_FROM);
+    end
+
+    // Judge the chunks, the operation period and the head of every rank in the steady state
+    for (rank = 0; rank < RANKS; rank++) begin
+      chunk_least[rank] = 1 << 30;
+      chunk_most[rank] = 0;
+      period_least[rank] = 1 << 30;
+      period_most[rank] = 0;
+      for (int op = RING_STEADY_FROM; op < RING_OPS; op++) begin
+        for (int hop = 0; hop < 7; hop++) begin
+          chunk_cycles = rank_chunk_last[rank][op][hop] - rank_chunk_first[rank][op][hop] + 1;
+          if (chunk_cycles < chunk_least[rank]) chunk_least[rank] = chunk_cycles;
+          if (chunk_cycles > chunk_most[rank]) chunk_most[rank] = chunk_cycles;
+          if (chunk_cycles != 128) begin
+            fail($sformatf("rank %0d: ring-out chunk of hop %0d of operation %0d took %0d cycles, expected 128",
+                           rank, hop, op, chunk_cycles));
+          end
+        end
+        if (op + 1 < RING_OPS) begin
+          period = rank_out_first[rank][op + 1] - rank_out_first[rank][op];
+          if (period < period_least[rank]) period_least[rank] = period;
+          if (period > period_most[rank]) period_most[rank] = period;
+          if (period != 64 * RING_PASS_WORDS) begin
+            fail($sformatf("rank %0d: operations %0d and %0d started %0d cycles apart, expected %0d",
+                           rank, op, op + 1, period, 64 * RING_PASS_WORDS));
+          end
+        end
+      end
+      if (rank_lost_issues[rank] != 0) begin
+        fail($sformatf("rank %0d: %0d cycles without an issue while the head held a finished word and a ring-out credit, the first in cycle %0d",
+                       rank, rank_lost_issues[rank], rank_lost_first[rank]));
+      end
+    end
+
+    // Print each rank's figures and the worst of them
+    worst_chunk = 0;
+    worst_period = 0;
+    worst_lost = 0;
+    worst_rate = 1.0e9;
+    macs = real'(RING_OPS - 1 - RING_STEADY_FROM) * 64.0 * real'(RING_PASS_WORDS) * 2.0 * real'(MAC_COLUMNS) * 4.0;
+    for (rank = 0; rank < RANKS; rank++) begin
+      cycles = real'(rank_out_first[rank][RING_OPS - 1] - rank_out_first[rank][RING_STEADY_FROM]);
+      rate = macs / cycles;
+      $display("[%s] rank %0d, operations %0d to %0d: started %0d to %0d cycles apart (%0.1f on average), ring-out chunks in %0d to %0d cycles, %0d issue cycles lost, %0.2f MACs per cycle",
+               now(), rank, RING_STEADY_FROM, RING_OPS - 1, period_least[rank], period_most[rank],
+               cycles / real'(RING_OPS - 1 - RING_STEADY_FROM), chunk_least[rank], chunk_most[rank],
+               rank_lost_issues[rank], rate);
+      if (chunk_most[rank] > worst_chunk) worst_chunk = chunk_most[rank];
+      if (period_most[rank] > worst_period) worst_period = period_most[rank];
+      if (rank_lost_issues[rank] > worst_lost) worst_lost = rank_lost_issues[rank];
+      if (rate < worst_rate) worst_rate = rate;
+    end
+    name = $sformatf("ring_link_delay_%0d", channel_delay);
+    $display("FIGURE %s_operation_period_cycles %0d", name, worst_period);
+    $display("FIGURE %s_chunk_cycles %0d", name, worst_chunk);
+    $display("FIGURE %s_lost_issue_cycles %0d", name, worst_lost);
+    $display("FIGURE %s_macs_per_cycle_16_words %0.2f", name, worst_rate);
   endtask
 `endif
 
@@ -2599,6 +2963,7 @@ module gemv_tile_tb;
     up_order_head = 0;
     up_order_tail = 0;
     up_last_flit = '0;
+    up_pulses = 0;
     inject_count = 0;
     inject_next = 0;
     inject_now = 0;
@@ -2614,6 +2979,7 @@ module gemv_tile_tb;
     dn_given = 0;
     dn_pending = 0;
     dn_mirror = 0;
+    dn_taken = 0;
     out_sched = 0;
     out_flit = 0;
     out_total = 0;
@@ -2675,12 +3041,18 @@ module gemv_tile_tb;
       rank_act_data[rank] = '0;
       rank_reg_addr[rank] = '0;
       rank_reg_wdata[rank] = '0;
+      link_in_valid[rank] = 1'b0;
+      link_in_hdr[rank] = '0;
+      link_in_data[rank] = '0;
+      link_out_credit[rank] = 1'b0;
     end
+    link_start = 1 << 30;
 `endif
 
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
 `ifdef RING_TILES
-    ring_on = test_name == "ring_rate";
+    ring_on = test_name == "ring_rate" || test_name == "ring_link";
+    ring_links = test_name == "ring_link";
 `endif
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     random_state = xorshift(32'h9E37_79B9 ^ seed);
@@ -2710,10 +3082,12 @@ module gemv_tile_tb;
       "reg_reset": test_reg_reset();
       "params": test_params();
       "chunk_rate": test_chunk_rate();
+      "link_rate": test_link_rate();
 `ifdef RING_TILES
       "ring_rate": test_ring_rate();
+      "ring_link": test_ring_link();
 `else
-      "ring_rate": fail("the ring_rate run needs the bench built with RING_TILES defined");
+      "ring_rate", "ring_link": fail($sformatf("the %s run needs the bench built with RING_TILES defined", test_name));
 `endif
       default: fail($sformatf("unknown test %s", test_name));
     endcase

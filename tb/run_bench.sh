@@ -20,7 +20,14 @@ runs="+test=workload
 +test=params +seed=8
 +test=chunk_rate +seed=11
 +test=ring_rate +seed=12
-+test=ring_rate +seed=13 +stream_skew=600"
++test=ring_rate +seed=13 +stream_skew=600
++test=ring_link +seed=14 +channel_delay=0
++test=ring_link +seed=15 +channel_delay=2
++test=ring_link +seed=16 +channel_delay=4
++test=ring_link +seed=17 +channel_delay=8
++test=ring_link +seed=18 +channel_delay=24
++test=ring_link +seed=19 +channel_delay=24 +stream_skew=600
++test=link_rate +seed=20"
 if [ $# -gt 0 ]; then
   runs=$(printf '%s\n' "$@")
 fi
@@ -56,13 +63,14 @@ build() {
   fi
 }
 
-# Build the ring of eight tiles apart, for the ring_rate runs alone. Its clock gates are
-# evaluated at every clock edge even while its clocks stand still, which slows any other run
-# about tenfold.
-if echo "$runs" | grep -v 'test=ring_rate' | grep -q .; then
+# Build the ring of eight tiles apart, for the ring_rate and ring_link runs alone. Its clock
+# gates are evaluated at every clock edge even while its clocks stand still, which slows any
+# other run about tenfold.
+ring_runs='test=ring_(rate|link)( |$)'
+if echo "$runs" | grep -vE "$ring_runs" | grep -q .; then
   build obj build.log
 fi
-if echo "$runs" | grep -q 'test=ring_rate'; then
+if echo "$runs" | grep -qE "$ring_runs"; then
   build obj_ring build_ring.log +define+RING_TILES
 fi
 
@@ -76,7 +84,7 @@ echo "$runs" | {
     start=$(date +%s.%N)
     bench="$out/obj/bench"
     case "$args" in
-      *test=ring_rate*) bench="$out/obj_ring/bench" ;;
+      *test=ring_rate*|*test=ring_link*) bench="$out/obj_ring/bench" ;;
     esac
     # shellcheck disable=SC2086
     timeout 300 "$bench" +verilator+seed+1 $args +period_ns=$period_ns > "$log" 2>&1
