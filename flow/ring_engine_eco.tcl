@@ -566,6 +566,10 @@ foreach name [dict keys $new_cells] {
 }
 set touched_nets {}
 global_route -start_incremental
+
+# Buffer the change's taps on frozen nets far from their frozen drivers, which
+# the slew limit would otherwise fail (a 67 um tap on a flop output in run P1)
+repair_design
 repair_timing -hold -hold_margin $hold_margin
 if {[worst_slack -max -corner slow] < $setup_margin} {
   repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -sequence buffer
