@@ -535,7 +535,8 @@ check_frozen_places
 # Every frozen cell, and every net that the ECO left alone, is dont_touch,
 # so the repair sizes only new cells and buffers only the nets of the change.
 # Setup repair only buffers, because its cell moves shifted a frozen gate
-# (_13865_) despite dont_touch.
+# (_13865_) despite dont_touch, and the frozen cells are held firm while it
+# runs, because its buffer placement shifted another (_11212_ in run P2).
 # About 400 frozen hold paths sit just above the hold margin and drift below
 # it by a picosecond once their neighbours are wired again, and a free repair
 # padded them with 801 buffers.
@@ -549,8 +550,13 @@ foreach name [dict keys $new_cells] {
     if {$net ne "NULL"} { dict set eco_nets [$net getName] 1 }
   }
 }
+set frozen_status {}
 foreach inst [$block getInsts] {
-  if {![dict exists $new_cells [$inst getName]]} { $inst setDoNotTouch 1 }
+  if {![dict exists $new_cells [$inst getName]]} {
+    $inst setDoNotTouch 1
+    dict set frozen_status [$inst getName] [$inst getPlacementStatus]
+    $inst setPlacementStatus FIRM
+  }
 }
 foreach net [$block getNets] {
   if {![$net isSpecial] && ![dict exists $eco_nets [$net getName]]} { $net setDoNotTouch 1 }
@@ -592,6 +598,9 @@ dict for {name entry} $before {
 legalize_new
 foreach inst [$block getInsts] {
   $inst setDoNotTouch 0
+  if {[dict exists $frozen_status [$inst getName]]} {
+    $inst setPlacementStatus [dict get $frozen_status [$inst getName]]
+  }
 }
 foreach net [$block getNets] {
   $net setDoNotTouch 0

@@ -91,7 +91,7 @@ model = ["rtl/macros/fakeram_256x64.sv"]
 [frozen]
 start = "build/ring_engine/8_final.def"
 keep = ["pins", "pin_order", "outline", "placement"]
-except = ["_13098_", "_13099_", "_13104_", "_13111_", "_13115_", "_13117_", "_13119_", "_13120_", "_13126_", "_13129_", "_13131_", "_13132_", "_13133_", "_13135_", "_13138_", "_13141_", "_13144_", "_13145_", "_13147_", "_13151_", "_13152_", "_13155_", "_13159_", "_13160_", "_13163_", "_13166_", "_13169_", "_13172_", "_13175_", "remap1500", "remap1501"]
+except = ["_12369_", "_12370_", "_12375_", "_12383_", "_12387_", "_12389_", "_12390_", "_12392_", "_12395_", "_12396_", "_12401_", "_12402_", "_12403_", "_12404_", "_12405_", "_12408_", "_12409_", "_12412_", "_12413_", "_12417_", "_12418_", "_12421_", "_12425_", "_12429_", "_12432_", "_12435_", "_12438_", "_12440_", "_12441_"]
 reason = "the ECO removes the frozen read-data multiplexer of rdata_q[15:0], whose cones it rebuilds from the patched netlist with RING_PARITY and RING_PARITY_ERRORS, and moves no other frozen cell"
 
 # Size of the change
