@@ -10,7 +10,7 @@ const
   OPERATIONS : 2;
   TAGS : 2;
   STRAY_FLITS : 1;
-  EARLY_WORDS : 2;
+  PAIRS : 2;
 
   -- Reset release, in cycles after rst_n rises at the top pin
   RESET_EXIT : 4;
@@ -35,11 +35,17 @@ const
   -- Return the bank credit to the sequencer in the cycle that the bank frees
   EARLY_BANK_CREDIT : false;
 
-  -- Early word rules, each undone alone to show what it prevents
-  FREE_SLOT_AT_ISSUE : false;
-  EARLY_HIT_ANY_BANK : false;
-  SLOT_VALID_ON_BYPASS : false;
-  SLOT_LOAD_ALWAYS : false;
+  -- Macro-pair port rules, each undone alone to show what it prevents
+  ADD_FIRST : false;
+  NO_READ_WAIT : false;
+  NO_HOLD : false;
+  HELD_DONE_AT_SUM : false;
+
+  -- Give each bank a macro pair of its own, as before the interleave
+  PAIR_PER_BANK : false;
+
+  -- Send a sum that is next straight out even with sends in flight
+  FOLLOW_DIRECT : false;
 
   UP_FLITS : OPERATIONS * (RANKS - 1) * FLITS;
   BEATS : OPERATIONS * RANKS * FLITS;
@@ -60,7 +66,7 @@ type
   ResultSlot : 0..RESULT_SLOTS-1;
   ResultCount : 0..RESULT_SLOTS;
   Cycle : 0..STARTUP_END;
-  EarlyIndex : 0..EARLY_WORDS-1;
+  Pair : 0..PAIRS-1;
 
   -- Words carry their origin, so that a stale or misrouted word is caught.
   Word : record
@@ -116,16 +122,17 @@ type
 
   SendStage : record
     valid : boolean;
-    early : boolean;
+    follow : boolean;
     result : boolean;
     bank : BankId;
     header : Header;
     data : Word;
   end;
 
-  EarlyWord : record
+  HeldWrite : record
     valid : boolean;
     bank : BankId;
+    index : Index;
     data : Word;
   end;
 
@@ -171,10 +178,10 @@ type
     results_held : ResultCount;
     result_out : ResultFlit;
     ready_in : boolean;
-    early_words : array [EarlyIndex] of EarlyWord;
 
     -- chunk banks
     part_in : Beat;
+    hold : HeldWrite;
     part_credit : boolean;
     alloc_tag : Tag;
     tail : BankId;
@@ -283,24 +290,13 @@ begin
        | engine.send_data.valid & engine.send_data.bank = bank & engine.send_data.header.index = index;
 end;
 
--- The head's next word waits in its early slot, so its send needs no bank read
-function early_hit() : boolean;
+-- Word w of every bank sits in macro pair w mod PAIRS
+function pair_of(bank : BankId; index : Index) : Pair;
 begin
-  if engine.sent >= EARLY_WORDS then
-    return false;
+  if PAIR_PER_BANK then
+    return bank;
   end;
-  return engine.early_words[engine.sent].valid
-         & (EARLY_HIT_ANY_BANK | engine.early_words[engine.sent].bank = engine.head);
-end;
-
-function early_in_flight(stage : SendStage; slot : EarlyIndex) : boolean;
-begin
-  return stage.valid & stage.early & stage.header.index = slot;
-end;
-
-function slot_busy(slot : EarlyIndex) : boolean;
-begin
-  return early_in_flight(engine.send_read, slot) | early_in_flight(engine.send_data, slot);
+  return index % PAIRS;
 end;
 
 -- Header from the head bank as the flit is formed, undefined once that bank is free
@@ -360,11 +356,19 @@ end;
 procedure clear_send(var stage : SendStage);
 begin
   stage.valid := false;
-  undefine stage.early;
+  undefine stage.follow;
   undefine stage.result;
   undefine stage.bank;
   undefine stage.header;
   undefine stage.data;
+end;
+
+procedure clear_hold(var hold : HeldWrite);
+begin
+  hold.valid := false;
+  undefine hold.bank;
+  undefine hold.index;
+  undefine hold.data;
 end;
 
 procedure clear_bank(var bank : Bank);
@@ -451,13 +455,9 @@ ruleset counting : 0..COUNT_LATEST; release : 0..COUNT_LATEST do
     engine.result_out.valid := false;
     undefine engine.result_out.data;
     engine.ready_in := false;
-    for s : EarlyIndex do
-      engine.early_words[s].valid := false;
-      undefine engine.early_words[s].bank;
-      undefine engine.early_words[s].data;
-    end;
     engine.part_in.valid := false;
     undefine engine.part_in.data;
+    clear_hold(engine.hold);
     engine.part_credit := false;
     engine.alloc_tag := 0;
     engine.tail := 0;
@@ -500,36 +500,56 @@ ruleset up_send : 0..2; beat : boolean; credit : boolean; ready : boolean do
     head_flit : InFlit;
     from_buffer : boolean;
     popped : boolean;
+    add_ready : boolean;
+    chunk_wait : boolean;
     issued : boolean;
     add_bank : BankOrNone;
+    add_pair : Pair;
     sum_bank : BankId;
+    sum_pair : Pair;
     k : LocalChunk;
     index : Index;
+    counted : WordCount;
     room : boolean;
     bypass : boolean;
+    follow : boolean;
+    follow_result : boolean;
     write_back : boolean;
+    hold_load : boolean;
+    beat_write : boolean;
+    beat_index : Index;
+    beat_pair : Pair;
+    held_pair : Pair;
     to_ring : OutFlit;
     to_result : ResultFlit;
     credits_used : SlotCount;
+    send_ready : boolean;
     send_issue : boolean;
+    send_pair : Pair;
+    meet : boolean;
     value : Word;
     head_bank : BankId;
     tail_bank : BankId;
     head_bypass : boolean;
     freed : boolean;
-    early_send : boolean;
-    slot : EarlyIndex;
   begin
     next := engine;
     to_ring.valid := false;
     to_result.valid := false;
     credits_used := 0;
     add_bank := BANKS;
+    add_ready := false;
+    chunk_wait := false;
     bypass := false;
+    follow := false;
+    follow_result := false;
     head_bypass := false;
     write_back := false;
+    hold_load := false;
+    beat_write := false;
+    send_ready := false;
     send_issue := false;
-    early_send := false;
+    meet := false;
     popped := false;
     issued := false;
 
@@ -581,7 +601,7 @@ ruleset up_send : 0..2; beat : boolean; credit : boolean; ready : boolean do
       -- A flit reaches the head inside that window only with four or more credits.
       cover CREDITS < 4 | head_flit.valid & engine.initial_credits > 0 "flit waits for the initial credits";
 
-      -- Match the head flit, then drop it or issue its add
+      -- Match the head flit, then drop it or ready its add
       if head_flit.valid & (engine.initial_credits = 0 | POP_IN_CREDIT_WINDOW) then
         if OLD_RECEIVE then
           add_bank := find_bank(head_flit.header.tag, head_flit.header.hop + 1);
@@ -589,7 +609,7 @@ ruleset up_send : 0..2; beat : boolean; credit : boolean; ready : boolean do
             assert head_flit.stray "flit dropped before its local chunk was queued";
             popped := true;
           else
-            issued := local_ready(add_bank, head_flit.header.index);
+            add_ready := local_ready(add_bank, head_flit.header.index);
           end;
         elsif head_flit.header.index != engine.expect_index
               | head_flit.header.hop != engine.expect_hop
@@ -600,30 +620,214 @@ ruleset up_send : 0..2; beat : boolean; credit : boolean; ready : boolean do
         else
           assert !head_flit.stray "stray flit taken as the expected one";
           add_bank := find_bank(engine.expect_tag, engine.expect_hop + 1);
-          issued := local_ready(add_bank, head_flit.header.index);
-          if issued then
-            next.expect_index := (engine.expect_index + 1) % FLITS;
-            if next.expect_index = 0 then
-              if engine.expect_hop = RANKS - 2 then
-                next.expect_hop := 0;
-                next.expect_tag := (engine.expect_tag + 1) % TAGS;
-              else
-                next.expect_hop := engine.expect_hop + 1;
-              end;
-            end;
-          end;
+          add_ready := local_ready(add_bank, head_flit.header.index);
         end;
-        if issued then
-          popped := true;
+        if add_ready then
+          add_pair := pair_of(add_bank, head_flit.header.index);
         else
+          chunk_wait := !popped;
           add_bank := BANKS;
         end;
-        cover !popped "flit waits for its local chunk";
+        cover chunk_wait "flit waits for its local chunk";
         cover popped & head_flit.stray "stray flit dropped";
       end;
 
-      -- Read the local word for the add
+      -- Find the word and macro pair of this cycle's beat
+      if engine.part_in.valid then
+        tail_bank := engine.tail;
+        if !engine.banks[tail_bank].valid then
+          beat_write := true;
+          beat_index := 0;
+        elsif engine.banks[tail_bank].written < FLITS then
+          beat_write := true;
+          beat_index := engine.banks[tail_bank].written;
+        end;
+        if beat_write then
+          beat_pair := pair_of(tail_bank, beat_index);
+        end;
+      end;
+
+      -- Write the held write-back, one cycle after its sum
+      if engine.hold.valid then
+        held_pair := pair_of(engine.hold.bank, engine.hold.index);
+        if beat_write & beat_pair = held_pair then
+          error "held write-back meets a beat on its pair";
+        end;
+        assert engine.banks[engine.hold.bank].valid "held write-back to a free bank";
+        if send_in_flight(engine.hold.bank, engine.hold.index) then
+          error "write to a word whose send is in flight";
+        end;
+        next.banks[engine.hold.bank].words[engine.hold.index] := engine.hold.data;
+        if !EARLY_DONE then
+          next.banks[engine.hold.bank].done := engine.hold.index + 1;
+        end;
+
+        -- A chunk boundary beside a held write-back needs a third bank
+        cover BANKS < 3 | beat_write & beat_index = 0 "held write-back beside the first beat of a chunk";
+      end;
+
+      -- Add the upstream partial
+      next.add_data := engine.add_read;
+      if engine.add_data.valid then
+        value := engine.add_data.local;
+        if value.operation != engine.add_data.up.operation | value.k != engine.add_data.up.hop + 1
+           | value.index != engine.add_data.up.index then
+          error "add of words from different chunks";
+        end;
+        assert value.upstream = 0 "upstream partial added twice";
+        value.upstream := 1;
+        if EARLY_DONE then
+          next.banks[engine.add_data.bank].done := engine.add_data.index + 1;
+        end;
+        next.add_sum.valid := true;
+        next.add_sum.bank := engine.add_data.bank;
+        next.add_sum.index := engine.add_data.index;
+        next.add_sum.sum := value;
+      else
+        clear_sum(next.add_sum);
+      end;
+
+      -- Send the sum at once, let it follow the sends in flight, write it back,
+      -- or hold it for a cycle
+      clear_hold(next.hold);
+      if engine.add_sum.valid then
+        sum_bank := engine.add_sum.bank;
+        k := engine.banks[sum_bank].k;
+        index := engine.add_sum.index;
+        sum_pair := pair_of(sum_bank, index);
+        counted := engine.banks[sum_bank].done;
+        if engine.hold.valid & engine.hold.bank = sum_bank & !EARLY_DONE then
+          counted := engine.hold.index + 1;
+        end;
+        assert counted = (EARLY_DONE ? index + 1 : index) "adds out of index order";
+        if k = RANKS - 1 then
+          room := engine.results_held + results_in_flight() < RESULT_SLOTS;
+        else
+          room := engine.out_credits > 0;
+        end;
+        if OLD_BYPASS then
+          bypass := room & !(engine.send_data.valid & engine.send_data.result = (k = RANKS - 1));
+        else
+          bypass := room & sum_bank = engine.head & index = engine.sent;
+          follow := bypass & (engine.send_read.valid | engine.send_data.valid) & !FOLLOW_DIRECT;
+        end;
+        if follow then
+          follow_result := k = RANKS - 1;
+          if !follow_result then
+            credits_used := 1;
+          end;
+        elsif bypass then
+          if k = RANKS - 1 then
+            to_result.valid := true;
+            to_result.data := engine.add_sum.sum;
+          else
+            to_ring.valid := true;
+            to_ring.header := out_header(k, engine.banks[sum_bank].tag, index);
+            to_ring.data := engine.add_sum.sum;
+            credits_used := 1;
+          end;
+        else
+          write_back := true;
+          hold_load := beat_write & beat_pair = sum_pair & !NO_HOLD;
+        end;
+        if bypass & sum_bank = engine.head & index = engine.sent then
+          head_bypass := true;
+          next.sent := engine.sent + 1;
+        end;
+        if write_back & !hold_load then
+          if beat_write & beat_pair = sum_pair | engine.hold.valid & held_pair = sum_pair then
+            error "two writes on one pair write port in a cycle";
+          end;
+          if send_in_flight(sum_bank, index) then
+            error "write to a word whose send is in flight";
+          end;
+          next.banks[sum_bank].words[index] := engine.add_sum.sum;
+        end;
+        if hold_load then
+          next.hold.valid := true;
+          next.hold.bank := sum_bank;
+          next.hold.index := index;
+          next.hold.data := engine.add_sum.sum;
+        end;
+
+        -- The count moves at the write, so a held word is not done until the
+        -- next cycle. A direct write in that cycle is younger and sets the count.
+        if !EARLY_DONE & (!hold_load | HELD_DONE_AT_SUM) then
+          next.banks[sum_bank].done := index + 1;
+        end;
+        cover bypass & !follow & k < RANKS - 1 "sum bypasses to ring-out";
+        cover bypass & !follow & k = RANKS - 1 "sum bypasses to the result FIFO";
+        cover !bypass & k < RANKS - 1 "ring sum written back";
+        cover !bypass & k = RANKS - 1 "result sum written back";
+        cover follow "sum follows a send in flight";
+        cover follow & engine.send_read.valid & engine.send_read.follow "sums follow in two cycles in a row";
+        cover follow & index = FLITS - 1 "last word of a chunk follows";
+        cover follow & k = RANKS - 1 "sum follows to the result FIFO";
+        cover follow & (engine.send_read.valid & engine.send_read.bank != sum_bank
+                        | engine.send_data.valid & engine.send_data.bank != sum_bank)
+              "sum follows the last sends of the previous chunk";
+        cover hold_load "write-back held by a beat";
+        cover hold_load & engine.hold.valid "write-back held in two cycles in a row";
+        cover write_back & !hold_load & beat_write "write-back and beat on two pairs in one cycle";
+        cover write_back & !hold_load & engine.hold.valid & engine.hold.bank = sum_bank
+              "held and direct write-backs of one bank in one cycle";
+
+        -- Two banks leave no third bank for a chunk boundary to cross into
+        -- while a write-back is held, so this is reached only with three.
+        cover BANKS < 3 | write_back & !hold_load & engine.hold.valid & engine.hold.bank != sum_bank
+              "held and direct write-backs of two chunks in one cycle";
+      end;
+
+      -- Offer a send of the head's next ready word
+      head_bank := engine.head;
+      if engine.banks[head_bank].valid & engine.sent < ready_words(engine.banks[head_bank]) then
+        if engine.banks[head_bank].k = RANKS - 1 then
+          send_ready := engine.results_held + results_in_flight() + (to_result.valid | follow_result ? 1 : 0)
+                        < RESULT_SLOTS;
+        else
+          send_ready := engine.out_credits > credits_used;
+        end;
+      end;
+      cover engine.hold.valid & engine.hold.bank = head_bank & engine.hold.index = engine.sent
+            "send waits for a held write-back";
+
+      -- Give a macro pair's read port to the send, and hold the add back
+      if send_ready then
+        send_pair := pair_of(head_bank, engine.sent);
+        meet := add_ready & add_pair = send_pair;
+      end;
+      if ADD_FIRST then
+        send_issue := send_ready & !meet;
+        issued := add_ready;
+      else
+        send_issue := send_ready;
+        issued := add_ready & (!meet | NO_READ_WAIT);
+      end;
+      if issued & send_issue & add_pair = send_pair then
+        error "two reads on one pair read port in a cycle";
+      end;
+      if send_ready & !send_issue then
+        error "head with a ready word and room does not send";
+      end;
+      cover meet "add waits for a send on its pair";
+      cover meet & add_bank = head_bank "add of the head chunk waits for its send";
+      cover send_issue & issued "add and send read two pairs in one cycle";
+      cover send_issue & chunk_wait "send issues while a flit waits for its local chunk";
+
+      -- Issue the add and read its local word
       if issued then
+        popped := true;
+        if !OLD_RECEIVE then
+          next.expect_index := (engine.expect_index + 1) % FLITS;
+          if next.expect_index = 0 then
+            if engine.expect_hop = RANKS - 2 then
+              next.expect_hop := 0;
+              next.expect_tag := (engine.expect_tag + 1) % TAGS;
+            else
+              next.expect_hop := engine.expect_hop + 1;
+            end;
+          end;
+        end;
         value := engine.banks[add_bank].words[head_flit.header.index];
         if isundefined(value.index) then
           error "add reads a word before its write";
@@ -661,115 +865,7 @@ ruleset up_send : 0..2; beat : boolean; credit : boolean; ready : boolean do
         next.initial_credits := engine.initial_credits - 1;
       end;
 
-      -- Add the upstream partial
-      next.add_data := engine.add_read;
-      if engine.add_data.valid then
-        value := engine.add_data.local;
-        if value.operation != engine.add_data.up.operation | value.k != engine.add_data.up.hop + 1
-           | value.index != engine.add_data.up.index then
-          error "add of words from different chunks";
-        end;
-        assert value.upstream = 0 "upstream partial added twice";
-        value.upstream := 1;
-        if EARLY_DONE then
-          next.banks[engine.add_data.bank].done := engine.add_data.index + 1;
-        end;
-        next.add_sum.valid := true;
-        next.add_sum.bank := engine.add_data.bank;
-        next.add_sum.index := engine.add_data.index;
-        next.add_sum.sum := value;
-      else
-        clear_sum(next.add_sum);
-      end;
-
-      -- Send the sum at once or write it back
-      if engine.add_sum.valid then
-        sum_bank := engine.add_sum.bank;
-        k := engine.banks[sum_bank].k;
-        index := engine.add_sum.index;
-        assert engine.banks[sum_bank].done = (EARLY_DONE ? index + 1 : index) "adds out of index order";
-        if k = RANKS - 1 then
-          room := engine.results_held + results_in_flight() < RESULT_SLOTS;
-        else
-          room := engine.out_credits > 0;
-        end;
-        if OLD_BYPASS then
-          bypass := room & !(engine.send_data.valid & engine.send_data.result = (k = RANKS - 1));
-        else
-          bypass := room & sum_bank = engine.head & index = engine.sent
-                    & !engine.send_read.valid & !engine.send_data.valid;
-        end;
-        if bypass then
-          if k = RANKS - 1 then
-            to_result.valid := true;
-            to_result.data := engine.add_sum.sum;
-          else
-            to_ring.valid := true;
-            to_ring.header := out_header(k, engine.banks[sum_bank].tag, index);
-            to_ring.data := engine.add_sum.sum;
-            credits_used := 1;
-          end;
-          if sum_bank = engine.head & index = engine.sent then
-            head_bypass := true;
-            next.sent := engine.sent + 1;
-          end;
-        else
-          if send_in_flight(sum_bank, index) then
-            error "write to a word whose send is in flight";
-          end;
-          write_back := true;
-          next.banks[sum_bank].words[index] := engine.add_sum.sum;
-        end;
-        if !EARLY_DONE then
-          next.banks[sum_bank].done := index + 1;
-        end;
-        cover bypass & k < RANKS - 1 "sum bypasses to ring-out";
-        cover bypass & k = RANKS - 1 "sum bypasses to the result FIFO";
-        cover !bypass & k < RANKS - 1 "ring sum written back";
-        cover !bypass & k = RANKS - 1 "result sum written back";
-        cover !bypass & room & sum_bank = engine.head & index = engine.sent "bypass held back by a send in flight";
-
-        -- Copy one of the first words into its free slot
-        -- The data loads even for a bypassed sum, as in the RTL, but only a
-        -- written-back word makes the slot valid.
-        if index < EARLY_WORDS then
-          slot := index;
-          cover engine.early_words[slot].valid "sum finds its slot taken";
-          cover bypass & !engine.early_words[slot].valid "bypassed sum leaves its slot free";
-          cover early_in_flight(engine.send_read, slot) "sum meets the early send of its slot";
-          if !engine.early_words[slot].valid | SLOT_LOAD_ALWAYS then
-            if engine.early_words[slot].valid then
-              error "slot loaded over a valid slot";
-            end;
-            next.early_words[slot].valid := !bypass | SLOT_VALID_ON_BYPASS;
-            next.early_words[slot].bank := sum_bank;
-            next.early_words[slot].data := engine.add_sum.sum;
-          end;
-        end;
-      end;
-
-      -- Issue a send from the head bank, unless an add has its read port
-      -- An early word needs no read, so it goes beside an add of the same bank.
-      head_bank := engine.head;
-      if engine.banks[head_bank].valid & engine.sent < ready_words(engine.banks[head_bank])
-         & (early_hit() | add_bank != head_bank) then
-        if engine.banks[head_bank].k = RANKS - 1 then
-          send_issue := engine.results_held + results_in_flight() + (to_result.valid ? 1 : 0) < RESULT_SLOTS;
-        else
-          send_issue := engine.out_credits > credits_used;
-        end;
-      end;
-      cover engine.banks[head_bank].valid & engine.sent < ready_words(engine.banks[head_bank]) & add_bank = head_bank
-            "send loses the read port to an add";
-      if send_issue then
-        early_send := early_hit();
-      end;
-      cover send_issue & !early_send & issued "add and send read two banks in one cycle";
-      cover early_send & add_bank = head_bank "early send beside an add of the same bank";
-      cover early_send & engine.banks[head_bank].k = RANKS - 1 "early send of the result chunk";
-      cover early_send & engine.sent = EARLY_WORDS - 1 "early send from the highest slot";
-      cover send_issue & !early_send & engine.sent < EARLY_WORDS & engine.banks[head_bank].k > 0
-            "send of an early word reads its bank";
+      -- Issue the send, which takes its word at this edge, or the following sum
       if send_issue & bypass then
         if sum_bank = head_bank & index = engine.sent then
           error "sender and bypass take the same word";
@@ -778,23 +874,11 @@ ruleset up_send : 0..2; beat : boolean; credit : boolean; ready : boolean do
       end;
       if send_issue then
         value := engine.banks[head_bank].words[engine.sent];
-        if isundefined(value.index) then
-          error "send reads a word before its write";
-        end;
-
-        -- Check an early word against the bank word that it stands for
-        -- The bank is not read. Its word is carried only as the reference.
-        if early_send then
-          slot := engine.sent;
-          if isundefined(engine.early_words[slot].data.index) | engine.early_words[slot].data != value then
-            error "early word differs from its bank word";
-          end;
-          if FREE_SLOT_AT_ISSUE then
-            next.early_words[slot].valid := false;
-          end;
+        if isundefined(value.index) | engine.banks[head_bank].k > 0 & value.upstream = 0 then
+          error "send reads a word before it is written";
         end;
         next.send_read.valid := true;
-        next.send_read.early := early_send;
+        next.send_read.follow := false;
         next.send_read.result := engine.banks[head_bank].k = RANKS - 1;
         next.send_read.bank := head_bank;
         next.send_read.header := out_header(engine.banks[head_bank].k, engine.banks[head_bank].tag, engine.sent);
@@ -803,29 +887,24 @@ ruleset up_send : 0..2; beat : boolean; credit : boolean; ready : boolean do
         if engine.banks[head_bank].k < RANKS - 1 then
           credits_used := credits_used + 1;
         end;
+      elsif follow then
+        next.send_read.valid := true;
+        next.send_read.follow := true;
+        next.send_read.result := follow_result;
+        next.send_read.bank := sum_bank;
+        next.send_read.header := out_header(k, engine.banks[sum_bank].tag, index);
+        next.send_read.data := engine.add_sum.sum;
       else
         clear_send(next.send_read);
       end;
 
       -- Move the send pipeline on
-      -- An early send takes its word from the slot here and frees the slot.
       next.send_data := engine.send_read;
       if engine.send_data.valid then
-        value := engine.send_data.data;
-        if engine.send_data.early then
-          slot := engine.send_data.header.index;
-          if isundefined(engine.early_words[slot].data.index) | engine.early_words[slot].data != value then
-            error "early send takes the wrong word";
-          end;
-          value := engine.early_words[slot].data;
-          if !FREE_SLOT_AT_ISSUE then
-            next.early_words[slot].valid := false;
-          end;
-        end;
         if engine.send_data.result then
           assert !to_result.valid "two flits for the result FIFO in one cycle";
           to_result.valid := true;
-          to_result.data := value;
+          to_result.data := engine.send_data.data;
         else
           assert !to_ring.valid "two flits for the ring-out port in one cycle";
           to_ring.valid := true;
@@ -834,16 +913,7 @@ ruleset up_send : 0..2; beat : boolean; credit : boolean; ready : boolean do
           else
             to_ring.header := engine.send_data.header;
           end;
-          to_ring.data := value;
-        end;
-      end;
-
-      -- Forget a free slot's word once no send can take it
-      for s : EarlyIndex do
-        if !next.early_words[s].valid
-           & !early_in_flight(next.send_read, s) & !early_in_flight(next.send_data, s) then
-          undefine next.early_words[s].bank;
-          undefine next.early_words[s].data;
+          to_ring.data := engine.send_data.data;
         end;
       end;
 
@@ -907,20 +977,16 @@ ruleset up_send : 0..2; beat : boolean; credit : boolean; ready : boolean do
         elsif engine.banks[tail_bank].written = FLITS then
           error "partial beat dropped with no free bank";
         end;
-        if write_back & sum_bank = tail_bank then
-          error "two writes on one bank write port in a cycle";
-        end;
-        cover write_back "write-back and partial beat in one cycle";
         cover OPERATIONS = 1 | !engine.banks[tail_bank].valid & engine.tail_k = 0 & engine.alloc_tag = 1
               "second operation allocates a bank";
         cover OPERATIONS = 1 | !engine.banks[tail_bank].valid & engine.tail_k = 0 & engine.banks[engine.head].valid
               "next operation starts while a chunk drains";
-        if send_in_flight(tail_bank, next.banks[tail_bank].written) then
+        if send_in_flight(tail_bank, beat_index) then
           error "write to a word whose send is in flight";
         end;
-        next.banks[tail_bank].words[next.banks[tail_bank].written] := engine.part_in.data;
-        next.banks[tail_bank].written := next.banks[tail_bank].written + 1;
-        if next.banks[tail_bank].written = FLITS then
+        next.banks[tail_bank].words[beat_index] := engine.part_in.data;
+        next.banks[tail_bank].written := beat_index + 1;
+        if beat_index = FLITS - 1 then
           next.tail := (tail_bank + 1) % BANKS;
           next.tail_k := (engine.tail_k + 1) % RANKS;
         end;
@@ -932,6 +998,7 @@ ruleset up_send : 0..2; beat : boolean; credit : boolean; ready : boolean do
         assert !(engine.add_read.valid & engine.add_read.bank = head_bank)
              & !(engine.add_data.valid & engine.add_data.bank = head_bank)
              & !(engine.add_sum.valid & engine.add_sum.bank = head_bank & !head_bypass)
+             & !(engine.hold.valid & engine.hold.bank = head_bank)
              "bank freed with an add in flight";
         clear_bank(next.banks[head_bank]);
         next.head := (head_bank + 1) % BANKS;
@@ -942,9 +1009,6 @@ ruleset up_send : 0..2; beat : boolean; credit : boolean; ready : boolean do
         end;
       end;
       next.part_credit := freed & !EARLY_BANK_CREDIT;
-      cover EARLY_WORDS < FLITS - 1
-            | freed & (early_in_flight(next.send_read, EARLY_WORDS - 1) | early_in_flight(next.send_data, EARLY_WORDS - 1))
-            "bank frees with an early send in flight";
       cover engine.part_in.valid & !engine.banks[engine.tail].valid
             & (engine.send_read.valid & engine.send_read.bank = engine.tail
                | engine.send_data.valid & engine.send_data.bank = engine.tail)
@@ -1033,23 +1097,10 @@ invariant "bank counts are consistent"
                               & (b = engine.head -> engine.sent <= ready_words(engine.banks[b])))
   end;
 
-invariant "no early word is held for a free bank"
-  forall s : EarlyIndex do
-    engine.early_words[s].valid & !slot_busy(s) -> engine.banks[engine.early_words[s].bank].valid
-  end;
-
-invariant "no early word is held for a word already sent"
-  forall s : EarlyIndex do
-    engine.early_words[s].valid & !slot_busy(s) & engine.early_words[s].bank = engine.head
-    -> engine.sent <= s
-  end;
-
-invariant "every early word equals its bank word"
-  forall s : EarlyIndex do
-    engine.early_words[s].valid & !slot_busy(s)
-    -> !isundefined(engine.banks[engine.early_words[s].bank].words[s].index)
-       & engine.banks[engine.early_words[s].bank].words[s] = engine.early_words[s].data
-  end;
+invariant "no send has read a held word"
+  engine.hold.valid
+  -> engine.banks[engine.hold.bank].valid
+     & !(engine.hold.bank = engine.head & engine.sent > engine.hold.index);
 
 invariant "nothing is left behind"
   !all_done() | (up.sent = UP_FLITS & producer.beats = BEATS & engine.buffered = 0
