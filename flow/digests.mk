@@ -9,7 +9,7 @@ DIGESTS_FILES = $(foreach view,def gds,$(addsuffix /8_final.$(view),$(DIGESTS_FO
 DIGESTS_BUILD ?= build
 
 # Without a named record, compare every final layout with release 1.5's
-DIGESTS ?= runs/release_1_5.sha256
+DIGESTS ?= runs/release_1_6.sha256
 
 .PHONY: digests_check digests_record
 
@@ -20,6 +20,6 @@ digests_check:
 # Refuse to write over the default record
 digests_record:
 ifeq ($(origin DIGESTS),file)
-	@echo "digests_record: name the new record, for example DIGESTS=runs/release_1_5.sha256"; exit 1
+	@echo "digests_record: name the new record, for example DIGESTS=runs/release_1_7.sha256"; exit 1
 endif
 	python3 scripts/layout_digests.py --write $(DIGESTS) --build $(DIGESTS_BUILD) $(DIGESTS_FILES)

@@ -92,7 +92,11 @@ step cases_current python3 model/make_cases.py --check
 step pin_order python3 scripts/pin_order.py --check
 step fourstate make fourstate
 step ring_loop make ringloop
-step ring_rate tb/run_bench.sh "+test=ring_rate +seed=12" "+test=ring_rate +seed=13 +stream_skew=600"
+step ring_rate tb/run_bench.sh "+test=ring_rate +seed=12" "+test=ring_rate +seed=13 +stream_skew=600" \
+    "+test=ring_link +seed=14 +channel_delay=0" "+test=ring_link +seed=15 +channel_delay=2" \
+    "+test=ring_link +seed=16 +channel_delay=4" "+test=ring_link +seed=17 +channel_delay=8" \
+    "+test=ring_link +seed=18 +channel_delay=24" "+test=ring_link +seed=19 +channel_delay=24 +stream_skew=600" \
+    "+test=link_rate +seed=20"
 
 # Synthesize every level, then place both partitions
 step synthesis make synth

@@ -87,16 +87,20 @@ compact=$!
 {
   step fourstate make fourstate
   step ring_loop make ringloop
-  step ring_rate tb/run_bench.sh "+test=ring_rate +seed=12" "+test=ring_rate +seed=13 +stream_skew=600"
+  step ring_rate tb/run_bench.sh "+test=ring_rate +seed=12" "+test=ring_rate +seed=13 +stream_skew=600" \
+      "+test=ring_link +seed=14 +channel_delay=0" "+test=ring_link +seed=15 +channel_delay=2" \
+      "+test=ring_link +seed=16 +channel_delay=4" "+test=ring_link +seed=17 +channel_delay=8" \
+      "+test=ring_link +seed=18 +channel_delay=24" "+test=ring_link +seed=19 +channel_delay=24 +stream_skew=600" \
+      "+test=link_rate +seed=20"
   step flat_timing make flat_timing
   for level in mac_slice ring_engine gemv_tile; do
     step "figures_$level" make figures LEVEL=$level FIGURES_STAGE=8_final
     step "scan_shift_$level" make scanshift LEVEL=$level SCANSHIFT_STAGE=8_final
   done
 
-  # Compare every final layout with release 1.4's record, written from the
-  # development build that run S5 signed off
-  step digests make digests_check DIGESTS=runs/release_1_5.sha256
+  # Compare every final layout with release 1.6's record, written from the
+  # development build that run S8 signed off
+  step digests make digests_check DIGESTS=runs/release_1_6.sha256
 
   # Run the own checks on the ECO design, its flat timing, and the room count
   step own_checks_eco make own_checks_eco
