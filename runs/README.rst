@@ -1016,6 +1016,58 @@ rest on the typical-only SRAM and register-file views are estimates.
      - 0
      - not taken
      - `early words <early_words.rst>`_
+   * - P1
+     - c4ab127 (macro pairs, send first, held write-back)
+     - every design
+     - every level closed in the flow; sign-off of the ECO failed its frozen except-list
+       and six slew pins of a 67 um tap, mended by a design repair of its new nets
+     - +40.1 (ring engine), +22.9 (ECO)
+     - 0
+     - +13.5, +12.4
+     - 0
+     - 0
+     - not taken
+     - `macro pairs <macro_pairs.rst>`_
+   * - S7
+     - c4ab127, 4533ead
+     - sign-off of P1
+     - ``--record`` of ten configurations, each SIGNOFF PASS; ``gemv_tile_eco`` stopped
+       when the follow came in
+     - +43.6, +40.4, +103.6; ECO +27.0; grade +3.6, +58.6, +66.1; compact +61.6,
+       +106.3, +108.9
+     - 0
+     - +10.0, +10.7, +16.0; ECO +10.4; grade +12.0, +12.8, +15.5; compact +10.9,
+       +10.5, +14.8
+     - 0
+     - 0
+     - not taken
+     - `macro pairs <macro_pairs.rst>`_
+   * - P2
+     - 58df442, ea385bb
+     - every design
+     - the following sum; the ECO's setup repair moved a frozen inverter until the
+       frozen cells were held firm: every layout closed, the ECO adding 363 cells
+     - +29.4 (ring engine), +28.3 (ECO)
+     - 0
+     - +13.0, +12.3
+     - 0
+     - 0
+     - not taken
+     - `macro pairs <macro_pairs.rst>`_
+   * - S8
+     - db96f4e
+     - sign-off of P2
+     - ``--record`` of all eleven configurations, each SIGNOFF PASS; drop 0.78%, 1.07%,
+       1.18%, 1.07%, 1.18%, 0.82%, 0.90%, 1.21%, 0.57%, 0.91%, 1.42% in the same order
+     - +43.6, +35.6, +73.7; ECO +32.8, +73.7; grade +3.6, +67.0, +64.1; compact +61.6,
+       +101.4, +132.8
+     - 0
+     - +10.0, +11.3, +16.4; ECO +10.2, +16.4; grade +12.0, +9.6, +16.1; compact +10.9,
+       +11.3, +15.4
+     - 0
+     - 0
+     - not taken
+     - `macro pairs <macro_pairs.rst>`_
 
 Cell areas are of the placed standard cells, without macros, taps or partitions.
 From R6 on the timing is with the built clock tree, and hold is the worst of SS and
@@ -1033,4 +1085,6 @@ named, in the order ``mac_slice``, ``ring_engine``, ``gemv_tile``, and S5 gives
 sign-off's figures of the frozen design, the ECO, the grade and the compact
 derivative on the layouts of F1 and F8. The rows K1 to K6 give the flow's own timing
 of the levels named, and S6 gives sign-off's figures of all four designs on the
-layouts of K5 and K6, in the same order as S5.
+layouts of K5 and K6, in the same order as S5. P1 and P2 give the flow's own timing of
+the ring engine and the ECO's ring engine, S7 sign-off's figures of ten configurations
+on P1's layouts and S8 those of all eleven on P2's, in the same order as S5.

@@ -268,8 +268,13 @@ timing, setup at SS and hold at FF, in ps:
      - +71.0 / +8.3
 
 The compact derivative's flat hold at FF with sign-off's extraction, +8.3 ps on the
-``wfill_data`` ports, stays under the 10 ps of the specification's section Clock plan
-and is listed in ``signoff/pending``.
+``wfill_data`` ports, stays under the 10 ps of the specification's section Clock plan.
+Correction: that miss was not listed in ``signoff/pending``, and the README of the same
+commit gave +10.4 ps for it, the tile model check failed on one arc (the list's only
+row), and the budgets document named ``res_ready`` with 20.9 ps where this record
+says 3.9 ps. These layouts were not kept, so the figures cannot be taken again. The
+record "Macro pairs: ring rate at any link delay" measures each of them on its own
+layouts.
 
 .. image:: ../doc/images/ring_engine_early_words_routed.png
    :width: 620

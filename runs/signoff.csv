@@ -7,20 +7,20 @@ gemv_tile,bench_operation_period_cycles,1024
 gemv_tile,bench_ring_in_flits_per_cycle,1
 gemv_tile,bench_ring_out_boundary_idle_cycles,0
 gemv_tile,bench_ring_out_flits_per_cycle,1
-gemv_tile,cell_area_um2,1051.2
+gemv_tile,cell_area_um2,1120.69
 gemv_tile,core_area_um2,24663.2
 gemv_tile,die_area_um2,78979.3
 gemv_tile,excepted_endpoints,650
 gemv_tile,exceptions,23
-gemv_tile,hold_slack_ns,0.01587
+gemv_tile,hold_slack_ns,0.016405
 gemv_tile,macs_per_column_cycle,8
 gemv_tile,max_delays_ns,4.8889
 gemv_tile,period_ns,0.8889
-gemv_tile,power_mw,261.693
-gemv_tile,setup_slack_ns,0.069361
+gemv_tile,power_mw,261.652
+gemv_tile,setup_slack_ns,0.073707
 gemv_tile,synth_cells,2683
 gemv_tile,timed_endpoints,8965
-gemv_tile,wire_length_um,219653
+gemv_tile,wire_length_um,222839
 gemv_tile_1250,bench_batch_tokens,4
 gemv_tile_1250,bench_mac_columns,16
 gemv_tile_1250,bench_macs_per_cycle,128
@@ -29,20 +29,20 @@ gemv_tile_1250,bench_operation_period_cycles,1024
 gemv_tile_1250,bench_ring_in_flits_per_cycle,1
 gemv_tile_1250,bench_ring_out_boundary_idle_cycles,0
 gemv_tile_1250,bench_ring_out_flits_per_cycle,1
-gemv_tile_1250,cell_area_um2,1006.57
+gemv_tile_1250,cell_area_um2,998.92
 gemv_tile_1250,core_area_um2,24663.2
 gemv_tile_1250,die_area_um2,78979.3
 gemv_tile_1250,excepted_endpoints,650
 gemv_tile_1250,exceptions,23
-gemv_tile_1250,hold_slack_ns,0.015662
+gemv_tile_1250,hold_slack_ns,0.016084
 gemv_tile_1250,macs_per_column_cycle,8
 gemv_tile_1250,max_delays_ns,4.8
 gemv_tile_1250,period_ns,0.8
-gemv_tile_1250,power_mw,288.553
-gemv_tile_1250,setup_slack_ns,0.035094
+gemv_tile_1250,power_mw,288.202
+gemv_tile_1250,setup_slack_ns,0.064124
 gemv_tile_1250,synth_cells,2683
 gemv_tile_1250,timed_endpoints,9003
-gemv_tile_1250,wire_length_um,211748
+gemv_tile_1250,wire_length_um,204957
 gemv_tile_1250_metal,bench_batch_tokens,4
 gemv_tile_1250_metal,bench_mac_columns,16
 gemv_tile_1250_metal,bench_macs_per_cycle,128
@@ -70,20 +70,20 @@ gemv_tile_compact,bench_operation_period_cycles,1024
 gemv_tile_compact,bench_ring_in_flits_per_cycle,1
 gemv_tile_compact,bench_ring_out_boundary_idle_cycles,0
 gemv_tile_compact,bench_ring_out_flits_per_cycle,1
-gemv_tile_compact,cell_area_um2,985.418
+gemv_tile_compact,cell_area_um2,976.466
 gemv_tile_compact,core_area_um2,23134.5
 gemv_tile_compact,die_area_um2,70120.5
 gemv_tile_compact,excepted_endpoints,650
 gemv_tile_compact,exceptions,23
-gemv_tile_compact,hold_slack_ns,0.015266
+gemv_tile_compact,hold_slack_ns,0.015442
 gemv_tile_compact,macs_per_column_cycle,8
 gemv_tile_compact,max_delays_ns,4.8889
 gemv_tile_compact,period_ns,0.8889
-gemv_tile_compact,power_mw,258.791
-gemv_tile_compact,setup_slack_ns,0.117549
+gemv_tile_compact,power_mw,258.2
+gemv_tile_compact,setup_slack_ns,0.132797
 gemv_tile_compact,synth_cells,2683
 gemv_tile_compact,timed_endpoints,9003
-gemv_tile_compact,wire_length_um,190332
+gemv_tile_compact,wire_length_um,189054
 gemv_tile_eco,bench_batch_tokens,4
 gemv_tile_eco,bench_mac_columns,16
 gemv_tile_eco,bench_macs_per_cycle,128
@@ -92,20 +92,20 @@ gemv_tile_eco,bench_operation_period_cycles,1024
 gemv_tile_eco,bench_ring_in_flits_per_cycle,1
 gemv_tile_eco,bench_ring_out_boundary_idle_cycles,0
 gemv_tile_eco,bench_ring_out_flits_per_cycle,1
-gemv_tile_eco,cell_area_um2,1051.2
+gemv_tile_eco,cell_area_um2,1120.69
 gemv_tile_eco,core_area_um2,24663.2
 gemv_tile_eco,die_area_um2,78979.3
 gemv_tile_eco,excepted_endpoints,650
 gemv_tile_eco,exceptions,23
-gemv_tile_eco,hold_slack_ns,0.01587
+gemv_tile_eco,hold_slack_ns,0.016405
 gemv_tile_eco,macs_per_column_cycle,8
 gemv_tile_eco,max_delays_ns,4.8889
 gemv_tile_eco,period_ns,0.8889
-gemv_tile_eco,power_mw,261.751
-gemv_tile_eco,setup_slack_ns,0.068811
+gemv_tile_eco,power_mw,261.71
+gemv_tile_eco,setup_slack_ns,0.073707
 gemv_tile_eco,synth_cells,2683
 gemv_tile_eco,timed_endpoints,8965
-gemv_tile_eco,wire_length_um,219653
+gemv_tile_eco,wire_length_um,222839
 mac_slice,bench_batch_tokens,4
 mac_slice,bench_mac_columns,16
 mac_slice,bench_macs_per_cycle,128
@@ -174,18 +174,18 @@ ring_engine,bench_operation_period_cycles,1024
 ring_engine,bench_ring_in_flits_per_cycle,1
 ring_engine,bench_ring_out_boundary_idle_cycles,0
 ring_engine,bench_ring_out_flits_per_cycle,1
-ring_engine,cell_area_um2,3070.05
+ring_engine,cell_area_um2,2923.03
 ring_engine,core_area_um2,7108.04
 ring_engine,die_area_um2,7209.58
 ring_engine,excepted_endpoints,0
 ring_engine,exceptions,1
-ring_engine,hold_slack_ns,0.012437
+ring_engine,hold_slack_ns,0.011338
 ring_engine,period_ns,0.8889
-ring_engine,power_mw,72.4235
-ring_engine,setup_slack_ns,0.032254
-ring_engine,synth_cells,11309
-ring_engine,timed_endpoints,25344
-ring_engine,wire_length_um,127718
+ring_engine,power_mw,72.027
+ring_engine,setup_slack_ns,0.035597
+ring_engine,synth_cells,10465
+ring_engine,timed_endpoints,23848
+ring_engine,wire_length_um,132620
 ring_engine_1250,bench_batch_tokens,4
 ring_engine_1250,bench_mac_columns,16
 ring_engine_1250,bench_macs_per_cycle,128
@@ -194,18 +194,18 @@ ring_engine_1250,bench_operation_period_cycles,1024
 ring_engine_1250,bench_ring_in_flits_per_cycle,1
 ring_engine_1250,bench_ring_out_boundary_idle_cycles,0
 ring_engine_1250,bench_ring_out_flits_per_cycle,1
-ring_engine_1250,cell_area_um2,2846.92
+ring_engine_1250,cell_area_um2,2756.63
 ring_engine_1250,core_area_um2,7108.04
 ring_engine_1250,die_area_um2,7209.58
 ring_engine_1250,excepted_endpoints,0
 ring_engine_1250,exceptions,1
-ring_engine_1250,hold_slack_ns,0.012899
+ring_engine_1250,hold_slack_ns,0.009645
 ring_engine_1250,period_ns,0.8
-ring_engine_1250,power_mw,80.1836
-ring_engine_1250,setup_slack_ns,0.060211
-ring_engine_1250,synth_cells,11340
-ring_engine_1250,timed_endpoints,25533
-ring_engine_1250,wire_length_um,131914
+ring_engine_1250,power_mw,80.1378
+ring_engine_1250,setup_slack_ns,0.066983
+ring_engine_1250,synth_cells,10743
+ring_engine_1250,timed_endpoints,24037
+ring_engine_1250,wire_length_um,128890
 ring_engine_1250_metal,bench_batch_tokens,4
 ring_engine_1250_metal,bench_mac_columns,16
 ring_engine_1250_metal,bench_macs_per_cycle,128
@@ -231,18 +231,18 @@ ring_engine_compact,bench_operation_period_cycles,1024
 ring_engine_compact,bench_ring_in_flits_per_cycle,1
 ring_engine_compact,bench_ring_out_boundary_idle_cycles,0
 ring_engine_compact,bench_ring_out_flits_per_cycle,1
-ring_engine_compact,cell_area_um2,2818.02
+ring_engine_compact,cell_area_um2,2674.19
 ring_engine_compact,core_area_um2,7108.04
 ring_engine_compact,die_area_um2,7209.58
 ring_engine_compact,excepted_endpoints,0
 ring_engine_compact,exceptions,1
-ring_engine_compact,hold_slack_ns,0.012635
+ring_engine_compact,hold_slack_ns,0.011265
 ring_engine_compact,period_ns,0.8889
-ring_engine_compact,power_mw,72.5226
-ring_engine_compact,setup_slack_ns,0.136517
-ring_engine_compact,synth_cells,11653
-ring_engine_compact,timed_endpoints,25533
-ring_engine_compact,wire_length_um,131389
+ring_engine_compact,power_mw,72.0861
+ring_engine_compact,setup_slack_ns,0.101357
+ring_engine_compact,synth_cells,10726
+ring_engine_compact,timed_endpoints,24037
+ring_engine_compact,wire_length_um,130998
 ring_engine_eco,bench_batch_tokens,4
 ring_engine_eco,bench_mac_columns,16
 ring_engine_eco,bench_macs_per_cycle,128
@@ -251,15 +251,15 @@ ring_engine_eco,bench_operation_period_cycles,1024
 ring_engine_eco,bench_ring_in_flits_per_cycle,1
 ring_engine_eco,bench_ring_out_boundary_idle_cycles,0
 ring_engine_eco,bench_ring_out_flits_per_cycle,1
-ring_engine_eco,cell_area_um2,3108.72
+ring_engine_eco,cell_area_um2,2961.1
 ring_engine_eco,core_area_um2,7108.04
 ring_engine_eco,die_area_um2,7209.58
 ring_engine_eco,excepted_endpoints,0
 ring_engine_eco,exceptions,1
-ring_engine_eco,hold_slack_ns,0.012572
+ring_engine_eco,hold_slack_ns,0.010246
 ring_engine_eco,period_ns,0.8889
-ring_engine_eco,power_mw,72.4935
-ring_engine_eco,setup_slack_ns,0.030786
-ring_engine_eco,synth_cells,11308
-ring_engine_eco,timed_endpoints,25449
-ring_engine_eco,wire_length_um,141022
+ring_engine_eco,power_mw,72.0979
+ring_engine_eco,setup_slack_ns,0.03283
+ring_engine_eco,synth_cells,10642
+ring_engine_eco,timed_endpoints,23953
+ring_engine_eco,wire_length_um,148855
