@@ -162,30 +162,32 @@ The ring engine with early words (run K2) left more of its ring-in hold paths to
 top, whose hold buffers for those ports then filled the strip's north-east corner,
 and the top's detailed route failed with 2,528 violations. The ring inputs' minimum is
 therefore -10 ps, below their earliest flat arrival, so that the ring engine pads
-those paths itself. On the final layouts (run K5) every class covers its flat delay,
-the slice's ``part_*`` outputs at 236.4 ps against 290 ps, and the closest class is the
-ring engine's ``res_ready`` with 20.9 ps.
+those paths itself. On the layouts of run P2, with the macro pairs, every class covers
+its flat delay, the slice's ``part_*`` outputs at 261.7 ps against 290 ps, and the
+closest class is the ring engine's ``scan_out*`` with 1.6 ps (508.4 ps against 510 ps).
+Run K5, with the early words, had read 236.4 ps on ``part_*`` and 20.9 ps at its
+closest class, ``res_ready``.
 
 .. table:: Partition port budgets of the grade, both modes, in ps, with the flat delays
-   of run K5
+   of run P2
 
    ===============  ==========================================  ======  =========  =====  ============
    partition        ports                                       max     flat       min    flat FF
    ===============  ==========================================  ======  =========  =====  ============
-   ``mac_slice``    ``rst_n``, ``cmd_*``, ``wfill_*`` (in)      600     551.9      30     40.5
-   ``mac_slice``    ``part_*`` (out)                            290     236.4      0
-   ``mac_slice``    ``scan_in*`` (in)                           610     504.3      0      -3.0
-   ``mac_slice``    ``scan_out*`` (out)                         640     562.3      0
-   ``mac_slice``    ``scan_en`` (in)                            420     338.4      0      53.2
-   ``ring_engine``  ``rst_n``, ``part_*``, ``rb_*`` (in)        380     323.2      30     49.0
-   ``ring_engine``  ``part_credit``, ``rb_*`` (out)             320     256.8      0
-   ``ring_engine``  ``ring_in_*``, ``ring_out_credit`` (in)     410     381.8      -10    -0.8
-   ``ring_engine``  ``ring_in_credit``, ``ring_out_*`` (out)    480     406.5      0
-   ``ring_engine``  ``res_ready`` (in)                          480     459.1      0      -0.4
-   ``ring_engine``  ``res_valid``, ``res_data*`` (out)          560     488.9      0
-   ``ring_engine``  ``scan_in*`` (in)                           540     437.0      0      15.2
-   ``ring_engine``  ``scan_out*`` (out)                         510     465.8      0
-   ``ring_engine``  ``scan_en`` (in)                            400     267.5      0      57.7
+   ``mac_slice``    ``rst_n``, ``cmd_*``, ``wfill_*`` (in)      600     551.3      30     45.9
+   ``mac_slice``    ``part_*`` (out)                            290     261.7      0
+   ``mac_slice``    ``scan_in*`` (in)                           610     496.2      0      -3.0
+   ``mac_slice``    ``scan_out*`` (out)                         640     574.5      0
+   ``mac_slice``    ``scan_en`` (in)                            420     398.6      0      84.9
+   ``ring_engine``  ``rst_n``, ``part_*``, ``rb_*`` (in)        380     335.6      30     43.8
+   ``ring_engine``  ``part_credit``, ``rb_*`` (out)             320     277.3      0
+   ``ring_engine``  ``ring_in_*``, ``ring_out_credit`` (in)     410     395.8      -10    -1.8
+   ``ring_engine``  ``ring_in_credit``, ``ring_out_*`` (out)    480     411.4      0
+   ``ring_engine``  ``res_ready`` (in)                          480     454.8      0      -1.6
+   ``ring_engine``  ``res_valid``, ``res_data*`` (out)          560     492.5      0
+   ``ring_engine``  ``scan_in*`` (in)                           540     484.7      0      27.6
+   ``ring_engine``  ``scan_out*`` (out)                         510     508.4      0
+   ``ring_engine``  ``scan_en`` (in)                            400     350.0      0      99.5
    ===============  ==========================================  ======  =========  =====  ============
 
 The result and scan inputs come straight from tile pins and keep a minimum of 0, and

@@ -293,10 +293,12 @@ unchanged with hop 0. For ``k`` from 1 to 6 the tile adds the upstream flit of h
 ``k - 1`` lane by lane to its local word and sends the sum with hop ``k``. For
 ``k = 7`` the sum is the fully reduced chunk ``r`` and leaves on the result port.
 Within a chunk, flits leave in index order, and the chunks of the tile leave in the
-order in which they were produced. The first flit of a chunk leaves in the cycle
-after the last flit of the chunk before it whenever its word is finished and a credit
-is there, also in a ring of tiles that send each hop in the same cycles, so that a
-ring of eight keeps one flit per cycle on every link at 16-word passes.
+order in which they were produced. A flit leaves in every cycle in which its word is
+finished and a credit is there, the first flit of a chunk included, which leaves in
+the cycle after the last flit of the chunk before it. This holds whatever the delay of
+the links, so a ring of eight keeps one flit per cycle on every link at 16-word
+passes also when each link passes through link controllers and a channel between
+chips.
 
 The tile expects upstream flits in exactly that order: for each operation, hops 0 to
 6, and within a hop indices 0 to 127. After hop 6, index 127 of tag ``t`` the tile

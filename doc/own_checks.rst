@@ -745,13 +745,14 @@ recomputes every file that the record lists and fails on a different digest, a
 missing file or a line it cannot read, and names each one. ``DIGESTS_BUILD`` points
 the check at another build folder, and ``DIGESTS_ONLY`` keeps only the paths that
 begin with a given prefix (``build/g1250/``, for example). Without ``DIGESTS``, the
-check compares all 22 files with release 1.5's record, ``runs/release_1_5.sha256``,
-written from the development build whose layouts run S6 signed off, and ``make
+check compares all 22 files with release 1.6's record, ``runs/release_1_6.sha256``,
+written from the development build whose layouts run S8 signed off, and ``make
 signoff`` compares the build with it. ``digests_record`` without ``DIGESTS`` fails
 rather than write over the default record. The records of releases 1.1 to 1.4 match
-the builds of their own commits. At the head every ring engine, the ECO and every top
-differ from release 1.4's, because the early words change the ring engine's netlist,
-and the six slice files equal it.
+the builds of their own commits, and release 1.5's record that of the development
+build of commit 4d0d804. At the head every ring engine, the ECO and every top differ
+from release 1.5's, because the macro pairs change the ring engine's netlist, and the
+six slice files equal release 1.4's.
 
 Its self-test copies the smallest checked file and its line of the record to a
 temporary folder, where the copy must pass. It then flips one byte of the copy, adds

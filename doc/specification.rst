@@ -180,10 +180,12 @@ them.
 Ring engine
 -----------
 
-The eight ``fakeregfile_128x64`` macros form four chunk banks of 128 words of 128
-bits, two macros to a bank (lanes 0 and 1 in one, lanes 2 and 3 in the other). Each
-macro has one read and one write port on ``clk``. Partial beats fill the banks in
-order, 128 beats to a local chunk, and the banks act as a queue of four chunks.
+The eight ``fakeregfile_128x64`` macros form four macro pairs of 128 words of 128
+bits (lanes 0 and 1 in one macro, lanes 2 and 3 in the other). Each macro has one read
+and one write port on ``clk``. The pairs hold four chunk banks of 128 words, spread
+over all four pairs: word ``w`` of bank ``b`` is in pair ``w mod 4`` at row
+``32b + w / 4``. Partial beats fill the banks in order, 128 beats to a local chunk,
+and the banks act as a queue of four chunks.
 
 .. table:: Ring-engine state
 
@@ -197,8 +199,8 @@ order, 128 beats to a local chunk, and the banks act as a queue of four chunks.
                     done count (words that the add pipeline has finished, in order)
    head             the oldest chunk whose last word has not issued, and its send
                     count
-   early words      five slots, one for each of words 0 to 4, each with a valid
-                    bit, a bank number and a word
+   held write-back  valid bit, bank, index and word of one write-back that a beat
+                    delays by a cycle
    expected header  tag, hop (0 to 6) and index (0 to 127) of the next upstream flit
    ===============  ==============================================================
 
@@ -234,20 +236,24 @@ Protocol rules
    bank holds its local chunk (expected tag, ``k`` = expected hop + 1) with all 128
    words written. It then leaves the buffer, returns its credit, and issues a read of
    word ``index`` of that bank. Because an add waits for the whole chunk and not just
-   its word, no write-back can ever meet a local partial write in the same bank, and
-   the bank's write port is free for write-backs.
-#. A flit never waits for the output.
-#. At the sum stage the sum leaves directly (a bypass) only when its bank is the head,
-   its index equals the head's send count, no send from any bank is in flight, and the
-   output can take it. For the ring-out port that means a credit, and for the result
-   port it means room in the result FIFO, counting flits in flight. Otherwise the sum
-   is written back into its bank word. Either way the bank's done count becomes
-   ``index + 1``.
+   its word, no write-back can ever go to a word that a beat has still to write.
+#. A flit never waits for the output's credits or room. It waits only in a cycle in
+   which a send reads the macro pair of its word (rule 4).
+#. At the sum stage a sum whose bank is the head, whose index equals the head's send
+   count and which the output can take leaves without a write-back (a bypass). For the
+   ring-out port that means a credit, and for the result port it means room in the
+   result FIFO, counting flits in flight. With no send from any bank in flight it goes
+   straight to the port register. Otherwise it follows the sends in flight through two
+   registers of the send pipeline and leaves right after them, so that flits keep
+   their order. Every other sum is written back into its bank word (rule 9). The
+   bank's done count becomes ``index + 1`` at a bypass, and at a write-back when the
+   word is written.
 #. Only the head chunk sends, in index order from its send count. A word can be sent
    once the send count is below the ready count, which is the written count for
    ``k = 0`` and the done count otherwise. A send reserves its credit or FIFO slot at
-   issue. A send from the bank gives the read port to an add of the same bank in the
-   same cycle, and a send of an early word (rule 9) reads no bank and issues beside it.
+   issue. The head sends in every cycle in which it has such a word and the output
+   has room. An add whose word is in the same macro pair as that send waits for the
+   next cycle.
 #. Chunks leave strictly in production order. In the cycle that the head issues its
    last word, by a send or a bypass, its bank frees and the head moves on, so the
    next chunk's first word can issue in the following cycle. ``part_credit`` pulses
@@ -266,21 +272,30 @@ Protocol rules
    Resets.
 #. A partial beat that finds the tail bank still valid is dropped. The sequencer's
    bank credits prevent this.
-#. The sender keeps words 0 to 4 of the chunks that the adds finish as early words.
-   A sum of index ``i`` below 5 that is written back is copied into slot ``i`` with its
-   bank number, if the slot is free. A send of the head's word ``i`` whose slot holds
-   the head's bank takes the copy, and the slot frees as that send leaves the
-   bank-read pipeline. A sum that finds its slot taken is sent from its bank.
+#. A write-back goes to its macro pair's write port in the cycle of its sum, unless a
+   beat writes that pair in the same cycle. Then the engine holds it for one cycle and
+   writes it in the next. Beats in consecutive cycles take consecutive pairs, and so
+   do write-backs, also from one chunk to the next because a chunk fills the four
+   pairs 32 times. A held write-back therefore never meets the next beat, and the next
+   write-back never meets the held one.
 
-The early words keep the ring-out port busy at chunk boundaries in a ring of tiles.
-Every rank sends hop ``k`` in the same cycles as its upstream neighbour, so the adds
-of the last words of local chunk ``k + 1`` still read its bank in the first cycles in
-which that chunk is the head, four cycles when the links pass flits and credits at
-once. Sent from the bank, the chunk's first words would yield the read port to those
-adds, and the port would idle four cycles at each chunk boundary (124.6 MACs per cycle
-in a ring of eight at 16-word passes). Five slots cover these four cycles and the one
-more that a link may add within the 6-cycle credit loop of the Prawn-GEMV interface.
-A word that is not in a slot when its turn comes is read from the bank as before.
+The macro pairs keep the ring-out port busy at any link delay. In a ring of tiles
+that send in step, the adds of the last words of local chunk ``k + 1`` still read its
+bank in the first cycles in which that chunk is the head, for as many cycles as the
+loop from a send on one rank to the add on the next (four cycles on a straight wire,
+and one more for each cycle that a link adds). Sends of the chunk's first words and these adds
+read different words of one bank. With the words spread over four pairs, a send and an
+add meet on one pair only when their indices agree mod 4. The add then waits one
+cycle, after which both advance one word a cycle on different pairs. A ring of eight
+therefore sends one flit per cycle on every link at 16-word passes whatever the
+delay between its chips, and the ring-out port never idles while the head has a
+finished word and a credit.
+
+A chunk that becomes the head while the last sends of the chunk before are still in
+the read pipeline sends its first sums by following those sends (rule 3). Its later
+sums are each next in line when they arrive and leave the same way, one a cycle, so
+a tile whose upstream flits arrive as the chunk starts never writes them back and
+never waits for a write or for a macro pair.
 
 The write-back breaks the circular wait in which each rank's output is held by its
 own first chunk while the rank downstream waits to add. The bypass rule keeps a newer
@@ -678,9 +693,8 @@ Writing the pipeline model settled these points, which the RTL follows:
 * A bank frees in the cycle that its last word issues, and ``part_credit`` pulses in
   the cycle after that. Each send carries its chunk's header fields through the bank
   read.
-* An early word's slot frees as its send leaves the data stage, not at issue, and a
-  send takes a slot only if the slot holds the head's bank. The model shows the wrong
-  word on the ring without either rule.
+* A held write-back counts as done when it is written, not at its sum stage. Counted
+  earlier, a send could read the word before it is written.
 * A credit returned while the initial credits go out takes a pulse of its own, as
   the Prawn-GEMV interface gives in section Resets. The models found that it could
   otherwise fall on an initial pulse and be lost.

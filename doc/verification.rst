@@ -121,14 +121,17 @@ You build and run every run, or the runs that you name, with:
 
 The build and the logs go to ``build/bench/``. Each run prints its progress and ends
 with ``BENCH PASS`` or ``BENCH FAIL``. A watchdog ends a run after 250 us of
-simulated time. The nine runs of a single tile take about 13 s of simulation together,
-well inside the 40 s that the sign-off bench check allows. The two ``ring_rate`` runs
-simulate a ring of eight more tiles. The testbench holds those tiles only when it is
-built with ``RING_TILES`` defined. Whenever you name a ``ring_rate`` run, the script
-makes that build apart from the single-tile one and runs the ``ring_rate`` runs in it,
+simulated time. The nine runs of a single tile that the design descriptions list take
+about 13 s of simulation together, well inside the 40 s that the sign-off bench check
+allows. The ``link_rate`` run is a tenth single-tile run, which the script runs but the
+design descriptions do not list. The ``ring_rate`` and ``ring_link`` runs simulate a
+ring of eight more tiles. The testbench holds those tiles only when it is built with
+``RING_TILES`` defined. Whenever you name a ``ring_rate`` or ``ring_link`` run, the
+script makes that build apart from the single-tile one and runs the ring runs in it,
 because the idle ring's clock gates would slow every other run about tenfold. Any
-other build holds the tile once, as ``dut``, and a ``ring_rate`` run fails in it at
-once. ``BENCH_OUT`` moves the builds and the logs to another folder.
+other build holds the tile once, as ``dut``, and a ring run fails in it at once. The
+testbench never reads a signal inside ``dut``, so that the same file builds on the
+netlists. ``BENCH_OUT`` moves the builds and the logs to another folder.
 
 Checks in every run
 ~~~~~~~~~~~~~~~~~~~
@@ -317,6 +320,56 @@ Runs
        the first waits for the rank whose streams start last, and the ranks find their
        phases in the next ones.
      - Ring stalls with every output busy, here with eight tiles
+   * - ``+test=link_rate +seed=20``
+     - short
+     - Six operations at batch 4 and 16-word passes, the four of the case in turn, with a
+       gap-free fill and activation stream and ``res_ready`` high. The upstream link
+       controller holds the flits of every hop from the start and sends each flit exactly
+       6 cycles after the credit pulse that allows it, the longest wait at which the
+       interface still keeps one flit per cycle. Only the first 8 flits, which use the
+       credits of the reset, leave as soon as the tile is configured. The downstream link
+       controller returns each credit 1 or 2 cycles after its flit, drawn for each flit
+       from the seed. Credits leave in order and never two in one pulse, so a credit drawn
+       at 1 cycle behind one drawn at 2 also comes 2 cycles after its flit. In every
+       operation, the first included, each ring-out chunk of hops 0 to 6 and the result
+       chunk must take 128 consecutive cycles. Because flits of every hop are on offer, a
+       ring-out cycle inside a chunk that idles while the head has a finished word and a
+       credit shows as a longer chunk, and the run judges that rule by the chunk times
+       alone. A failing chunk is reported with the flits that it sent before its longest
+       idle stretch and the length of that stretch.
+     - Sends of the head chunk that yield a read port to the adds of the same chunk, or
+       wait for write-backs that trail them. On release 1.5's RTL local chunk 1 of the
+       second operation sent 5 flits, idled 119 cycles and sent the other 123 (247
+       cycles).
+   * - ``+test=ring_link +seed=14 +channel_delay=0``, seeds 15 to 18 with
+       ``+channel_delay=`` 2, 4, 8 and 24, and ``+test=ring_link +seed=19
+       +channel_delay=24 +stream_skew=600``
+     - short
+     - The ring of ``ring_rate``, with the same reset, configuration, streams and flit
+       checks, but each link from rank ``r`` to rank ``r + 1`` passes through a sending
+       controller, a channel of ``D`` cycles (``+channel_delay=D``) and a receiving
+       controller. The sending controller has 8 entries. It gives rank ``r`` 8 initial
+       credit pulses, one a cycle, from cycle 16 after the last rank's ``rst_n`` rises. It
+       passes each flit into the channel in the cycle after the flit and returns that
+       entry's credit in the same cycle, one pulse for each flit. The channel delays every
+       flit by ``D`` cycles. It holds credits of its own for a receiving buffer of
+       ``2D + 16`` entries and gets each back ``D`` cycles after a flit leaves that buffer.
+       The receiving controller counts the credit pulses of rank ``r + 1`` from its reset.
+       It sends its oldest flit to rank ``r + 1`` in the cycle after the pulse that allows
+       it, or in the cycle in which the flit arrives if a credit is already counted, with
+       the even parity of each lane on ``ring_in_hdr[19:16]``. From the fifth operation
+       on, as in ``ring_rate``, every rank must send each ring-out chunk in 128
+       consecutive cycles and start its operations 1,024 cycles apart. Its ring engine
+       must also issue a word in every cycle in which the head chunk is a ring-out chunk
+       with a finished word that is not yet sent and a ring-out credit. For this check the
+       testbench reads the head's send state (``sent`` and ``sendable`` of
+       ``u_ring.u_control``) and the credit count (``u_ring.out_credits``) of each ring
+       tile, in one place, so that a renamed signal stops the build.
+     - Sends of the head that yield a read port to the adds of the chunk's last words,
+       which grow with the link delay. On release 1.5's RTL, whose five early words
+       covered at most one added cycle, operations started 1,024, 1,038, 1,052, 1,080
+       and 1,192 cycles apart at ``D`` of 0, 2, 4, 8 and 24, and with skewed streams at
+       ``D`` 24 from 1,096 to 1,216 cycles apart.
 
 Figures
 ~~~~~~~
@@ -386,6 +439,39 @@ over the eight ranks, measured from the fifth of the sixteen operations on.
        fifth to the second last, divided by the cycles from the fifth operation's first
        ring-out flit to the last one's, at the slowest rank
 
+The ``link_rate`` run prints a line for each operation with the cycles of each chunk, and
+two figures over all six operations.
+
+.. list-table::
+   :header-rows: 1
+
+   * - line
+     - how it is measured
+   * - ``FIGURE link_rate_chunk_cycles N``
+     - the most cycles from the first to the last flit of a ring-out or result chunk
+   * - ``FIGURE link_rate_operation_period_cycles N``
+     - the longest interval between the first ring-out flits of two operations
+
+The ``ring_link`` runs print a line for each link and for each rank, and four figures,
+each the worst over the eight ranks, measured from the fifth of the sixteen operations
+on. ``D`` in each name is the channel delay. The line of a link gives the most flits that
+its receiving buffer held and the cycles in which the channel's credits held a flit back.
+
+.. list-table::
+   :header-rows: 1
+
+   * - line
+     - how it is measured
+   * - ``FIGURE ring_link_delay_D_operation_period_cycles N``
+     - the longest interval between the first ring-out flits of two operations
+   * - ``FIGURE ring_link_delay_D_chunk_cycles N``
+     - the most cycles from the first to the last flit of a ring-out chunk
+   * - ``FIGURE ring_link_delay_D_lost_issue_cycles N``
+     - the cycles in which the head chunk held a finished word and a ring-out credit and
+       issued no word
+   * - ``FIGURE ring_link_delay_D_macs_per_cycle_16_words X``
+     - as for ``ring_rate``
+
 What is not checked
 ~~~~~~~~~~~~~~~~~~~
 
@@ -413,6 +499,15 @@ What is not checked
   delay, hold ``res_ready`` high and reset no rank while the ring runs. The 2 cycles
   from hop 6 to the result port come from the add pipeline in the specification, as
   the interface gives no latency to the result pins.
+* The ``ring_link`` runs give every link the same delay, and their channels never lose,
+  reorder or corrupt a flit. While the ring settles, a rank's first chunk waits for the
+  next rank's local chunk, its receiving buffer fills and the channel's credits hold
+  flits back. The line of each link shows whether they also did so from the fifth
+  operation on, which no run did before the mend. The runs do not judge the result
+  chunk's own timing, and a cycle lost there shows only in the operation period.
+* The head check of the ``ring_link`` runs depends on the ring engine's signal names.
+  ``link_rate`` cannot look inside ``dut`` and judges the same rule through chunk times,
+  so an idle cycle between two chunks passes there.
 * ``ring_out_hdr`` and ``ring_out_data`` are judged only in cycles with
   ``ring_out_valid`` high, and ``res_data`` only with ``res_valid`` high. The
   interface gives the ring-out pins no value in other cycles. ``res_data`` holds the
@@ -440,10 +535,10 @@ Mutant 90 of ``gemv_tile`` (``partial_load`` of slice 0 without its reset) survi
 until ``core_reset`` gained its one-cycle resets in test mode: a functional core reset
 lasts at least two cycles, and in the second the reset of the beat counter overrides
 the load. Run R26 catches it. The survivors below change nothing that the tile's ports
-define. One of them, ``ring_engine`` 91, changes data pins only in cycles in which the
-Prawn-GEMV interface gives those pins no value. They stay as weaknesses of the bench
-and are not counted as covered. Mutant numbers follow the RTL of each configuration:
-the early send's read enable is ``ring_engine`` 0 and 1 in the patched ring engines.
+define. Two of them, ``ring_engine`` 93 and 109, change data pins only in cycles in
+which the Prawn-GEMV interface gives those pins no value. They stay as weaknesses of
+the bench and are not counted as covered. Mutant numbers follow the RTL of each
+configuration, and the ring engine's are those of the macro-pair RTL (run S8).
 
 .. list-table::
    :header-rows: 1
@@ -458,11 +553,6 @@ the early send's read enable is ``ring_engine`` 0 and 1 in the patched ring engi
        output changes only after the last command that uses the word has taken its
        activations, or while the buffer is idle and takes the next batch, and the next
        command that issues reads the word that it needs.
-   * - ``gemv_tile`` 32
-     - ``~bypass`` stuck at 1 in the bank write enable
-     - A sum that leaves by the bypass is also written back into its bank word. That
-       word has been added already and the send count has passed it, so nothing reads
-       it before the next chunk's partials overwrite the bank.
    * - ``gemv_tile`` 104, ``mac_slice`` 106
      - accumulator clock gate of one column always enabled
      - The accumulator also loads in cycles without a product. The sequencer stalls
@@ -474,19 +564,26 @@ the early send's read enable is ``ring_engine`` 0 and 1 in the patched ring engi
      - These registers have no reset, and each is read only in the cycle after it
        loaded a valid command's data. Loading them in every cycle, or not during
        reset, leaves every partial as it was.
-   * - ``ring_engine`` 91
+   * - ``ring_engine`` 93
      - ``~rst_n`` stuck at 0 in the enable of the delayed upstream data
      - The register has no reset, and out of reset it is added only to a sum whose
        bank read loaded it. During a reset the sum register loads from it in every
        cycle, so the mutant changes only the leftover data that ``ring_out_data`` and
        ``res_data`` show after the reset and before their first flit, which has no
        defined value.
-   * - ``ring_engine`` 0
-     - ``send_issue & ~send_early`` stuck at 1 in a bank's read enable
-     - An early send then also reads its bank at the send count. In a cycle with an add
-       of that bank the add's address wins and the read happens anyway, and otherwise
-       no stage selects the bank's data in the cycle that it arrives, because the
-       early send's bank select is 0. Only the power of the extra read changes.
+   * - ``ring_engine`` 98
+     - the reset of the held write-back's valid bit stuck off
+     - The valid bit then takes the hold decision of the cycle before in the first
+       cycle of a reset, and in every later cycle of the reset the decision is 0,
+       because the sum stage is reset. A write-back held as the reset begins is
+       still written into its row, and every bank is invalid after the reset, so a
+       beat writes that row again before any add or send reads it.
+   * - ``ring_engine`` 109
+     - ``~sum_result`` stuck at 1 in the enable of the ring-out data register
+     - The ring-out data register then also loads the sums bound for the result port,
+       in cycles in which ``ring_out_valid`` is low. The Prawn-GEMV interface gives
+       ``ring_out_data`` no value in those cycles, and the result FIFO takes its data
+       from the same select as before.
 
 Coverage
 ~~~~~~~~
@@ -545,9 +642,9 @@ reads 00000000, expected 0000ffff``) and a clear of the error bit that is ignore
 workload keeps 128.00 MACs per cycle and 1.000 flits per cycle each way with parity
 on. The mutant check of ``ring_engine_eco`` (run E1) caught 30 of its 30 mutants and
 18 of 20 in control logic. The two survivors, 91 and 98, are the frozen ring engine's
-clock-gate terms described above. With the early words (run S6) the survivors are 91
-and 1, the early send's read enable (``ring_engine`` 0 above), and those of
-``gemv_tile_eco`` are 24, which makes the change of the frozen top's mutant 23
+clock-gate terms of that RTL. With the macro pairs (run S8) the survivors are 93, 98
+and 109, those of ``ring_engine`` above, and those of ``gemv_tile_eco`` are 24, which
+makes the change of the frozen top's mutant 23
 (``ce_in`` of ``u_act_buffer.u_abuf1`` stuck at 1), and 105, a column's accumulator
 clock gate always enabled.
 
@@ -594,11 +691,11 @@ is a mutant of the ECO design, and its survivors are the ECO's.
 
 The workload keeps 128 MACs per cycle at batch 4 and one ring flit per cycle each way
 at 800 ps, as at 888.9 ps, since the design's throughput is counted in cycles. In run
-S6, on the ring engine RTL with early words and the lane error bits, the survivors of
+S8, on the macro-pair ring engine RTL with the lane error bits, the survivors of
 ``mac_slice_1250`` are the released slice's 94, 96, 100, 106 and 107, those of
-``ring_engine_1250`` the ring engine's 91 and 1 (the early send's read enable), and
-that of ``gemv_tile_1250`` mutant 24 (``ce_in`` of ``u_act_buffer.u_abuf1`` stuck at
-1), all described above.
+``ring_engine_1250`` the ring engine's 93, 98 and 109, and those of ``gemv_tile_1250``
+mutants 24 (``ce_in`` of ``u_act_buffer.u_abuf1`` stuck at 1) and 105 (a column's
+accumulator clock gate always enabled), all described above.
 
 Lane error bits of the metal change
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -789,9 +886,10 @@ flow, so its verification is the change's: the locked testbench with both bench
 patches, all ten runs, the ``lane_errors`` run included, on each of its three
 configurations, and the same-cycle parity check with ``--lane-bits`` at the ring
 engine's ports. Sign-off ran coverage and mutants on all three configurations (run
-S6, on the ring engine RTL with early words), and each passed. The survivors are
-those of the released designs, with the causes given above: slice mutants 94, 96, 100,
-106 and 107, ring engine mutants 91 and 1 (the early send's read enable), and top
-mutant 24 (``ce_in`` of ``u_act_buffer.u_abuf1`` stuck at 1). No survivor lies in the lane bits' logic. Both partitions'
+S8, on the macro-pair ring engine RTL), and each passed. The survivors are those of
+the released designs, with the causes given above: slice mutants 94, 96, 100, 106 and
+107, ring engine mutants 93, 98 and 109, and top mutants 24 (``ce_in`` of
+``u_act_buffer.u_abuf1`` stuck at 1) and 105 (a column's accumulator clock gate always
+enabled). No survivor lies in the lane bits' logic. Both partitions'
 placed netlists are proved equal to the derivative's RTL (``make compact-equiv``), and
 sign-off's own equivalence check passed at every level.
